@@ -1,0 +1,583 @@
+Rockjumper-VMUL interface
+=========================
+
+Rockjumper-VMUL takes one decoded operation per ``clk`` cycle, computes it in
+all eight 64-bit lanes, and returns the result on the writeback bus nine cycles
+later. It never stalls and has no backpressure. This page gives what you see at
+the ports of the cluster (``vmul_top``) and of the lane tile (``vmul_tile``),
+with every rule that a testbench needs. The numbers in ``rtl/vmul_pkg.sv`` are
+the ones used here.
+
+Cluster ports
+-------------
+
+Lane k owns bits 64k+63 to 64k of every 512-bit bus. All ports are sampled and
+driven on the rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Core reset, synchronous, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - ``pclk``
+     - APB reset, synchronous, active low
+   * - ``iss_valid``
+     - in
+     - 1
+     - ``clk``
+     - An operation is issued in this cycle
+   * - ``iss_op``
+     - in
+     - 32
+     - ``clk``
+     - Decoded-op word
+   * - ``iss_fwd_en``
+     - in
+     - 3
+     - ``clk``
+     - Bypass permitted for source A (bit 0), B (bit 1) and C (bit 2)
+   * - ``opnd_a``, ``opnd_b``, ``opnd_c``
+     - in
+     - 512
+     - ``clk``
+     - Operands A, B and C from the register file
+   * - ``wb_valid``
+     - out
+     - 1
+     - ``clk``
+     - A result is on the writeback bus
+   * - ``wb_tag``
+     - out
+     - 5
+     - ``clk``
+     - Destination register ``vd`` of the result
+   * - ``wb_err``
+     - out
+     - 1
+     - ``clk``
+     - The operation was illegal, met a hazard or a layout mismatch
+   * - ``wb_data``
+     - out
+     - 512
+     - ``clk``
+     - Result
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - Transfer completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - Transfer completes with an error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 37
+     -
+     - Scan chains (see `Scan`_)
+
+``wb_tag``, ``wb_err`` and ``wb_data`` are zero in every cycle in which
+``wb_valid`` is low. ``apb_prdata`` and ``apb_pslverr`` are zero in every cycle
+in which ``apb_pready`` is low. All outputs come straight from registers.
+
+Decoded-op word
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``iss_op`` bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``fmt``
+     - Element width: 0 for 64, 1 for 32, 2 for 16, 3 for 8 bits
+   * - 2
+     - ``dot``
+     - Four-way dot product; legal with ``fmt`` 16 and 8 only
+   * - 3
+     - ``sgn``
+     - A, B and C are signed
+   * - 4
+     - ``hi``
+     - The result is the high half of the sum
+   * - 5
+     - ``acc``
+     - The addend is accumulator entry ``idx`` instead of C
+   * - 6
+     - ``wr``
+     - The sum is written to accumulator entry ``idx``
+   * - 9:7
+     - ``idx``
+     - Accumulator entry, below ``ACC_ENTRIES`` (4)
+   * - 10
+     - ``red``
+     - The lane results are added across the eight lanes into lane 0
+   * - 15:11
+     - ``vd``
+     - Destination register, returned on ``wb_tag``
+   * - 20:16
+     - ``vs_a``
+     - Source register of A
+   * - 25:21
+     - ``vs_b``
+     - Source register of B
+   * - 30:26
+     - ``vs_c``
+     - Source register of C
+   * - 31
+     - reserved
+     - Must be 0
+
+Operations
+----------
+
+Each lane computes the same operation on its own 64 bits of A, B and C. The
+operation has elements of width W, and each element gives a sum S of 2W bits,
+taken modulo 2^2W. The result element is the low or high W bits of S.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fmt``
+     - ``dot``
+     - Elements per lane
+     - Sum S per element
+     - Accumulator layout
+     - Result element
+   * - 64
+     - 0
+     - 1 product 64x64
+     - 128 bits
+     - L128
+     - 64 bits
+   * - 32
+     - 0
+     - 2 products 32x32
+     - 64
+     - L64
+     - 32
+   * - 16
+     - 0
+     - 4 products 16x16
+     - 32
+     - L32
+     - 16
+   * - 8
+     - 0
+     - 8 products 8x8
+     - 16
+     - L16
+     - 8
+   * - 16
+     - 1
+     - 1 sum of four 16x16 products
+     - 128
+     - L128
+     - 64
+   * - 8
+     - 1
+     - 2 sums of four 8x8 products
+     - 64
+     - L64
+     - 32
+
+Write ``ext(x)`` for x sign-extended when ``sgn`` is 1 and zero-extended when
+it is 0. For a lane with operands A, B and C, and N = 64/W elements without
+``dot``, element i (0 to N-1) takes a = A[iW+W-1:iW], b and c likewise, and
+
+* the product is P = ext(a) * ext(b), modulo 2^2W;
+* the addend is ext(c) to 2W bits when ``acc`` is 0, except for a high-half
+  packed multiply (``fmt`` 32, 16 or 8, ``dot`` 0, ``hi`` 1), where it is
+  c * 2^W, modulo 2^2W;
+* the addend is the element's 2W bits of accumulator entry ``idx`` when ``acc``
+  is 1 (see `Accumulators`_);
+* S = P + addend, modulo 2^2W;
+* the result bits R[iW+W-1:iW] are S[W-1:0] when ``hi`` is 0 and S[2W-1:W]
+  when it is 1.
+
+With ``dot`` the products of four adjacent elements are summed. For ``fmt`` 16
+(one group, 64-bit result) S = ext(P0) + ext(P1) + ext(P2) + ext(P3) + addend
+modulo 2^128, where each 32-bit product Pj of the 16-bit elements j is
+sign-extended to 128 bits when ``sgn`` is 1, and the addend is ext(C) to 128
+bits or the entry. The result is S[63:0] or S[127:64]. For ``fmt`` 8 there are
+two groups g = 0 and 1 of the 8-bit elements 4g to 4g+3, each with a 64-bit sum
+and the addend ext(C[32g+31:32g]) to 64 bits or the entry's 64 bits at
+[64g+63:64g]; R[32g+31:32g] is the low or high 32 bits of that sum.
+
+The low and the high result of the same operands are therefore the two halves
+of one sum, which for ``fmt`` 64 is the 128-bit multiply-add A * B + C. The
+high-half packed multiply follows the reference's four-lane high mode (VeSCmul
+integrated-multiplier demonstration, step 7).
+
+Reduction
+~~~~~~~~~
+
+With ``red`` set, result elements of the result width (64, 32, 16 or 8 bits as
+in the table) are added element by element over the eight lanes, modulo 2^W of
+that width, and the sums are returned in lane 0. Lanes 1 to 7 return zero.
+Accumulator writes are made per lane as without ``red``.
+
+Illegal words
+~~~~~~~~~~~~~
+
+A word is illegal when bit 31 is set, when ``dot`` is set with ``fmt`` 64 or
+32, or when ``idx`` is ``ACC_ENTRIES`` or more while ``acc`` or ``wr`` is set.
+An illegal word is executed as a zero operation: every lane returns zero,
+``wb_err`` is set, no accumulator entry is written and the entry table does not
+change. It is still written back with its ``vd``, and later operations see it as
+a producer whose result is zero in every lane, whatever its ``red`` bit.
+
+Accumulators
+------------
+
+Each lane has ``ACC_ENTRIES`` entries of 128 bits, held in carry-save form. An
+entry is visible only through results. The cluster keeps for each entry a valid
+bit and the layout of its last write, in issue order:
+
+* after ``rst_n`` every entry is invalid and reads as zero;
+* a legal operation with ``wr`` set makes entry ``idx`` valid with the
+  operation's layout, and writes S (per lane) into it;
+* an accumulate (``acc`` set) on an invalid entry takes a zero addend with no
+  error;
+* an accumulate on a valid entry of another layout takes a zero addend and
+  reports an error (``wb_err`` and the STATUS flag ``LAYOUT``); with ``wr``
+  set, the entry is then written in the new layout.
+
+An operation that reads and writes the same entry sees the value before its own
+write. An accumulate in the cycle after a write to its entry sees that write,
+so a chain of dependent accumulates runs at one per cycle.
+
+Scoreboard and operand bypass
+-----------------------------
+
+The cluster keeps the destination register of each operation accepted in the
+last nine cycles, idle cycles included. For source A and source B of every
+operation, and source C when ``acc`` is 0, it takes the youngest earlier
+operation whose ``vd`` equals the source register, at a distance of d cycles
+(1 to 9) from the issue cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance d
+     - Producer
+     - Operand used
+     - Error
+   * - 1 to 4
+     - any
+     - port
+     - hazard
+   * - 5 to 9
+     - ``red`` set (and legal)
+     - port
+     - hazard
+   * - 5 to 9
+     - otherwise
+     - the producer's own lane result
+     - none
+   * - 10 or more, or none
+     -
+     - port
+     - none
+
+When bit s of ``iss_fwd_en`` is 0, the source s (0 for A, 1 for B, 2 for C)
+takes the port operand and reports no hazard, whatever the history holds. You
+clear the bit when the register number does not name the operand, for example a
+C that is a constant, or a register that another unit has written since the
+producer issued. A hazard is reported with ``wb_err`` and the STATUS flag
+``HAZARD``, and the operation still executes, with the port data for each
+source that met one. The issuing side is expected to space dependent operations
+by these rules.
+
+Writeback
+---------
+
+An operation accepted in cycle k is written back in cycle k + 9: ``wb_valid``
+is 1, ``wb_tag`` is its ``vd``, and ``wb_data`` holds the eight lane results.
+``wb_err`` is 1 when the word is illegal, when a source met a hazard, or when
+an accumulate met a layout mismatch. Every operation takes the same nine
+cycles, so writebacks never collide, and one is made for every accepted
+operation unless a core reset discards it.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each domain can be reset alone.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` reaches every register of the top and the tiles through exactly
+three register stages (two in the top, one in each tile), so all core registers
+enter and leave reset on the same edge. If ``rst_n`` is low in cycle r, every
+core register is reset at the end of cycle r + 3.
+
+* An operation is accepted in cycle k only when ``iss_valid`` is 1 and
+  ``rst_n`` was high in cycles k - 3 to k. After a reset the first operation is
+  therefore accepted three cycles after ``rst_n`` returns high.
+* Operations accepted in cycles r - 5 to r - 1 are discarded without a
+  writeback. Those accepted in cycle r - 6 or earlier are written back.
+* After the reset the entry table is empty, the bypass history holds no valid
+  producer, the STATUS flags and both counters are zero, and the clock-gate
+  override in the core domain is off until CTRL is copied in again.
+
+The registers of the datapath and the accumulator entries are not reset. Only
+the valid bits and control state are.
+
+APB reset
+~~~~~~~~~
+
+``presetn`` resets the ``pclk`` registers directly, in the same cycle. APB must
+be idle while ``presetn`` is low. CTRL returns to zero, which turns the
+clock-gate override off a few ``clk`` cycles later.
+
+APB registers
+-------------
+
+APB follows the usual setup and access phases. A transfer completes in the
+access cycle in which ``apb_pready`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - [31:16] 0x564D, [15:8] revision 0x01, [7:0] ``ACC_ENTRIES``
+     - 0x564D0104
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] ``CG_FORCE``: every clock gate of the top and the tiles enabled
+     - 0
+   * - 0x008
+     - STATUS
+     - RW1C, RO
+     - [0] ``HAZARD``, [1] ``LAYOUT``, [2] ``ILLEGAL`` (sticky, write 1 to
+       clear); [8] ``CORE_RESET`` (read-only, the core domain is in reset)
+     - 0
+   * - 0x00C
+     - OP_COUNT
+     - RO
+     - Operations accepted, modulo 2^32
+     - 0
+   * - 0x010
+     - ERR_COUNT
+     - RO
+     - Operations written back with ``wb_err``, modulo 2^32
+     - 0
+
+The sticky flags are set by accepted operations one cycle after they issue: an
+illegal word sets only ``ILLEGAL``, a legal one sets ``HAZARD`` and ``LAYOUT``
+as it meets them. When a flag is set and cleared in the same cycle, it stays
+set. The counters count in the same cycle. A core reset clears the flags and
+counters; ``presetn`` does not.
+
+Transfers to ID and CTRL, writes to ID, OP_COUNT and ERR_COUNT (which are
+ignored), and transfers to other offsets complete in the first access cycle.
+Other offsets complete with ``apb_pslverr``, read zero and change nothing.
+
+STATUS, OP_COUNT and ERR_COUNT live in the core domain. A read of one of them,
+or a write to STATUS, crosses domains by two four-phase request and acknowledge
+handshakes, and takes wait states (fewer than 32 ``pclk`` cycles while ``clk``
+runs). The ``pclk`` side waits for each acknowledge to fall before it raises a
+new request.
+
+* The first handshake clears the core domain's reset flag. Any core reset sets
+  that flag, however short.
+* The second carries the request. The core domain returns the flag and, for a
+  read, the register's value at that edge. A STATUS write clears the named
+  flags at that edge, unless the flag is set.
+* When the returned flag is set, a core reset occurred during the transfer: it
+  completes with ``apb_pslverr`` and read data zero, and a write has no effect.
+
+While the core domain is in reset, as seen through a synchronizer in the
+``pclk`` domain, STATUS reads complete without wait states and without error,
+with ``CORE_RESET`` set and the sticky flags zero. Other transfers that need the
+core domain complete with ``apb_pslverr`` and zero, without wait states, and a
+transfer that is waiting on a handshake when the reset is seen completes so as
+well. ``CORE_RESET`` can read 1 only through such a read.
+
+A write to CTRL reaches the core domain through a two-stage synchronizer and a
+register, within four ``clk`` cycles of the transfer's completion.
+
+Clock gating
+------------
+
+The pipeline registers of the top and the tiles, and each accumulator entry,
+are clocked through clock gates that open only when the stage holds a valid
+operation or the entry is written. ``CG_FORCE`` opens every one of them. In scan
+shift (``scan_en`` 1) every gate is open. The tile's result history (R6 to R10)
+is never gated, so that distances count cycles.
+
+Lane tile
+---------
+
+The tile is the hardened 64-bit lane. The top drives its inputs from the
+staging registers and its decode, and reads ``out_res``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Core clock and reset (one stage inside the tile)
+   * - ``cg_force``
+     - in
+     - 1
+     - Opens every clock gate of the tile
+   * - ``in_valid``
+     - in
+     - 1
+     - An operation is presented in this cycle
+   * - ``in_ctrl``
+     - in
+     - 20
+     - Tile control word
+   * - ``in_a``, ``in_b``, ``in_c``
+     - in
+     - 64
+     - Operands from the port
+   * - ``out_res``
+     - out
+     - 64
+     - Lane result
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_ctrl`` bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``fmt``
+     - As in the op word
+   * - 2
+     - ``dot``
+     - As in the op word
+   * - 3
+     - ``sgn``
+     - As in the op word
+   * - 4
+     - ``hi``
+     - As in the op word
+   * - 6:5
+     - ``addend``
+     - 0 for C, 1 for entry ``idx``, 2 and 3 for zero
+   * - 7
+     - ``wr``
+     - Write S to entry ``idx``
+   * - 10:8
+     - ``idx``
+     - Accumulator entry
+   * - 13:11, 16:14, 19:17
+     - ``sel_a``, ``sel_b``, ``sel_c``
+     - Operand select: 0 for the port, s = 1 to 5 for the result history
+       R(5+s), 6 and 7 for the port
+
+An operation presented with ``in_valid`` in cycle k is registered at the end of
+cycle k and its result is on ``out_res`` in cycle k + 6. The tile takes
+``in_valid`` only when its registered reset is high, that is when ``rst_n`` was
+high in cycle k - 1. Select s takes the value that ``out_res`` had in cycle
+k + 2 - s, which is the result of the operation presented s + 4 cycles earlier;
+the history shifts every cycle, idle cycles included. ``out_res`` holds no
+defined value in a cycle that follows no operation. With ``addend`` 1 the
+entry's layout must be the operation's own; the tile does not check it. The
+entries are not cleared by reset: the top never selects an entry that has not
+been written since its reset.
+
+Where requests meet
+-------------------
+
+* Writeback: one operation a cycle, all of the same latency, so there is never
+  a conflict.
+* Accumulator entry: the read of an accumulate and the write of the operation
+  one cycle ahead meet in one cycle; the read sees the write.
+* Entry table: updated in issue order, one operation a cycle.
+* STATUS: a set and a write-one-to-clear of the same flag in one cycle leave it
+  set.
+* Counters and a read: the read returns the value at the edge on which the core
+  domain takes the second request; operations counted after that edge are not
+  included.
+* APB and ``presetn``: APB is idle during ``presetn``, so no transfer meets it.
+* APB and ``rst_n``: see `APB registers`_.
+
+Scan
+----
+
+In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz. The chains are
+inserted and stitched after placement; in the RTL the scan outputs are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - Chain
+   * - 3:0
+     - Top, ``clk`` domain
+   * - 4
+     - Top, ``pclk`` domain
+   * - 5 + 4k + j
+     - Tile of lane k, its chain j

@@ -1,0 +1,108 @@
+// Cluster package
+
+package vmul_pkg;
+
+  // Sizes
+  localparam int LANES = 8;
+  localparam int LANE_BITS = 64;
+  localparam int BUS_BITS = LANES * LANE_BITS;
+  localparam int SUM_BITS = 128;
+  localparam int ACC_ENTRIES = 4;
+  localparam int IDX_BITS = 3;
+  localparam int CTRL_BITS = 20;
+  localparam int TILE_SCAN_CHAINS = 4;
+  localparam int TOP_CLK_CHAINS = 4;
+  localparam int TOP_PCLK_CHAINS = 1;
+  localparam int SCAN_CHAINS = TOP_CLK_CHAINS + TOP_PCLK_CHAINS + LANES * TILE_SCAN_CHAINS;
+
+  // Core reset stages from the rst_n port to every register
+  localparam int TOP_RESET_STAGES = 2;
+  localparam int TILE_RESET_STAGES = 1;
+  localparam int RESET_STAGES = TOP_RESET_STAGES + TILE_RESET_STAGES;
+
+  // Bypass history
+  localparam int BYPASS_FIRST = 5;
+  localparam int BYPASS_LAST = 9;
+  localparam int HISTORY = 9;
+
+  // Element width codes
+  typedef enum logic [1:0] {
+    FMT_64 = 2'd0,
+    FMT_32 = 2'd1,
+    FMT_16 = 2'd2,
+    FMT_8  = 2'd3
+  } fmt_t;
+
+  // Accumulator layouts: sum width per element
+  typedef enum logic [1:0] {
+    LAYOUT_L128 = 2'd0,
+    LAYOUT_L64  = 2'd1,
+    LAYOUT_L32  = 2'd2,
+    LAYOUT_L16  = 2'd3
+  } layout_t;
+
+  // Addend select in the tile control word
+  typedef enum logic [1:0] {
+    ADDEND_C     = 2'd0,
+    ADDEND_ENTRY = 2'd1,
+    ADDEND_ZERO  = 2'd2
+  } addend_t;
+
+  // Operand select: port, or result history R6 to R10
+  localparam logic [2:0] SEL_PORT = 3'd0;
+  localparam logic [2:0] SEL_R6 = 3'd1;
+  localparam logic [2:0] SEL_R10 = 3'd5;
+
+  // Decoded-op word
+  typedef struct packed {
+    logic       reserved;
+    logic [4:0] vs_c;
+    logic [4:0] vs_b;
+    logic [4:0] vs_a;
+    logic [4:0] vd;
+    logic       red;
+    logic [2:0] idx;
+    logic       wr;
+    logic       acc;
+    logic       hi;
+    logic       sgn;
+    logic       dot;
+    fmt_t       fmt;
+  } op_t;
+
+  // Tile control word, in_ctrl[19:0]
+  typedef struct packed {
+    logic [2:0] sel_c;
+    logic [2:0] sel_b;
+    logic [2:0] sel_a;
+    logic [2:0] idx;
+    logic       wr;
+    addend_t    addend;
+    logic       hi;
+    logic       sgn;
+    logic       dot;
+    fmt_t       fmt;
+  } tile_ctrl_t;
+
+  // APB register offsets
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_OP_COUNT = 12'h00C;
+  localparam logic [11:0] ADDR_ERR_COUNT = 12'h010;
+  localparam logic [15:0] ID_CODE = 16'h564D;
+  localparam logic [7:0] ID_REVISION = 8'h01;
+
+  // Layout of an operation
+  function automatic layout_t op_layout(fmt_t fmt, logic dot);
+    layout_t layout;
+    case (fmt)
+      FMT_64: layout = LAYOUT_L128;
+      FMT_32: layout = LAYOUT_L64;
+      FMT_16: layout = dot ? LAYOUT_L128 : LAYOUT_L32;
+      default: layout = dot ? LAYOUT_L64 : LAYOUT_L16;
+    endcase
+    return layout;
+  endfunction
+
+endpackage

@@ -1,0 +1,20 @@
+// Two-flop synchronizer
+
+module vmul_sync (
+  input  logic clk,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Capture and settle
+  always_ff @(posedge clk) begin
+    stage1 <= async_in;
+    stage2 <= stage1;
+  end
+
+  assign sync_out = stage2;
+
+endmodule
