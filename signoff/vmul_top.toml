@@ -1,0 +1,2 @@
+include = "signoff/vmul_top.limits.toml"
+design = "design.json"
