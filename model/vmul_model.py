@@ -190,6 +190,8 @@ def is_illegal(op):
 # Lane arithmetic
 
 def lane_operation(fmt, dot, sgn, hi, addend, a, b, c, entry=0):
+    if dot and fmt in (FMT_64, FMT_32):
+        raise ValueError("dot is defined for fmt 16 and 8 only")
     element = ELEMENT_BITS[fmt]
     width = result_width(fmt, dot)
     terms = width // element
@@ -258,13 +260,15 @@ def tile_execute(state, control, in_a, in_b, in_c):
     a = tile_operand(state, control.sel_a, in_a)
     b = tile_operand(state, control.sel_b, in_b)
     c = tile_operand(state, control.sel_c, in_c) if control.addend == ADDEND_C else 0
-    layout = op_layout(control.fmt, control.dot)
     uses_entry = control.addend == ADDEND_ENTRY
     writes = bool(control.wr)
 
-    # Refuse what the tile leaves undefined
+    # Refuse what the top never presents
+    if control.dot and control.fmt in (FMT_64, FMT_32):
+        return None
     if (uses_entry or writes) and control.idx >= ACC_ENTRIES:
         return None
+    layout = op_layout(control.fmt, control.dot)
     entry = state.entries[control.idx] if uses_entry else (layout, 0)
     if entry is None or entry[0] != layout or None in (a, b, c):
         if writes:
@@ -294,9 +298,10 @@ def tile_cycle(state, rst_n, in_valid=0, in_ctrl=0, in_a=0, in_b=0, in_c=0):
             state.results[presented + TILE_LATENCY] = None
         state.entries = [None] * ACC_ENTRIES
 
-    # Register the reset and advance
+    # Register the reset, forget what R10 has passed and advance
     state.reset_released = bool(rst_n)
-    state.results.pop(now - SEL_R10 + 1, None)
+    for cycle in [cycle for cycle in state.results if cycle < now - SEL_R10]:
+        del state.results[cycle]
     state.cycle += 1
     return out_res
 

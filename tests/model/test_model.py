@@ -153,6 +153,18 @@ def check_accumulated_dot(m):
     assert outputs[6:] == [3, 73, 0, 0xFFFFFFFF_00020049]
 
 
+def check_lane_step(m):
+    # Write S per element into the entry in its layout, then read it back
+    entries = [5, 6, 7, 8]
+    control = m.TileControl(m.FMT_32, 0, 1, 1, m.ADDEND_C, wr=1, idx=2)
+    result, entries = m.lane_step(control, entries, 0xFFFFFFFF_00000003, 0x00000002_00000003, 0x00000001_00000001)
+    assert result == 0x00000000_00000001
+    assert entries == [5, 6, (0x00000000_FFFFFFFE << 64) | 0x00000001_00000009, 8]
+    control = m.TileControl(m.FMT_32, 0, 1, 0, m.ADDEND_ENTRY, idx=2)
+    result, after = m.lane_step(control, entries, 0, 0, M64)
+    assert (result, after) == (0xFFFFFFFE_00000009, entries)
+
+
 # Known answers: tile timing
 
 def check_tile_timing(m):
@@ -195,6 +207,21 @@ def check_tile_reset(m):
     assert results[2:7] == [None] * 5
     assert results[7] == 7
     assert results[8] is None
+
+
+def check_tile_undefined(m):
+    # Leave undefined what the top never presents: no result is invented
+    state = tile_after_reset(m)
+    outputs = [
+        present(m, state, m.TileControl(m.FMT_32, 1), 1, 1, 1),
+        present(m, state, m.TileControl(m.FMT_16, addend=m.ADDEND_ENTRY, idx=1), 1, 1, 1),
+        present(m, state, m.TileControl(m.FMT_32, wr=1, idx=1), 1, 1, 1),
+        present(m, state, m.TileControl(m.FMT_16, addend=m.ADDEND_ENTRY, idx=1), 1, 1, 1),
+        present(m, state, m.TileControl(m.FMT_8, 1, addend=m.ADDEND_ENTRY, idx=1), 1, 1, 1),
+        present(m, state, m.TileControl(m.FMT_64, wr=1, idx=4), 1, 1, 1),
+    ]
+    outputs += [m.tile_cycle(state, 1) for _ in range(6)]
+    assert outputs[6:] == [None, None, 2, None, 3, None]
 
 
 # Known answers: cluster
@@ -347,6 +374,7 @@ def check_status(m):
 
 CHECKS = {
     "review_carry": check_review_carry,
+    "lane_step": check_lane_step,
     "one_lane_mac": check_one_lane_mac,
     "four_lane_low": check_four_lane_low,
     "four_lane_high": check_four_lane_high,
@@ -355,6 +383,7 @@ CHECKS = {
     "tile_timing": check_tile_timing,
     "tile_select": check_tile_select,
     "tile_reset": check_tile_reset,
+    "tile_undefined": check_tile_undefined,
     "distances": check_distances,
     "review_idle_distance": check_review_idle_distance,
     "fwd_en": check_fwd_en,
@@ -375,21 +404,25 @@ def test_known_answer(name):
 
 FAULTS = {
     "review_carry": ("packed_high = hi and not dot and fmt != FMT_64", "packed_high = hi and not dot"),
+    "lane_step": ("entries[control.idx] = total", "entries[control.idx] = result"),
     "one_lane_mac": ("ext(slice_of(b, j, element), element, sgn)", "slice_of(b, j, element)"),
-    "four_lane_low": ("result |= half << (group * width)", "result |= half << ((LANE_BITS // width - 1 - group) * width)"),
+    "four_lane_low": ("result |= half << (group * width)",
+                      "result |= half << ((LANE_BITS // width - 1 - group) * width)"),
     "four_lane_high": ("packed_high = hi and not dot and fmt != FMT_64", "packed_high = False"),
-    "dot_product": ("for j in range(group * terms, (group + 1) * terms)", "for j in range(group * terms, group * terms + 2)"),
+    "dot_product": ("for j in range(group * terms, (group + 1) * terms)",
+                    "for j in range(group * terms, group * terms + 2)"),
     "accumulated_dot": ("total |= element_sum << (group * 2 * width)", "total |= half << (group * 2 * width)"),
     "tile_timing": ("state.results[now + TILE_LATENCY] =", "state.results[now + TILE_LATENCY + 1] ="),
     "tile_select": ("state.results.get(state.cycle + 2 - select)", "state.results.get(state.cycle + 1 - select)"),
     "tile_reset": ("for presented in range(now - 4, now):", "for presented in range(now - 3, now):"),
+    "tile_undefined": ("if entry is None or entry[0] != layout or", "if entry is None or"),
     "distances": ("state.history = [producer] + state.history[:-1]",
                   "state.history = [producer] + state.history[:-1] if producer else state.history"),
     "review_idle_distance": ("state.history = [producer] + state.history[:-1]",
                              "state.history = [producer] + state.history[:-1] if producer else state.history"),
     "fwd_en": ("enabled = source in sources and (fwd_en >> source) & 1", "enabled = source in sources"),
     "reduction": ("if distance < BYPASS_FIRST or producer.red:", "if distance < BYPASS_FIRST:"),
-    "illegal": ("if op.dot and op.fmt in (FMT_64, FMT_32):", "if op.dot and op.fmt == FMT_64:"),
+    "illegal": ("if op.reserved:", "if op.reserved and not op.wr:"),
     "layout_mismatch": ("[2 * result_width(fmt, dot)]", "[2 * ELEMENT_BITS[fmt]]"),
     "reset_mid_traffic": ("if iss_valid and rst_n and all(state.rst_n_history):",
                           "if iss_valid and rst_n and all(state.rst_n_history[1:]):"),
