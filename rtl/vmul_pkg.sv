@@ -105,4 +105,53 @@ package vmul_pkg;
     return layout;
   endfunction
 
+  // Multiplier array
+  localparam int BOOTH_DIGITS = LANE_BITS / 2;
+  localparam int GROUP_DIGITS = 4;
+  localparam int TREE_DIGITS = BOOTH_DIGITS / 2;
+  localparam int EXTRA_ROWS = 4;
+  localparam int PP_ROWS = TREE_DIGITS + EXTRA_ROWS;
+  localparam int TREE_LEVELS = 4;
+
+  // First column of every element field of a layout
+  function automatic logic [SUM_BITS-1:0] field_starts(layout_t layout);
+    logic [SUM_BITS-1:0] starts;
+    for (int c = 0; c < SUM_BITS; c++) begin
+      case (layout)
+        LAYOUT_L128: starts[c] = (c == 0);
+        LAYOUT_L64: starts[c] = (c % 64 == 0);
+        LAYOUT_L32: starts[c] = (c % 32 == 0);
+        default: starts[c] = (c % 16 == 0);
+      endcase
+    end
+    return starts;
+  endfunction
+
+  // Carry-save adder over rows, carries into a field start dropped
+  function automatic logic [2*SUM_BITS-1:0] csa(
+    logic [SUM_BITS-1:0] x,
+    logic [SUM_BITS-1:0] y,
+    logic [SUM_BITS-1:0] z,
+    logic [SUM_BITS-1:0] starts
+  );
+    logic [SUM_BITS-1:0] sum;
+    logic [SUM_BITS-1:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    carry = carry & ~starts;
+    return {carry, sum};
+  endfunction
+
+  // Rows left after some levels of 3:2 compression
+  function automatic int rows_after(int rows, int levels);
+    int count;
+    count = rows;
+    for (int l = 0; l < levels; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  localparam int TREE_ROWS = rows_after(PP_ROWS, TREE_LEVELS);
+
 endpackage

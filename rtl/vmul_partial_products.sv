@@ -1,0 +1,207 @@
+// Partial products
+
+module vmul_partial_products
+  import vmul_pkg::*;
+(
+  input  logic [LANE_BITS-1:0]             a,
+  input  logic [BOOTH_DIGITS-1:0]          digit_one,
+  input  logic [BOOTH_DIGITS-1:0]          digit_two,
+  input  logic [BOOTH_DIGITS-1:0]          digit_neg,
+  input  logic [7:0]                       correction,
+  input  fmt_t                             fmt,
+  input  logic                             dot,
+  input  logic                             sgn,
+  output logic [PP_ROWS-1:0][SUM_BITS-1:0] rows_low,
+  output logic [PP_ROWS-1:0][SUM_BITS-1:0] rows_high
+);
+
+  localparam int GROUPS = BOOTH_DIGITS / GROUP_DIGITS;
+
+  logic dot16;
+  logic dot8;
+  logic [BOOTH_DIGITS-1:0] element_first;
+  logic [BOOTH_DIGITS-1:0] neg_below;
+  logic [GROUPS-1:0][SUM_BITS-1:0] multiplicand;
+  logic [GROUPS-1:0][SUM_BITS-1:0] window;
+  logic [GROUPS-1:0][SUM_BITS-1:0] sign_column;
+  logic [GROUPS-1:0][SUM_BITS-1:0] first_column;
+  logic [1:0][TREE_DIGITS-1:0][SUM_BITS-1:0] booth_rows;
+  logic [1:0][EXTRA_ROWS-1:0][SUM_BITS-1:0] extra_rows;
+
+  // Element bits at a column, sign-extended by two bits
+  function automatic logic [SUM_BITS-1:0] place(
+    logic [LANE_BITS-1:0] value,
+    logic extend,
+    int lsb,
+    int width,
+    int base
+  );
+    logic [SUM_BITS-1:0] row;
+    logic top;
+    row = '0;
+    for (int n = 0; n < LANE_BITS; n++) begin
+      if (n < width) row[base+n] = value[lsb+n];
+    end
+    top = extend & value[lsb+width-1];
+    row[base+width] = top;
+    row[base+width+1] = top;
+    return row;
+  endfunction
+
+  // Columns from base up to the sign column of a Booth row
+  function automatic logic [SUM_BITS-1:0] span(int base, int width);
+    logic [SUM_BITS-1:0] row;
+    row = '0;
+    for (int n = 0; n < SUM_BITS; n++) begin
+      if (n >= base && n <= base + width + 1) row[n] = 1'b1;
+    end
+    return row;
+  endfunction
+
+  // Unsigned correction and the negation bit of an element's last digit
+  function automatic logic [SUM_BITS-1:0] extra_row(
+    logic [LANE_BITS-1:0] value,
+    logic add,
+    logic last_neg,
+    int lsb,
+    int width,
+    int base
+  );
+    logic [SUM_BITS-1:0] row;
+    row = '0;
+    for (int n = 0; n < LANE_BITS; n++) begin
+      if (n < width) row[base+width+n] = add & value[lsb+n];
+    end
+    row[base+width-2] = last_neg;
+    return row;
+  endfunction
+
+  assign dot16 = dot & (fmt == FMT_16);
+  assign dot8 = dot & (fmt == FMT_8);
+  assign neg_below = {digit_neg[BOOTH_DIGITS-2:0], 1'b0};
+
+  // Mark the first digit of each element
+  always_comb begin
+    for (int k = 0; k < BOOTH_DIGITS; k++) begin
+      case (fmt)
+        FMT_64: element_first[k] = (k == 0);
+        FMT_32: element_first[k] = (k % 16 == 0);
+        FMT_16: element_first[k] = (k % 8 == 0);
+        default: element_first[k] = (k % 4 == 0);
+      endcase
+    end
+  end
+
+  // Place each group's multiplicand at the column of its first digit.
+  // Dot products put the products of a group at the same columns.
+  always_comb begin
+    for (int m = 0; m < GROUPS; m++) begin
+      if (dot16) begin
+        multiplicand[m] = place(a, sgn, 16 * (m / 2), 16, 8 * (m % 2));
+        window[m] = span(8 * (m % 2), 16);
+        sign_column[m] = SUM_BITS'(1) << (8 * (m % 2) + 17);
+        first_column[m] = SUM_BITS'(1) << (8 * (m % 2));
+      end else if (dot8) begin
+        multiplicand[m] = place(a, sgn, 8 * m, 8, 64 * (m / 4));
+        window[m] = span(64 * (m / 4), 8);
+        sign_column[m] = SUM_BITS'(1) << (64 * (m / 4) + 9);
+        first_column[m] = SUM_BITS'(1) << (64 * (m / 4));
+      end else begin
+        case (fmt)
+          FMT_64: begin
+            multiplicand[m] = place(a, sgn, 0, 64, 8 * m);
+            window[m] = span(8 * m, 64);
+            sign_column[m] = SUM_BITS'(1) << (8 * m + 65);
+            first_column[m] = SUM_BITS'(1) << (8 * m);
+          end
+          FMT_32: begin
+            multiplicand[m] = place(a, sgn, 32 * (m / 4), 32, 8 * m + 32 * (m / 4));
+            window[m] = span(8 * m + 32 * (m / 4), 32);
+            sign_column[m] = SUM_BITS'(1) << (8 * m + 32 * (m / 4) + 33);
+            first_column[m] = SUM_BITS'(1) << (8 * m + 32 * (m / 4));
+          end
+          FMT_16: begin
+            multiplicand[m] = place(a, sgn, 16 * (m / 2), 16, 8 * m + 16 * (m / 2));
+            window[m] = span(8 * m + 16 * (m / 2), 16);
+            sign_column[m] = SUM_BITS'(1) << (8 * m + 16 * (m / 2) + 17);
+            first_column[m] = SUM_BITS'(1) << (8 * m + 16 * (m / 2));
+          end
+          default: begin
+            multiplicand[m] = place(a, sgn, 8 * m, 8, 16 * m);
+            window[m] = span(16 * m, 8);
+            sign_column[m] = SUM_BITS'(1) << (16 * m + 9);
+            first_column[m] = SUM_BITS'(1) << (16 * m);
+          end
+        endcase
+      end
+    end
+  end
+
+  // Select, negate and window each Booth row.
+  // The sign bit is inverted here and the per-mode constant at the merge
+  // completes the sign extension. The negation bit of the digit below sits
+  // two columns under the row, where the row itself is empty.
+  always_comb begin
+    for (int k = 0; k < BOOTH_DIGITS; k++) begin
+      logic [SUM_BITS-1:0] one_row;
+      logic [SUM_BITS-1:0] two_row;
+      logic [SUM_BITS-1:0] select;
+      logic [SUM_BITS-1:0] row;
+      one_row = multiplicand[k/4] << (2 * (k % 4));
+      two_row = multiplicand[k/4] << (2 * (k % 4) + 1);
+      select = ({SUM_BITS{digit_one[k]}} & one_row) | ({SUM_BITS{digit_two[k]}} & two_row);
+      row = select ^ {SUM_BITS{digit_neg[k]}} ^ (sign_column[k/4] << (2 * (k % 4)));
+      row = row & (window[k/4] << (2 * (k % 4)));
+      row = row | ({SUM_BITS{neg_below[k] & ~element_first[k]}} & ((first_column[k/4] << (2 * (k % 4))) >> 2));
+      booth_rows[k/TREE_DIGITS][k%TREE_DIGITS] = row;
+    end
+  end
+
+  // Build the extra rows of every element
+  always_comb begin
+    extra_rows = '0;
+    if (dot16) begin
+      for (int i = 0; i < 4; i++) begin
+        extra_rows[i/2][i%2] = extra_row(a, correction[2*i+1], digit_neg[8*i+7], 16 * i, 16, 0);
+      end
+    end else if (dot8) begin
+      for (int i = 0; i < 8; i++) begin
+        extra_rows[i/4][i%4] = extra_row(a, correction[i], digit_neg[4*i+3], 8 * i, 8, 64 * (i / 4));
+      end
+    end else begin
+      case (fmt)
+        FMT_64: begin
+          extra_rows[1][0] = extra_row(a, correction[7], digit_neg[31], 0, 64, 0);
+        end
+        FMT_32: begin
+          for (int i = 0; i < 2; i++) begin
+            extra_rows[i][0] = extra_row(a, correction[4*i+3], digit_neg[16*i+15], 32 * i, 32, 64 * i);
+          end
+        end
+        FMT_16: begin
+          for (int i = 0; i < 4; i++) begin
+            extra_rows[i/2][0] = extra_rows[i/2][0] | extra_row(a, correction[2*i+1], digit_neg[8*i+7], 16 * i, 16, 32 * i);
+          end
+        end
+        default: begin
+          for (int i = 0; i < 8; i++) begin
+            extra_rows[i/4][0] = extra_rows[i/4][0] | extra_row(a, correction[i], digit_neg[4*i+3], 8 * i, 8, 16 * i);
+          end
+        end
+      endcase
+    end
+  end
+
+  // Hand each tree its digits and extra rows
+  always_comb begin
+    for (int t = 0; t < TREE_DIGITS; t++) begin
+      rows_low[t] = booth_rows[0][t];
+      rows_high[t] = booth_rows[1][t];
+    end
+    for (int e = 0; e < EXTRA_ROWS; e++) begin
+      rows_low[TREE_DIGITS+e] = extra_rows[0][e];
+      rows_high[TREE_DIGITS+e] = extra_rows[1][e];
+    end
+  end
+
+endmodule

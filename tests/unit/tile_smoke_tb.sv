@@ -1,0 +1,360 @@
+// Lane tile smoke test
+
+module tile_smoke_tb;
+  import vmul_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LATENCY = 6;
+  localparam int MAX_CYCLES = 40000;
+
+  logic clk;
+  logic rst_n;
+  logic cg_force;
+  logic in_valid;
+  tile_ctrl_t in_ctrl;
+  logic [LANE_BITS-1:0] in_a;
+  logic [LANE_BITS-1:0] in_b;
+  logic [LANE_BITS-1:0] in_c;
+  logic [LANE_BITS-1:0] out_res;
+  logic scan_en;
+  logic [TILE_SCAN_CHAINS-1:0] scan_in;
+  logic [TILE_SCAN_CHAINS-1:0] scan_out;
+
+  vmul_tile dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cg_force(cg_force),
+    .in_valid(in_valid),
+    .in_ctrl(in_ctrl),
+    .in_a(in_a),
+    .in_b(in_b),
+    .in_c(in_c),
+    .out_res(out_res),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Reference state
+  int cycle;
+  int checks;
+  int errors;
+  int issued;
+  logic expected_valid [MAX_CYCLES];
+  logic [LANE_BITS-1:0] expected [MAX_CYCLES];
+  logic [SUM_BITS-1:0] entry [ACC_ENTRIES];
+  layout_t entry_layout [ACC_ENTRIES];
+  logic entry_written [ACC_ENTRIES];
+  int mode_count [6];
+
+  initial begin
+    clk = 1'b0;
+    forever #0.5 clk = ~clk;
+  end
+
+  // Sign- or zero-extend the low bits of a value
+  function automatic logic [SUM_BITS-1:0] ext(logic [SUM_BITS-1:0] value, int width, logic sgn);
+    logic [SUM_BITS-1:0] mask;
+    mask = (SUM_BITS'(1) << width) - 1;
+    value = value & mask;
+    if (sgn && value[width-1]) value = value | ~mask;
+    return value;
+  endfunction
+
+  // Compute the sums of one operation from the Operations rules
+  function automatic logic [SUM_BITS-1:0] reference_sum(
+    tile_ctrl_t ctrl,
+    logic [LANE_BITS-1:0] a,
+    logic [LANE_BITS-1:0] b,
+    logic [LANE_BITS-1:0] c,
+    logic [SUM_BITS-1:0] acc
+  );
+    int width;
+    logic [SUM_BITS-1:0] total;
+    logic [SUM_BITS-1:0] product;
+    logic [SUM_BITS-1:0] addend;
+    logic [SUM_BITS-1:0] field;
+    logic [SUM_BITS-1:0] mask;
+    width = 64 >> ctrl.fmt;
+    total = '0;
+    if (ctrl.dot && ctrl.fmt == FMT_16) begin
+      field = '0;
+      for (int j = 0; j < 4; j++) begin
+        field = field + ext(a >> (16 * j), 16, ctrl.sgn) * ext(b >> (16 * j), 16, ctrl.sgn);
+      end
+      case (ctrl.addend)
+        ADDEND_C: addend = ext(c, 64, ctrl.sgn);
+        ADDEND_ENTRY: addend = acc;
+        default: addend = '0;
+      endcase
+      total = field + addend;
+    end else if (ctrl.dot && ctrl.fmt == FMT_8) begin
+      mask = (SUM_BITS'(1) << 64) - 1;
+      for (int g = 0; g < 2; g++) begin
+        field = '0;
+        for (int j = 4 * g; j < 4 * g + 4; j++) begin
+          field = field + ext(a >> (8 * j), 8, ctrl.sgn) * ext(b >> (8 * j), 8, ctrl.sgn);
+        end
+        case (ctrl.addend)
+          ADDEND_C: addend = ext(c >> (32 * g), 32, ctrl.sgn);
+          ADDEND_ENTRY: addend = acc >> (64 * g);
+          default: addend = '0;
+        endcase
+        total = total | (((field + addend) & mask) << (64 * g));
+      end
+    end else begin
+      mask = (width == 64) ? '1 : (SUM_BITS'(1) << (2 * width)) - 1;
+      for (int i = 0; i < 64 / width; i++) begin
+        product = ext(a >> (i * width), width, ctrl.sgn) * ext(b >> (i * width), width, ctrl.sgn);
+        case (ctrl.addend)
+          ADDEND_C: begin
+            if (ctrl.hi && width != 64) begin
+              addend = ext(c >> (i * width), width, 1'b0) << width;
+            end else begin
+              addend = ext(c >> (i * width), width, ctrl.sgn);
+            end
+          end
+          ADDEND_ENTRY: addend = acc >> (2 * i * width);
+          default: addend = '0;
+        endcase
+        total = total | (((product + addend) & mask) << (2 * i * width));
+      end
+    end
+    return total;
+  endfunction
+
+  // Take the low or high half of every element's sum
+  function automatic logic [LANE_BITS-1:0] reference_result(logic [SUM_BITS-1:0] total, layout_t layout, logic hi);
+    int width;
+    logic [LANE_BITS-1:0] part;
+    logic [LANE_BITS-1:0] result;
+    width = 64 >> layout;
+    if (width == 64) return hi ? total[127:64] : total[63:0];
+    result = '0;
+    for (int i = 0; i < 64 / width; i++) begin
+      part = LANE_BITS'(total >> (2 * i * width + (hi ? width : 0)));
+      part = part & ((LANE_BITS'(1) << width) - 1);
+      result = result | (part << (i * width));
+    end
+    return result;
+  endfunction
+
+  // Draw an operand, biased towards extreme elements
+  function automatic logic [LANE_BITS-1:0] draw_operand();
+    logic [LANE_BITS-1:0] value;
+    case ($urandom_range(0, 9))
+      0: value = '0;
+      1: value = '1;
+      2: value = 64'h8080_8080_8080_8080 << $urandom_range(0, 7);
+      3: value = {8{8'h7f}};
+      4: value = {$urandom, $urandom} & {8{8'h81}};
+      5: value = {32{2'b10}};
+      default: value = {$urandom, $urandom};
+    endcase
+    return value;
+  endfunction
+
+  // Draw a legal control word, with an entry addend only where the entry matches
+  function automatic tile_ctrl_t draw_ctrl(int cycle_now, int mode_choice, int acc_choice);
+    tile_ctrl_t ctrl;
+    int mode;
+    int distance;
+    mode = (mode_choice >= 0) ? mode_choice : $urandom_range(0, 5);
+    case (mode)
+      0: begin ctrl.fmt = FMT_64; ctrl.dot = 1'b0; end
+      1: begin ctrl.fmt = FMT_32; ctrl.dot = 1'b0; end
+      2: begin ctrl.fmt = FMT_16; ctrl.dot = 1'b0; end
+      3: begin ctrl.fmt = FMT_8; ctrl.dot = 1'b0; end
+      4: begin ctrl.fmt = FMT_16; ctrl.dot = 1'b1; end
+      default: begin ctrl.fmt = FMT_8; ctrl.dot = 1'b1; end
+    endcase
+    ctrl.sgn = 1'($urandom);
+    ctrl.hi = 1'($urandom);
+    ctrl.wr = 1'($urandom);
+    ctrl.idx = IDX_BITS'($urandom_range(0, ACC_ENTRIES - 1));
+    if (acc_choice >= 0) begin
+      ctrl.idx = IDX_BITS'(acc_choice);
+      ctrl.wr = 1'b1;
+    end
+    case ($urandom_range(0, 3))
+      0: ctrl.addend = addend_t'(2'd2);
+      1: ctrl.addend = addend_t'(2'd3);
+      default: ctrl.addend = ADDEND_C;
+    endcase
+    if (entry_written[ctrl.idx] && entry_layout[ctrl.idx] == op_layout(ctrl.fmt, ctrl.dot) && ($urandom_range(0, 1) == 1 || acc_choice >= 0)) begin
+      ctrl.addend = ADDEND_ENTRY;
+    end
+    ctrl.sel_a = 3'($urandom_range(0, 7));
+    ctrl.sel_b = 3'($urandom_range(0, 7));
+    ctrl.sel_c = 3'($urandom_range(0, 7));
+    if (ctrl.sel_a >= 1 && ctrl.sel_a <= 5) begin
+      distance = int'(ctrl.sel_a) + 4;
+      if (cycle_now < distance || !expected_valid[cycle_now - distance]) ctrl.sel_a = 3'd0;
+    end
+    if (ctrl.sel_b >= 1 && ctrl.sel_b <= 5) begin
+      distance = int'(ctrl.sel_b) + 4;
+      if (cycle_now < distance || !expected_valid[cycle_now - distance]) ctrl.sel_b = 3'd6;
+    end
+    if (ctrl.sel_c >= 1 && ctrl.sel_c <= 5) begin
+      distance = int'(ctrl.sel_c) + 4;
+      if (cycle_now < distance || !expected_valid[cycle_now - distance]) ctrl.sel_c = 3'd7;
+    end
+    return ctrl;
+  endfunction
+
+  // Operand as the tile sees it after the bypass select
+  function automatic logic [LANE_BITS-1:0] bypassed(logic [2:0] sel, logic [LANE_BITS-1:0] port, int cycle_now);
+    if (sel >= 1 && sel <= 5) return expected[cycle_now - 4 - int'(sel)];
+    return port;
+  endfunction
+
+  // Present one operation, or an idle cycle, and check the one six cycles back
+  task automatic step(logic valid, int mode_choice, int acc_choice, logic [LANE_BITS-1:0] a, logic [LANE_BITS-1:0] b, logic [LANE_BITS-1:0] c, logic use_given);
+    tile_ctrl_t ctrl;
+    logic [LANE_BITS-1:0] op_a;
+    logic [LANE_BITS-1:0] op_b;
+    logic [LANE_BITS-1:0] op_c;
+    logic [SUM_BITS-1:0] total;
+    layout_t layout;
+    @(negedge clk);
+    if (cycle >= LATENCY && expected_valid[cycle - LATENCY]) begin
+      checks++;
+      if (out_res !== expected[cycle - LATENCY]) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("tile smoke: MISMATCH cycle %0d got %h expected %h", cycle - LATENCY, out_res, expected[cycle - LATENCY]);
+        end
+      end
+    end
+    in_valid = valid;
+    expected_valid[cycle] = 1'b0;
+    if (valid) begin
+      ctrl = draw_ctrl(cycle, mode_choice, acc_choice);
+      if (use_given) begin
+        in_a = a;
+        in_b = b;
+        in_c = c;
+      end else begin
+        in_a = draw_operand();
+        in_b = draw_operand();
+        in_c = draw_operand();
+      end
+      in_ctrl = ctrl;
+      op_a = bypassed(ctrl.sel_a, in_a, cycle);
+      op_b = bypassed(ctrl.sel_b, in_b, cycle);
+      op_c = bypassed(ctrl.sel_c, in_c, cycle);
+      layout = op_layout(ctrl.fmt, ctrl.dot);
+      total = reference_sum(ctrl, op_a, op_b, op_c, entry[ctrl.idx]);
+      expected[cycle] = reference_result(total, layout, ctrl.hi);
+      expected_valid[cycle] = 1'b1;
+      if (ctrl.wr) begin
+        entry[ctrl.idx] = total;
+        entry_layout[ctrl.idx] = layout;
+        entry_written[ctrl.idx] = 1'b1;
+      end
+      mode_count[ctrl.dot ? 4 + int'(ctrl.fmt == FMT_8) : int'(ctrl.fmt)]++;
+      issued++;
+    end else begin
+      in_ctrl = tile_ctrl_t'($urandom);
+      in_a = {$urandom, $urandom};
+      in_b = {$urandom, $urandom};
+      in_c = {$urandom, $urandom};
+    end
+    cycle++;
+  endtask
+
+  task automatic reset_tile(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    in_valid = 1'b1;
+    repeat (cycles) step(1'b0, -1, -1, '0, '0, '0, 1'b0);
+    rst_n = 1'b1;
+    step(1'b0, -1, -1, '0, '0, '0, 1'b0);
+    for (int e = 0; e < ACC_ENTRIES; e++) entry_written[e] = 1'b0;
+  endtask
+
+  task automatic report(string phase);
+    $display("tile smoke: %-14s cycle %6d, %6d issued, %6d checked, %0d errors", phase, cycle, issued, checks, errors);
+  endtask
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("tile smoke: seed %0d, %0d entries", seed, ACC_ENTRIES);
+    cycle = 0;
+    checks = 0;
+    errors = 0;
+    issued = 0;
+    rst_n = 1'b0;
+    cg_force = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    in_valid = 1'b0;
+    in_ctrl = '0;
+    in_a = '0;
+    in_b = '0;
+    in_c = '0;
+    for (int k = 0; k < MAX_CYCLES; k++) expected_valid[k] = 1'b0;
+    for (int e = 0; e < ACC_ENTRIES; e++) begin
+      entry[e] = '0;
+      entry_layout[e] = LAYOUT_L128;
+      entry_written[e] = 1'b0;
+    end
+
+    // Reset
+    reset_tile(4);
+    report("reset");
+
+    // Run random operations with idle cycles
+    repeat (6000) step($urandom_range(0, 4) != 0, -1, -1, '0, '0, '0, 1'b0);
+    report("random");
+
+    // Run back-to-back accumulate chains in every mode
+    for (int mode = 0; mode < 6; mode++) begin
+      for (int e = 0; e < ACC_ENTRIES; e++) begin
+        step(1'b1, mode, e, '0, '0, '0, 1'b0);
+        repeat (40) step(1'b1, mode, e, '0, '0, '0, 1'b0);
+      end
+    end
+    report("chains");
+
+    // Hold every clock gate open
+    cg_force = 1'b1;
+    repeat (1500) step($urandom_range(0, 2) != 0, -1, -1, '0, '0, '0, 1'b0);
+    cg_force = 1'b0;
+    report("forced gates");
+
+    // Reset in the middle of traffic
+    repeat (20) step(1'b1, -1, -1, '0, '0, '0, 1'b0);
+    for (int k = cycle - LATENCY; k < cycle; k++) expected_valid[k] = 1'b0;
+    reset_tile(2);
+    repeat (1500) step($urandom_range(0, 3) != 0, -1, -1, '0, '0, '0, 1'b0);
+    report("after reset");
+
+    // Drive signed 64x64 accumulates with alternating Booth digits
+    for (int n = 0; n < 200; n++) begin
+      step(1'b1, 0, 0, {32{2'b10}} ^ {64{n[0]}}, {32{2'b01}} ^ {64{n[0]}}, '1, 1'b1);
+    end
+    report("alternating");
+
+    repeat (LATENCY + 1) step(1'b0, -1, -1, '0, '0, '0, 1'b0);
+    report("drain");
+    for (int m = 0; m < 6; m++) $display("tile smoke: mode %0d issued %0d", m, mode_count[m]);
+    if (errors != 0 || checks < 8000) begin
+      $fatal(1, "tile smoke: FAIL, %0d errors in %0d checks", errors, checks);
+    end
+    $display("tile smoke: PASS, %0d checks", checks);
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #(MAX_CYCLES * 1.0 - 10);
+    $fatal(1, "tile smoke: FAIL, watchdog expired");
+  end
+
+endmodule
