@@ -1,0 +1,114 @@
+# Cluster top constraints
+
+source /opt/signoff/sdc.tcl
+
+# Pick the mode
+# The layout flow runs with SDC_MODE=flow, which times like func but
+# leaves scan_en free, so that hold repair also sees the shift paths.
+set sdc_mode func
+if {[info exists ::env(SDC_MODE)]} {
+  set sdc_mode $::env(SDC_MODE)
+} elseif {[info exists SDC_MODE]} {
+  set sdc_mode $SDC_MODE
+}
+if {$sdc_mode ni {func shift flow}} {
+  error "vmul_top.sdc: unknown mode $sdc_mode"
+}
+
+# Core clock
+if {$sdc_mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 943
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB clock
+set pclk_period 10000
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 28 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Scan enable, held in each sign-off mode
+# scan_en is 0 in functional operation and 1 while chains shift.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Core-side references
+set core_side [at_mean_arrival clk]
+set apb_side [at_mean_arrival pclk]
+
+# Core reset
+set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] [get_ports rst_n]
+set_input_delay {*}$core_side -min 0 [get_ports rst_n]
+
+# Operand buses
+set_input_delay {*}$core_side -max 515 [get_ports {opnd_a[*] opnd_b[*] opnd_c[*]}]
+set_input_delay {*}$core_side -min 0 [get_ports {opnd_a[*] opnd_b[*] opnd_c[*]}]
+
+# Issue
+set_input_delay {*}$core_side -max 380 [get_ports {iss_valid iss_op[*] iss_fwd_en[*]}]
+set_input_delay {*}$core_side -min 0 [get_ports {iss_valid iss_op[*] iss_fwd_en[*]}]
+
+# Writeback
+set_output_delay {*}$core_side -max 425 [get_ports {wb_valid wb_tag[*] wb_err wb_data[*]}]
+set_output_delay {*}$core_side -min 0 [get_ports {wb_valid wb_tag[*] wb_err wb_data[*]}]
+
+# APB and its reset
+set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_side -max 5000 $apb_inputs
+set_input_delay {*}$apb_side -min 0 $apb_inputs
+set_output_delay {*}$apb_side -max 5000 $apb_outputs
+set_output_delay {*}$apb_side -min 0 $apb_outputs
+
+# Scan ports
+# Chain 4 runs on pclk and every other chain on clk. The ports get half
+# of their clock's period in every mode.
+set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$core_side -min 0 [get_ports scan_en]
+set clk_chains {0 1 2 3}
+for {set bit 5} {$bit < 37} {incr bit} {
+  lappend clk_chains $bit
+}
+set scan_clk_in [get_ports [lmap bit $clk_chains {string cat scan_in\[$bit\]}]]
+set scan_clk_out [get_ports [lmap bit $clk_chains {string cat scan_out\[$bit\]}]]
+set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] $scan_clk_in
+set_input_delay {*}$core_side -min 0 $scan_clk_in
+set_output_delay {*}$core_side -max [expr {0.5 * $clk_period}] $scan_clk_out
+set_output_delay {*}$core_side -min 0 $scan_clk_out
+set_input_delay {*}$apb_side -max [expr {0.5 * $pclk_period}] [get_ports {scan_in[4]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$apb_side -max [expr {0.5 * $pclk_period}] [get_ports {scan_out[4]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[4]}]
+
+# Crossings between clk and pclk
+# Every crossing path ends at a two-flop synchronizer or at a word that a
+# synchronized handshake holds still for two or more cycles of the
+# capturing clock. One clk period bounds the skew of such a word against
+# its qualifier in both directions.
+
+# Core to APB: status words, counters and acknowledges
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
+# Core to APB: unrelated edges, so hold has no meaning
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# APB to core: requests, clears and the clock-gate override
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
+# APB to core: unrelated edges, so hold has no meaning
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
