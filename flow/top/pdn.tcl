@@ -1,0 +1,71 @@
+# Cluster power grid
+
+# Join the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Find the first tile column
+# The M7 straps stand at fixed x in tile coordinates, so they are laid
+# out from the left edge of the tile columns.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tile_left {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vmul_tile"} {
+    lappend tile_left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  }
+}
+if {[llength $tile_left] != 8} {
+  error "pdn: expected eight placed tiles, found [llength $tile_left]"
+}
+set column_left [tcl::mathfunc::min {*}$tile_left]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+# Spine rails and straps
+# The spine alone has rows, so the rails, M5 and M6 stay there; M5 and M6
+# stop at the tiles' edges.
+define_pdn_grid -name cluster -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps between the tiles
+# Every other VDD and VSS pair of the tiles' pattern, continued across
+# the channels and the spine.
+set m7_pitch $::env(TOP_M7_PITCH)
+set m7_first $::env(TOP_M7_FIRST_VDD)
+set m7_gap [expr {$m7_pitch / 2 - 0.544}]
+set m7_offset [expr {fmod($column_left + $m7_first - $core_left, 2 * $m7_pitch)}]
+add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing $m7_gap -pitch [expr {2 * $m7_pitch}] \
+  -offset $m7_offset -starts_with POWER -extend_to_boundary
+
+# M8 and M9 straps over most of the die
+# Straps of 1.6 um at the least spacing of 1.0 um cover 62% of each layer.
+add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3 \
+  -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3 \
+  -starts_with POWER -extend_to_boundary
+
+# Vias
+# V6 wants 45 nm between cuts and V8 more than pdngen's arrays give.
+add_pdn_connect -grid cluster -layers {M1 M2}
+add_pdn_connect -grid cluster -layers {M2 M5}
+add_pdn_connect -grid cluster -layers {M5 M6}
+add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid cluster -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: M7 straps and vias down to their M6 pins
+# A tile's supply enters only where these straps cross its M6 straps, at
+# the same x in tile coordinates in every tile, because the column pitch
+# is a whole number of same-rail pitches and MX copies mirror only in y.
+# Over the tiles, which hold the trees, the M7 pitch is half that of the
+# channels.
+define_pdn_grid -name tiles -macro -cells vmul_tile -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing $m7_gap -pitch $m7_pitch \
+  -offset $m7_first -starts_with POWER
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
