@@ -32,10 +32,19 @@
       "tb/vmul_tile_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/tile_model.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modes",
+      "+test=dot",
+      "+test=bypass",
+      "+test=reset",
+      "+test=random +seed=1 +cg_force=toggle",
+      "+test=random +seed=2 +cg_force=1",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",
