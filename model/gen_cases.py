@@ -42,6 +42,7 @@ TILE_LINES = 600
 TOP_CYCLES = 400
 SEED = 20260
 MODES = ((FMT_64, 0), (FMT_32, 0), (FMT_16, 0), (FMT_8, 0), (FMT_16, 1), (FMT_8, 1))
+ZERO_CODES = (ADDEND_ZERO, 3)
 MODE_NAMES = {(FMT_64, 0): "64", (FMT_32, 0): "32", (FMT_16, 0): "16", (FMT_8, 0): "8",
               (FMT_16, 1): "dot16", (FMT_8, 1): "dot8"}
 
@@ -99,11 +100,11 @@ def tile_directed():
     for fmt, dot in MODES[1:]:
         element = ELEMENT_BITS[fmt]
         width = result_width(fmt, dot)
-        low_most_negative = repeat(1 << (element - 1), element)
+        element_most_negative = repeat(1 << (element - 1), element)
         for sgn in (1, 0):
             for hi in (0, 1):
                 control = TileControl(fmt, dot, sgn, hi)
-                cases.append((control, low_most_negative, low_most_negative, repeat(1 << (width - 1), width)))
+                cases.append((control, element_most_negative, element_most_negative, repeat(1 << (width - 1), width)))
                 cases.append((control, minus_one, minus_one, minus_one))
                 cases.append((control, minus_one, repeat(1, element), repeat(5, width)))
     return cases
@@ -116,7 +117,7 @@ def tile_sweep(rng):
         width = result_width(fmt, dot)
         for sgn in (0, 1):
             for hi in (0, 1):
-                for addend in (ADDEND_C,) * 6 + (ADDEND_ZERO, 3):
+                for addend in (ADDEND_C,) * 6 + ZERO_CODES:
                     control = TileControl(fmt, dot, sgn, hi, addend)
                     cases.append((control, operand(rng, element), operand(rng, element), operand(rng, width)))
     return cases
@@ -165,7 +166,7 @@ def tile_random(rng, count, layouts):
             addend = ADDEND_ENTRY
         else:
             fmt, dot = rng.choice(MODES)
-            addend = rng.choice((ADDEND_C, ADDEND_C, ADDEND_C, ADDEND_ZERO, 3))
+            addend = rng.choice((ADDEND_C,) * 3 + ZERO_CODES)
         wr = int(rng.random() < 0.4)
         if wr:
             layouts[idx] = op_layout(fmt, dot)
@@ -179,8 +180,8 @@ def tile_random(rng, count, layouts):
 def entry_layouts(cases):
     layouts = {}
     for control, *_ in cases:
-        if control.addend == ADDEND_ENTRY:
-            assert layouts.get(control.idx) == op_layout(control.fmt, control.dot)
+        if control.addend == ADDEND_ENTRY and layouts.get(control.idx) != op_layout(control.fmt, control.dot):
+            raise ValueError(f"entry {control.idx} is read before a write in its layout")
         if control.wr:
             layouts[control.idx] = op_layout(control.fmt, control.dot)
     return layouts
@@ -189,6 +190,8 @@ def entry_layouts(cases):
 def tile_cases(rng):
     cases = tile_directed() + tile_sweep(rng) + tile_chains(rng)
     cases += tile_random(rng, TILE_LINES - len(cases), entry_layouts(cases))
+
+    # Check that every entry is written before it is read
     entry_layouts(cases)
 
     # Run the tile back to back after a reset
@@ -201,7 +204,8 @@ def tile_cases(rng):
     for _ in range(TILE_LATENCY):
         outputs.append(tile_cycle(state, 1))
     results = outputs[TILE_LATENCY:]
-    assert None not in results
+    if None in results:
+        raise ValueError(f"tile operation {results.index(None)} has no defined result")
     return [(control, a, b, c, result) for (control, a, b, c), result in zip(cases, results)]
 
 
@@ -471,8 +475,9 @@ def top_cases(rng):
         top_distances_mixed(cycles, rng, source)
     top_distances_special(cycles, rng)
     print(f"  distances: {len(cycles)} cycles")
+    if len(cycles) > TOP_CYCLES:
+        raise ValueError(f"directed sections take {len(cycles)} cycles")
     top_random(cycles, rng, TOP_CYCLES - len(cycles))
-    assert len(cycles) == TOP_CYCLES
 
     # Run the cluster from reset; line 0 is the first cycle that accepts
     state = ClusterState()
@@ -483,7 +488,8 @@ def top_cases(rng):
     writebacks = []
     for valid, fwd_en, op, a, b, c in cycles:
         outputs = cluster_cycle(state, 1, valid, encode_op(op), fwd_en, a, b, c)
-        assert (outputs.issue is not None) == bool(valid)
+        if (outputs.issue is not None) != bool(valid):
+            raise ValueError(f"cycle {len(issues)} was not accepted as issued")
         issues.append(outputs.issue)
         writebacks.append(outputs.writeback)
     for _ in range(CLUSTER_LATENCY):

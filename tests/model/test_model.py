@@ -15,7 +15,6 @@ import gen_cases  # noqa: E402
 import vmul_model  # noqa: E402
 
 M64 = (1 << 64) - 1
-M128 = (1 << 128) - 1
 
 
 # Reference notation
@@ -39,47 +38,47 @@ def nth_slice(bits, index, value):
 
 # Drivers
 
-def run_lane(m, fmt, dot, sgn, hi, a, b, c):
-    return m.lane_operation(fmt, dot, sgn, hi, m.ADDEND_C, a, b, c)[0]
+def run_lane(model, fmt, dot, sgn, hi, a, b, c):
+    return model.lane_operation(fmt, dot, sgn, hi, model.ADDEND_C, a, b, c)[0]
 
 
-def tile_after_reset(m):
-    state = m.TileState()
-    m.tile_cycle(state, 0)
-    m.tile_cycle(state, 1)
+def tile_after_reset(model):
+    state = model.TileState()
+    model.tile_cycle(state, 0)
+    model.tile_cycle(state, 1)
     return state
 
 
-def present(m, state, control, a=0, b=0, c=0):
-    return m.tile_cycle(state, 1, 1, m.encode_control(control), a, b, c)
+def present(model, state, control, a=0, b=0, c=0):
+    return model.tile_cycle(state, 1, 1, model.encode_control(control), a, b, c)
 
 
-def cluster_after_reset(m):
-    state = m.ClusterState()
-    m.cluster_cycle(state, 0)
-    for _ in range(m.RESET_STAGES):
-        m.cluster_cycle(state, 1)
+def cluster_after_reset(model):
+    state = model.ClusterState()
+    model.cluster_cycle(state, 0)
+    for _ in range(model.RESET_STAGES):
+        model.cluster_cycle(state, 1)
     return state
 
 
-def run_cluster(m, state, cycles):
+def run_cluster(model, state, cycles):
     # Apply (op, a, b, c, fwd_en, rst_n) per cycle, None for idle; return writebacks by accept cycle
     first = state.cycle
     accepted = {}
     writebacks = {}
     trace = []
-    for cycle in list(cycles) + [None] * m.CLUSTER_LATENCY:
-        op, a, b, c, fwd_en, rst_n = cycle if cycle else (None, 0, 0, 0, 0b111, 1)
+    for step in list(cycles) + [None] * model.CLUSTER_LATENCY:
+        op, a, b, c, fwd_en, rst_n = step if step else (None, 0, 0, 0, 0b111, 1)
         now = state.cycle
-        word = m.encode_op(op) if op else 0
-        outputs = m.cluster_cycle(state, rst_n, int(op is not None), word, fwd_en, a, b, c)
+        word = model.encode_op(op) if op else 0
+        outputs = model.cluster_cycle(state, rst_n, int(op is not None), word, fwd_en, a, b, c)
         if outputs.issue:
             accepted[now] = outputs.issue
         if outputs.writeback.valid:
-            writebacks[now - m.CLUSTER_LATENCY] = outputs.writeback
+            writebacks[now - model.CLUSTER_LATENCY] = outputs.writeback
         trace.append(outputs)
     relative = {cycle - first: issue for cycle, issue in accepted.items()}
-    return relative, {cycle - first: wb for cycle, wb in writebacks.items()}, trace
+    return relative, {cycle - first: writeback for cycle, writeback in writebacks.items()}, trace
 
 
 def cycle(op, a=0, b=0, c=0, fwd_en=0b111, rst_n=1):
@@ -96,112 +95,114 @@ def per_lane(function):
 
 # Known answers: lanes
 
-def check_review_carry(m):
+def check_review_carry(model):
     for sgn, high in ((1, 0), (0, 1)):
-        assert run_lane(m, m.FMT_64, 0, sgn, 0, 1, M64, 2) == 1
-        assert run_lane(m, m.FMT_64, 0, sgn, 1, 1, M64, 2) == high
+        assert run_lane(model, model.FMT_64, 0, sgn, 0, 1, M64, 2) == 1
+        assert run_lane(model, model.FMT_64, 0, sgn, 1, 1, M64, 2) == high
 
 
-def check_one_lane_mac(m):
+def check_one_lane_mac(model):
     # Reference step 4: one-lane 64x64 multiply-add truncated at 128 bits
-    assert run_lane(m, m.FMT_64, 0, 1, 0, 1 << 63, 1 << 63, M64) == M64
-    assert run_lane(m, m.FMT_64, 0, 1, 1, 1 << 63, 1 << 63, M64) == 0x3FFF_FFFF_FFFF_FFFF
-    assert run_lane(m, m.FMT_64, 0, 0, 0, M64, M64, M64) == 0
-    assert run_lane(m, m.FMT_64, 0, 0, 1, M64, M64, M64) == M64
-    assert run_lane(m, m.FMT_64, 0, 1, 1, 1 << 63, M64, 0) == 0
+    assert run_lane(model, model.FMT_64, 0, 1, 0, 1 << 63, 1 << 63, M64) == M64
+    assert run_lane(model, model.FMT_64, 0, 1, 1, 1 << 63, 1 << 63, M64) == 0x3FFF_FFFF_FFFF_FFFF
+    assert run_lane(model, model.FMT_64, 0, 0, 0, M64, M64, M64) == 0
+    assert run_lane(model, model.FMT_64, 0, 0, 1, M64, M64, M64) == M64
+    assert run_lane(model, model.FMT_64, 0, 1, 1, 1 << 63, M64, 0) == 0
 
 
-def check_four_lane_low(m):
+def check_four_lane_low(model):
     # Reference step 6: packed 32x32 low halves
     for sgn in (0, 1):
-        result = run_lane(m, m.FMT_32, 0, sgn, 0, 0x00010000_FFFFFFFF, 0x00010000_FFFFFFFF, 0xFFFFFFFF_00000001)
+        result = run_lane(model, model.FMT_32, 0, sgn, 0, 0x00010000_FFFFFFFF, 0x00010000_FFFFFFFF, 0xFFFFFFFF_00000001)
         assert result == 0xFFFFFFFF_00000002
 
 
-def check_four_lane_high(m):
+def check_four_lane_high(model):
     # Reference step 7: packed 32x32 high halves with C added to the high half
-    result = run_lane(m, m.FMT_32, 0, 1, 1, 0x80000000_FFFFFFFF, 0x80000000_00000001, 0x40000000_00000005)
+    result = run_lane(model, model.FMT_32, 0, 1, 1, 0x80000000_FFFFFFFF, 0x80000000_00000001, 0x40000000_00000005)
     assert result == 0x80000000_00000004
-    assert run_lane(m, m.FMT_16, 0, 1, 1, 0xFFFF, 0xFFFF, 0x0007) == 0x0007
-    assert run_lane(m, m.FMT_8, 0, 0, 1, 0xFF, 0xFF, 0x01) == 0xFF
+    assert run_lane(model, model.FMT_16, 0, 1, 1, 0xFFFF, 0xFFFF, 0x0007) == 0x0007
+    assert run_lane(model, model.FMT_8, 0, 0, 1, 0xFF, 0xFF, 0x01) == 0xFF
 
 
-def check_dot_product(m):
+def check_dot_product(model):
     # Reference step 5, restated as four 16x16 products summed into 128 bits
-    assert run_lane(m, m.FMT_16, 1, 1, 0, M64, 0x8000_8000_8000_8000, 0) == 0x20000
-    assert run_lane(m, m.FMT_16, 1, 1, 0, 0x8000_8000_8000_8000, 0x7FFF_7FFF_7FFF_7FFF, 0) == 0xFFFFFFFF_00020000
-    assert run_lane(m, m.FMT_16, 1, 1, 1, 0x8000_8000_8000_8000, 0x7FFF_7FFF_7FFF_7FFF, 0) == M64
-    assert run_lane(m, m.FMT_16, 1, 0, 1, M64, M64, M64) == 1
-    assert run_lane(m, m.FMT_8, 1, 1, 0, 0x80808080_01020304, 0x80808080_05060708, 0) == 0x00010000_00000046
-    assert run_lane(m, m.FMT_8, 1, 0, 1, M64, M64, M64) == 0x00000001_00000001
+    assert run_lane(model, model.FMT_16, 1, 1, 0, M64, 0x8000_8000_8000_8000, 0) == 0x20000
+    most_negative = 0x8000_8000_8000_8000
+    most_positive = 0x7FFF_7FFF_7FFF_7FFF
+    assert run_lane(model, model.FMT_16, 1, 1, 0, most_negative, most_positive, 0) == 0xFFFFFFFF_00020000
+    assert run_lane(model, model.FMT_16, 1, 1, 1, most_negative, most_positive, 0) == M64
+    assert run_lane(model, model.FMT_16, 1, 0, 1, M64, M64, M64) == 1
+    assert run_lane(model, model.FMT_8, 1, 1, 0, 0x80808080_01020304, 0x80808080_05060708, 0) == 0x00010000_00000046
+    assert run_lane(model, model.FMT_8, 1, 0, 1, M64, M64, M64) == 0x00000001_00000001
 
 
-def check_accumulated_dot(m):
+def check_accumulated_dot(model):
     # Reference step 8 on a tile: load the entry, then accumulate two dot products back to back
-    state = tile_after_reset(m)
-    load = m.TileControl(m.FMT_64, 0, 1, 0, m.ADDEND_C, wr=1, idx=2)
-    first = m.TileControl(m.FMT_16, 1, 1, 0, m.ADDEND_ENTRY, wr=1, idx=2)
-    second = m.TileControl(m.FMT_16, 1, 1, 1, m.ADDEND_ENTRY, wr=1, idx=2)
-    read = m.TileControl(m.FMT_16, 1, 1, 0, m.ADDEND_ENTRY, idx=2)
+    state = tile_after_reset(model)
+    load = model.TileControl(model.FMT_64, 0, 1, 0, model.ADDEND_C, wr=1, idx=2)
+    first = model.TileControl(model.FMT_16, 1, 1, 0, model.ADDEND_ENTRY, wr=1, idx=2)
+    second = model.TileControl(model.FMT_16, 1, 1, 1, model.ADDEND_ENTRY, wr=1, idx=2)
+    read = model.TileControl(model.FMT_16, 1, 1, 0, model.ADDEND_ENTRY, idx=2)
     outputs = [
-        present(m, state, load, 0x40000000_00000000, 4, 3),
-        present(m, state, first, 0x0004_0003_0002_0001, 0x0008_0007_0006_0005),
-        present(m, state, second, 0x8000_8000_8000_8000, 0x7FFF_7FFF_7FFF_7FFF),
-        present(m, state, read),
+        present(model, state, load, 0x40000000_00000000, 4, 3),
+        present(model, state, first, 0x0004_0003_0002_0001, 0x0008_0007_0006_0005),
+        present(model, state, second, 0x8000_8000_8000_8000, 0x7FFF_7FFF_7FFF_7FFF),
+        present(model, state, read),
     ]
-    outputs += [m.tile_cycle(state, 1) for _ in range(6)]
+    outputs += [model.tile_cycle(state, 1) for _ in range(6)]
     assert outputs[6:] == [3, 73, 0, 0xFFFFFFFF_00020049]
 
 
-def check_lane_step(m):
+def check_lane_step(model):
     # Write S per element into the entry in its layout, then read it back
     entries = [5, 6, 7, 8]
-    control = m.TileControl(m.FMT_32, 0, 1, 1, m.ADDEND_C, wr=1, idx=2)
-    result, entries = m.lane_step(control, entries, 0xFFFFFFFF_00000003, 0x00000002_00000003, 0x00000001_00000001)
+    control = model.TileControl(model.FMT_32, 0, 1, 1, model.ADDEND_C, wr=1, idx=2)
+    result, entries = model.lane_step(control, entries, 0xFFFFFFFF_00000003, 0x00000002_00000003, 0x00000001_00000001)
     assert result == 0x00000000_00000001
     assert entries == [5, 6, (0x00000000_FFFFFFFE << 64) | 0x00000001_00000009, 8]
-    control = m.TileControl(m.FMT_32, 0, 1, 0, m.ADDEND_ENTRY, idx=2)
-    result, after = m.lane_step(control, entries, 0, 0, M64)
+    control = model.TileControl(model.FMT_32, 0, 1, 0, model.ADDEND_ENTRY, idx=2)
+    result, after = model.lane_step(control, entries, 0, 0, M64)
     assert (result, after) == (0xFFFFFFFE_00000009, entries)
 
 
 # Known answers: tile timing
 
-def check_tile_timing(m):
-    state = tile_after_reset(m)
-    control = m.TileControl(m.FMT_64)
-    outputs = [present(m, state, control, 7, 6, 0)]
-    outputs += [m.tile_cycle(state, 1) for _ in range(7)]
+def check_tile_timing(model):
+    state = tile_after_reset(model)
+    control = model.TileControl(model.FMT_64)
+    outputs = [present(model, state, control, 7, 6, 0)]
+    outputs += [model.tile_cycle(state, 1) for _ in range(7)]
     assert outputs == [None] * 6 + [42, None]
 
 
-def check_tile_select(m):
+def check_tile_select(model):
     # Present 1..12 and square through the history: select s takes the result of s + 4 cycles earlier
-    state = tile_after_reset(m)
+    state = tile_after_reset(model)
     outputs = []
     for k in range(12):
-        outputs.append(present(m, state, m.TileControl(m.FMT_64), k + 1, k + 1, 0))
+        outputs.append(present(model, state, model.TileControl(model.FMT_64), k + 1, k + 1, 0))
     for s in range(1, 6):
-        control = m.TileControl(m.FMT_64, sel_a=s, sel_b=6)
-        outputs.append(present(m, state, control, 0, 1, 0))
-    outputs += [m.tile_cycle(state, 1) for _ in range(6)]
+        control = model.TileControl(model.FMT_64, sel_a=s, sel_b=6)
+        outputs.append(present(model, state, control, 0, 1, 0))
+    outputs += [model.tile_cycle(state, 1) for _ in range(6)]
     results = outputs[6:]
     for s in range(1, 6):
         presented = 12 + s - 1
         assert results[presented] == (presented - s - 4 + 1) ** 2
 
 
-def check_tile_reset(m):
+def check_tile_reset(model):
     # rst_n low in cycle t: ops t-3..t die, op t-4 completes, op t+1 is not taken, entries are lost
-    state = tile_after_reset(m)
-    write = m.TileControl(m.FMT_64, wr=1, idx=0)
+    state = tile_after_reset(model)
+    write = model.TileControl(model.FMT_64, wr=1, idx=0)
     outputs = []
     for k in range(8):
-        control = write if k < 7 else m.TileControl(m.FMT_64)
-        outputs.append(m.tile_cycle(state, 0 if k == 5 else 1, 1, m.encode_control(control), k, 1, 0))
-    read = m.TileControl(m.FMT_64, addend=m.ADDEND_ENTRY, idx=0)
-    outputs.append(present(m, state, read))
-    outputs += [m.tile_cycle(state, 1) for _ in range(6)]
+        control = write if k < 7 else model.TileControl(model.FMT_64)
+        outputs.append(model.tile_cycle(state, 0 if k == 5 else 1, 1, model.encode_control(control), k, 1, 0))
+    read = model.TileControl(model.FMT_64, addend=model.ADDEND_ENTRY, idx=0)
+    outputs.append(present(model, state, read))
+    outputs += [model.tile_cycle(state, 1) for _ in range(6)]
     results = outputs[6:]
     assert results[:2] == [0, 1]
     assert results[2:7] == [None] * 5
@@ -209,39 +210,39 @@ def check_tile_reset(m):
     assert results[8] is None
 
 
-def check_tile_undefined(m):
+def check_tile_undefined(model):
     # Leave undefined what the top never presents: no result is invented
-    state = tile_after_reset(m)
+    state = tile_after_reset(model)
     outputs = [
-        present(m, state, m.TileControl(m.FMT_32, 1), 1, 1, 1),
-        present(m, state, m.TileControl(m.FMT_16, addend=m.ADDEND_ENTRY, idx=1), 1, 1, 1),
-        present(m, state, m.TileControl(m.FMT_32, wr=1, idx=1), 1, 1, 1),
-        present(m, state, m.TileControl(m.FMT_16, addend=m.ADDEND_ENTRY, idx=1), 1, 1, 1),
-        present(m, state, m.TileControl(m.FMT_8, 1, addend=m.ADDEND_ENTRY, idx=1), 1, 1, 1),
-        present(m, state, m.TileControl(m.FMT_64, wr=1, idx=4), 1, 1, 1),
+        present(model, state, model.TileControl(model.FMT_32, 1), 1, 1, 1),
+        present(model, state, model.TileControl(model.FMT_16, addend=model.ADDEND_ENTRY, idx=1), 1, 1, 1),
+        present(model, state, model.TileControl(model.FMT_32, wr=1, idx=1), 1, 1, 1),
+        present(model, state, model.TileControl(model.FMT_16, addend=model.ADDEND_ENTRY, idx=1), 1, 1, 1),
+        present(model, state, model.TileControl(model.FMT_8, 1, addend=model.ADDEND_ENTRY, idx=1), 1, 1, 1),
+        present(model, state, model.TileControl(model.FMT_64, wr=1, idx=4), 1, 1, 1),
     ]
-    outputs += [m.tile_cycle(state, 1) for _ in range(6)]
+    outputs += [model.tile_cycle(state, 1) for _ in range(6)]
     assert outputs[6:] == [None, None, 2, None, 3, None]
 
 
 # Known answers: cluster
 
-def distance_case(m, distance, fillers=0):
-    producer = m.Op(m.FMT_64, vd=5)
-    consumer = m.Op(m.FMT_64, vd=6, vs_a=5, vs_b=20, vs_c=21)
-    filler = m.Op(m.FMT_16, vd=9, vs_a=22, vs_b=22, vs_c=22)
+def distance_case(model, distance, fillers=0):
+    producer = model.Op(model.FMT_64, vd=5)
+    consumer = model.Op(model.FMT_64, vd=6, vs_a=5, vs_b=20, vs_c=21)
+    filler = model.Op(model.FMT_16, vd=9, vs_a=22, vs_b=22, vs_c=22)
     gap = [None] * (distance - 1 - fillers) + [cycle(filler, 1, 1, 1)] * fillers
     cycles = [cycle(producer, per_lane(lambda lane: lane + 1), lanes([3] * 8))] + gap
     cycles.append(cycle(consumer, lanes([1000] * 8), lanes([2] * 8)))
-    _, writebacks, _ = run_cluster(m, cluster_after_reset(m), cycles)
+    _, writebacks, _ = run_cluster(model, cluster_after_reset(model), cycles)
     return writebacks[distance]
 
 
-def check_distances(m):
+def check_distances(model):
     bypassed = per_lane(lambda lane: 6 * (lane + 1))
     port = lanes([2000] * 8)
     for distance in range(1, 13):
-        writeback = distance_case(m, distance)
+        writeback = distance_case(model, distance)
         if distance <= 4:
             assert (writeback.data, writeback.err) == (port, 1), distance
         elif distance <= 9:
@@ -250,71 +251,71 @@ def check_distances(m):
             assert (writeback.data, writeback.err) == (port, 0), distance
 
 
-def check_review_idle_distance(m):
+def check_review_idle_distance(model):
     # Review case: one idle cycle and four operations between producer and consumer at distance 6
-    writeback = distance_case(m, 6, fillers=4)
+    writeback = distance_case(model, 6, fillers=4)
     assert (writeback.data, writeback.err) == (per_lane(lambda lane: 6 * (lane + 1)), 0)
-    writeback = distance_case(m, 10, fillers=4)
+    writeback = distance_case(model, 10, fillers=4)
     assert (writeback.data, writeback.err) == (lanes([2000] * 8), 0)
 
 
-def check_fwd_en(m):
-    producer = m.Op(m.FMT_64, vd=5)
+def check_fwd_en(model):
+    producer = model.Op(model.FMT_64, vd=5)
     for source in range(3):
         for distance in (2, 6):
-            consumer = replace(m.Op(m.FMT_64, vd=6, vs_a=20, vs_b=21, vs_c=22), **{"vs_" + "abc"[source]: 5})
+            consumer = replace(model.Op(model.FMT_64, vd=6, vs_a=20, vs_b=21, vs_c=22), **{"vs_" + "abc"[source]: 5})
             cycles = [cycle(producer, lanes([7] * 8), lanes([7] * 8))] + [None] * (distance - 1)
             cycles.append(cycle(consumer, lanes([2] * 8), lanes([3] * 8), lanes([4] * 8),
                                 fwd_en=0b111 & ~(1 << source)))
-            _, writebacks, _ = run_cluster(m, cluster_after_reset(m), cycles)
+            _, writebacks, _ = run_cluster(model, cluster_after_reset(model), cycles)
             assert (writebacks[distance].data, writebacks[distance].err) == (lanes([10] * 8), 0)
 
 
-def check_reduction(m):
+def check_reduction(model):
     a = per_lane(lambda lane: 0x0001_0002_0003_0004 * (lane + 1))
     b = lanes([0x0001_0001_0001_FFFF] * 8)
-    red = m.Op(m.FMT_16, 0, 0, 0, red=1, vd=3, vs_a=20, vs_b=20, vs_c=20)
-    consumer = m.Op(m.FMT_64, vd=4, vs_a=3, vs_b=20, vs_c=20)
+    red = model.Op(model.FMT_16, 0, 0, 0, red=1, vd=3, vs_a=20, vs_b=20, vs_c=20)
+    consumer = model.Op(model.FMT_64, vd=4, vs_a=3, vs_b=20, vs_c=20)
     cycles = [cycle(red, a, b), None, None, None, None, None, cycle(consumer, lanes([9] * 8), lanes([1] * 8))]
-    _, writebacks, _ = run_cluster(m, cluster_after_reset(m), cycles)
+    _, writebacks, _ = run_cluster(model, cluster_after_reset(model), cycles)
     assert writebacks[0].data == 0x0024_0048_006C_FF70
     assert writebacks[0].err == 0
     assert (writebacks[6].data, writebacks[6].err) == (lanes([9] * 8), 1)
 
 
-def check_illegal(m):
-    load = m.Op(m.FMT_64, sgn=1, wr=1, idx=0, vd=1, vs_a=20, vs_b=20, vs_c=20)
+def check_illegal(model):
+    load = model.Op(model.FMT_64, sgn=1, wr=1, idx=0, vd=1, vs_a=20, vs_b=20, vs_c=20)
     words = (
-        m.Op(m.FMT_32, wr=1, idx=0, vd=2, reserved=1),
-        m.Op(m.FMT_64, 1, vd=2),
-        m.Op(m.FMT_32, 1, red=1, vd=2),
-        m.Op(m.FMT_16, acc=1, idx=4, vd=2),
-        m.Op(m.FMT_8, wr=1, idx=7, vd=2),
+        model.Op(model.FMT_32, wr=1, idx=0, vd=2, reserved=1),
+        model.Op(model.FMT_64, 1, vd=2),
+        model.Op(model.FMT_32, 1, red=1, vd=2),
+        model.Op(model.FMT_16, acc=1, idx=4, vd=2),
+        model.Op(model.FMT_8, wr=1, idx=7, vd=2),
     )
-    legal = m.Op(m.FMT_8, idx=6, vd=3, vs_a=20, vs_b=20, vs_c=20)
-    read = m.Op(m.FMT_64, sgn=1, acc=1, idx=0, vd=4, vs_a=20, vs_b=20)
-    consumer = m.Op(m.FMT_64, vd=5, vs_a=2, vs_b=20, vs_c=20)
+    legal = model.Op(model.FMT_8, idx=6, vd=3, vs_a=20, vs_b=20, vs_c=20)
+    read = model.Op(model.FMT_64, sgn=1, acc=1, idx=0, vd=4, vs_a=20, vs_b=20)
+    consumer = model.Op(model.FMT_64, vd=5, vs_a=2, vs_b=20, vs_c=20)
     cycles = [cycle(load, 0, 0, lanes([77] * 8))]
     cycles += [cycle(word, lanes([M64] * 8), lanes([M64] * 8), lanes([5] * 8)) for word in words]
     cycles += [cycle(legal, lanes([3] * 8), lanes([3] * 8)), cycle(read)]
     cycles += [None] * 2 + [cycle(consumer, lanes([8] * 8), lanes([8] * 8), lanes([1] * 8))]
-    state = cluster_after_reset(m)
-    issued, writebacks, trace = run_cluster(m, state, cycles)
+    state = cluster_after_reset(model)
+    issued, writebacks, trace = run_cluster(model, state, cycles)
     for k in range(1, 6):
         assert (writebacks[k].tag, writebacks[k].err, writebacks[k].data) == (2, 1, 0), k
     assert (writebacks[6].err, writebacks[6].data) == (0, lanes([9] * 8))
     assert (writebacks[7].err, writebacks[7].data) == (0, lanes([77] * 8))
     assert (writebacks[10].err, writebacks[10].data) == (0, lanes([1] * 8))
-    assert trace[8].status == m.ILLEGAL
+    assert trace[8].status == model.ILLEGAL
     assert (trace[8].op_count, trace[8].err_count) == (7, 5)
 
 
-def check_layout_mismatch(m):
-    write_l64 = m.Op(m.FMT_32, sgn=1, wr=1, idx=1, vd=1, vs_a=20, vs_b=20, vs_c=20)
-    fresh = m.Op(m.FMT_64, 0, acc=1, idx=3, vd=2, vs_a=20, vs_b=20)
-    mismatch = m.Op(m.FMT_64, 0, acc=1, wr=1, idx=1, vd=3, vs_a=20, vs_b=20)
-    dot = m.Op(m.FMT_16, 1, acc=1, wr=1, idx=1, vd=4, vs_a=20, vs_b=20)
-    read = m.Op(m.FMT_64, 0, hi=1, acc=1, idx=1, vd=5, vs_a=20, vs_b=20)
+def check_layout_mismatch(model):
+    write_l64 = model.Op(model.FMT_32, sgn=1, wr=1, idx=1, vd=1, vs_a=20, vs_b=20, vs_c=20)
+    fresh = model.Op(model.FMT_64, 0, acc=1, idx=3, vd=2, vs_a=20, vs_b=20)
+    mismatch = model.Op(model.FMT_64, 0, acc=1, wr=1, idx=1, vd=3, vs_a=20, vs_b=20)
+    dot = model.Op(model.FMT_16, 1, acc=1, wr=1, idx=1, vd=4, vs_a=20, vs_b=20)
+    read = model.Op(model.FMT_64, 0, hi=1, acc=1, idx=1, vd=5, vs_a=20, vs_b=20)
     cycles = [
         cycle(write_l64, 0, 0, lanes([0x00000009_00000007] * 8)),
         cycle(fresh, lanes([3] * 8), lanes([4] * 8)),
@@ -322,33 +323,33 @@ def check_layout_mismatch(m):
         cycle(dot, lanes([M64] * 8), lanes([M64] * 8)),
         cycle(read),
     ]
-    state = cluster_after_reset(m)
-    _, writebacks, trace = run_cluster(m, state, cycles)
-    assert [(wb.err, wb.data) for wb in writebacks.values()] == [
+    state = cluster_after_reset(model)
+    _, writebacks, trace = run_cluster(model, state, cycles)
+    assert [(writeback.err, writeback.data) for writeback in writebacks.values()] == [
         (0, lanes([0x00000009_00000007] * 8)),
         (0, lanes([12] * 8)),
         (1, lanes([0] * 8)),
         (0, lanes([0x3_FFF8_0004] * 8)),
         (0, lanes([2] * 8)),
     ]
-    assert trace[4].status == m.LAYOUT
+    assert trace[4].status == model.LAYOUT
 
 
-def check_reset_mid_traffic(m):
+def check_reset_mid_traffic(model):
     # Issue an operation every cycle with vd = cycle; rst_n low in cycle 12 only
     reset = 12
     cycles = []
     for k in range(24):
-        op = m.Op(m.FMT_64, vd=k % 32, vs_a=30, vs_b=30, vs_c=30, wr=1, idx=0)
+        op = model.Op(model.FMT_64, vd=k % 32, vs_a=30, vs_b=30, vs_c=30, wr=1, idx=0)
         if k == reset + 4:
-            op = m.Op(m.FMT_64, vd=k, vs_a=reset - 1, vs_b=30, vs_c=30, wr=1, idx=1)
+            op = model.Op(model.FMT_64, vd=k, vs_a=reset - 1, vs_b=30, vs_c=30, wr=1, idx=1)
         if k == reset + 5:
-            op = m.Op(m.FMT_64, vd=k, vs_a=30, vs_b=30, acc=1, wr=1, idx=1)
+            op = model.Op(model.FMT_64, vd=k, vs_a=30, vs_b=30, acc=1, wr=1, idx=1)
         if k == reset + 6:
-            op = m.Op(m.FMT_64, vd=k, vs_a=30, vs_b=30, acc=1, idx=0)
+            op = model.Op(model.FMT_64, vd=k, vs_a=30, vs_b=30, acc=1, idx=0)
         cycles.append(cycle(op, lanes([k] * 8), lanes([1] * 8), lanes([100] * 8), rst_n=int(k != reset)))
-    state = cluster_after_reset(m)
-    issued, writebacks, trace = run_cluster(m, state, cycles)
+    state = cluster_after_reset(model)
+    issued, writebacks, trace = run_cluster(model, state, cycles)
     assert sorted(issued) == list(range(reset)) + list(range(reset + 4, 24))
     assert sorted(writebacks) == list(range(reset - 5)) + list(range(reset + 4, 24))
     assert (writebacks[reset + 4].err, writebacks[reset + 4].data) == (0, lanes([16 + 100] * 8))
@@ -358,18 +359,18 @@ def check_reset_mid_traffic(m):
     assert trace[reset + 3].op_count == reset
 
 
-def check_status(m):
-    hazard = m.Op(m.FMT_64, vd=1, vs_a=1)
-    cycles = [cycle(m.Op(m.FMT_64, vd=1)), cycle(hazard), cycle(m.Op(m.FMT_64, vd=2, reserved=1))]
-    state = cluster_after_reset(m)
-    outputs = [m.cluster_cycle(state, 1, 1, m.encode_op(op), 0b111) for op, *_ in cycles]
-    outputs.append(m.cluster_cycle(state, 1, status_clear=m.HAZARD | m.ILLEGAL))
-    outputs.append(m.cluster_cycle(state, 1))
-    outputs.append(m.cluster_cycle(state, 1, status_clear=m.HAZARD))
-    outputs.append(m.cluster_cycle(state, 1))
-    assert [o.status for o in outputs] == [0, 0, 0, m.HAZARD, m.ILLEGAL, m.ILLEGAL, m.ILLEGAL]
-    assert [o.op_count for o in outputs] == [0, 0, 1, 2, 3, 3, 3]
-    assert [o.err_count for o in outputs] == [0, 0, 0, 1, 2, 2, 2]
+def check_status(model):
+    hazard = model.Op(model.FMT_64, vd=1, vs_a=1)
+    cycles = [cycle(model.Op(model.FMT_64, vd=1)), cycle(hazard), cycle(model.Op(model.FMT_64, vd=2, reserved=1))]
+    state = cluster_after_reset(model)
+    outputs = [model.cluster_cycle(state, 1, 1, model.encode_op(op), 0b111) for op, *_ in cycles]
+    outputs.append(model.cluster_cycle(state, 1, status_clear=model.HAZARD | model.ILLEGAL))
+    outputs.append(model.cluster_cycle(state, 1))
+    outputs.append(model.cluster_cycle(state, 1, status_clear=model.HAZARD))
+    outputs.append(model.cluster_cycle(state, 1))
+    assert [output.status for output in outputs] == [0, 0, 0, model.HAZARD, model.ILLEGAL, model.ILLEGAL, model.ILLEGAL]
+    assert [output.op_count for output in outputs] == [0, 0, 1, 2, 3, 3, 3]
+    assert [output.err_count for output in outputs] == [0, 0, 0, 1, 2, 2, 2]
 
 
 CHECKS = {
@@ -499,42 +500,42 @@ def test_lanes_match_reference_formulas():
 
 # Cluster against eight tiles
 
-def tile_inputs(m, issue, ports):
+def tile_inputs(model, issue, ports):
     if not issue.legal:
-        return m.TileControl(addend=m.ADDEND_ZERO), [0, 0, 0]
+        return model.TileControl(addend=model.ADDEND_ZERO), [0, 0, 0]
     op = issue.op
-    selects = [distance - 4 if route == "bypass" else m.SEL_PORT
+    selects = [distance - 4 if route == "bypass" else model.SEL_PORT
                for distance, route in zip(issue.distances, issue.routes)]
-    control = m.TileControl(op.fmt, op.dot, op.sgn, op.hi, issue.addend, op.wr, op.idx, *selects)
+    control = model.TileControl(op.fmt, op.dot, op.sgn, op.hi, issue.addend, op.wr, op.idx, *selects)
     return control, ports
 
 
 def test_cluster_matches_tiles():
-    m = vmul_model
+    model = vmul_model
     cycles, issues, _ = gen_cases.top_cases(random.Random(gen_cases.SEED + 1))
-    state = cluster_after_reset(m)
-    tiles = [tile_after_reset(m) for _ in range(m.LANES)]
+    state = cluster_after_reset(model)
+    tiles = [tile_after_reset(model) for _ in range(model.LANES)]
     expected = {}
     checked = 0
-    for now, (valid, fwd_en, op, a, b, c) in enumerate(cycles + [(0, 0, m.Op(), 0, 0, 0)] * 8):
-        issue = m.cluster_cycle(state, 1, valid, m.encode_op(op), fwd_en, a, b, c).issue
+    for now, (valid, fwd_en, op, a, b, c) in enumerate(cycles + [(0, 0, model.Op(), 0, 0, 0)] * 8):
+        issue = model.cluster_cycle(state, 1, valid, model.encode_op(op), fwd_en, a, b, c).issue
         for lane, tile in enumerate(tiles):
-            result = m.tile_cycle(tile, 1, *present_inputs(m, issue, lane, a, b, c))
+            result = model.tile_cycle(tile, 1, *present_inputs(model, issue, lane, a, b, c))
             if (now, lane) in expected:
                 assert result == expected.pop((now, lane)), (now, lane)
                 checked += 1
             if issue:
-                expected[(now + m.TILE_LATENCY, lane)] = issue.results[lane]
+                expected[(now + model.TILE_LATENCY, lane)] = issue.results[lane]
     print(f"checked {checked} lane results")
-    assert checked == m.LANES * len(issues)
+    assert checked == model.LANES * len(issues)
 
 
-def present_inputs(m, issue, lane, a, b, c):
+def present_inputs(model, issue, lane, a, b, c):
     if issue is None:
         return (0,)
-    ports = [m.lanes_of(bus)[lane] for bus in (a, b, c)]
-    control, operands = tile_inputs(m, issue, ports)
-    return (1, m.encode_control(control), *operands)
+    ports = [model.lanes_of(bus)[lane] for bus in (a, b, c)]
+    control, operands = tile_inputs(model, issue, ports)
+    return (1, model.encode_control(control), *operands)
 
 
 # Vector files
@@ -560,35 +561,35 @@ def test_files_match_generator(tmp_path):
 
 
 def test_tile_file_replays():
-    m = vmul_model
+    model = vmul_model
     words = read_hex(ROOT / "tests" / "cases" / "tile_model.hex", 69)
     assert len(words) == gen_cases.TILE_LINES
-    state = tile_after_reset(m)
+    state = tile_after_reset(model)
     outputs = []
     for word in words:
         in_ctrl = field(word, 256, 20)
-        assert m.decode_control(in_ctrl).sel_a == 0
-        outputs.append(m.tile_cycle(state, 1, 1, in_ctrl, field(word, 192, 64), field(word, 128, 64),
+        assert model.decode_control(in_ctrl).sel_a == 0
+        outputs.append(model.tile_cycle(state, 1, 1, in_ctrl, field(word, 192, 64), field(word, 128, 64),
                                     field(word, 64, 64)))
-    outputs += [m.tile_cycle(state, 1) for _ in range(m.TILE_LATENCY)]
-    assert outputs[m.TILE_LATENCY:] == [field(word, 0, 64) for word in words]
+    outputs += [model.tile_cycle(state, 1) for _ in range(model.TILE_LATENCY)]
+    assert outputs[model.TILE_LATENCY:] == [field(word, 0, 64) for word in words]
     print(f"replayed {len(words)} tile operations")
 
 
 def test_top_files_replay():
-    m = vmul_model
+    model = vmul_model
     issues = read_hex(ROOT / "tests" / "cases" / "top_model_issue.hex", 393)
     expects = read_hex(ROOT / "tests" / "cases" / "top_model_expect.hex", 130)
-    state = cluster_after_reset(m)
+    state = cluster_after_reset(model)
     seen = []
-    for word in issues + [0] * m.CLUSTER_LATENCY:
-        outputs = m.cluster_cycle(state, 1, field(word, 1571, 1), field(word, 1536, 32), field(word, 1568, 3),
+    for word in issues + [0] * model.CLUSTER_LATENCY:
+        outputs = model.cluster_cycle(state, 1, field(word, 1571, 1), field(word, 1536, 32), field(word, 1568, 3),
                                   field(word, 1024, 512), field(word, 512, 512), field(word, 0, 512))
-        wb = outputs.writeback
-        if wb.valid:
-            seen.append((wb.tag << 515) | (wb.err << 514) | wb.data)
+        writeback = outputs.writeback
+        if writeback.valid:
+            seen.append((writeback.tag << 515) | (writeback.err << 514) | writeback.data)
         else:
-            assert (wb.tag, wb.err, wb.data) == (0, 0, 0)
+            assert (writeback.tag, writeback.err, writeback.data) == (0, 0, 0)
     assert seen == expects
     print(f"replayed {len(issues)} cycles, {len(expects)} writebacks")
 
