@@ -8,8 +8,7 @@ module vmul_partial_products
   input  logic [BOOTH_DIGITS-1:0]          digit_two,
   input  logic [BOOTH_DIGITS-1:0]          digit_neg,
   input  logic [7:0]                       correction,
-  input  fmt_t                             fmt,
-  input  logic                             dot,
+  input  array_mode_t                      mode,
   input  logic                             sgn,
   output logic [PP_ROWS-1:0][SUM_BITS-1:0] rows_low,
   output logic [PP_ROWS-1:0][SUM_BITS-1:0] rows_high
@@ -17,8 +16,6 @@ module vmul_partial_products
 
   localparam int GROUPS = BOOTH_DIGITS / GROUP_DIGITS;
 
-  logic dot16;
-  logic dot8;
   logic [BOOTH_DIGITS-1:0] element_first;
   logic [BOOTH_DIGITS-1:0] neg_below;
   logic [GROUPS-1:0][SUM_BITS-1:0] multiplicand;
@@ -58,6 +55,10 @@ module vmul_partial_products
     return row;
   endfunction
 
+  function automatic logic [SUM_BITS-1:0] column(int position);
+    return SUM_BITS'(1) << position;
+  endfunction
+
   // Unsigned correction and the negation bit of an element's last digit
   function automatic logic [SUM_BITS-1:0] extra_row(
     logic [LANE_BITS-1:0] value,
@@ -76,19 +77,15 @@ module vmul_partial_products
     return row;
   endfunction
 
-  assign dot16 = dot & (fmt == FMT_16);
-  assign dot8 = dot & (fmt == FMT_8);
   assign neg_below = {digit_neg[BOOTH_DIGITS-2:0], 1'b0};
 
   // Mark the first digit of each element
   always_comb begin
     for (int k = 0; k < BOOTH_DIGITS; k++) begin
-      case (fmt)
-        FMT_64: element_first[k] = (k == 0);
-        FMT_32: element_first[k] = (k % 16 == 0);
-        FMT_16: element_first[k] = (k % 8 == 0);
-        default: element_first[k] = (k % 4 == 0);
-      endcase
+      element_first[k] = (mode.width64 & (k == 0))
+                       | (mode.width32 & (k % 16 == 0))
+                       | ((mode.width16 | mode.dot16) & (k % 8 == 0))
+                       | ((mode.width8 | mode.dot8) & (k % 4 == 0));
     end
   end
 
@@ -96,44 +93,30 @@ module vmul_partial_products
   // Dot products put the products of a group at the same columns.
   always_comb begin
     for (int m = 0; m < GROUPS; m++) begin
-      if (dot16) begin
-        multiplicand[m] = place(a, sgn, 16 * (m / 2), 16, 8 * (m % 2));
-        window[m] = span(8 * (m % 2), 16);
-        sign_column[m] = SUM_BITS'(1) << (8 * (m % 2) + 17);
-        first_column[m] = SUM_BITS'(1) << (8 * (m % 2));
-      end else if (dot8) begin
-        multiplicand[m] = place(a, sgn, 8 * m, 8, 64 * (m / 4));
-        window[m] = span(64 * (m / 4), 8);
-        sign_column[m] = SUM_BITS'(1) << (64 * (m / 4) + 9);
-        first_column[m] = SUM_BITS'(1) << (64 * (m / 4));
-      end else begin
-        case (fmt)
-          FMT_64: begin
-            multiplicand[m] = place(a, sgn, 0, 64, 8 * m);
-            window[m] = span(8 * m, 64);
-            sign_column[m] = SUM_BITS'(1) << (8 * m + 65);
-            first_column[m] = SUM_BITS'(1) << (8 * m);
-          end
-          FMT_32: begin
-            multiplicand[m] = place(a, sgn, 32 * (m / 4), 32, 8 * m + 32 * (m / 4));
-            window[m] = span(8 * m + 32 * (m / 4), 32);
-            sign_column[m] = SUM_BITS'(1) << (8 * m + 32 * (m / 4) + 33);
-            first_column[m] = SUM_BITS'(1) << (8 * m + 32 * (m / 4));
-          end
-          FMT_16: begin
-            multiplicand[m] = place(a, sgn, 16 * (m / 2), 16, 8 * m + 16 * (m / 2));
-            window[m] = span(8 * m + 16 * (m / 2), 16);
-            sign_column[m] = SUM_BITS'(1) << (8 * m + 16 * (m / 2) + 17);
-            first_column[m] = SUM_BITS'(1) << (8 * m + 16 * (m / 2));
-          end
-          default: begin
-            multiplicand[m] = place(a, sgn, 8 * m, 8, 16 * m);
-            window[m] = span(16 * m, 8);
-            sign_column[m] = SUM_BITS'(1) << (16 * m + 9);
-            first_column[m] = SUM_BITS'(1) << (16 * m);
-          end
-        endcase
-      end
+      multiplicand[m] = ({SUM_BITS{mode.width64}} & place(a, sgn, 0, 64, 8 * m))
+                      | ({SUM_BITS{mode.width32}} & place(a, sgn, 32 * (m / 4), 32, 8 * m + 32 * (m / 4)))
+                      | ({SUM_BITS{mode.width16}} & place(a, sgn, 16 * (m / 2), 16, 8 * m + 16 * (m / 2)))
+                      | ({SUM_BITS{mode.width8}} & place(a, sgn, 8 * m, 8, 16 * m))
+                      | ({SUM_BITS{mode.dot16}} & place(a, sgn, 16 * (m / 2), 16, 8 * (m % 2)))
+                      | ({SUM_BITS{mode.dot8}} & place(a, sgn, 8 * m, 8, 64 * (m / 4)));
+      window[m] = ({SUM_BITS{mode.width64}} & span(8 * m, 64))
+                | ({SUM_BITS{mode.width32}} & span(8 * m + 32 * (m / 4), 32))
+                | ({SUM_BITS{mode.width16}} & span(8 * m + 16 * (m / 2), 16))
+                | ({SUM_BITS{mode.width8}} & span(16 * m, 8))
+                | ({SUM_BITS{mode.dot16}} & span(8 * (m % 2), 16))
+                | ({SUM_BITS{mode.dot8}} & span(64 * (m / 4), 8));
+      first_column[m] = ({SUM_BITS{mode.width64}} & column(8 * m))
+                      | ({SUM_BITS{mode.width32}} & column(8 * m + 32 * (m / 4)))
+                      | ({SUM_BITS{mode.width16}} & column(8 * m + 16 * (m / 2)))
+                      | ({SUM_BITS{mode.width8}} & column(16 * m))
+                      | ({SUM_BITS{mode.dot16}} & column(8 * (m % 2)))
+                      | ({SUM_BITS{mode.dot8}} & column(64 * (m / 4)));
+      sign_column[m] = ({SUM_BITS{mode.width64}} & column(8 * m + 65))
+                     | ({SUM_BITS{mode.width32}} & column(8 * m + 32 * (m / 4) + 33))
+                     | ({SUM_BITS{mode.width16}} & column(8 * m + 16 * (m / 2) + 17))
+                     | ({SUM_BITS{mode.width8}} & column(16 * m + 9))
+                     | ({SUM_BITS{mode.dot16}} & column(8 * (m % 2) + 17))
+                     | ({SUM_BITS{mode.dot8}} & column(64 * (m / 4) + 9));
     end
   end
 
@@ -160,35 +143,22 @@ module vmul_partial_products
   // Build the extra rows of every element
   always_comb begin
     extra_rows = '0;
-    if (dot16) begin
-      for (int i = 0; i < 4; i++) begin
-        extra_rows[i/2][i%2] = extra_row(a, correction[2*i+1], digit_neg[8*i+7], 16 * i, 16, 0);
-      end
-    end else if (dot8) begin
-      for (int i = 0; i < 8; i++) begin
-        extra_rows[i/4][i%4] = extra_row(a, correction[i], digit_neg[4*i+3], 8 * i, 8, 64 * (i / 4));
-      end
-    end else begin
-      case (fmt)
-        FMT_64: begin
-          extra_rows[1][0] = extra_row(a, correction[7], digit_neg[31], 0, 64, 0);
-        end
-        FMT_32: begin
-          for (int i = 0; i < 2; i++) begin
-            extra_rows[i][0] = extra_row(a, correction[4*i+3], digit_neg[16*i+15], 32 * i, 32, 64 * i);
-          end
-        end
-        FMT_16: begin
-          for (int i = 0; i < 4; i++) begin
-            extra_rows[i/2][0] = extra_rows[i/2][0] | extra_row(a, correction[2*i+1], digit_neg[8*i+7], 16 * i, 16, 32 * i);
-          end
-        end
-        default: begin
-          for (int i = 0; i < 8; i++) begin
-            extra_rows[i/4][0] = extra_rows[i/4][0] | extra_row(a, correction[i], digit_neg[4*i+3], 8 * i, 8, 16 * i);
-          end
-        end
-      endcase
+    extra_rows[1][0] = {SUM_BITS{mode.width64}} & extra_row(a, correction[7], digit_neg[31], 0, 64, 0);
+    for (int i = 0; i < 2; i++) begin
+      extra_rows[i][0] = extra_rows[i][0]
+                       | ({SUM_BITS{mode.width32}} & extra_row(a, correction[4*i+3], digit_neg[16*i+15], 32 * i, 32, 64 * i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      extra_rows[i/2][0] = extra_rows[i/2][0]
+                         | ({SUM_BITS{mode.width16}} & extra_row(a, correction[2*i+1], digit_neg[8*i+7], 16 * i, 16, 32 * i));
+      extra_rows[i/2][i%2] = extra_rows[i/2][i%2]
+                           | ({SUM_BITS{mode.dot16}} & extra_row(a, correction[2*i+1], digit_neg[8*i+7], 16 * i, 16, 0));
+    end
+    for (int i = 0; i < 8; i++) begin
+      extra_rows[i/4][0] = extra_rows[i/4][0]
+                         | ({SUM_BITS{mode.width8}} & extra_row(a, correction[i], digit_neg[4*i+3], 8 * i, 8, 16 * i));
+      extra_rows[i/4][i%4] = extra_rows[i/4][i%4]
+                           | ({SUM_BITS{mode.dot8}} & extra_row(a, correction[i], digit_neg[4*i+3], 8 * i, 8, 64 * (i / 4)));
     end
   end
 

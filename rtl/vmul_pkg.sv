@@ -111,7 +111,35 @@ package vmul_pkg;
   localparam int TREE_DIGITS = BOOTH_DIGITS / 2;
   localparam int EXTRA_ROWS = 4;
   localparam int PP_ROWS = TREE_DIGITS + EXTRA_ROWS;
-  localparam int TREE_LEVELS = 4;
+  localparam int TREE_LEVELS = 5;
+
+  // One-hot mode of the multiplier array
+  typedef struct packed {
+    logic dot8;
+    logic dot16;
+    logic width8;
+    logic width16;
+    logic width32;
+    logic width64;
+  } array_mode_t;
+
+  function automatic array_mode_t op_array_mode(fmt_t fmt, logic dot);
+    array_mode_t mode;
+    mode = '0;
+    case (fmt)
+      FMT_64: mode.width64 = 1'b1;
+      FMT_32: mode.width32 = 1'b1;
+      FMT_16: begin
+        mode.dot16 = dot;
+        mode.width16 = ~dot;
+      end
+      default: begin
+        mode.dot8 = dot;
+        mode.width8 = ~dot;
+      end
+    endcase
+    return mode;
+  endfunction
 
   // First column of every element field of a layout
   function automatic logic [SUM_BITS-1:0] field_starts(layout_t layout);

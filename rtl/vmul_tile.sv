@@ -56,6 +56,7 @@ module vmul_tile
   logic [7:0] e1_correction;
 
   stage_ctrl_t r2_ctrl;
+  array_mode_t r2_mode;
   logic [LANE_BITS-1:0] r2_a;
   logic [LANE_BITS-1:0] r2_c;
   logic [BOOTH_DIGITS-1:0] r2_one;
@@ -77,7 +78,13 @@ module vmul_tile
   logic [SUM_BITS-1:0] e3_sum;
   logic [SUM_BITS-1:0] e3_carry;
 
-  stage_ctrl_t r4_ctrl;
+  logic [ACC_ENTRIES-1:0] e3_read;
+  logic [ACC_ENTRIES-1:0] e3_write;
+
+  layout_t r4_layout;
+  logic r4_hi;
+  logic [ACC_ENTRIES-1:0] r4_read;
+  logic [ACC_ENTRIES-1:0] r4_write;
   logic [SUM_BITS-1:0] r4_sum;
   logic [SUM_BITS-1:0] r4_carry;
 
@@ -174,6 +181,7 @@ module vmul_tile
 
   always_ff @(posedge stage_clk[1]) begin
     r2_ctrl <= e1_ctrl;
+    r2_mode <= op_array_mode(r1_ctrl.fmt, r1_ctrl.dot);
     r2_a <= e1_a;
     r2_c <= e1_c;
     r2_one <= e1_one;
@@ -191,8 +199,7 @@ module vmul_tile
     .digit_two(r2_two),
     .digit_neg(r2_neg),
     .correction(r2_correction),
-    .fmt(r2_ctrl.fmt),
-    .dot(r2_ctrl.dot),
+    .mode(r2_mode),
     .sgn(r2_ctrl.sgn),
     .rows_low(e2_rows_low),
     .rows_high(e2_rows_high)
@@ -231,22 +238,28 @@ module vmul_tile
     .carry(e3_carry)
   );
 
+  // Decode the entry selects ahead of the loop
+  always_comb begin
+    for (int e = 0; e < ACC_ENTRIES; e++) begin
+      e3_read[e] = (r3_ctrl.addend == ADDEND_ENTRY) && (r3_ctrl.idx == IDX_BITS'(e));
+      e3_write[e] = r3_ctrl.wr && (r3_ctrl.idx == IDX_BITS'(e));
+    end
+  end
+
   always_ff @(posedge stage_clk[3]) begin
-    r4_ctrl <= r3_ctrl;
+    r4_layout <= op_layout(r3_ctrl.fmt, r3_ctrl.dot);
+    r4_hi <= r3_ctrl.hi;
+    r4_read <= e3_read;
+    r4_write <= e3_write;
     r4_sum <= e3_sum;
     r4_carry <= e3_carry;
   end
 
   // E4: accumulate loop
-  assign e4_starts = field_starts(op_layout(r4_ctrl.fmt, r4_ctrl.dot));
-
-  always_comb begin
-    for (int e = 0; e < ACC_ENTRIES; e++) begin
-      entry_read[e] = (r4_ctrl.addend == ADDEND_ENTRY) && (r4_ctrl.idx == IDX_BITS'(e));
-      entry_write[e] = r4_valid && r4_ctrl.wr && (r4_ctrl.idx == IDX_BITS'(e));
-      entry_enable[e] = entry_write[e] | cg_force;
-    end
-  end
+  assign e4_starts = field_starts(r4_layout);
+  assign entry_read = r4_read;
+  assign entry_write = {ACC_ENTRIES{r4_valid}} & r4_write;
+  assign entry_enable = entry_write | {ACC_ENTRIES{cg_force}};
 
   vmul_acc_file u_acc (
     .clk(clk),
@@ -262,8 +275,8 @@ module vmul_tile
   );
 
   always_ff @(posedge stage_clk[4]) begin
-    r5_layout <= op_layout(r4_ctrl.fmt, r4_ctrl.dot);
-    r5_hi <= r4_ctrl.hi;
+    r5_layout <= r4_layout;
+    r5_hi <= r4_hi;
     r5_sum <= e4_sum;
     r5_carry <= e4_carry;
   end
