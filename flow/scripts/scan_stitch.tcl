@@ -1,0 +1,145 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the chains as clock:scan_in:scan_out
+set chains {}
+foreach spec $::env(SCAN_CHAINS) {
+  lassign [split $spec :] clock in_port out_port
+  dict lappend chains $clock [list $in_port $out_port]
+}
+set not_last {}
+if {[info exists ::env(SCAN_NOT_LAST)]} {
+  set not_last $::env(SCAN_NOT_LAST)
+}
+
+# Sort the scan flops into their clock domains
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set clocks [get_property [get_pins -of_objects [get_cells [list $name]] -filter "name == CLK"] clocks]
+  if {[llength $clocks] != 1} {
+    error "scan_stitch: $name is clocked by [llength $clocks] clocks"
+  }
+  dict lappend domains [get_name [lindex $clocks 0]] $inst
+}
+dict for {clock insts} $domains {
+  if {![dict exists $chains $clock]} {
+    error "scan_stitch: [llength $insts] scan flops on $clock, which has no chain"
+  }
+}
+
+# Order flops along a serpentine in one strip per chain
+# Each chain takes a vertical strip of equal flop count and runs up it in
+# bands of eight rows, so neighbours in a chain are neighbours in place.
+proc serpentine {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+set band [expr {int(8 * 0.27 * $dbu)}]
+set report {}
+dict for {clock ports} $chains {
+  if {![dict exists $domains $clock]} {
+    error "scan_stitch: no scan flop on $clock"
+  }
+  set insts [dict get $domains $clock]
+  set by_x [lmap entry [lsort -integer -index 0 [lmap inst $insts { list [lindex [$inst getLocation] 0] $inst }]] { lindex $entry 1 }]
+  set count [llength $ports]
+  set total [llength $by_x]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set order [serpentine [lrange $by_x $first $last] $band]
+
+    # Keep a synchronizer's first stage off the chain's end
+    set end_index [expr {[llength $order] - 1}]
+    while {$end_index > 0 && [llength $not_last] &&
+           [lsearch -glob -inline $not_last [[lindex $order $end_index] getName]] ne ""} {
+      incr end_index -1
+    }
+    if {$end_index < [llength $order] - 1} {
+      set moved [lindex $order $end_index]
+      set order [concat [lreplace $order $end_index $end_index] [list $moved]]
+    }
+    foreach pattern $not_last {
+      if {[string match $pattern [[lindex $order end] getName]]} {
+        error "scan_stitch: chain on $clock can only end on [[lindex $order end] getName]"
+      }
+    }
+
+    # Feed the chain from its scan input port
+    lassign [lindex $ports $chain] in_port out_port
+    set in_term [$block findBTerm $in_port]
+    set out_term [$block findBTerm $out_port]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} {
+      error "scan_stitch: no port $in_port or $out_port"
+    }
+    set net [$in_term getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $in_port]
+      $in_term connect $net
+    }
+
+    # Link each flop's SI to the one before
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+
+    # Drive the scan output port through a buffer of its own
+    # The RTL ties the port low, so its old driver is removed once it
+    # drives nothing else.
+    set old_net [$out_term getNet]
+    $out_term disconnect
+    if {$old_net ne "NULL"} {
+      set old_drivers {}
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend old_drivers [$iterm getInst]
+        }
+      }
+      if {[llength [$old_net getITerms]] == [llength $old_drivers] && [llength [$old_net getBTerms]] == 0} {
+        foreach driver $old_drivers { odb::dbInst_destroy $driver }
+        odb::dbNet_destroy $old_net
+      }
+    }
+    set port_net [odb::dbNet_create $block "${out_port}_scan"]
+    $out_term connect $port_net
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain\_$clock"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [[lindex $order end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    lappend report [list $clock $chain $in_port $out_port [llength $order] [lmap inst $order { $inst getName }]]
+    puts "scan_stitch: chain $chain on $clock, $in_port to $out_port, [llength $order] flops"
+  }
+}
+
+# Join the new cells to the supplies
+global_connect
+
+# Write the chains for the shift test
+set channel [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $channel "# chain clock scan_in scan_out flops, then the flops from scan_in on; every flop inverts"
+foreach entry $report {
+  lassign $entry clock chain in_port out_port length names
+  puts $channel "$chain $clock $in_port $out_port $length"
+  foreach name $names { puts $channel "  $name" }
+}
+close $channel

@@ -1,0 +1,52 @@
+# Lane tile layout settings
+
+TILE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TILE_DIR)/../..)
+export PROJECT_FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+
+# Design
+export DESIGN_NAME = vmul_tile
+export DESIGN_NICKNAME = vmul_tile
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/vmul_tile.sdc
+export SDC_MODE = flow
+
+# Libraries
+# Flip-flops without a scan twin (DFFHQx4), latches and clock gates stay
+# barred, besides the platform's congested cells.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICG*
+
+# Floorplan
+# 240 rows (an even number, so MX copies keep the rail order) and twelve
+# periods of the M6 strap pitch; 1800 sites across for 3:2.
+export DIE_AREA = 0 0 97.2 64.8
+export CORE_AREA = 0.54 0.54 96.66 64.26
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
+export FOOTPRINT_TCL = $(TILE_DIR)/pins.tcl
+export TILE_PIN_LAYER = M5
+
+# Power grid
+export PDN_TCL = $(TILE_DIR)/pdn.tcl
+export TILE_M5_STRAP_PITCH = 5.4
+export TILE_M5_STRAP_OFFSET = 0.3
+export TILE_M5_STRAP_WIDTH = 0.12
+export TILE_M5_STRAP_SPACING = 0.072
+export POST_PDN_TCL = $(TILE_DIR)/m6_bands.tcl
+export TILE_M6_RESERVED_SHARE = 0.3333
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] clk:scan_in[2]:scan_out[2] clk:scan_in[3]:scan_out[3]
+export SCAN_ENABLE = scan_en
+
+# Placement
+export PLACE_DENSITY = 0.62
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/place_repair.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
