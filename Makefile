@@ -1,0 +1,137 @@
+# Rockjumper-VMUL build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+THREADS ?= 5
+SLVT_MAX_PCT := 35
+export FLOW_HOME
+
+include tools/flow.mk
+
+# Lane tile
+LEVELS := vmul_tile
+vmul_tile_TOP := vmul_tile
+vmul_tile_DESIGN := designs/vmul_tile.json
+vmul_tile_SDC := constraints/vmul_tile.sdc
+vmul_tile_CONFIG := flow/tile/config.mk
+vmul_tile_SIGNOFF := signoff/vmul_tile.toml
+vmul_tile_FLOW_FILES := $(wildcard flow/tile/*.tcl flow/scripts/*.tcl)
+vmul_tile_RESETS := rst_n
+vmul_tile_KEEP_MODULES :=
+vmul_tile_VIEWS_STAGE := 3_place
+
+# Top, kept by its own engineer
+-include flow/top/top.mk
+
+# Rewrite a digest only when what it covers changes
+# A stage depends on its digest, not on the files' times, so it is redone
+# exactly when the content of an input or a setting changes.
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "settings: $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "digest: $(notdir $@) changed"; fi
+endef
+
+views_args = VIEWS_ODB=$($(1)_VIEWS_STAGE).odb VIEWS_DIR=$(abspath $(BUILD)/$(1)/views) \
+  VIEWS_CORNER=$(2) VIEWS_LEF=$(3) CORNER=$(4) SDC_MODE=func SDC_VIEWS=1
+
+# Stages of one level
+define level_rules
+$(1)_RTL := $$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$($(1)_DESIGN))
+$(1)_RESULTS := $$(call pnr_results,$(1))
+$(1)_NETLIST := $(BUILD)/$(1)/synth/$$($(1)_TOP).v
+$(1)_PLACED := $(BUILD)/$(1)/place/$$($(1)_TOP)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish
+.PHONY: $(1)-equiv $(1)-early $(1)-views ci-$(1)
+
+# Synthesis
+$(BUILD)/$(1)/digests/synth.sum: FORCE
+	$$(call digest,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/flow.mk,$$($(1)_RESETS) $$($(1)_KEEP_MODULES) $(SLVT_MAX_PCT))
+
+$$($(1)_NETLIST): $(BUILD)/$(1)/digests/synth.sum
+	$$(call synth_recipe,$(1))
+
+$(1)-synth: $$($(1)_NETLIST)
+
+# Floorplan, with the scan swap
+$(BUILD)/$(1)/digests/floorplan.sum: $$($(1)_NETLIST) FORCE
+	$$(call digest,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_FLOW_FILES) tools/flow.mk)
+
+$$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/digests/floorplan.sum
+	@mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call pnr_recipe,$(1),do-1_synth do-floorplan,floorplan)
+
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+
+# Placement, global and detailed, with the chains stitched
+$(BUILD)/$(1)/digests/place.sum: $(BUILD)/$(1)/digests/floorplan.sum FORCE
+	$$(call digest,$(BUILD)/$(1)/digests/floorplan.sum)
+
+$$($(1)_RESULTS)/3_place.odb: $(BUILD)/$(1)/digests/place.sum $$($(1)_RESULTS)/2_floorplan.odb
+	$$(call pnr_recipe,$(1),do-place,place)
+
+$$($(1)_PLACED).def: $$($(1)_RESULTS)/3_place.odb
+	@mkdir -p $$(@D)
+	$$(call pnr_script,$(1),flow/scripts/export_stage.tcl,export_place,EXPORT_ODB=3_place.odb EXPORT_SDC=3_place.sdc EXPORT_BASE=$$(abspath $$($(1)_PLACED)))
+	@cat $$($(1)_PLACED).summary
+
+$(1)-place: $$($(1)_PLACED).def
+
+# Clock tree, routing and the final database
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
+	$$(call pnr_recipe,$(1),do-cts,cts)
+
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$(call pnr_recipe,$(1),do-route,route)
+
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$(call pnr_recipe,$(1),do-finish,finish)
+
+$(1)-finish: $$($(1)_RESULTS)/6_final.odb
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/$(1)/equiv.ok: $$($(1)_PLACED).def $$($(1)_RTL)
+	@rm -f $$@
+	$$(call equiv_recipe,$(1),$$($(1)_PLACED).v)
+	@touch $$@
+
+$(1)-equiv: $(BUILD)/$(1)/equiv.ok
+
+# Early sign-off of the placed layout
+$(1)-early: $$($(1)_PLACED).def
+	signoff run $$($(1)_SIGNOFF) --early $$($(1)_PLACED).def
+
+# Abstract and timing views, one corner a session
+# With both corners loaded the fast view would get the slow corner's
+# clock-to-output, which hides hold at the top.
+$(1)-views: $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).odb
+	@mkdir -p $(BUILD)/$(1)/views
+	$$(call pnr_script,$(1),flow/scripts/write_views.tcl,views_SS,$$(call views_args,$(1),SS,1,WC))
+	$$(call pnr_script,$(1),flow/scripts/write_views.tcl,views_FF,$$(call views_args,$(1),FF,0,BC))
+	@echo "views: $(1) from $$($(1)_VIEWS_STAGE) in $(BUILD)/$(1)/views"
+
+# Continuous integration subset
+ci-$(1): $(1)-place $(1)-equiv $(1)-early
+	@echo "ci: $(1) placed, proved equal to its RTL and passed the early sign-off"
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Continuous integration
+CI_TARGETS ?= ci-vmul_tile
+.PHONY: ci FORCE
+ci: $(CI_TARGETS)
+
+FORCE:
