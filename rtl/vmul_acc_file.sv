@@ -33,7 +33,7 @@ module vmul_acc_file
     end
   end
 
-  // Add the entry pair to the tree pair
+  // Add the entry pair
   assign {partial_carry, partial_sum} = csa(tree_sum, tree_carry, read_sum, starts);
   assign {acc_carry, acc_sum} = csa(partial_sum, partial_carry, read_carry, starts);
 

@@ -38,7 +38,7 @@ module vmul_booth_encoder
 
   assign b_below = {b[LANE_BITS-2:0], 1'b0};
 
-  // Encode each digit from its bit triplet
+  // Encode each digit
   always_comb begin
     for (int k = 0; k < BOOTH_DIGITS; k++) begin
       logic high;
@@ -53,7 +53,7 @@ module vmul_booth_encoder
     end
   end
 
-  // Add the multiplicand once more for an unsigned element with its top bit set
+  // Flag the unsigned correction
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       correction[s] = ~sgn & element_last_byte[s] & b[8*s+7];

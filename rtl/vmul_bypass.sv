@@ -21,7 +21,7 @@ module vmul_bypass
   logic [LANE_BITS-1:0] r9;
   logic [LANE_BITS-1:0] r10;
 
-  // Shift the result history every cycle
+  // Shift the history every cycle
   always_ff @(posedge clk) begin
     r7 <= r6;
     r8 <= r7;
@@ -29,7 +29,7 @@ module vmul_bypass
     r10 <= r9;
   end
 
-  // Select each operand from the port or the history
+  // Select each operand
   always_comb begin
     case (sel_a)
       SEL_R6: operand_a = r6;

@@ -28,7 +28,7 @@ module vmul_final_adder
   assign generate_bits[0] = sum & carry & ~cut;
   assign propagate_bits[0] = half_sum & ~cut;
 
-  // Combine generate and propagate in a Kogge-Stone prefix
+  // Build the Kogge-Stone prefix
   for (genvar l = 0; l < PREFIX_LEVELS; l++) begin : g_prefix
     localparam int SPAN = 1 << l;
     for (genvar i = 0; i < SUM_BITS; i++) begin : g_bit
@@ -45,7 +45,7 @@ module vmul_final_adder
   assign carry_in = {generate_bits[PREFIX_LEVELS][SUM_BITS-2:0], 1'b0};
   assign total = half_sum ^ carry_in;
 
-  // Take the low or high half of every element's sum
+  // Take each element's half
   always_comb begin
     case (layout)
       LAYOUT_L128: begin

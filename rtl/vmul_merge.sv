@@ -15,7 +15,7 @@ module vmul_merge
   output logic [SUM_BITS-1:0]                carry
 );
 
-  // Sum of the negated sign weights of every Booth row of one field
+  // Sum the sign constants per field
   function automatic logic [SUM_BITS-1:0] sign_constant(int width, int products, int field);
     logic [SUM_BITS-1:0] one_field;
     logic [SUM_BITS-1:0] total;
@@ -31,7 +31,7 @@ module vmul_merge
     return total;
   endfunction
 
-  // C per element, extended to the field or moved to its high half
+  // Extend or shift C
   function automatic logic [SUM_BITS-1:0] addend_row(logic [LANE_BITS-1:0] value, logic extend, logic upper, int width);
     logic [SUM_BITS-1:0] row;
     row = '0;
@@ -48,7 +48,7 @@ module vmul_merge
     return row;
   endfunction
 
-  // Levels of 3:2 compression down to two rows
+  // Count levels down to a pair
   function automatic int levels_to_pair(int rows);
     int levels;
     levels = 0;
@@ -99,7 +99,7 @@ module vmul_merge
 
   assign first_rows = {constant, addend, tree_high, tree_low};
 
-  // Compress every row to one carry-save pair
+  // Compress to one pair
   for (genvar l = 0; l <= LEVELS; l++) begin : g_level
     localparam int COUNT = rows_after(ROWS, l);
     logic [COUNT-1:0][SUM_BITS-1:0] rows;

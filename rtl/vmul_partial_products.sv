@@ -25,7 +25,7 @@ module vmul_partial_products
   logic [1:0][TREE_DIGITS-1:0][SUM_BITS-1:0] booth_rows;
   logic [1:0][EXTRA_ROWS-1:0][SUM_BITS-1:0] extra_rows;
 
-  // Element bits at a column, sign-extended by two bits
+  // Place element bits at a column
   function automatic logic [SUM_BITS-1:0] place(
     logic [LANE_BITS-1:0] value,
     logic extend,
@@ -45,7 +45,7 @@ module vmul_partial_products
     return row;
   endfunction
 
-  // Columns from base up to the sign column of a Booth row
+  // Mark a Booth row's columns
   function automatic logic [SUM_BITS-1:0] span(int base, int width);
     logic [SUM_BITS-1:0] row;
     row = '0;
@@ -59,7 +59,7 @@ module vmul_partial_products
     return SUM_BITS'(1) << position;
   endfunction
 
-  // Unsigned correction and the negation bit of an element's last digit
+  // Build one extra row
   function automatic logic [SUM_BITS-1:0] extra_row(
     logic [LANE_BITS-1:0] value,
     logic add,
@@ -89,8 +89,9 @@ module vmul_partial_products
     end
   end
 
-  // Place each group's multiplicand at the column of its first digit.
-  // Dot products put the products of a group at the same columns.
+  // Place each group's multiplicand.
+  // In a dot product the four products of a group start on the same column.
+  // Every group of four digits lies inside one element in every mode.
   always_comb begin
     for (int m = 0; m < GROUPS; m++) begin
       multiplicand[m] = ({SUM_BITS{mode.width64}} & place(a, sgn, 0, 64, 8 * m))
@@ -121,8 +122,8 @@ module vmul_partial_products
   end
 
   // Select, negate and window each Booth row.
-  // The sign bit is inverted here and the per-mode constant at the merge
-  // completes the sign extension. The negation bit of the digit below sits
+  // The sign bit is inverted, and the merge adds the per-mode constant that
+  // completes the sign extension. The negation bit of the digit below goes
   // two columns under the row, where the row itself is empty.
   always_comb begin
     for (int k = 0; k < BOOTH_DIGITS; k++) begin
@@ -140,7 +141,8 @@ module vmul_partial_products
     end
   end
 
-  // Build the extra rows of every element
+  // Add each element's extra row.
+  // It holds the unsigned correction and the negation bit of the last digit.
   always_comb begin
     extra_rows = '0;
     extra_rows[1][0] = {SUM_BITS{mode.width64}} & extra_row(a, correction[7], digit_neg[31], 0, 64, 0);
@@ -162,7 +164,7 @@ module vmul_partial_products
     end
   end
 
-  // Hand each tree its digits and extra rows
+  // Split the rows between trees
   always_comb begin
     for (int t = 0; t < TREE_DIGITS; t++) begin
       rows_low[t] = booth_rows[0][t];

@@ -141,7 +141,7 @@ package vmul_pkg;
     return mode;
   endfunction
 
-  // First column of every element field of a layout
+  // Mark the first column of each field
   function automatic logic [SUM_BITS-1:0] field_starts(layout_t layout);
     logic [SUM_BITS-1:0] starts;
     for (int c = 0; c < SUM_BITS; c++) begin
@@ -155,7 +155,7 @@ package vmul_pkg;
     return starts;
   endfunction
 
-  // Carry-save adder over rows, carries into a field start dropped
+  // Compress three rows per field
   function automatic logic [2*SUM_BITS-1:0] csa(
     logic [SUM_BITS-1:0] x,
     logic [SUM_BITS-1:0] y,
@@ -170,7 +170,7 @@ package vmul_pkg;
     return {carry, sum};
   endfunction
 
-  // Rows left after some levels of 3:2 compression
+  // Count rows after 3:2 levels
   function automatic int rows_after(int rows, int levels);
     int count;
     count = rows;

@@ -101,7 +101,7 @@ module vmul_tile
 
   assign scan_out = '0;
 
-  // Register the reset and the stage valids
+  // Register reset and valids
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
     if (!reset_n) begin
@@ -119,7 +119,7 @@ module vmul_tile
 
   assign accept = in_valid & reset_n;
 
-  // Open each stage's clock for a valid operation
+  // Gate each stage by valid
   assign stage_enable[0] = accept | cg_force;
   assign stage_enable[1] = r1_valid | cg_force;
   assign stage_enable[2] = r2_valid | cg_force;
@@ -135,7 +135,7 @@ module vmul_tile
     );
   end
 
-  // R1: inputs
+  // Register the inputs (R1)
   always_ff @(posedge stage_clk[0]) begin
     r1_ctrl <= in_ctrl;
     r1_a <= in_a;
@@ -143,7 +143,7 @@ module vmul_tile
     r1_c <= in_c;
   end
 
-  // E1: bypass select and Booth encoding
+  // Select operands and encode B (E1)
   vmul_bypass u_bypass (
     .clk(clk),
     .port_a(r1_a),
@@ -168,7 +168,7 @@ module vmul_tile
     .correction(e1_correction)
   );
 
-  // Drop dot where the width has no dot product
+  // Drop dot for wide elements
   always_comb begin
     e1_ctrl.fmt = r1_ctrl.fmt;
     e1_ctrl.dot = r1_ctrl.dot & (r1_ctrl.fmt == FMT_16 || r1_ctrl.fmt == FMT_8);
@@ -190,7 +190,7 @@ module vmul_tile
     r2_correction <= e1_correction;
   end
 
-  // E2: partial products and first tree levels
+  // Form and compress partial products (E2)
   assign e2_starts = field_starts(op_layout(r2_ctrl.fmt, r2_ctrl.dot));
 
   vmul_partial_products u_pp (
@@ -224,7 +224,7 @@ module vmul_tile
     r3_tree_high <= e2_tree_high;
   end
 
-  // E3: last levels with the addend and the sign constant
+  // Merge trees, addend and constant (E3)
   vmul_merge u_merge (
     .tree_low(r3_tree_low),
     .tree_high(r3_tree_high),
@@ -238,7 +238,8 @@ module vmul_tile
     .carry(e3_carry)
   );
 
-  // Decode the entry selects ahead of the loop
+  // Decode entry selects a stage early.
+  // The accumulate loop then starts at a register instead of the idx decode.
   always_comb begin
     for (int e = 0; e < ACC_ENTRIES; e++) begin
       e3_read[e] = (r3_ctrl.addend == ADDEND_ENTRY) && (r3_ctrl.idx == IDX_BITS'(e));
@@ -255,7 +256,7 @@ module vmul_tile
     r4_carry <= e3_carry;
   end
 
-  // E4: accumulate loop
+  // Accumulate and write entries (E4)
   assign e4_starts = field_starts(r4_layout);
   assign entry_read = r4_read;
   assign entry_write = {ACC_ENTRIES{r4_valid}} & r4_write;
@@ -281,7 +282,7 @@ module vmul_tile
     r5_carry <= e4_carry;
   end
 
-  // E5: carry-propagate add and format
+  // Add and format (E5)
   vmul_final_adder u_final (
     .sum(r5_sum),
     .carry(r5_carry),
@@ -290,7 +291,7 @@ module vmul_tile
     .result(e5_result)
   );
 
-  // R6: result, never gated
+  // Register the result, never gated
   always_ff @(posedge clk) begin
     out_res <= e5_result;
   end

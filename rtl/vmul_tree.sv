@@ -8,7 +8,7 @@ module vmul_tree
   output logic [TREE_ROWS-1:0][SUM_BITS-1:0] rows_out
 );
 
-  // Compress rows three at a time, passing the remainder down
+  // Compress rows three at a time
   for (genvar l = 0; l <= TREE_LEVELS; l++) begin : g_level
     localparam int COUNT = rows_after(PP_ROWS, l);
     logic [COUNT-1:0][SUM_BITS-1:0] rows;

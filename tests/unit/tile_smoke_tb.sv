@@ -1,10 +1,10 @@
 // Lane tile smoke test
 
 module tile_smoke_tb;
-  import vmul_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import vmul_pkg::*;
 
   localparam int LATENCY = 6;
   localparam int MAX_CYCLES = 40000;
@@ -48,13 +48,16 @@ module tile_smoke_tb;
   layout_t entry_layout [ACC_ENTRIES];
   logic entry_written [ACC_ENTRIES];
   int mode_count [6];
+  int addend_count [4];
+  int select_count [3][8];
+  logic reset_level;
 
   initial begin
     clk = 1'b0;
     forever #0.5 clk = ~clk;
   end
 
-  // Sign- or zero-extend the low bits of a value
+  // Extend the low bits of a value
   function automatic logic [SUM_BITS-1:0] ext(logic [SUM_BITS-1:0] value, int width, logic sgn);
     logic [SUM_BITS-1:0] mask;
     mask = (SUM_BITS'(1) << width) - 1;
@@ -63,7 +66,7 @@ module tile_smoke_tb;
     return value;
   endfunction
 
-  // Compute the sums of one operation from the Operations rules
+  // Compute the sums of one operation
   function automatic logic [SUM_BITS-1:0] reference_sum(
     tile_ctrl_t ctrl,
     logic [LANE_BITS-1:0] a,
@@ -141,7 +144,7 @@ module tile_smoke_tb;
     return result;
   endfunction
 
-  // Draw an operand, biased towards extreme elements
+  // Draw an operand, biased to extremes
   function automatic logic [LANE_BITS-1:0] draw_operand();
     logic [LANE_BITS-1:0] value;
     case ($urandom_range(0, 9))
@@ -156,7 +159,8 @@ module tile_smoke_tb;
     return value;
   endfunction
 
-  // Draw a legal control word, with an entry addend only where the entry matches
+  // Draw a legal control word.
+  // An entry addend is drawn only where the entry holds the same layout.
   function automatic tile_ctrl_t draw_ctrl(int cycle_now, int mode_choice, int acc_choice);
     tile_ctrl_t ctrl;
     int mode;
@@ -204,21 +208,26 @@ module tile_smoke_tb;
     return ctrl;
   endfunction
 
-  // Operand as the tile sees it after the bypass select
+  // Apply the bypass select
   function automatic logic [LANE_BITS-1:0] bypassed(logic [2:0] sel, logic [LANE_BITS-1:0] port, int cycle_now);
     if (sel >= 1 && sel <= 5) return expected[cycle_now - 4 - int'(sel)];
     return port;
   endfunction
 
-  // Present one operation, or an idle cycle, and check the one six cycles back
-  task automatic step(logic valid, int mode_choice, int acc_choice, logic [LANE_BITS-1:0] a, logic [LANE_BITS-1:0] b, logic [LANE_BITS-1:0] c, logic use_given);
+  // Build a control word
+  function automatic tile_ctrl_t make_ctrl(fmt_t fmt, logic sgn, addend_t addend, logic wr, int idx);
     tile_ctrl_t ctrl;
-    logic [LANE_BITS-1:0] op_a;
-    logic [LANE_BITS-1:0] op_b;
-    logic [LANE_BITS-1:0] op_c;
-    logic [SUM_BITS-1:0] total;
-    layout_t layout;
-    @(negedge clk);
+    ctrl = '0;
+    ctrl.fmt = fmt;
+    ctrl.sgn = sgn;
+    ctrl.addend = addend;
+    ctrl.wr = wr;
+    ctrl.idx = IDX_BITS'(idx);
+    return ctrl;
+  endfunction
+
+  // Compare the result due now
+  task automatic check_due();
     if (cycle >= LATENCY && expected_valid[cycle - LATENCY]) begin
       checks++;
       if (out_res !== expected[cycle - LATENCY]) begin
@@ -228,59 +237,95 @@ module tile_smoke_tb;
         end
       end
     end
-    in_valid = valid;
-    expected_valid[cycle] = 1'b0;
-    if (valid) begin
-      ctrl = draw_ctrl(cycle, mode_choice, acc_choice);
-      if (use_given) begin
-        in_a = a;
-        in_b = b;
-        in_c = c;
-      end else begin
-        in_a = draw_operand();
-        in_b = draw_operand();
-        in_c = draw_operand();
-      end
-      in_ctrl = ctrl;
-      op_a = bypassed(ctrl.sel_a, in_a, cycle);
-      op_b = bypassed(ctrl.sel_b, in_b, cycle);
-      op_c = bypassed(ctrl.sel_c, in_c, cycle);
-      layout = op_layout(ctrl.fmt, ctrl.dot);
-      total = reference_sum(ctrl, op_a, op_b, op_c, entry[ctrl.idx]);
-      expected[cycle] = reference_result(total, layout, ctrl.hi);
-      expected_valid[cycle] = 1'b1;
-      if (ctrl.wr) begin
-        entry[ctrl.idx] = total;
-        entry_layout[ctrl.idx] = layout;
-        entry_written[ctrl.idx] = 1'b1;
-      end
-      mode_count[ctrl.dot ? 4 + int'(ctrl.fmt == FMT_8) : int'(ctrl.fmt)]++;
-      issued++;
-    end else begin
-      in_ctrl = tile_ctrl_t'($urandom);
-      in_a = {$urandom, $urandom};
-      in_b = {$urandom, $urandom};
-      in_c = {$urandom, $urandom};
+  endtask
+
+  // Present a known operation
+  task automatic present(tile_ctrl_t ctrl, logic [LANE_BITS-1:0] a, logic [LANE_BITS-1:0] b, logic [LANE_BITS-1:0] c);
+    logic [LANE_BITS-1:0] op_a;
+    logic [LANE_BITS-1:0] op_b;
+    logic [LANE_BITS-1:0] op_c;
+    logic [SUM_BITS-1:0] total;
+    layout_t layout;
+    @(negedge clk);
+    check_due();
+    rst_n = reset_level;
+    in_valid = 1'b1;
+    in_ctrl = ctrl;
+    in_a = a;
+    in_b = b;
+    in_c = c;
+    op_a = bypassed(ctrl.sel_a, a, cycle);
+    op_b = bypassed(ctrl.sel_b, b, cycle);
+    op_c = bypassed(ctrl.sel_c, c, cycle);
+    layout = op_layout(ctrl.fmt, ctrl.dot);
+    total = reference_sum(ctrl, op_a, op_b, op_c, entry[ctrl.idx]);
+    expected[cycle] = reference_result(total, layout, ctrl.hi);
+    expected_valid[cycle] = 1'b1;
+    if (ctrl.wr) begin
+      entry[ctrl.idx] = total;
+      entry_layout[ctrl.idx] = layout;
+      entry_written[ctrl.idx] = 1'b1;
     end
+    mode_count[ctrl.dot ? 4 + int'(ctrl.fmt == FMT_8) : int'(ctrl.fmt)]++;
+    addend_count[ctrl.addend]++;
+    select_count[0][ctrl.sel_a]++;
+    select_count[1][ctrl.sel_b]++;
+    select_count[2][ctrl.sel_c]++;
+    issued++;
     cycle++;
   endtask
 
-  task automatic reset_tile(int cycles);
+  // Present a random operation
+  task automatic step(int mode_choice, int acc_choice);
+    tile_ctrl_t ctrl;
+    ctrl = draw_ctrl(cycle, mode_choice, acc_choice);
+    present(ctrl, draw_operand(), draw_operand(), draw_operand());
+  endtask
+
+  // Present what the tile must not take.
+  // Each of these writes entry 0 if it is wrongly taken.
+  task automatic noise(logic valid);
     @(negedge clk);
-    rst_n = 1'b0;
-    in_valid = 1'b1;
-    repeat (cycles) step(1'b0, -1, -1, '0, '0, '0, 1'b0);
-    rst_n = 1'b1;
-    step(1'b0, -1, -1, '0, '0, '0, 1'b0);
-    for (int e = 0; e < ACC_ENTRIES; e++) entry_written[e] = 1'b0;
+    check_due();
+    rst_n = reset_level;
+    in_valid = valid;
+    in_ctrl = tile_ctrl_t'($urandom);
+    in_ctrl.wr = 1'b1;
+    in_ctrl.idx = '0;
+    in_a = {$urandom, $urandom};
+    in_b = {$urandom, $urandom};
+    in_c = {$urandom, $urandom};
+    expected_valid[cycle] = 1'b0;
+    cycle++;
+  endtask
+
+  // Run random traffic
+  task automatic traffic(int cycles, int idle_one_in);
+    repeat (cycles) begin
+      if ($urandom_range(1, idle_one_in) == 1) noise(1'b0);
+      else step(-1, -1);
+    end
+  endtask
+
+  // Present operations through a reset.
+  // The release cycle gets one too, because the tile's own reset copy is still low there.
+  task automatic reset_tile(int cycles);
+    reset_level = 1'b0;
+    repeat (cycles) noise(1'b1);
+    reset_level = 1'b1;
+    noise(1'b1);
   endtask
 
   task automatic report(string phase);
-    $display("tile smoke: %-14s cycle %6d, %6d issued, %6d checked, %0d errors", phase, cycle, issued, checks, errors);
+    $display("tile smoke: %s at cycle %0d, %0d issued, %0d checked, %0d errors", phase, cycle, issued, checks, errors);
   endtask
 
   initial begin
     int seed;
+    logic [LANE_BITS-1:0] keep_a;
+    logic [LANE_BITS-1:0] keep_b;
+    logic [LANE_BITS-1:0] keep_c;
+    logic [SUM_BITS-1:0] kept_entry;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -289,6 +334,7 @@ module tile_smoke_tb;
     checks = 0;
     errors = 0;
     issued = 0;
+    reset_level = 1'b0;
     rst_n = 1'b0;
     cg_force = 1'b0;
     scan_en = 1'b0;
@@ -305,45 +351,73 @@ module tile_smoke_tb;
       entry_written[e] = 1'b0;
     end
 
-    // Reset
+    // Leave reset and issue at once
     reset_tile(4);
     report("reset");
-
-    // Run random operations with idle cycles
-    repeat (6000) step($urandom_range(0, 4) != 0, -1, -1, '0, '0, '0, 1'b0);
+    traffic(6000, 5);
     report("random");
 
-    // Run back-to-back accumulate chains in every mode
+    // Run accumulate chains in every mode
     for (int mode = 0; mode < 6; mode++) begin
       for (int e = 0; e < ACC_ENTRIES; e++) begin
-        step(1'b1, mode, e, '0, '0, '0, 1'b0);
-        repeat (40) step(1'b1, mode, e, '0, '0, '0, 1'b0);
+        repeat (41) step(mode, e);
       end
     end
     report("chains");
 
     // Hold every clock gate open
     cg_force = 1'b1;
-    repeat (1500) step($urandom_range(0, 2) != 0, -1, -1, '0, '0, '0, 1'b0);
+    traffic(1500, 3);
     cg_force = 1'b0;
     report("forced gates");
 
-    // Reset in the middle of traffic
-    repeat (20) step(1'b1, -1, -1, '0, '0, '0, 1'b0);
+    // Keep entry 0 through a reset
+    repeat (LATENCY + 2) noise(1'b0);
+    keep_a = draw_operand();
+    keep_b = draw_operand();
+    keep_c = draw_operand();
+    present(make_ctrl(FMT_64, 1'b1, ADDEND_C, 1'b1, 0), keep_a, keep_b, keep_c);
+    kept_entry = entry[0];
+    repeat (LATENCY + 2) noise(1'b0);
+    reset_tile(3);
+    for (int e = 1; e < ACC_ENTRIES; e++) entry_written[e] = 1'b0;
+    entry[0] = kept_entry;
+    present(make_ctrl(FMT_64, 1'b1, ADDEND_ENTRY, 1'b1, 0), keep_b, keep_a, keep_c);
+    report("quiet reset");
+
+    // Reset in mid-traffic.
+    // Results and writes in flight are lost.
+    traffic(200, 4);
     for (int k = cycle - LATENCY; k < cycle; k++) expected_valid[k] = 1'b0;
     reset_tile(2);
-    repeat (1500) step($urandom_range(0, 3) != 0, -1, -1, '0, '0, '0, 1'b0);
-    report("after reset");
+    for (int e = 0; e < ACC_ENTRIES; e++) entry_written[e] = 1'b0;
+    traffic(1500, 4);
+    report("busy reset");
 
-    // Drive signed 64x64 accumulates with alternating Booth digits
+    // Accumulate alternating Booth digits
+    present(make_ctrl(FMT_64, 1'b1, ADDEND_C, 1'b1, 1), {32{2'b10}}, {32{2'b01}}, '1);
     for (int n = 0; n < 200; n++) begin
-      step(1'b1, 0, 0, {32{2'b10}} ^ {64{n[0]}}, {32{2'b01}} ^ {64{n[0]}}, '1, 1'b1);
+      present(make_ctrl(FMT_64, 1'b1, ADDEND_ENTRY, 1'b1, 1), {32{2'b10}} ^ {64{n[0]}}, {32{2'b01}} ^ {64{n[0]}}, '1);
     end
     report("alternating");
 
-    repeat (LATENCY + 1) step(1'b0, -1, -1, '0, '0, '0, 1'b0);
+    repeat (LATENCY + 1) noise(1'b0);
     report("drain");
-    for (int m = 0; m < 6; m++) $display("tile smoke: mode %0d issued %0d", m, mode_count[m]);
+
+    // Require every mode, addend and select
+    for (int m = 0; m < 6; m++) begin
+      if (mode_count[m] == 0) errors++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (addend_count[k] == 0) errors++;
+    end
+    for (int o = 0; o < 3; o++) begin
+      for (int s = 0; s < 8; s++) begin
+        if (select_count[o][s] == 0) errors++;
+      end
+    end
+    $display("tile smoke: modes %0d %0d %0d %0d %0d %0d, addends %0d %0d %0d %0d", mode_count[0], mode_count[1], mode_count[2], mode_count[3], mode_count[4], mode_count[5], addend_count[0], addend_count[1], addend_count[2], addend_count[3]);
+    $display("tile smoke: B selects %0d %0d %0d %0d %0d %0d %0d %0d", select_count[1][0], select_count[1][1], select_count[1][2], select_count[1][3], select_count[1][4], select_count[1][5], select_count[1][6], select_count[1][7]);
     if (errors != 0 || checks < 8000) begin
       $fatal(1, "tile smoke: FAIL, %0d errors in %0d checks", errors, checks);
     end
