@@ -78,23 +78,24 @@ set_output_delay {*}$apb_side -max 5000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # Scan ports
-# Chain 4 runs on pclk and every other chain on clk. The ports get half
-# of their clock's period in every mode.
-set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] [get_ports scan_en]
-set_input_delay {*}$core_side -min 0 [get_ports scan_en]
+# Chain 4 runs on pclk and every other chain on clk. In shift mode the
+# ports get half of their clock's period. In the other modes the chains
+# carry nothing, yet the paths from the tiles' last flops to the west
+# edge remain, so the ports take a tenth of the period there.
+set scan_share [expr {$sdc_mode eq "shift" ? 0.5 : 0.1}]
 set clk_chains {0 1 2 3}
 for {set bit 5} {$bit < 37} {incr bit} {
   lappend clk_chains $bit
 }
-set scan_clk_in [get_ports [lmap bit $clk_chains {string cat scan_in\[$bit\]}]]
+set scan_clk_in [get_ports [concat scan_en [lmap bit $clk_chains {string cat scan_in\[$bit\]}]]]
 set scan_clk_out [get_ports [lmap bit $clk_chains {string cat scan_out\[$bit\]}]]
-set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] $scan_clk_in
+set_input_delay {*}$core_side -max [expr {$scan_share * $clk_period}] $scan_clk_in
 set_input_delay {*}$core_side -min 0 $scan_clk_in
-set_output_delay {*}$core_side -max [expr {0.5 * $clk_period}] $scan_clk_out
+set_output_delay {*}$core_side -max [expr {$scan_share * $clk_period}] $scan_clk_out
 set_output_delay {*}$core_side -min 0 $scan_clk_out
-set_input_delay {*}$apb_side -max [expr {0.5 * $pclk_period}] [get_ports {scan_in[4]}]
+set_input_delay {*}$apb_side -max [expr {$scan_share * $pclk_period}] [get_ports {scan_in[4]}]
 set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$apb_side -max [expr {0.5 * $pclk_period}] [get_ports {scan_out[4]}]
+set_output_delay {*}$apb_side -max [expr {$scan_share * $pclk_period}] [get_ports {scan_out[4]}]
 set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[4]}]
 
 # Crossings between clk and pclk
