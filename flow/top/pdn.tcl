@@ -6,31 +6,39 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Find the first tile column
+# Find the tile columns and the spine
 # The M7 straps stand at fixed x in tile coordinates, so they are laid
 # out from the left edge of the tile columns.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tile_left {}
+set tile_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "vmul_tile"} {
-    lappend tile_left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set box [$inst getBBox]
+    lappend tile_boxes [lmap value [list [$box xMin] [$box yMin] [$box yMax]] {expr {$value / double($dbu)}}]
   }
 }
-if {[llength $tile_left] != 8} {
-  error "pdn: expected eight placed tiles, found [llength $tile_left]"
+if {[llength $tile_boxes] != 8} {
+  error "pdn: expected eight placed tiles, found [llength $tile_boxes]"
 }
-set column_left [tcl::mathfunc::min {*}$tile_left]
-set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set column_left [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 0}]]
+set spine_low [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 2}]]
+set spine_high [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 1}]]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_low [expr {[$core yMin] / double($dbu)}]
 
 # Spine rails and straps
-# The spine alone has rows, so the rails, M5 and M6 stay there; M5 and M6
-# stop at the tiles' edges.
+# The spine alone has rows, so the rails stay there, M6 is drawn only
+# over the spine, and M5 stops at the tiles' edges. M5 stands at half the
+# stock pitch: the rails between M5 straps gave most of the spine's drop
+# under the staging registers' clock gates.
 define_pdn_grid -name cluster -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+  -offset [expr {$spine_low - $core_low + 1.0}] -number_of_straps [expr {2 * int(($spine_high - $spine_low - 2.0) / 5.4)}]
 
 # M7 straps between the tiles
 # Every other VDD and VSS pair of the tiles' pattern, continued across
