@@ -1,7 +1,7 @@
 # Static IR estimate of the cluster top
 
 # Check the inputs
-foreach name {IR_DB IR_SDC IR_SOURCES IR_TILE_POWER_MW IR_LIMIT_PCT IR_OUT} {
+foreach name {IR_SOURCES IR_TILE_POWER_MW IR_LIMIT_PCT IR_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ir_estimate: FAIL, set $name"
     exit 1
@@ -10,42 +10,16 @@ foreach name {IR_DB IR_SDC IR_SOURCES IR_TILE_POWER_MW IR_LIMIT_PCT IR_OUT} {
 file mkdir $::env(IR_OUT)
 set supply_volts 0.7
 
-# Read the typical corner and the placed top
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
-  }
-}
-if {[info exists ::env(IR_TILE_LIB)] && $::env(IR_TILE_LIB) ne ""} {
-  read_liberty $::env(IR_TILE_LIB)
-}
-read_db $::env(IR_DB)
-read_sdc $::env(IR_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-puts "ir_estimate: read [llength [get_cells *]] instances from $::env(IR_DB)"
+# Read the placed top and its power-virus power
+set ::env(POWER_OUT) $::env(IR_OUT)/top_power.txt
+source [file join [file dirname [info script]] virus_power.tcl]
+set top_power [expr {$virus_power_mw * 1e-3}]
 
 # Give M8 and M9 their resistance
 # The platform leaves both at zero, which stops the analysis (PSM-0021);
 # 0.01 kohm/um at the least width is 0.4 ohm a square, as in sign-off.
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
-
-# Set power-virus activity
-# Every operand bit flips every cycle, as the workload's alternating
-# operands make every Booth digit change its select; one operation issues
-# in every cycle with the same op word, and APB and scan are idle.
-set_power_activity -input -activity 0.1
-set_power_activity -input_ports [get_ports {opnd_a[*] opnd_b[*] opnd_c[*]}] -activity 1.0
-set_power_activity -input_ports [get_ports {iss_valid rst_n presetn}] -activity 0 -duty 1
-set_power_activity -input_ports [get_ports {iss_op[*] iss_fwd_en[*]}] -activity 0 -duty 0.5
-set_power_activity -input_ports [get_ports {apb_* scan_*}] -activity 0 -duty 0
-
-# Report the top's own power
-report_power > $::env(IR_OUT)/power.rpt
-set top_power [lindex [sta::design_power [sta::cmd_scene]] 3]
-puts [format "ir_estimate: top cells %.2f mW at power-virus activity" [expr {$top_power * 1e3}]]
 
 # Give each tile its own power
 set tile_power [expr {$::env(IR_TILE_POWER_MW) * 1e-3}]
