@@ -17,12 +17,63 @@ name = "shift"
 sdc = ["constraints/vmul_top.sdc"]
 vars = { SDC_MODE = "shift" }
 
+# Port budgets that the specification leaves to the constraints
+# Every port is driven as by a BUFx2 and loaded with 4 fF. The resets get
+# half of their clock's period. The scan ports take a tenth of the period
+# outside shift mode and half of it in shift mode, and the shift mode
+# keeps the functional budgets of every other port.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "presetn"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "opnd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["shift"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # Lane tile, hardened once and placed eight times
 [[macro]]
 name = "vmul_tile"
 lef = "build/vmul_tile/views/vmul_tile.lef"
 gds = "build/vmul_tile/final/vmul_tile.gds"
-lib = { slow = "build/vmul_tile/views/vmul_tile_SS.lib", fast = "build/vmul_tile/views/vmul_tile_FF.lib" }
+lib = { slow = "build/vmul_tile/views/vmul_tile_SS.lib", typical = "build/vmul_tile/views/vmul_tile_TT.lib", fast = "build/vmul_tile/views/vmul_tile_FF.lib" }
 
 # Scan flops are swapped in after the floorplan and stitched after global
 # placement; the RTL ties scan_out low, and the tiles' chains are passed
