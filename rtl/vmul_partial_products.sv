@@ -16,6 +16,7 @@ module vmul_partial_products
 
   localparam int GROUPS = BOOTH_DIGITS / GROUP_DIGITS;
 
+  logic [ARRAY_MODES-1:0] mode_bits;
   logic [BOOTH_DIGITS-1:0] element_first;
   logic [BOOTH_DIGITS-1:0] neg_below;
   logic [GROUPS-1:0][SUM_BITS-1:0] multiplicand;
@@ -45,20 +46,6 @@ module vmul_partial_products
     return row;
   endfunction
 
-  // Mark a Booth row's columns
-  function automatic logic [SUM_BITS-1:0] span(int base, int width);
-    logic [SUM_BITS-1:0] row;
-    row = '0;
-    for (int n = 0; n < SUM_BITS; n++) begin
-      if (n >= base && n <= base + width + 1) row[n] = 1'b1;
-    end
-    return row;
-  endfunction
-
-  function automatic logic [SUM_BITS-1:0] column(int position);
-    return SUM_BITS'(1) << position;
-  endfunction
-
   // Build one extra row
   function automatic logic [SUM_BITS-1:0] extra_row(
     logic [LANE_BITS-1:0] value,
@@ -77,47 +64,38 @@ module vmul_partial_products
     return row;
   endfunction
 
+  function automatic logic [SUM_BITS-1:0] column(int position);
+    return SUM_BITS'(1) << position;
+  endfunction
+
+  assign mode_bits = mode;
   assign neg_below = {digit_neg[BOOTH_DIGITS-2:0], 1'b0};
 
   // Mark the first digit of each element
   always_comb begin
     for (int k = 0; k < BOOTH_DIGITS; k++) begin
-      element_first[k] = (mode.width64 & (k == 0))
-                       | (mode.width32 & (k % 16 == 0))
-                       | ((mode.width16 | mode.dot16) & (k % 8 == 0))
-                       | ((mode.width8 | mode.dot8) & (k % 4 == 0));
+      element_first[k] = 1'b0;
+      for (int q = 0; q < ARRAY_MODES; q++) begin
+        element_first[k] = element_first[k] | (mode_bits[q] & ((2 * k) % mode_width(q) == 0));
+      end
     end
   end
 
   // Place each group's multiplicand.
-  // In a dot product the four products of a group start on the same column.
   // Every group of four digits lies inside one element in every mode.
   always_comb begin
     for (int m = 0; m < GROUPS; m++) begin
-      multiplicand[m] = ({SUM_BITS{mode.width64}} & place(a, sgn, 0, 64, 8 * m))
-                      | ({SUM_BITS{mode.width32}} & place(a, sgn, 32 * (m / 4), 32, 8 * m + 32 * (m / 4)))
-                      | ({SUM_BITS{mode.width16}} & place(a, sgn, 16 * (m / 2), 16, 8 * m + 16 * (m / 2)))
-                      | ({SUM_BITS{mode.width8}} & place(a, sgn, 8 * m, 8, 16 * m))
-                      | ({SUM_BITS{mode.dot16}} & place(a, sgn, 16 * (m / 2), 16, 8 * (m % 2)))
-                      | ({SUM_BITS{mode.dot8}} & place(a, sgn, 8 * m, 8, 64 * (m / 4)));
-      window[m] = ({SUM_BITS{mode.width64}} & span(8 * m, 64))
-                | ({SUM_BITS{mode.width32}} & span(8 * m + 32 * (m / 4), 32))
-                | ({SUM_BITS{mode.width16}} & span(8 * m + 16 * (m / 2), 16))
-                | ({SUM_BITS{mode.width8}} & span(16 * m, 8))
-                | ({SUM_BITS{mode.dot16}} & span(8 * (m % 2), 16))
-                | ({SUM_BITS{mode.dot8}} & span(64 * (m / 4), 8));
-      first_column[m] = ({SUM_BITS{mode.width64}} & column(8 * m))
-                      | ({SUM_BITS{mode.width32}} & column(8 * m + 32 * (m / 4)))
-                      | ({SUM_BITS{mode.width16}} & column(8 * m + 16 * (m / 2)))
-                      | ({SUM_BITS{mode.width8}} & column(16 * m))
-                      | ({SUM_BITS{mode.dot16}} & column(8 * (m % 2)))
-                      | ({SUM_BITS{mode.dot8}} & column(64 * (m / 4)));
-      sign_column[m] = ({SUM_BITS{mode.width64}} & column(8 * m + 65))
-                     | ({SUM_BITS{mode.width32}} & column(8 * m + 32 * (m / 4) + 33))
-                     | ({SUM_BITS{mode.width16}} & column(8 * m + 16 * (m / 2) + 17))
-                     | ({SUM_BITS{mode.width8}} & column(16 * m + 9))
-                     | ({SUM_BITS{mode.dot16}} & column(8 * (m % 2) + 17))
-                     | ({SUM_BITS{mode.dot8}} & column(64 * (m / 4) + 9));
+      multiplicand[m] = '0;
+      window[m] = '0;
+      first_column[m] = '0;
+      sign_column[m] = '0;
+      for (int q = 0; q < ARRAY_MODES; q++) begin
+        multiplicand[m] = multiplicand[m]
+                        | ({SUM_BITS{mode_bits[q]}} & place(a, sgn, group_lsb(q, m), mode_width(q), group_base(q, m)));
+        window[m] = window[m] | ({SUM_BITS{mode_bits[q]}} & span(group_base(q, m), mode_width(q)));
+        first_column[m] = first_column[m] | ({SUM_BITS{mode_bits[q]}} & column(group_base(q, m)));
+        sign_column[m] = sign_column[m] | ({SUM_BITS{mode_bits[q]}} & column(group_base(q, m) + mode_width(q) + 1));
+      end
     end
   end
 
@@ -145,22 +123,16 @@ module vmul_partial_products
   // It holds the unsigned correction and the negation bit of the last digit.
   always_comb begin
     extra_rows = '0;
-    extra_rows[1][0] = {SUM_BITS{mode.width64}} & extra_row(a, correction[7], digit_neg[31], 0, 64, 0);
-    for (int i = 0; i < 2; i++) begin
-      extra_rows[i][0] = extra_rows[i][0]
-                       | ({SUM_BITS{mode.width32}} & extra_row(a, correction[4*i+3], digit_neg[16*i+15], 32 * i, 32, 64 * i));
-    end
-    for (int i = 0; i < 4; i++) begin
-      extra_rows[i/2][0] = extra_rows[i/2][0]
-                         | ({SUM_BITS{mode.width16}} & extra_row(a, correction[2*i+1], digit_neg[8*i+7], 16 * i, 16, 32 * i));
-      extra_rows[i/2][i%2] = extra_rows[i/2][i%2]
-                           | ({SUM_BITS{mode.dot16}} & extra_row(a, correction[2*i+1], digit_neg[8*i+7], 16 * i, 16, 0));
-    end
-    for (int i = 0; i < 8; i++) begin
-      extra_rows[i/4][0] = extra_rows[i/4][0]
-                         | ({SUM_BITS{mode.width8}} & extra_row(a, correction[i], digit_neg[4*i+3], 8 * i, 8, 16 * i));
-      extra_rows[i/4][i%4] = extra_rows[i/4][i%4]
-                           | ({SUM_BITS{mode.dot8}} & extra_row(a, correction[i], digit_neg[4*i+3], 8 * i, 8, 64 * (i / 4)));
+    for (int q = 0; q < ARRAY_MODES; q++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (i < LANE_BITS / mode_width(q)) begin
+          extra_rows[last_digit(q, i)/TREE_DIGITS][extra_slot(q, i)] =
+            extra_rows[last_digit(q, i)/TREE_DIGITS][extra_slot(q, i)]
+            | ({SUM_BITS{mode_bits[q]}} & extra_row(a, correction[(i*mode_width(q)+mode_width(q))/8-1],
+                                                    digit_neg[last_digit(q, i)], i * mode_width(q), mode_width(q),
+                                                    element_field(q, i)));
+        end
+      end
     end
   end
 

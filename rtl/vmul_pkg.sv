@@ -141,6 +141,71 @@ package vmul_pkg;
     return mode;
   endfunction
 
+  // Array modes in the bit order of array_mode_t
+  localparam int ARRAY_MODES = 6;
+
+  // Element width of each array mode
+  function automatic int mode_width(int mode);
+    case (mode)
+      0: return 64;
+      1: return 32;
+      2: return 16;
+      4: return 16;
+      default: return 8;
+    endcase
+  endfunction
+
+  // Find the first column of a digit group.
+  // Dot modes start every product of a dot group on the group's own column.
+  function automatic int group_base(int mode, int group);
+    case (mode)
+      0: return 8 * group;
+      1: return 8 * group + 32 * (group / 4);
+      2: return 8 * group + 16 * (group / 2);
+      3: return 16 * group;
+      4: return 8 * (group % 2);
+      default: return 64 * (group / 4);
+    endcase
+  endfunction
+
+  // Find the first A bit of a digit group's element
+  function automatic int group_lsb(int mode, int group);
+    return (8 * group / mode_width(mode)) * mode_width(mode);
+  endfunction
+
+  // Find the first column of an element's sum
+  function automatic int element_field(int mode, int element);
+    case (mode)
+      4: return 0;
+      5: return 64 * (element / 4);
+      default: return 2 * element * mode_width(mode);
+    endcase
+  endfunction
+
+  // Pick the extra row of an element within its tree
+  function automatic int extra_slot(int mode, int element);
+    case (mode)
+      4: return element % 2;
+      5: return element % 4;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Find the last Booth digit of an element
+  function automatic int last_digit(int mode, int element);
+    return (element * mode_width(mode) + mode_width(mode)) / 2 - 1;
+  endfunction
+
+  // Mark the columns from base to the sign column of a Booth row
+  function automatic logic [SUM_BITS-1:0] span(int base, int width);
+    logic [SUM_BITS-1:0] row;
+    row = '0;
+    for (int n = 0; n < SUM_BITS; n++) begin
+      if (n >= base && n <= base + width + 1) row[n] = 1'b1;
+    end
+    return row;
+  endfunction
+
   // Mark the first column of each field
   function automatic logic [SUM_BITS-1:0] field_starts(layout_t layout);
     logic [SUM_BITS-1:0] starts;
@@ -181,5 +246,57 @@ package vmul_pkg;
   endfunction
 
   localparam int TREE_ROWS = rows_after(PP_ROWS, TREE_LEVELS);
+
+  // Mark every column that a partial-product row can reach in some mode
+  function automatic logic [PP_ROWS-1:0][SUM_BITS-1:0] pp_reach(int half);
+    logic [PP_ROWS-1:0][SUM_BITS-1:0] reach;
+    int width;
+    int digit;
+    int base;
+    int element_count;
+    reach = '0;
+    for (int mode = 0; mode < ARRAY_MODES; mode++) begin
+      width = mode_width(mode);
+      for (int t = 0; t < TREE_DIGITS; t++) begin
+        digit = half * TREE_DIGITS + t;
+        base = group_base(mode, digit / GROUP_DIGITS) + 2 * (digit % GROUP_DIGITS);
+        reach[t] = reach[t] | span(base, width);
+        if ((2 * digit) % width != 0) reach[t][base-2] = 1'b1;
+      end
+      element_count = LANE_BITS / width;
+      for (int i = 0; i < 8; i++) begin
+        if (i < element_count && last_digit(mode, i) / TREE_DIGITS == half) begin
+          base = element_field(mode, i);
+          reach[TREE_DIGITS+extra_slot(mode, i)][base+width-2] = 1'b1;
+          for (int n = 0; n < LANE_BITS; n++) begin
+            if (n < width) reach[TREE_DIGITS+extra_slot(mode, i)][base+width+n] = 1'b1;
+          end
+        end
+      end
+    end
+    return reach;
+  endfunction
+
+  // Follow the reach through the first tree levels
+  function automatic logic [TREE_ROWS-1:0][SUM_BITS-1:0] tree_reach(logic [PP_ROWS-1:0][SUM_BITS-1:0] rows);
+    logic [PP_ROWS-1:0][SUM_BITS-1:0] level;
+    logic [PP_ROWS-1:0][SUM_BITS-1:0] next;
+    int count;
+    level = rows;
+    count = PP_ROWS;
+    for (int l = 0; l < TREE_LEVELS; l++) begin
+      next = '0;
+      for (int q = 0; q < count / 3; q++) begin
+        next[2*q] = level[3*q] | level[3*q+1] | level[3*q+2];
+        next[2*q+1] = ((level[3*q] & level[3*q+1]) | (level[3*q] & level[3*q+2]) | (level[3*q+1] & level[3*q+2])) << 1;
+      end
+      for (int p = 0; p < count % 3; p++) begin
+        next[2*(count/3)+p] = level[3*(count/3)+p];
+      end
+      level = next;
+      count = rows_after(count, 1);
+    end
+    return level[TREE_ROWS-1:0];
+  endfunction
 
 endpackage

@@ -28,6 +28,8 @@ module vmul_tile
   } stage_ctrl_t;
 
   localparam int STAGES = 5;
+  localparam logic [TREE_ROWS-1:0][SUM_BITS-1:0] LOW_REACH = tree_reach(pp_reach(0));
+  localparam logic [TREE_ROWS-1:0][SUM_BITS-1:0] HIGH_REACH = tree_reach(pp_reach(1));
 
   logic reset_n;
   logic accept;
@@ -220,8 +222,32 @@ module vmul_tile
   always_ff @(posedge stage_clk[2]) begin
     r3_ctrl <= r2_ctrl;
     r3_c <= r2_c;
-    r3_tree_low <= e2_tree_low;
-    r3_tree_high <= e2_tree_high;
+  end
+
+  // Register only the columns a tree row can reach.
+  // The rest are zero in every mode and would be constant flops.
+  for (genvar r = 0; r < TREE_ROWS; r++) begin : g_r3_row
+    for (genvar c = 0; c < SUM_BITS; c++) begin : g_r3_column
+      if (LOW_REACH[r][c]) begin : g_low
+        logic held;
+        always_ff @(posedge stage_clk[2]) begin
+          held <= e2_tree_low[r][c];
+        end
+        assign r3_tree_low[r][c] = held;
+      end else begin : g_low_zero
+        assign r3_tree_low[r][c] = 1'b0;
+      end
+
+      if (HIGH_REACH[r][c]) begin : g_high
+        logic held;
+        always_ff @(posedge stage_clk[2]) begin
+          held <= e2_tree_high[r][c];
+        end
+        assign r3_tree_high[r][c] = held;
+      end else begin : g_high_zero
+        assign r3_tree_high[r][c] = 1'b0;
+      end
+    end
   end
 
   // Merge trees, addend and constant (E3)
