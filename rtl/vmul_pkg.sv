@@ -111,6 +111,9 @@ package vmul_pkg;
   localparam int TREE_DIGITS = BOOTH_DIGITS / 2;
   localparam int EXTRA_ROWS = 4;
   localparam int PP_ROWS = TREE_DIGITS + EXTRA_ROWS;
+
+  // Five 3:2 levels in E2 take each tree from 20 rows, its tallest column
+  // (dot8), to four. E3 then merges both trees, C and the constant row.
   localparam int TREE_LEVELS = 5;
 
   // One-hot mode of the multiplier array
@@ -144,7 +147,7 @@ package vmul_pkg;
   // Array modes in the bit order of array_mode_t
   localparam int ARRAY_MODES = 6;
 
-  // Element width of each array mode
+  // Give each mode's element width
   function automatic int mode_width(int mode);
     case (mode)
       0: return 64;
@@ -196,7 +199,7 @@ package vmul_pkg;
     return (element * mode_width(mode) + mode_width(mode)) / 2 - 1;
   endfunction
 
-  // Mark the columns from base to the sign column of a Booth row
+  // Mark a Booth row's columns
   function automatic logic [SUM_BITS-1:0] span(int base, int width);
     logic [SUM_BITS-1:0] row;
     row = '0;
@@ -247,7 +250,7 @@ package vmul_pkg;
 
   localparam int TREE_ROWS = rows_after(PP_ROWS, TREE_LEVELS);
 
-  // Mark every column that a partial-product row can reach in some mode
+  // Mark the columns each row can reach
   function automatic logic [PP_ROWS-1:0][SUM_BITS-1:0] pp_reach(int half);
     logic [PP_ROWS-1:0][SUM_BITS-1:0] reach;
     int width;
