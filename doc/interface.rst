@@ -156,7 +156,7 @@ Decoded-op word
      - The sum is written to accumulator entry ``idx``
    * - 9:7
      - ``idx``
-     - Accumulator entry, below ``ACC_ENTRIES`` (4)
+     - Accumulator entry, below ``ACC_ENTRIES`` (6)
    * - 10
      - ``red``
      - The lane results are added across the eight lanes into lane 0
@@ -397,7 +397,7 @@ access cycle in which ``apb_pready`` is 1.
      - ID
      - RO
      - [31:16] 0x564D, [15:8] revision 0x01, [7:0] ``ACC_ENTRIES``
-     - 0x564D0104
+     - 0x564D0106
    * - 0x004
      - CTRL
      - RW

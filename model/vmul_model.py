@@ -6,7 +6,7 @@ from dataclasses import dataclass, field, fields
 LANES = 8
 LANE_BITS = 64
 SUM_BITS = 128
-ACC_ENTRIES = 4
+ACC_ENTRIES = 6
 HISTORY = 9
 BYPASS_FIRST = 5
 BYPASS_LAST = 9

@@ -7,7 +7,7 @@ package vmul_pkg;
   localparam int LANE_BITS = 64;
   localparam int BUS_BITS = LANES * LANE_BITS;
   localparam int SUM_BITS = 128;
-  localparam int ACC_ENTRIES = 4;
+  localparam int ACC_ENTRIES = 6;
   localparam int IDX_BITS = 3;
   localparam int CTRL_BITS = 20;
   localparam int TILE_SCAN_CHAINS = 4;

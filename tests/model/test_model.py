@@ -219,7 +219,7 @@ def check_tile_undefined(model):
         present(model, state, model.TileControl(model.FMT_32, wr=1, idx=1), 1, 1, 1),
         present(model, state, model.TileControl(model.FMT_16, addend=model.ADDEND_ENTRY, idx=1), 1, 1, 1),
         present(model, state, model.TileControl(model.FMT_8, 1, addend=model.ADDEND_ENTRY, idx=1), 1, 1, 1),
-        present(model, state, model.TileControl(model.FMT_64, wr=1, idx=4), 1, 1, 1),
+        present(model, state, model.TileControl(model.FMT_64, wr=1, idx=model.ACC_ENTRIES), 1, 1, 1),
     ]
     outputs += [model.tile_cycle(state, 1) for _ in range(6)]
     assert outputs[6:] == [None, None, 2, None, 3, None]
@@ -289,7 +289,7 @@ def check_illegal(model):
         model.Op(model.FMT_32, wr=1, idx=0, vd=2, reserved=1),
         model.Op(model.FMT_64, 1, vd=2),
         model.Op(model.FMT_32, 1, red=1, vd=2),
-        model.Op(model.FMT_16, acc=1, idx=4, vd=2),
+        model.Op(model.FMT_16, acc=1, idx=model.ACC_ENTRIES, vd=2),
         model.Op(model.FMT_8, wr=1, idx=7, vd=2),
     )
     legal = model.Op(model.FMT_8, idx=6, vd=3, vs_a=20, vs_b=20, vs_c=20)
