@@ -45,15 +45,13 @@ def regions(width, dot):
 
 
 def tree_of(width, k, digit):
-    # The low tree takes the digits of B[31:0], the high tree those of B[63:32]
     return (width * k + 2 * min(digit, width // 2 - 1)) // (LANE // 2)
 
 
 def bit_matrix(width, dot, signed, a, b):
-    """Bits as (tree, moved, column, value), and the constant row.
+    """Bits as (tree, column, value), and the constant row.
 
-    The tree is the low (0) or high (1) one. The negation bit of the last Booth
-    digit of every element is moved into the merge.
+    The low tree (0) takes the digits of B[31:0], the high tree (1) the rest.
     """
     bits = []
     constant = {}
@@ -71,7 +69,7 @@ def bit_matrix(width, dot, signed, a, b):
                 value = ea if (eb >> (width - 1)) & 1 else 0
                 for j in range(width):
                     if column + j < base + size:
-                        bits.append((tree, 0, column + j, (value >> j) & 1))
+                        bits.append((tree, column + j, (value >> j) & 1))
                 continue
             digit = booth_digit(eb, d, width, signed)
             multiplicand = extend(ea, width, signed, row_width)
@@ -85,8 +83,8 @@ def bit_matrix(width, dot, signed, a, b):
             constant[base] = (constant.get(base, 0) - (1 << (width + 1 + offset))) % (1 << size)
             for j in range(row_width):
                 if column + j < base + size:
-                    bits.append((tree, 0, column + j, (row >> j) & 1))
-            bits.append((tree, int(d == width // 2 - 1), column, negative))
+                    bits.append((tree, column + j, (row >> j) & 1))
+            bits.append((tree, column, negative))
     return bits, constant
 
 
@@ -114,7 +112,7 @@ def check_mode(width, dot, signed, trials):
         got = 0
         for base, size in set(regions(width, dot)):
             total = constant.get(base, 0)
-            total += sum(v << (col - base) for _, _, col, v in bits if base <= col < base + size)
+            total += sum(v << (col - base) for _, col, v in bits if base <= col < base + size)
             got |= (total % (1 << size)) << base
         if got != expected_sum(width, dot, signed, a, b):
             raise SystemExit(f"bit matrix wrong: fmt {width} dot {dot} sgn {signed} "
@@ -131,19 +129,17 @@ def dadda_levels(height, rows):
 
 def heights(width, dot, signed):
     bits, constant = bit_matrix(width, dot, signed, 0, 0)
-    every = [[0] * SUM, [0] * SUM]
-    placed = [[0] * SUM for _ in range(3)]
-    for tree, moved, column, _ in bits:
-        every[tree][column] += 1
-        placed[2 if moved else tree][column] += 1
+    tree_height = [[0] * SUM, [0] * SUM]
+    for tree, column, _ in bits:
+        tree_height[tree][column] += 1
     constant_row = 0
     for base, value in constant.items():
         constant_row |= value << base
 
-    # Merge inputs: both trees at their R3 rows, C, the constant row and the moved bits
-    merge = [min(ROWS_AT_R3, placed[0][j]) + min(ROWS_AT_R3, placed[1][j]) + 1
-             + ((constant_row >> j) & 1) + placed[2][j] for j in range(SUM)]
-    return every, placed, merge
+    # Merge inputs: both trees at their R3 rows, the C row and the constant row
+    merge = [min(ROWS_AT_R3, tree_height[0][j]) + min(ROWS_AT_R3, tree_height[1][j]) + 1
+             + ((constant_row >> j) & 1) for j in range(SUM)]
+    return tree_height, merge
 
 
 def tallest(column_heights):
@@ -158,14 +154,15 @@ def main():
         for signed in (1, 0):
             print(f"checking fmt {width} dot {dot} sgn {signed}", file=sys.stderr)
             check_mode(width, dot, signed, trials)
-            every, placed, merge = heights(width, dot, signed)
-            full, column = tallest([max(lo, hi) for lo, hi in zip(*every)])
-            tree = max(max(placed[0]), max(placed[1]))
-            rows.append((width, dot, signed, full, column, tree,
-                         dadda_levels(tree, ROWS_AT_R3), max(merge), dadda_levels(max(merge), 2)))
+            tree_height, merge = heights(width, dot, signed)
+            low, column = tallest(tree_height[0])
+            high = max(tree_height[1])
+            rows.append((width, dot, signed, low, high, column,
+                         dadda_levels(max(low, high), ROWS_AT_R3), max(merge),
+                         dadda_levels(max(merge), 2)))
 
     # Print the table in reStructuredText
-    header = ("fmt", "dot", "sgn", "tallest", "column", "in tree", "E2 levels",
+    header = ("fmt", "dot", "sgn", "low tree", "high tree", "column", "E2 levels",
               "merge", "E3 levels")
     table = [header] + [tuple(str(x) for x in row) for row in rows]
     widths = [max(len(r[i]) for r in table) for i in range(len(header))]
@@ -176,7 +173,7 @@ def main():
     for row in table[1:]:
         print("  ".join(x.ljust(w) for x, w in zip(row, widths)).rstrip())
     print(rule)
-    print(f"tallest column {max(r[3] for r in rows)}, E2 {max(r[6] for r in rows)} levels "
+    print(f"tallest column {max(max(r[3], r[4]) for r in rows)}, E2 {max(r[6] for r in rows)} levels "
           f"to {ROWS_AT_R3} rows, E3 {max(r[8] for r in rows)} levels", file=sys.stderr)
 
 
