@@ -63,8 +63,8 @@ dict for {clock ports} $chains {
 
     # Keep a synchronizer's first stage off the chain's end
     set end_index [expr {[llength $order] - 1}]
-    while {$end_index > 0 && [llength $not_last] &&
-           [lsearch -glob -inline $not_last [[lindex $order $end_index] getName]] ne ""} {
+    while {$end_index > 0 &&
+           1 in [lmap pattern $not_last {string match $pattern [[lindex $order $end_index] getName]}]} {
       incr end_index -1
     }
     if {$end_index < [llength $order] - 1} {
