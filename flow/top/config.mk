@@ -33,7 +33,6 @@ export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export TOP_COLUMN_PITCH = 103.68
 export TOP_SPINE_ROWS = 88
 export TOP_KEEPOUT_ROWS = 4
-export TOP_MIDDLE_MODULES = u_scoreboard u_reduce
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
 
@@ -55,6 +54,9 @@ export SCAN_ENABLE = scan_en
 export SCAN_NOT_LAST = *stage1*
 
 # Placement
+# The scoreboard and the reduction's sum are fenced mid spine after the
+# scan swap, which makes the flops anew.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/middle.tcl
 export PLACE_DENSITY = 0.55
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 

@@ -83,39 +83,6 @@ foreach row [$block getRows] {
 }
 puts "floorplan: [llength [$block getRows]] rows left in the spine"
 
-# Fence the scoreboard and the reduction in the middle of the spine
-# They serve all eight lanes. The fence is sized for 40% of its rows to
-# hold their named cells, and is at least 24 um wide.
-set middle_cells {}
-set middle_area 0.0
-foreach inst [$block getInsts] {
-  foreach module $::env(TOP_MIDDLE_MODULES) {
-    if {[string match "$module.*" [$inst getName]]} {
-      lappend middle_cells $inst
-      set master [$inst getMaster]
-      set middle_area [expr {$middle_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-  }
-}
-if {![llength $middle_cells]} {
-  error "floorplan: no cells of $::env(TOP_MIDDLE_MODULES)"
-}
-set fence_low [expr {$spine_low + $keepout_rows * $row_height}]
-set fence_high [expr {$spine_high - $keepout_rows * $row_height}]
-set fence_width [expr {max(24.0, $middle_area / (0.4 * ($fence_high - $fence_low)))}]
-set fence_left [expr {0.432 * round(($die_width - $fence_width) / 2 / 0.432)}]
-set fence_right [expr {$die_width - $fence_left}]
-set region [odb::dbRegion_create $block middle]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($fence_left * $dbu)}] [expr {round($fence_low * $dbu)}] \
-  [expr {round($fence_right * $dbu)}] [expr {round($fence_high * $dbu)}]
-set group [odb::dbGroup_create $region middle]
-foreach inst $middle_cells {
-  $group addInst $inst
-}
-puts [format "floorplan: %d cells of %s fenced in %.3f to %.3f um" [llength $middle_cells] \
-  $::env(TOP_MIDDLE_MODULES) $fence_left $fence_right]
-
 # Find the free M7 tracks on the north edge
 # Every M7 supply strap lies on a half-pitch lattice from the first VDD
 # strap of the first tile; a pin keeps 0.318 um from a strap's centre.
