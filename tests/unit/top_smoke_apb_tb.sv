@@ -9,6 +9,7 @@ module top_smoke_apb_tb;
   localparam real CLK_HALF = 0.4715;
   localparam real PCLK_HALF = 5.0;
   localparam int WAIT_LIMIT = 32;
+  localparam logic [31:0] ID_VALUE = {ID_CODE, ID_REVISION, 8'(ACC_ENTRIES)};
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
@@ -136,12 +137,12 @@ module top_smoke_apb_tb;
 
     // Answer at once
     $display("top_smoke_apb: immediate registers");
-    read_check("ID", ADDR_ID, 32'h564D_0104, 1'b0, 0);
+    read_check("ID", ADDR_ID, ID_VALUE, 1'b0, 0);
     read_check("unmapped read", 12'h020, '0, 1'b1, 0);
     write_check("unmapped write", 12'hFFC, 32'hFFFF_FFFF, 1'b1);
     write_check("OP_COUNT write", ADDR_OP_COUNT, 32'h1234, 1'b0);
     write_check("ID write", ADDR_ID, 32'h0, 1'b0);
-    read_check("ID after write", ADDR_ID, 32'h564D_0104, 1'b0, 0);
+    read_check("ID after write", ADDR_ID, ID_VALUE, 1'b0, 0);
 
     // Copy the override into the core domain
     $display("top_smoke_apb: clock-gate override");

@@ -164,10 +164,10 @@ module top_smoke_cluster_tb;
     // Compute every lane
     for (int k = 0; k < LANES; k++) begin
       out = lane_compute(ctrl, operand[0][k], operand[1][k], operand[2][k],
-                         op.acc || op.wr ? entries[k][op.idx[1:0]] : '0);
+                         op.acc || op.wr ? entries[k][op.idx] : '0);
       results[k] = out.result;
       if (op.wr)
-        entries[k][op.idx[1:0]] = out.entry;
+        entries[k][op.idx] = out.entry;
     end
     if (op.wr) begin
       table_valid[op.idx] = 1'b1;
@@ -235,6 +235,9 @@ module top_smoke_cluster_tb;
       want = expected[cycle];
       expected.delete(cycle);
     end
+    // Judge nothing before the first reset has reached the writeback registers
+    if (cycle <= RESET_STAGES)
+      return;
     if (wb_valid !== want.valid || wb_tag !== want.tag || wb_err !== want.err || wb_data !== want.data) begin
       failures++;
       if (failures <= 10)
