@@ -41,3 +41,27 @@ outlines counted at the top.
      - not run
      - not run
      - 52449.3
+   * - `top_place_3 <top_place_3.rst>`_
+     - top placed
+     - 7.9
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 52475.5
+   * - `top_ir_2 <top_place_3.rst>`_
+     - IR estimate on top_place_3
+     - 7.9
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 52475.5
+   * - `top_checks_1 <top_checks_1.rst>`_
+     - own checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
