@@ -4,24 +4,22 @@
 source $::env(PROJECT_FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Pass each tile chain to its own port pair
-# The RTL ties the scan outputs low; each tie is replaced by the tile's
+# The RTL ties the scan outputs low. Each tie cell gives way to the tile's
 # chain output, scan_out[5 + 4 k + j] for chain j of lane k.
 set block [ord::get_db_block]
+set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "vmul_tile" ? $inst : [continue]}}]
 set passed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "vmul_tile"} {
-    continue
-  }
+foreach inst $tiles {
   regexp {g_lane\W*(\d+)} [$inst getName] -> lane
   for {set chain 0} {$chain < 4} {incr chain} {
     set port_name "scan_out\[[expr {5 + 4 * $lane + $chain}]\]"
     set port_net [[$block findBTerm $port_name] getNet]
     foreach iterm [$port_net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {
-        set tie [$iterm getInst]
+        set driver [$iterm getInst]
         $iterm disconnect
-        if {[llength [$tie getITerms]] > 0 && [lsearch -not [lmap term [$tie getITerms] {$term getNet}] NULL] < 0} {
-          odb::dbInst_destroy $tie
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
         }
       }
     }
