@@ -15,7 +15,7 @@ if {$sdc_mode ni {func shift flow}} {
   error "vmul_top.sdc: unknown mode $sdc_mode"
 }
 
-# Core clock
+# Create the core clock
 if {$sdc_mode eq "shift"} {
   set clk_period 10000
 } else {
@@ -25,13 +25,13 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# APB clock
+# Create the APB clock
 set pclk_period 10000
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# Scan enable, held in each sign-off mode
+# Hold scan_en in each sign-off mode
 # scan_en is 0 in functional operation and 1 while chains shift.
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
@@ -39,37 +39,37 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# Drivers and loads
+# Drive the inputs and load the outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Core-side references
+# Refer the ports to the mean clock arrival
 set core_side [at_mean_arrival clk]
 set apb_side [at_mean_arrival pclk]
 
-# Core reset
+# Budget the core reset
 set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 
-# Operand buses
+# Budget the operand buses
 set_input_delay {*}$core_side -max 515 [get_ports {opnd_a[*] opnd_b[*] opnd_c[*]}]
 set_input_delay {*}$core_side -min 0 [get_ports {opnd_a[*] opnd_b[*] opnd_c[*]}]
 
-# Issue
+# Budget the issue port
 set_input_delay {*}$core_side -max 380 [get_ports {iss_valid iss_op[*] iss_fwd_en[*]}]
 set_input_delay {*}$core_side -min 0 [get_ports {iss_valid iss_op[*] iss_fwd_en[*]}]
 
-# Writeback
+# Budget the writeback bus
 set_output_delay {*}$core_side -max 425 [get_ports {wb_valid wb_tag[*] wb_err wb_data[*]}]
 set_output_delay {*}$core_side -min 0 [get_ports {wb_valid wb_tag[*] wb_err wb_data[*]}]
 
-# APB and its reset
+# Budget APB and its reset
 set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb_side -max 5000 $apb_inputs
@@ -77,7 +77,7 @@ set_input_delay {*}$apb_side -min 0 $apb_inputs
 set_output_delay {*}$apb_side -max 5000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
 
-# Scan ports
+# Budget the scan ports
 # Chain 4 runs on pclk and every other chain on clk. In shift mode the
 # ports get half of their clock's period. In the other modes the chains
 # carry nothing, yet the paths from the tiles' last flops to the west
@@ -98,18 +98,18 @@ set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$apb_side -max [expr {$scan_share * $pclk_period}] [get_ports {scan_out[4]}]
 set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[4]}]
 
-# Crossings between clk and pclk
+# Bound the crossings between clk and pclk
 # Every crossing path ends at a two-flop synchronizer or at a word that a
 # synchronized handshake holds still for two or more cycles of the
 # capturing clock. One clk period bounds the skew of such a word against
 # its qualifier in both directions.
 
-# Core to APB: status words, counters and acknowledges
+# Bound the status words, counters and acknowledge into pclk
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
-# Core to APB: unrelated edges, so hold has no meaning
+# Drop hold into pclk, whose edges bear no relation to clk's
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# APB to core: requests, clears and the clock-gate override
+# Bound the requests, clears and clock-gate override into clk
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
-# APB to core: unrelated edges, so hold has no meaning
+# Drop hold into clk, whose edges bear no relation to pclk's
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
