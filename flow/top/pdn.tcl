@@ -28,7 +28,7 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_low [expr {[$core yMin] / double($dbu)}]
 
-# Spine rails and straps
+# Lay the spine's rails and straps
 # The spine alone has rows, so the rails stay there, M6 is drawn only
 # over the spine, and M5 stops at the tiles' edges. M5 stands at half the
 # stock pitch: the rails between M5 straps gave most of the spine's drop
@@ -40,7 +40,7 @@ add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -of
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
   -offset [expr {$spine_low - $core_low + 1.0}] -number_of_straps [expr {2 * int(($spine_high - $spine_low - 2.0) / 5.4)}]
 
-# M7 straps between the tiles
+# Lay M7 straps between the tiles
 # Every other VDD and VSS pair of the tiles' pattern, continued across
 # the channels and the spine.
 set m7_pitch $::env(TOP_M7_PITCH)
@@ -50,14 +50,14 @@ set m7_offset [expr {fmod($column_left + $m7_first - $core_left, 2 * $m7_pitch)}
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing $m7_gap -pitch [expr {2 * $m7_pitch}] \
   -offset $m7_offset -starts_with POWER -extend_to_boundary
 
-# M8 and M9 straps over most of the die
+# Cover most of M8 and M9
 # Straps of 1.6 um at the least spacing of 1.0 um cover 62% of each layer.
 add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3 \
   -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.3 \
   -starts_with POWER -extend_to_boundary
 
-# Vias
+# Join the layers
 # V6 wants 45 nm between cuts and V8 more than pdngen's arrays give.
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
@@ -66,7 +66,7 @@ add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid cluster -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: M7 straps and vias down to their M6 pins
+# Feed the tiles' M6 pins from M7
 # A tile's supply enters only where these straps cross its M6 straps, at
 # the same x in tile coordinates in every tile, because the column pitch
 # is a whole number of same-rail pitches and MX copies mirror only in y.

@@ -1,6 +1,6 @@
 # Cluster top build rules
 
-# Top level, over the tiles' abstract and timing views
+# Add the top level over the tiles' abstract and timing views
 TILE_VIEWS := $(BUILD)/vmul_tile/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/vmul_tile.lef $(TILE_VIEWS)/vmul_tile_SS.lib $(TILE_VIEWS)/vmul_tile_FF.lib
 LEVELS += vmul_top
@@ -23,14 +23,14 @@ $(TILE_VIEW_FILES) &: $(call pnr_results,vmul_tile)/$(vmul_tile_VIEWS_STAGE).odb
 $(BUILD)/vmul_top/synth/vmul_top.v: $(TILE_VIEW_FILES)
 $(BUILD)/vmul_top/digests/floorplan.sum: $(TILE_VIEW_FILES)
 
-# Bump feed points, committed as sign-off's power sources
+# Write the bump feed points, committed as sign-off's power sources
 TOP_FLOORPLAN := $(call pnr_results,vmul_top)/2_floorplan.odb
 .PHONY: vmul_top-bumps
 vmul_top-bumps: $(TOP_FLOORPLAN)
 	$(call pnr_script,vmul_top,scripts/bump_sources.tcl,bumps,BUMP_DB=$(TOP_FLOORPLAN) BUMP_OUT=$(abspath signoff/vmul_top.bumps.toml))
 	@grep -h "^bump_sources:" $(BUILD)/vmul_top/logs/bumps.log
 
-# Power-virus power of one tile, from its placed database
+# Estimate one tile's power-virus power from its placed database
 TOP_IR := $(BUILD)/vmul_top/ir
 $(TOP_IR)/tile_power.txt: $(call pnr_results,vmul_tile)/3_place.odb scripts/virus_power.tcl
 	@mkdir -p $(@D)
@@ -40,7 +40,7 @@ $(TOP_IR)/tile_power.txt: $(call pnr_results,vmul_tile)/3_place.odb scripts/viru
 	  POWER_LOW='in_ctrl[*] cg_force scan_en scan_in[*]')
 	@grep -h "^virus_power:" $(BUILD)/vmul_top/logs/tile_power.log
 
-# First static IR estimate of the top on its trial placement
+# Estimate the top's static drop on its trial placement
 .PHONY: vmul_top-ir
 vmul_top-ir: $(call pnr_results,vmul_top)/3_place.odb $(TOP_IR)/tile_power.txt signoff/vmul_top.bumps.toml
 	$(call pnr_script,vmul_top,scripts/ir_estimate.tcl,ir_estimate,POWER_DB=$< \
@@ -51,12 +51,12 @@ vmul_top-ir: $(call pnr_results,vmul_top)/3_place.odb $(TOP_IR)/tile_power.txt s
 	  IR_LIMIT_PCT=$$(sed -n 's/^ir_drop_pct = //p' signoff/vmul_top.limits.toml) IR_OUT=$(abspath $(TOP_IR)))
 	@grep -h "^ir_estimate:\|^virus_power:" $(BUILD)/vmul_top/logs/ir_estimate.log
 
-# Floorplan and scan check of both levels
+# Check the floorplan and scan of both levels
 .PHONY: check-floorplan vt-share
 check-floorplan: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def
 	scripts/check_floorplan --tile-def $(BUILD)/vmul_tile/place/vmul_tile.def \
 	  --top-def $(BUILD)/vmul_top/place/vmul_top.def --tile-lef $(TILE_VIEWS)/vmul_tile.lef
 
-# Threshold mix and utilization of both levels
+# Report the threshold mix and utilization of both levels
 vt-share: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def
 	scripts/vt_share $^ --lef $(TILE_VIEWS)/vmul_tile.lef
