@@ -23,14 +23,14 @@ export ADDITIONAL_LIBS = $(TILE_VIEWS)/vmul_tile_SS.lib
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
-# 432 x 164.16 um (608 rows): four tile columns 103.68 um apart, which
-# is twenty M7 same-rail pitches of 5.184 um (twelve steps of 0.432 um),
-# and a spine of 88 rows between the two rows of tiles. Rows outside the
-# spine are removed, and four rows next to each row of tiles stay empty.
+# 432 x 164.16 um (608 rows): four tile columns a whole number of M7
+# same-rail pitches apart, 103.68 um for the 97.2 um tile, and a spine of
+# 88 rows between the two rows of tiles. Rows outside the spine are
+# removed, and four rows next to each row of tiles stay empty.
 export DIE_AREA = 0 0 432 164.16
 export CORE_AREA = 2.16 0 429.84 164.16
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
-export TOP_COLUMN_PITCH = 103.68
+export TOP_CHANNEL_MIN = 4.8
 export TOP_SPINE_ROWS = 88
 export TOP_KEEPOUT_ROWS = 4
 export MACRO_ROWS_HALO_X = 0
@@ -38,8 +38,7 @@ export MACRO_ROWS_HALO_Y = 0
 
 # Power grid
 # M7 straps cross the tiles at VDD 1.944 + 5.184 n um and VSS 2.592 um
-# further, in tile coordinates, and feed the tiles' M6 straps there. Any
-# column pitch that is a whole number of 5.184 um keeps this rule.
+# further, in tile coordinates, and feed the tiles' M6 straps there.
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export TOP_M7_PITCH = 5.184
 export TOP_M7_FIRST_VDD = 1.944

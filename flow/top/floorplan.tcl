@@ -29,18 +29,13 @@ puts [format "floorplan: tiles of %.3f x %.3f um on a die of %.3f x %.3f um" \
 
 # Derive the columns and rows
 # A column is a whole number of M7 same-rail pitches wide, so that the M7
-# straps cross every tile at the same x, and of 0.432 um steps, the least
-# step on both the site (0.054) and the M5 pin tracks (0.048).
-set column_pitch $::env(TOP_COLUMN_PITCH)
+# straps cross every tile at the same x. The same-rail pitch, twelve steps
+# of 0.432 um, keeps every tile on the site (0.054) and M5 pin (0.048)
+# grids. The least channel of 4.8 um holds every channel under 10 um.
 set m7_pitch $::env(TOP_M7_PITCH)
-foreach {name step} [list "M7 same-rail pitch" $m7_pitch "0.432 um step" 0.432] {
-  set steps [expr {$column_pitch / $step}]
-  if {abs($steps - round($steps)) > 1e-6} {
-    error "floorplan: the column pitch $column_pitch um is no whole number of the $name"
-  }
-}
+set column_pitch [expr {$m7_pitch * ceil(($tile_width + $::env(TOP_CHANNEL_MIN)) / $m7_pitch)}]
 set channel [expr {$column_pitch - $tile_width}]
-if {$channel < 4.0 || $channel > 10.0} {
+if {$channel > 10.0} {
   error [format "floorplan: a %.3f um tile leaves %.3f um channels" $tile_width $channel]
 }
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
