@@ -1,0 +1,180 @@
+Rockjumper-VMUL design review
+=============================
+
+The plan was reviewed twice by readers who had no part in it, with only the
+Rockjumper-VMUL block implementation specification and the plan in hand.
+They worked concrete cases through it and reported only faults that they
+could show. The first review found faults 1 to 10 and the second, after the
+fixes, faults 11 to 14. Every fault was fixed in the plan or the interface,
+and none of the fixes relaxed a requirement.
+
+A row marked planned names a run or check that does not cover the fault
+yet, and says what is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Signed 64x64 with A = 1, B = -1 and C = 2 gave a high result of 1
+       instead of 0, because a high result added C shifted up by 64 and lost
+       the carry and sign out of the low half. High results of dot products
+       were wrong the same way.
+     - high
+     - C is extended to 2W bits for every result, so the low and high
+       results are the two halves of one sum. Only a packed high-half
+       multiply adds C to the high half.
+     - Model test ``test_known_answer[review_carry]``, tile run
+       ``test=modes``. Planned: top run ``test=modes``, which has the case
+       but is not yet in the top bench's run list.
+   * - 2
+     - In a signed 8-bit dot product four products share columns, so 16
+       Booth rows and their negation bits make 20 bits in one column, while
+       the stage split assumed 17.
+     - medium
+     - The split of the trees over E2 and E3 follows from the tallest
+       column over every mode, signed and unsigned, dot included (20 rows,
+       five levels in each stage).
+     - Column-height table of the plan from ``scripts/column_heights.py``,
+       tile runs ``test=modes`` and ``test=dot``. Planned: a run record of
+       the tile's placed timing through E2 and E3.
+   * - 3
+     - Writing CTRL.CG_FORCE to 1 reached only the top's clock gates,
+       because the tile had no input for it, while the tiles hold most of
+       the gates.
+     - medium
+     - Tile port ``cg_force``, driven from CTRL through a synchronizer and a
+       register in the top.
+     - Assertion ``a_gates_forced`` in ``vmul_tile``, tile runs
+       ``test=random`` with ``cg_force`` toggled and held. Planned: top run
+       ``test=apb`` (CG_FORCE on with traffic), not yet in the run list.
+   * - 4
+     - A producer, one idle cycle, four other operations and a consumer six
+       cycles later: counting operations gave distance 5 and selected R6,
+       which held the idle slot, so the operand was wrong with no error.
+       After nine idle cycles a legal distance-10 consumer was flagged.
+     - medium
+     - The scoreboard's history holds nine issue cycles with a valid bit
+       each and shifts every cycle. The tile's R6 to R10 shift every cycle
+       and are not gated by valid.
+     - Model tests ``test_known_answer[distances]`` and
+       ``test_known_answer[review_idle_distance]``, tile run
+       ``test=bypass``. Planned: top run ``test=bypass`` (distances 1 to 12
+       with idle and busy gaps), not yet in the run list.
+   * - 5
+     - An operation accepted in the first cycle after ``rst_n`` rose met a
+       tile whose reset copy was still asserted. Its entry write was lost
+       while the scoreboard marked the entry valid, and the next accumulate
+       added an undefined entry without an error.
+     - high
+     - ``rst_n`` reaches every core register through the same number of
+       stages, stated in the interface, and an operation is accepted only
+       once the last copy has released the tiles.
+     - Model test ``test_known_answer[reset_mid_traffic]``, tile run
+       ``test=reset``. Planned: top run ``test=core_reset``, not yet in the
+       run list, and sign-off's gate-level runs from random and all-ones
+       starts, which need the synthesized top.
+   * - 6
+     - A core reset of 1 to 4 ``clk`` cycles during a waiting APB read
+       could fall between ``pclk`` edges, so the read completed OKAY with
+       data from after the reset, or a stale acknowledge completed the next
+       access with old data.
+     - medium
+     - A sticky core-reset flag on the ``clk`` side, cleared only by the
+       handshake, and a four-phase handshake whose ``pclk`` side waits for
+       the acknowledge to fall. Such a transfer ends with ``apb_pslverr``.
+       Row 13 refines the flag.
+     - Planned: top run ``test=reset_pulse`` (pulses of 1 and 4 cycles
+       during a waiting read, then an access in the next cycle), not yet in
+       the run list.
+   * - 7
+     - The cell ceiling of twice the estimate let a 75,000-cell tile pass,
+       and the top's dependent-accumulate goal could be met by a figure
+       summed over lanes with half the accumulates failing.
+     - medium
+     - The ceiling stays, because synthesis settings alone move the count
+       by half. The size is held by ``ACC_ENTRIES`` and the outline frozen
+       at 52%. The goals' figures are defined per lane in the slowest lane
+       and count only checked results.
+     - The cell count of every synthesis (22,573 tile cells at the first),
+       tile run ``test=workload``. Planned: top run ``test=workload``
+       against the real RTL.
+   * - 8
+     - With bumps from (25, 25) um only three rows (27 bumps) covered the
+       cluster, which scaled a measured 1.3% to about 2.7% for the top at
+       1.0 times power, against 1.6%.
+     - high
+     - The cluster sits at (7 + 50i, 7 + 50j) on the bump grid, with four
+       rows and 36 bumps and a row over each tile row's trees. M8 and M9
+       cover most of each layer, each bump feeds the straps under its 16 um
+       pad, and the 2.4% is shared as 1.9% top and 0.5% tile.
+     - IR estimate on the trial placement, run record top_ir_1: 1.40% on
+       VDD against 1.9%. Planned: sign-off's IR check on both routed
+       levels.
+   * - 9
+     - A trunk balanced to the tiles' clock pins clocked R1 about 85 to
+       100 ps after STG at FF, so about 1,700 staging-to-tile paths missed
+       hold by about 40 ps, which costs about 5,000 hold buffers.
+     - medium
+     - The top's tree is balanced to the tiles' internal registers, each
+       tile pin reached earlier by the tile's insertion delay at each
+       corner.
+     - Planned: flat timing at FF after the top's first clock tree, with
+       the count of hold buffers. Neither the tree nor the flat timing
+       script exists yet.
+   * - 10
+     - Doubling the tile's M6 straps over the trees took about 27% of the
+       M6 signal tracks left after the reserved third, where M6 is short,
+       for a tile drop of only 0.1 to 0.2%.
+     - medium
+     - Tile M6 straps at the stock 5.4 um pitch. The trees' hot spots are
+       cleared in the top's M7 to M9 straps and vias.
+     - Planned: the tile's congestion map over the trees at global route,
+       and sign-off's IR check on the routed tile.
+   * - 11
+     - Bypass chose by register number alone, so it replaced a correct
+       operand from the port when ``vs_c`` named no register or another
+       unit had written the register since the producer issued.
+     - high
+     - Port ``iss_fwd_en[2:0]``, one bit per source. With the bit clear the
+       port operand is used and no hazard is reported.
+     - Model test ``test_known_answer[fwd_en]`` and the cluster vectors in
+       ``tests/cases``. Planned: top runs ``test=bypass`` (forwarding
+       disabled per source) and ``test=replay``, not yet in the run list.
+   * - 12
+     - The drop along the tile's M6 straps was counted at neither level,
+       since current enters an M6 strap only where an M7 strap crosses it.
+       At 50 uA/um on a 1.3 ohm/um strap with same-rail M7 straps 20 um
+       apart it is 3.3 mV (0.5%), so both levels at their limits make 2.9%
+       at 1.0 times and 3.6% at 1.25 times.
+     - medium
+     - The tile's IR sources lie only at the M7 crossings, which the
+       floorplan fixes at the same x in every copy, and the tile keeps its
+       0.5%. The planned 5.184 um same-rail pitch makes the term 0.2 mV.
+     - ``scripts/check_floorplan`` (``tile.m7_crossings`` and the check of
+       the tile's sources against the crossings). Planned: sign-off's IR
+       check on the routed tile.
+   * - 13
+     - A single sticky reset flag could not tell a reset before an APB
+       transfer from one during it. Power-up set the flag, so the first
+       STATUS read after reset would fail, or a 1-cycle reset during a
+       transfer would be missed.
+     - high
+     - Two handshakes per cross-domain access. The first clears the flag,
+       the second carries the request and returns the flag.
+     - Planned: top runs ``test=apb`` and ``test=core_reset`` (first STATUS
+       read after reset) and ``test=reset_pulse``, not yet in the run list.
+   * - 14
+     - The STATUS bit CORE_RESET could never be read as 1, because every
+       transfer during a core reset ended in an error.
+     - medium
+     - During a core reset a STATUS read is answered in the ``pclk`` domain
+       with CORE_RESET set, the sticky flags zero and no error. Transfers
+       that need the core domain still end in an error.
+     - Planned: top run ``test=core_reset`` (held in reset, reads and
+       writes of every register), not yet in the run list.
