@@ -28,9 +28,10 @@ Item                            Rule                                      Planne
 ==============================  ========================================  =======================
 Tile outline                    about 3:2, an even number of 0.27 um      97.2 x 64.8 um
                                 rows and a whole number of 5.4 um
-Column pitch                    a whole number of 5.184 um and of         103.68 um
-                                0.432 um
-Channel between tiles           column pitch less tile width, 4 to 10 um  6.48 um
+Column pitch                    the least whole number of 5.184 um that   103.68 um
+                                leaves a channel of at least 4.8 um
+Channel between tiles           column pitch less tile width, 4.8 to      6.48 um
+                                9.98 um
 Tile columns (left edges)       centred in the cluster                    x = 11.664 + 103.68 c
 Lower tile row (MX, lanes 4-7)                                            y = 5.4 to 70.2
 Spine                           88 rows                                   y = 70.2 to 93.96
@@ -139,9 +140,10 @@ a same-rail pitch of 10.368 um. M8 and M9 carry 1.6 um straps at a 5.2 um
 pitch over the whole cluster, and the cluster's supply pins are its M9
 straps. Nothing of yours may route on M8 or M9 over the cluster.
 
-If the tile's outline changes, the rule stays as long as the column pitch
-remains a whole number of 5.184 um steps. Both the top's floorplan script
-and the tile's IR sources read the same values.
+If the tile's outline changes, the rule stays, because the column pitch is
+always a whole number of 5.184 um steps. The top's floorplan script and the
+tile's IR sources take the same values, and the project's floorplan check
+compares them.
 
 Routing layers
 --------------

@@ -255,10 +255,12 @@ lanes. The APB registers and the status crossing lie at the west end, next
 to their pins. Rows stay free for 1.08 um (four rows) next to each tile row,
 so that no cell sits under the ends of the tiles' M5 pins.
 
-The column pitch is a whole number of M7 same-rail pitches (5.184 um) and of
-0.432 um, the least step common to the site (0.054 um) and the M5 pin tracks
-(0.048 um). The channel between tiles is what the column pitch leaves
-beyond the tile's width, and must lie between 4 and 10 um.
+The column pitch is the least whole number of M7 same-rail pitches
+(5.184 um) that leaves a channel of at least 4.8 um beside the tile. The
+same-rail pitch is twelve steps of 0.432 um, the least step common to the
+site (0.054 um) and the M5 pin tracks (0.048 um), so every tile stays on
+both grids. Every channel then lies between 4.8 and 9.98 um, within the
+limit of 10 um.
 
 Pins of the cluster:
 
@@ -378,9 +380,9 @@ trial outline, before ``ACC_ENTRIES`` rose from 4 to 6) averages 0.147 um2 a
 cell. If that holds at RTL freeze, 26,000 cells need a core of about
 7,350 um2 (an estimate). The outline then grows in height, not in width, so
 that the column pitch of 103.68 um stays and with it the cluster's width and
-its nine bump columns. The tile can widen only to 99.36 um, which leaves a
-4.32 um channel, and then needs 75.6 um of height (14 strap periods, 280
-rows), a ratio of about 1.3. The cluster's height grows to about 180 um,
+its nine bump columns. The tile can widen only to about 98.8 um, which
+leaves the least channel of 4.8 um, and then needs 75.6 um of height (14
+strap periods, 280 rows), a ratio of about 1.3. The cluster's height grows to about 180 um,
 which still holds four bump rows with the outer rows over the tree halves.
 
 Channels and cluster
@@ -389,9 +391,8 @@ Channels and cluster
 Nothing but power crosses the channels, since every tile pin faces the
 spine. A channel therefore only has to hold the M7 straps that continue
 between the tiles and keep the two tiles' edges apart, and the
-specification caps it at 10 um. The layout scripts hold it to at least
-4 um. The trial column pitch is 103.68 um (20 same-rail pitches), which
-leaves 6.48 um channels beside a 97.2 um tile. Four columns and the margins
+specification caps it at 10 um. The trial column pitch is 103.68 um (20
+same-rail pitches), which leaves 6.48 um channels beside a 97.2 um tile. Four columns and the margins
 at the west and east edges give a cluster 432 um wide.
 
 Spine
