@@ -128,12 +128,18 @@ the tile's share.
 
 The crossings lie at the same x in tile coordinates in every copy, because
 the column pitch is a whole number of M7 same-rail pitches and an MX copy
-mirrors only in y. The floorplan fixes them by this rule:
+mirrors only in y. The floorplan fixes them by this rule, in tile
+coordinates.
 
-* VDD at x = 1.944 + 5.184 n in tile coordinates;
-* VSS at x = 4.536 + 5.184 n in tile coordinates;
-* n from 0 while the strap lies inside the tile (19 of each on the planned
-  97.2 um tile).
+============  ======================  =========================================
+Net           Strap centre            Planned
+============  ======================  =========================================
+VDD           x = 1.944 + 5.184 n     n = 0 to 18 on the 97.2 um tile
+VSS           x = 4.536 + 5.184 n     n = 0 to 18 on the 97.2 um tile
+============  ======================  =========================================
+
+Each strap is 0.544 um wide, and n runs from 0 while the strap lies inside
+the tile. In the cluster, add the left edge of the tile's column.
 
 In the channels and the spine every other pair of the pattern continues, at
 a same-rail pitch of 10.368 um. M8 and M9 carry 1.6 um straps at a 5.2 um

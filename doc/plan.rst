@@ -11,12 +11,10 @@ tile is hardened once and placed eight times, four copies at R0 and four
 mirrored at MX on either side of a horizontal spine that holds the top's
 logic.
 
-This plan is the specification of the implementation. It gives the
-structure, the clocks, the floorplan, the power grid and the derivation of
-the main sizes and margins. What you see at the ports and registers, and
-every rule that a testbench checks there, is in the Rockjumper-VMUL
-interface, which this plan does not repeat. The requirements and limits are
-those of the Rockjumper-VMUL block implementation specification.
+What you see at the ports and registers, and every rule that a testbench
+checks there, is specified in the Rockjumper-VMUL interface and not repeated
+here. The requirements and limits are those of the Rockjumper-VMUL block
+implementation specification.
 
 Levels and names
 ----------------
@@ -83,10 +81,10 @@ cycle. The accumulate loop closes within E4, so an accumulate can read the
 entry written by the operation one cycle ahead, which gives one dependent
 accumulate per lane per cycle.
 
-The source compare runs in cycle 0 on the port word because the op word
-arrives 135 ps before the operands, and only its outcome is registered. The
-control word then has all of cycle 1 to cross up to 200 um of spine to the
-outer tiles.
+The source compare runs in cycle 0 on the port word, and only its outcome
+is registered, so that the control word has all of cycle 1 to cross up to
+200 um of spine to the outer tiles. The op word's earlier budget (380 ps
+against 515 ps for the operands) leaves room for the compare.
 
 Each stage has about 650 ps of logic at SS after the register overhead, the
 28 ps uncertainty and the 5% derates (an estimate until the tile is routed).
@@ -103,16 +101,16 @@ boundaries of the packed modes cut the digit chain, so that b[-1] is zero at
 the first digit of every element. For an unsigned element of width W the
 encoder adds one digit, which is b[W-1] and never negative.
 
-A Booth row is W+2 bits wide: the selected multiple of A (A or 2A), inverted
-when ``neg`` is set, with its sign bit inverted. The negation bit of a digit
+A Booth row is W+2 bits wide. It holds the selected multiple of A (A or 2A),
+inverted when ``neg`` is set, and its sign bit is inverted once more. The negation bit of a digit
 goes two columns under the next row of the same element, where that row is
 empty. The negation bit of the last digit of an element and the unsigned
 extra digit share an extra row for that element. The sign extension that
 the inverted sign bits leave out is one constant for each mode, which enters
 at the merge.
 
-Each tree takes the digits of one half of B: the low tree those of B[31:0],
-the high tree those of B[63:32]. A tree holds 16 Booth rows and 4 extra rows
+The low tree takes the digits of B[31:0] and the high tree those of
+B[63:32]. A tree holds 16 Booth rows and 4 extra rows
 as 128-bit row vectors, and reduces them with rows of 3:2 compressors whose
 carries are dropped at the element boundaries of the operation's layout. In
 a dot product the partial products of a dot group start on the group's own
@@ -262,19 +260,14 @@ site (0.054 um) and the M5 pin tracks (0.048 um), so every tile stays on
 both grids. Every channel then lies between 4.8 and 9.98 um, within the
 limit of 10 um.
 
-Pins of the cluster:
-
-* the operand and writeback pins on the north edge on M7, the pins over
-  column c carrying lanes c and c+4 in bit order, each at the x of the
-  matching tile pin, so that the wires drop straight over the column's upper
-  tile to the spine;
-* ``iss_valid``, ``iss_op``, ``iss_fwd_en``, ``clk``, ``rst_n``,
-  ``wb_valid``, ``wb_tag`` and ``wb_err`` at the middle of the north edge on
-  M7;
-* the APB pins, ``pclk``, ``presetn``, ``scan_en``, ``scan_in`` and
-  ``scan_out`` on the west edge of the spine on M4.
-
-North pins keep clear of the M7 supply straps.
+The operand and writeback pins lie on the north edge on M7. The pins over
+column c carry lanes c and c+4 in bit order, each at the x of the matching
+tile pin, so that the wires drop straight over the column's upper tile to
+the spine. The issue pins, ``clk``, ``rst_n`` and the writeback control pins
+lie at the middle of the north edge, also on M7, and keep clear of the M7
+supply straps. The APB pins, ``pclk``, ``presetn`` and the scan pins lie on
+the west edge of the spine on M4. The Rockjumper-VMUL integration notes
+give the pin table.
 
 The tiles route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power
 only.
@@ -290,7 +283,7 @@ top's registers by the tile's own insertion delay at each corner, read from
 the tile's timing views. Without this, the tile's R1 would be clocked about
 85 to 100 ps after STG at FF, and the 1,700 staging-to-tile paths would
 need about 5,000 hold buffers in the spine. Flat timing of both levels at FF
-confirms the balance after the top's first clock tree.
+after the top's first clock tree is to confirm the balance.
 
 Power grid
 ----------
@@ -312,8 +305,9 @@ Top
 The top draws M7 straps over the whole die, 0.544 um wide. Over the tiles
 they stand at a same-rail pitch of 5.184 um and reach down to the tiles' M6
 pins. In the channels and the spine every other pair continues. M8 and M9
-straps of 1.6 um at a pitch of 5.2 um cover about 62% of each layer, and
-added straps and vias clear the hot spots over the trees. The spine has its
+straps of 1.6 um at a pitch of 5.2 um cover about 62% of each layer. Added
+straps and vias over the trees are to clear the hot spots that the
+power-virus IR map shows. The spine has its
 own M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um. The first
 IR estimate showed that the spine's M5 pitch sets the drop under the staging
 registers' clock gates (run record top_ir_1).
@@ -382,8 +376,9 @@ cell. If that holds at RTL freeze, 26,000 cells need a core of about
 that the column pitch of 103.68 um stays and with it the cluster's width and
 its nine bump columns. The tile can widen only to about 98.8 um, which
 leaves the least channel of 4.8 um, and then needs 75.6 um of height (14
-strap periods, 280 rows), a ratio of about 1.3. The cluster's height grows to about 180 um,
-which still holds four bump rows with the outer rows over the tree halves.
+strap periods, 280 rows), a ratio of about 1.3. The cluster's height
+grows to about 180 um, which still holds four bump rows with the outer rows
+over the tree halves.
 
 Channels and cluster
 ~~~~~~~~~~~~~~~~~~~~
@@ -392,8 +387,9 @@ Nothing but power crosses the channels, since every tile pin faces the
 spine. A channel therefore only has to hold the M7 straps that continue
 between the tiles and keep the two tiles' edges apart, and the
 specification caps it at 10 um. The trial column pitch is 103.68 um (20
-same-rail pitches), which leaves 6.48 um channels beside a 97.2 um tile. Four columns and the margins
-at the west and east edges give a cluster 432 um wide.
+same-rail pitches), which leaves 6.48 um channels beside a 97.2 um tile.
+Four columns and the margins at the west and east edges give a cluster
+432 um wide.
 
 Spine
 ~~~~~
@@ -514,7 +510,8 @@ to fail on a deliberately wrong model. The model writes the vector files in
 
 Each level has a self-checking testbench written from this specification
 and the interface by an engineer other than the RTL's author, with at most
-twelve runs that take under 40 s together.
+twelve runs that take under 40 s together. The top's testbench is still
+being written, and its run list holds only the workload so far.
 
 ========  ===========================  ================================================
 Level     Testbench                    Runs
