@@ -111,9 +111,10 @@ Tile M6 strap pairs     VSS at y = 1.053 + 5.4 k, VDD at y = 1.437 + 5.4 k,
 The upper row is placed at R0, so a tile y becomes 93.96 + y in the
 cluster. The lower row is mirrored, so a tile y becomes 70.2 - y. The bands
 of all four tiles of a row lie at the same heights, so each band forms a
-corridor across the row. The top routes M2 to M7 in the channels and does
-not yet keep the bands' heights free there, so a corridor is open over the
-tiles only until that rule is added to the top's layout check.
+corridor across the row. In the channels between the tiles the top may
+still route M6 at the bands' heights, because its layout check covers only
+the tiles. A corridor across the whole row needs that rule in the top's
+floorplan and check, which is planned.
 
 Power grid
 ----------
@@ -186,23 +187,16 @@ interface (Resets). You keep APB idle while ``presetn`` is low.
 Port budgets
 ------------
 
-=================  ========================================
-Ports              Budget at the cluster's pins
-=================  ========================================
-``opnd_*``         arrive by 515 ps after the clock edge
-``iss_*``          arrive by 380 ps after the clock edge
-``wb_*``           valid 425 ps before the next clock edge
-``apb_*``          5 ns each way of the 10 ns ``pclk``
-=================  ========================================
-
-Budgets count from the mean arrival of the clock at the cluster's registers.
-Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a
-4 fF load.
+The port budgets of the cluster count from the mean arrival of the clock at
+its registers, and are given in the Rockjumper-VMUL plan (Main sizes and
+margins, Port budgets). The operand and issue pins are the latest inputs,
+and the register file must deliver them within those budgets in the cycle
+of issue.
 
 Scan
 ----
 
-The cluster has 37 scan chains: 4 in ``clk`` and 1 in ``pclk`` for the top,
+The cluster has 37 scan chains, 4 in ``clk`` and 1 in ``pclk`` for the top
 and 4 for each tile, each tile chain on its own pair of cluster ports. The
 port map is in the Rockjumper-VMUL interface (Scan). ``scan_en`` is 1 in
 shift and 0 in functional mode, and opens every clock gate while it is 1.

@@ -419,7 +419,8 @@ Port budgets
 ~~~~~~~~~~~~
 
 The top's port budgets are the specification's and count from the mean
-clock arrival at the top's registers.
+clock arrival at the top's registers. Inputs are timed with a
+``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load.
 
 ===============================  =========================  ============================================
 Ports                            Budget                     Time left inside the cluster at 943 ps
