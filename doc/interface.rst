@@ -545,8 +545,16 @@ k + 2 - s, which is the result of the operation presented s + 4 cycles earlier;
 the history shifts every cycle, idle cycles included. ``out_res`` holds no
 defined value in a cycle that follows no operation. With ``addend`` 1 the
 entry's layout must be the operation's own; the tile does not check it. The
-entries are not cleared by reset: the top never selects an entry that has not
-been written since its reset.
+tile gives no defined result for ``dot`` with ``fmt`` 64 or 32, or for ``idx``
+of ``ACC_ENTRIES`` or more with ``addend`` 1 or ``wr`` set. The top never
+presents them, because such words are illegal and become zero operations.
+
+An operation presented in cycle k completes when ``rst_n`` is high in cycles
+k - 1 to k + 2. When ``rst_n`` is low in any of those cycles it is dropped: no
+entry is written and its ``out_res`` is not defined. A reset clears neither the
+entries nor the result history, so an entry keeps its value through a reset and
+a select after a reset can return a result from before it. The top never relies
+on either, because its entry table and bypass history are cleared.
 
 Where requests meet
 -------------------
