@@ -31,7 +31,7 @@ module vmul_stage
                  | (iss_op.dot & (iss_op.fmt == FMT_64 | iss_op.fmt == FMT_32))
                  | ((iss_op.acc | iss_op.wr) & (iss_op.idx >= IDX_BITS'(ACC_ENTRIES)));
 
-  // Valid bit
+  // Register the valid bit
   always_ff @(posedge clk) begin
     stage_valid <= iss_valid & issue_ready;
   end

@@ -133,7 +133,7 @@ module vmul_top
     .result_layout(result_layout)
   );
 
-  // Lane tiles
+  // Place a tile in every lane
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     localparam int LOW = k * LANE_BITS;
 
@@ -183,7 +183,7 @@ module vmul_top
     .wb_data     (wb_data)
   );
 
-  // Registers
+  // Connect the register block across the clocks
   vmul_apb_regs u_apb_regs (
     .pclk          (pclk),
     .presetn       (presetn),

@@ -26,7 +26,7 @@ module vmul_writeback
 
   assign load = result_valid & reset_n;
 
-  // Control fields, zero when no result
+  // Register the control fields, zero when no result
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wb_valid <= 1'b0;
