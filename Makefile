@@ -20,7 +20,9 @@ vmul_tile_DESIGN := designs/vmul_tile.json
 vmul_tile_SDC := constraints/vmul_tile.sdc
 vmul_tile_CONFIG := flow/tile/config.mk
 vmul_tile_SIGNOFF := signoff/vmul_tile.toml
-vmul_tile_FLOW_FILES := $(wildcard flow/tile/*.tcl flow/scripts/*.tcl)
+vmul_tile_FLOORPLAN_FILES := flow/tile/pins.tcl flow/tile/pdn.tcl flow/tile/m6_bands.tcl \
+  flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl
+vmul_tile_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/tile/place_repair.tcl
 vmul_tile_RESETS := rst_n
 vmul_tile_KEEP_MODULES :=
 vmul_tile_VIEWS_STAGE := 3_place
@@ -46,13 +48,15 @@ $(1)_RTL := $$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 $(1)_RESULTS := $$(call pnr_results,$(1))
 $(1)_NETLIST := $(BUILD)/$(1)/synth/$$($(1)_TOP).v
 $(1)_PLACED := $(BUILD)/$(1)/place/$$($(1)_TOP)
+$(1)_FLOORPLAN_FILES ?= $$($(1)_FLOW_FILES)
+$(1)_PLACE_FILES ?= $$($(1)_FLOW_FILES)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish
-.PHONY: $(1)-equiv $(1)-early $(1)-views ci-$(1)
+.PHONY: $(1)-equiv $(1)-early $(1)-views $(1)-check-faults ci-$(1)
 
 # Synthesis
 $(BUILD)/$(1)/digests/synth.sum: FORCE
-	$$(call digest,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/flow.mk,$$($(1)_RESETS) $$($(1)_KEEP_MODULES) $(SLVT_MAX_PCT))
+	$$(call digest,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_BLOCK_LIBS) tools/synth.tcl tools/flow.mk,$$($(1)_RESETS) $$($(1)_KEEP_MODULES) $$($(1)_BLACKBOXES) $(SLVT_MAX_PCT))
 
 $$($(1)_NETLIST): $(BUILD)/$(1)/digests/synth.sum
 	$$(call synth_recipe,$(1))
@@ -61,7 +65,7 @@ $(1)-synth: $$($(1)_NETLIST)
 
 # Floorplan, with the scan swap
 $(BUILD)/$(1)/digests/floorplan.sum: $$($(1)_NETLIST) FORCE
-	$$(call digest,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_FLOW_FILES) tools/flow.mk)
+	$$(call digest,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_FLOORPLAN_FILES) tools/flow.mk)
 
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/digests/floorplan.sum
 	@mkdir -p $$($(1)_RESULTS)
@@ -73,12 +77,12 @@ $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 
 # Placement, global and detailed, with the chains stitched
 $(BUILD)/$(1)/digests/place.sum: $(BUILD)/$(1)/digests/floorplan.sum FORCE
-	$$(call digest,$(BUILD)/$(1)/digests/floorplan.sum)
+	$$(call digest,$(BUILD)/$(1)/digests/floorplan.sum $$($(1)_PLACE_FILES))
 
 $$($(1)_RESULTS)/3_place.odb: $(BUILD)/$(1)/digests/place.sum $$($(1)_RESULTS)/2_floorplan.odb
 	$$(call pnr_recipe,$(1),do-place,place)
 
-$$($(1)_PLACED).def: $$($(1)_RESULTS)/3_place.odb
+$$($(1)_PLACED).def: $$($(1)_RESULTS)/3_place.odb flow/scripts/export_stage.tcl
 	@mkdir -p $$(@D)
 	$$(call pnr_script,$(1),flow/scripts/export_stage.tcl,export_place,EXPORT_ODB=3_place.odb EXPORT_SDC=3_place.sdc EXPORT_BASE=$$(abspath $$($(1)_PLACED)))
 	@cat $$($(1)_PLACED).summary
@@ -122,8 +126,24 @@ $(1)-views: $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).odb
 	$$(call pnr_script,$(1),flow/scripts/write_views.tcl,views_FF,$$(call views_args,$(1),FF,0,BC))
 	@echo "views: $(1) from $$($(1)_VIEWS_STAGE) in $(BUILD)/$(1)/views"
 
+# Stage checks, each against a fault planted for it
+$(1)-check-faults: $$($(1)_PLACED).def
+	@passed=0; failed=0; \
+	for fault in constraint endpoint placement supply; do \
+	  if $$(call pnr_make,$(1)) run RUN_SCRIPT=$$(abspath flow/scripts/export_stage.tcl) \
+	       RUN_LOG_NAME_STEM=fault_$$$$fault EXPORT_ODB=3_place.odb EXPORT_SDC=3_place.sdc \
+	       EXPORT_BASE=$$(abspath $$($(1)_PLACED)) EXPORT_FAULT=$$$$fault \
+	       > $(BUILD)/$(1)/logs/fault_$$$$fault.log 2>&1; then \
+	    echo "check-faults: $$$$fault was not caught"; failed=$$$$((failed + 1)); \
+	  else \
+	    echo "check-faults: $$$$fault caught: $$$$(grep -A1 'faults$$$$' $(BUILD)/$(1)/logs/fault_$$$$fault.log | tail -1)"; \
+	    passed=$$$$((passed + 1)); \
+	  fi; \
+	done; \
+	echo "$$$$passed passed, $$$$failed failed"; test $$$$failed -eq 0
+
 # Continuous integration subset
-ci-$(1): $(1)-place $(1)-equiv $(1)-early
+ci-$(1): $(1)-place $(1)-check-faults $(1)-equiv $(1)-early
 	@echo "ci: $(1) placed, proved equal to its RTL and passed the early sign-off"
 endef
 

@@ -8,6 +8,41 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set faults {}
 
+# Plant a fault for the checks' own test
+# EXPORT_FAULT names one fault that the checks below must catch. Nothing
+# is written over the stage's own results then.
+set fault none
+if {[info exists ::env(EXPORT_FAULT)]} {
+  set fault $::env(EXPORT_FAULT)
+}
+switch $fault {
+  none {}
+  endpoint {}
+  placement {
+    set victim [lindex [get_cells -hierarchical *] 100]
+    set inst [$block findInst [get_full_name $victim]]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 1}] $y
+  }
+  supply {
+    foreach inst [$block getInsts] {
+      set iterm [$inst findITerm VDD]
+      if {$iterm ne "NULL" && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        $iterm disconnect
+        break
+      }
+    }
+  }
+  constraint {}
+  default {
+    error "export: unknown fault $fault"
+  }
+}
+if {$fault ne "none"} {
+  set base $base.fault_$fault
+  puts "export: planted fault $fault"
+}
+
 # Write the layout and its netlist
 write_def $base.def
 write_verilog -remove_cells $::env(TAP_CELL_NAME) $base.v
@@ -28,6 +63,9 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   }]
 }
 read_sdc $::env(SDC_FILE)
+if {$fault eq "constraint"} {
+  set_false_path -to [get_ports {no_such_port}]
+}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query {}
   rename checked_$query $query
@@ -37,8 +75,11 @@ foreach entry $unmatched {
 }
 
 # Check that every endpoint is constrained
+if {$fault eq "endpoint"} {
+  unset_output_delay -clock clk [get_ports {out_res[0]}]
+}
 with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints}
-if {[regexp {There are (\d+) unconstrained endpoints} $setup_text -> count]} {
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $setup_text -> count]} {
   lappend faults "$count unconstrained endpoints"
   puts $setup_text
 }

@@ -1,5 +1,6 @@
 # Abstract and timing views
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEWS_ODB)
 read_sdc $::env(SDC_FILE)
@@ -15,18 +16,25 @@ file mkdir $dir
 # reach the abstract as OBS and the top routes nothing there.
 if {$::env(VIEWS_LEF)} {
   write_abstract_lef $dir/$name.lef
-  set obstructions 0
-  set channel [open $dir/$name.lef]
-  set in_obs 0
-  while {[gets $channel line] >= 0} {
-    if {[string match "*OBS*" $line]} { set in_obs 1 }
-    if {$in_obs && [string match "*LAYER M6*" $line]} { incr obstructions }
-  }
-  close $channel
-  if {!$obstructions} {
-    error "views: $name.lef holds no M6 obstruction"
-  }
   puts "views: wrote $dir/$name.lef"
+}
+
+# Check that the bands reached the abstract
+if {$::env(VIEWS_LEF) && [info exists ::env(TILE_M6_RESERVED_SHARE)]} {
+  set channel [open $dir/$name.lef]
+  set text [read $channel]
+  close $channel
+  set obstructions [string range $text [string first "  OBS" $text] end]
+  set m6 [lindex [regexp -inline {LAYER M6 ;([^L]*)} $obstructions] 1]
+  set covered 0.0
+  foreach {x0 y0 x1 y1} [regexp -all -inline {[-0-9.]+} [string map {RECT ""} $m6]] {
+    set covered [expr {$covered + $y1 - $y0}]
+  }
+  set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
+  if {$covered < $::env(TILE_M6_RESERVED_SHARE) * $height} {
+    error [format "views: M6 obstructions cover %.1f of %.1f um in %s.lef" $covered $height $name]
+  }
+  puts [format "views: M6 obstructions cover %.1f of %.1f um" $covered $height]
 }
 
 # Write this corner's timing view

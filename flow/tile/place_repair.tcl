@@ -11,11 +11,6 @@ source $::env(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
-# Give spare slack back to leakage
-# Repair sizes every cell at once and spends SLVT freely; this pass moves
-# cells with slack to higher thresholds, which holds SLVT under its share.
-repair_timing -recover_power 100
-
 # Legalize and report
 detailed_placement
 optimize_mirroring
