@@ -65,3 +65,59 @@ outlines counted at the top.
      -
      -
      -
+   * - `tile_place_1 <tile_place_1.rst>`_
+     - tile placed
+     - 33.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3637.9
+   * - `tile_place_2 <tile_place_1.rst>`_
+     - tile placed
+     - 19.6
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3644.1
+   * - `tile_equiv_1 <tile_equiv_1.rst>`_
+     - tile placed, equivalence without answer
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+   * - `tile_place_3 <tile_place_3.rst>`_
+     - tile placed
+     - 17.7
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3788.0
+   * - `tile_place_4 <tile_place_3.rst>`_
+     - tile placed
+     - 21.6
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3789.0
+   * - `tile_place_5 <tile_place_5.rst>`_
+     - tile placed, trees kept
+     - 23.9
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 4533.8
+   * - `tile_checks_1 <tile_checks_1.rst>`_
+     - own checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
