@@ -245,7 +245,7 @@ def idle(cycles, rng, count=1):
 def top_entries(cycles, rng):
     # Accumulate on entries that no operation has written
     for idx in range(ACC_ENTRIES):
-        fmt, dot = MODES[idx]
+        fmt, dot = MODES[idx % len(MODES)]
         issue(cycles, rng, quiet_op(cycles, rng, Op(fmt, dot, idx % 2, 0, acc=1, idx=idx)))
 
 
@@ -302,15 +302,15 @@ def top_illegal(cycles, rng):
         Op(FMT_32, 0, 0, 1, wr=1, idx=0, reserved=1),
         Op(FMT_64, 1, 1, 0),
         Op(FMT_32, 1, 0, 1, red=1),
-        Op(FMT_16, 0, 1, 0, acc=1, idx=4),
-        Op(FMT_8, 1, 0, 0, wr=1, idx=5),
+        Op(FMT_16, 0, 1, 0, acc=1, idx=ACC_ENTRIES),
+        Op(FMT_8, 1, 0, 0, wr=1, idx=ACC_ENTRIES),
         Op(FMT_16, 1, 1, 1, acc=1, wr=1, idx=7, red=1),
     )
     for op in illegal:
         issue(cycles, rng, quiet_op(cycles, rng, op))
 
     # Ignore idx without acc or wr, and read entry 0 as it was
-    issue(cycles, rng, quiet_op(cycles, rng, Op(FMT_8, 0, 1, 0, idx=6)))
+    issue(cycles, rng, quiet_op(cycles, rng, Op(FMT_8, 0, 1, 0, idx=7)))
     issue(cycles, rng, quiet_op(cycles, rng, Op(FMT_64, 0, 1, 1, acc=1, idx=0)))
 
     # Bypass an illegal producer at distance 2 and 6

@@ -12,6 +12,7 @@ BYPASS_FIRST = 5
 BYPASS_LAST = 9
 RESET_STAGES = 3
 TILE_LATENCY = 6
+TILE_RESET_WINDOW = 3
 CLUSTER_LATENCY = 9
 
 # Element width codes
@@ -245,21 +246,22 @@ def reduce_lanes(results, width):
 @dataclass
 class TileState:
     cycle: int = 0
-    reset_released: bool = False
+    rst_n_history: list = field(default_factory=lambda: [0] * TILE_RESET_WINDOW)
+    presented: dict = field(default_factory=dict)
     results: dict = field(default_factory=dict)
     entries: list = field(default_factory=lambda: [None] * ACC_ENTRIES)
 
 
-def tile_operand(state, select, port):
+def tile_operand(state, presented, select, port):
     if SEL_R6 <= select <= SEL_R10:
-        return state.results.get(state.cycle + 2 - select)
+        return state.results.get(presented + 2 - select)
     return port
 
 
-def tile_execute(state, control, in_a, in_b, in_c):
-    a = tile_operand(state, control.sel_a, in_a)
-    b = tile_operand(state, control.sel_b, in_b)
-    c = tile_operand(state, control.sel_c, in_c) if control.addend == ADDEND_C else 0
+def tile_execute(state, presented, control, in_a, in_b, in_c):
+    a = tile_operand(state, presented, control.sel_a, in_a)
+    b = tile_operand(state, presented, control.sel_b, in_b)
+    c = tile_operand(state, presented, control.sel_c, in_c) if control.addend == ADDEND_C else 0
     uses_entry = control.addend == ADDEND_ENTRY
     writes = bool(control.wr)
 
@@ -287,19 +289,18 @@ def tile_cycle(state, rst_n, in_valid=0, in_ctrl=0, in_a=0, in_b=0, in_c=0):
     now = state.cycle
     out_res = state.results.get(now)
 
-    # Take the operation; its entry access runs here because entries are used in order
-    if in_valid and state.reset_released:
-        control = decode_control(in_ctrl)
-        state.results[now + TILE_LATENCY] = tile_execute(state, control, in_a, in_b, in_c)
+    # Take the operation when rst_n was high in the cycle before
+    if in_valid and state.rst_n_history[-1]:
+        state.presented[now] = (decode_control(in_ctrl), in_a, in_b, in_c)
 
-    # Clear the valid bits of R1 to R4 at this edge; the operation in R5 still reaches R6
-    if not state.reset_released:
-        for presented in range(now - 4, now):
-            state.results[presented + TILE_LATENCY] = None
-        state.entries = [None] * ACC_ENTRIES
+    # Complete the operation of two cycles ago if rst_n stayed high from k - 1 to k + 2
+    presented = now - 2
+    operation = state.presented.pop(presented, None)
+    if operation and rst_n and all(state.rst_n_history):
+        state.results[presented + TILE_LATENCY] = tile_execute(state, presented, *operation)
 
-    # Register the reset, forget what R10 has passed and advance
-    state.reset_released = bool(rst_n)
+    # Register rst_n, forget what R10 has passed and advance
+    state.rst_n_history = state.rst_n_history[1:] + [int(bool(rst_n))]
     for cycle in [cycle for cycle in state.results if cycle < now - SEL_R10]:
         del state.results[cycle]
     state.cycle += 1

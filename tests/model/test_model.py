@@ -193,7 +193,7 @@ def check_tile_select(model):
 
 
 def check_tile_reset(model):
-    # rst_n low in cycle t: ops t-3..t die, op t-4 completes, op t+1 is not taken, entries are lost
+    # rst_n low in cycle t drops the operations of t - 2 to t, takes none in t + 1 and keeps the entries
     state = tile_after_reset(model)
     write = model.TileControl(model.FMT_64, wr=1, idx=0)
     outputs = []
@@ -203,11 +203,7 @@ def check_tile_reset(model):
     read = model.TileControl(model.FMT_64, addend=model.ADDEND_ENTRY, idx=0)
     outputs.append(present(model, state, read))
     outputs += [model.tile_cycle(state, 1) for _ in range(6)]
-    results = outputs[6:]
-    assert results[:2] == [0, 1]
-    assert results[2:7] == [None] * 5
-    assert results[7] == 7
-    assert results[8] is None
+    assert outputs[6:] == [0, 1, 2, None, None, None, None, 7, 2]
 
 
 def check_tile_undefined(model):
@@ -292,7 +288,7 @@ def check_illegal(model):
         model.Op(model.FMT_16, acc=1, idx=model.ACC_ENTRIES, vd=2),
         model.Op(model.FMT_8, wr=1, idx=7, vd=2),
     )
-    legal = model.Op(model.FMT_8, idx=6, vd=3, vs_a=20, vs_b=20, vs_c=20)
+    legal = model.Op(model.FMT_8, idx=7, vd=3, vs_a=20, vs_b=20, vs_c=20)
     read = model.Op(model.FMT_64, sgn=1, acc=1, idx=0, vd=4, vs_a=20, vs_b=20)
     consumer = model.Op(model.FMT_64, vd=5, vs_a=2, vs_b=20, vs_c=20)
     cycles = [cycle(load, 0, 0, lanes([77] * 8))]
@@ -413,9 +409,9 @@ FAULTS = {
     "dot_product": ("for j in range(group * terms, (group + 1) * terms)",
                     "for j in range(group * terms, group * terms + 2)"),
     "accumulated_dot": ("total |= element_sum << (group * 2 * width)", "total |= half << (group * 2 * width)"),
-    "tile_timing": ("state.results[now + TILE_LATENCY] =", "state.results[now + TILE_LATENCY + 1] ="),
-    "tile_select": ("state.results.get(state.cycle + 2 - select)", "state.results.get(state.cycle + 1 - select)"),
-    "tile_reset": ("for presented in range(now - 4, now):", "for presented in range(now - 3, now):"),
+    "tile_timing": ("state.results[presented + TILE_LATENCY] =", "state.results[presented + TILE_LATENCY + 1] ="),
+    "tile_select": ("state.results.get(presented + 2 - select)", "state.results.get(presented + 1 - select)"),
+    "tile_reset": ("if operation and rst_n and all(state.rst_n_history):", "if operation and rst_n:"),
     "tile_undefined": ("if entry is None or entry[0] != layout or", "if entry is None or"),
     "distances": ("state.history = [producer] + state.history[:-1]",
                   "state.history = [producer] + state.history[:-1] if producer else state.history"),
