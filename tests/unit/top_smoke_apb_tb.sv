@@ -168,14 +168,13 @@ module top_smoke_apb_tb;
     write_check("STATUS clear hazard", ADDR_STATUS, 32'h1, 1'b0);
     read_check("STATUS after clear", ADDR_STATUS, 32'h4, 1'b0, WAIT_LIMIT - 1);
 
-    // A set meets its clear
+    // Set a flag on the very edge that clears it
     fork
       write_check("STATUS clear under set", ADDR_STATUS, 32'h2, 1'b0);
       begin
-        @(negedge clk);
+        wait (u_status_sync.take_access && u_status_sync.request_write);
         layout_event = 1'b1;
-        wait (apb_psel);
-        wait (!apb_psel);
+        @(posedge clk);
         @(negedge clk);
         layout_event = 1'b0;
       end
