@@ -370,7 +370,9 @@ core register is reset at the end of cycle r + 3.
   override in the core domain is off until CTRL is copied in again.
 
 The registers of the datapath and the accumulator entries are not reset. Only
-the valid bits and control state are.
+the valid bits and control state are. The core side of the APB handshake
+(its acknowledge and the data it returns) is not reset either, so a short core
+reset cannot repeat a flag clear or break a handshake halfway.
 
 APB reset
 ~~~~~~~~~
@@ -417,7 +419,8 @@ access cycle in which ``apb_pready`` is 1.
    * - 0x010
      - ERR_COUNT
      - RO
-     - Operations written back with ``wb_err``, modulo 2^32
+     - Accepted operations that are written back with ``wb_err``, counted one
+       cycle after issue, modulo 2^32
      - 0
 
 The sticky flags are set by accepted operations one cycle after they issue: an
@@ -436,13 +439,17 @@ handshakes, and takes wait states (fewer than 32 ``pclk`` cycles while ``clk``
 runs). The ``pclk`` side waits for each acknowledge to fall before it raises a
 new request.
 
-* The first handshake clears the core domain's reset flag. Any core reset sets
-  that flag, however short.
-* The second carries the request. The core domain returns the flag and, for a
-  read, the register's value at that edge. A STATUS write clears the named
-  flags at that edge, unless the flag is set.
-* When the returned flag is set, a core reset occurred during the transfer: it
-  completes with ``apb_pslverr`` and read data zero, and a write has no effect.
+* The first handshake clears the core domain's reset flag at its clear edge,
+  within four ``clk`` cycles of the ``pclk`` edge that starts the transfer. Any
+  core reset sets that flag, however short.
+* The second carries the request. At its access edge the core domain returns
+  the flag and, for a read, the register's value at that edge. A STATUS write
+  clears the named flags at that edge, unless the reset flag is set.
+* When the returned flag is set, a core reset occurred between the clear edge
+  and the access edge: the transfer completes with ``apb_pslverr`` and read
+  data zero, and a write has no effect. A reset that ends before the clear
+  edge, too short for the ``pclk`` side to see, comes before the access and is
+  not reported; the access then returns the values after the reset.
 
 While the core domain is in reset, as seen through a synchronizer in the
 ``pclk`` domain, STATUS reads complete without wait states and without error,
