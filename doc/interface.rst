@@ -440,8 +440,9 @@ runs). The ``pclk`` side waits for each acknowledge to fall before it raises a
 new request.
 
 * The first handshake clears the core domain's reset flag at its clear edge,
-  within four ``clk`` cycles of the ``pclk`` edge that starts the transfer. Any
-  core reset sets that flag, however short.
+  at most four ``clk`` cycles after the end of the transfer's first access
+  cycle, unless an earlier handshake is still settling. Any core reset sets
+  that flag, however short.
 * The second carries the request. At its access edge the core domain returns
   the flag and, for a read, the register's value at that edge. A STATUS write
   clears the named flags at that edge, unless the reset flag is set.
