@@ -1,0 +1,285 @@
+#!/usr/bin/env python3
+# Scan chain trace
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from netlist import CellLibrary, net_key, plain, read_netlist
+
+SCAN_IN = re.compile(r"scan_in\[(\d+)\]$")
+SCAN_OUT = re.compile(r"scan_out\[(\d+)\]$")
+
+
+def read_record(path):
+    """Chains as the stitch wrote them, keyed by scan input port."""
+    chains = {}
+    current = None
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        if line.startswith(" "):
+            current["flops"].append(plain(line.strip()))
+            continue
+        index, clock, scan_in, scan_out, length = line.split()
+        current = {"label": f"{clock}.{index}", "scan_out": scan_out, "length": int(length), "flops": []}
+        chains[scan_in] = current
+    for scan_in, chain in chains.items():
+        if len(chain["flops"]) != chain["length"]:
+            raise ValueError(f"{path}: {scan_in} lists {len(chain['flops'])} flops, not {chain['length']}")
+    return chains
+
+
+class Connectivity:
+    """Loads and drivers of every net of one module, with assigned nets joined."""
+
+    def __init__(self, module, modules, library):
+        self.module = module
+        self.parent = {}
+        for left, right in module.assigns:
+            for left_bit, right_bit in zip(left, right):
+                self.parent[self.find(left_bit)] = self.find(right_bit)
+        self.loads = {}
+        self.drivers = {}
+        self.port_outputs = {}
+        self.port_inputs = {}
+        for bit, direction in module.port_bits():
+            if direction == "output":
+                self.port_outputs.setdefault(self.find(bit), []).append(bit)
+            else:
+                self.port_inputs[bit] = self.find(bit)
+        for instance in module.instances:
+            block = modules.get(instance.master)
+            for pin, bits in instance.pins.items():
+                if not bits:
+                    continue
+                if block is not None:
+                    pin_bits = block.bits(pin)
+                    direction = block.directions.get(pin)
+                elif library.knows(instance.master):
+                    pin_bits = [pin]
+                    direction = library.direction(instance.master, pin)
+                else:
+                    raise ValueError(f"{module.name}: no model of {instance.master} ({instance.name})")
+                if len(bits) != len(pin_bits):
+                    raise ValueError(f"{module.name}: {instance.name}.{pin} takes {len(pin_bits)} bits, given {len(bits)}")
+                for pin_bit, bit in zip(pin_bits, bits):
+                    net = self.find(bit)
+                    if direction == "output":
+                        self.drivers[(instance.name, pin_bit)] = net
+                    else:
+                        self.loads.setdefault(net, []).append((instance, pin_bit))
+
+    def find(self, net):
+        while net in self.parent:
+            net = self.parent[net]
+        return net
+
+
+class Tracer:
+    def __init__(self, modules, library):
+        self.modules = modules
+        self.library = library
+        self.connections = {}
+        self.segments = {}
+
+    def connectivity(self, name):
+        if name not in self.connections:
+            self.connections[name] = Connectivity(self.modules[name], self.modules, self.library)
+        return self.connections[name]
+
+    def is_scan_flop(self, master):
+        return self.library.knows(master) and self.library.direction(master, "SI") == "input"
+
+    def successors(self, links, net):
+        """Scan inputs reached from one net through buffers and inverters, with the inversions on the way."""
+        found = []
+        frontier = [(net, 0)]
+        seen = {net}
+        while frontier:
+            net, inversions = frontier.pop()
+            for port in links.port_outputs.get(net, []):
+                if SCAN_OUT.match(port):
+                    found.append(("port", port, inversions))
+            for instance, pin in links.loads.get(net, []):
+                if instance.master in self.modules:
+                    if SCAN_IN.match(pin):
+                        found.append(("block", (instance, pin), inversions))
+                elif pin == "SI" and self.is_scan_flop(instance.master):
+                    found.append(("flop", instance, inversions))
+                elif pin == "A" and self.library.function(instance.master):
+                    output = links.drivers.get((instance.name, "Y"))
+                    if output is not None and output not in seen:
+                        seen.add(output)
+                        inverts = self.library.function(instance.master) == "inverter"
+                        frontier.append((output, inversions + inverts))
+        return found
+
+    def segment(self, module_name, port):
+        """Trace a module from one scan input port to the scan output it reaches."""
+        key = (module_name, port)
+        if key in self.segments:
+            return self.segments[key]
+        links = self.connectivity(module_name)
+        result = {"flops": [], "inverters": 0, "end": None, "error": None, "blocks": [], "flop_count": 0}
+        net = links.port_inputs.get(port)
+        if net is None:
+            result["error"] = f"no input port {port}"
+        visited = set()
+        while net is not None:
+            found = self.successors(links, net)
+            if len(found) != 1:
+                where = result["flops"][-1] if result["flops"] else port
+                reached = ", ".join(kind for kind, _, _ in found) or "nothing"
+                result["error"] = f"after {where} the chain reaches {reached}"
+                break
+            kind, target, inversions = found[0]
+            result["inverters"] += inversions
+            if kind == "port":
+                result["end"] = target
+                break
+            if kind == "flop":
+                if target.name in visited:
+                    result["error"] = f"loop at {target.name}"
+                    break
+                visited.add(target.name)
+                result["flops"].append(target.name)
+                result["flop_count"] += 1
+                output_pin = "QN" if self.library.direction(target.master, "QN") == "output" else "Q"
+                result["inverters"] += output_pin == "QN"
+                net = links.drivers.get((target.name, output_pin))
+                if net is None:
+                    result["error"] = f"{target.name} drives nothing"
+                continue
+            instance, pin = target
+            inner = self.segment(instance.master, pin)
+            result["blocks"].append((instance.name, pin, inner))
+            if inner["error"]:
+                result["error"] = f"in {instance.name}: {inner['error']}"
+                break
+            result["flop_count"] += inner["flop_count"]
+            result["inverters"] += inner["inverters"]
+            net = links.drivers.get((instance.name, inner["end"]))
+            if net is None:
+                result["error"] = f"{instance.name}.{inner['end']} drives nothing"
+        self.segments[key] = result
+        return result
+
+    def scan_flops(self, module_name):
+        return [i.name for i in self.modules[module_name].instances if self.is_scan_flop(i.master)]
+
+
+def compare_order(traced, recorded):
+    for position, (a, b) in enumerate(zip(traced, recorded)):
+        if plain(a) != b:
+            return f"flop {position} is {plain(a)}, recorded {b}"
+    if len(traced) != len(recorded):
+        return f"{len(traced)} flops traced, {len(recorded)} recorded"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace every scan chain of a placed netlist against the stitch's record.")
+    parser.add_argument("--models", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--netlist", action="append", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--record", required=True, help="the level's own chains as stitched")
+    parser.add_argument("--block", action="append", default=[], help="MODULE=RECORD of a hardened block's chains")
+    parser.add_argument("--block-first", type=int, default=0, help="first scan port bit of the blocks' chains")
+    parser.add_argument("--table", required=True, help="chain table for the testbench")
+    args = parser.parse_args()
+
+    # Read the netlists and the kit's pin directions
+    library = CellLibrary(args.models)
+    modules = {}
+    for path in args.netlist:
+        modules.update(read_netlist(path))
+        print(f"scan-trace: read {path}")
+    if args.top not in modules:
+        sys.exit(f"scan-trace: FAIL, no module {args.top}")
+    tracer = Tracer(modules, library)
+    own = read_record(args.record)
+    blocks = {}
+    for entry in args.block:
+        name, path = entry.split("=", 1)
+        blocks[name] = read_record(path)
+    block_chains = max((len(record) for record in blocks.values()), default=0)
+    lanes = {}
+    for instance in modules[args.top].instances:
+        if instance.master in blocks:
+            lanes[int(re.search(r"\[(\d+)\]", instance.name).group(1))] = instance
+
+    # Trace every scan input port
+    failures = 0
+    rows = []
+    covered = 0
+    ports = sorted((int(SCAN_IN.match(bit).group(1)), bit) for bit, direction in modules[args.top].port_bits()
+                   if direction == "input" and SCAN_IN.match(bit))
+    for index, port in ports:
+        trace = tracer.segment(args.top, port)
+        problems = []
+        if index < args.block_first or not blocks:
+            record = own.get(port)
+            label = record["label"] if record else "unrecorded"
+            expected = record["length"] if record else None
+            if record is None:
+                problems.append("no chain of the stitch starts here")
+            elif not trace["error"]:
+                mismatch = compare_order(trace["flops"], record["flops"])
+                if mismatch:
+                    problems.append(mismatch)
+            covered += len(trace["flops"])
+        else:
+            lane, chain = divmod(index - args.block_first, block_chains)
+            instance = lanes.get(lane)
+            label = f"lane{lane}.chain{chain}"
+            block_port = net_key("scan_in", chain)
+            record = blocks[instance.master].get(block_port) if instance else None
+            expected = record["length"] if record else None
+            route = [(name, pin) for name, pin, _ in trace["blocks"]]
+            if record is None:
+                problems.append(f"no block chain {block_port} in lane {lane}")
+            elif not trace["error"] and (route != [(instance.name, block_port)] or trace["flops"]):
+                problems.append(f"routed through {route or 'no block'} and {len(trace['flops'])} top flops")
+            elif not trace["error"]:
+                mismatch = compare_order(trace["blocks"][0][2]["flops"], record["flops"])
+                if mismatch:
+                    problems.append(mismatch)
+        if trace["error"]:
+            problems.append(trace["error"])
+        elif trace["end"] != net_key("scan_out", index):
+            problems.append(f"ends at {trace['end']}")
+        if expected is not None and not trace["error"] and trace["flop_count"] != expected:
+            problems.append(f"{trace['flop_count']} flops traced, {expected} recorded")
+        parity = -1 if trace["error"] else trace["inverters"] % 2
+        polarity = {0: "keeps polarity", 1: "inverts", -1: "polarity unknown"}[parity]
+        verdict = "FAIL" if problems else "ok"
+        failures += bool(problems)
+        print(f"scan-trace: {port} {label}: {trace['flop_count']} flops traced, {expected} recorded, "
+              f"{trace['inverters']} inversions, {polarity}, {verdict}" + (f" ({'; '.join(problems)})" if problems else ""))
+        rows.append(f"{index} {expected if expected is not None else 0} {parity} {label}")
+
+    # Check that every scan flop of the level lies on a chain
+    total = len(tracer.scan_flops(args.top))
+    print(f"scan-trace: {covered} of {total} scan flops of {args.top} on its own chains")
+    if covered != total:
+        failures += 1
+        print(f"scan-trace: FAIL, {total - covered} scan flops of {args.top} on no chain")
+    for name in blocks:
+        block_total = len(tracer.scan_flops(name))
+        block_covered = sum(tracer.segment(name, port)["flop_count"] for port in blocks[name])
+        print(f"scan-trace: {block_covered} of {block_total} scan flops of {name} on its chains")
+        if block_covered != block_total:
+            failures += 1
+            print(f"scan-trace: FAIL, {block_total - block_covered} scan flops of {name} on no chain")
+
+    # Write the table for the testbench
+    Path(args.table).write_text(f"# written by tests/scan/trace_chains.py: port length parity label\n"
+                                + "\n".join(rows) + "\n")
+    print(f"scan-trace: {len(rows)} chains, {failures} failed, table in {args.table}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
