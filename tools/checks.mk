@@ -1,0 +1,129 @@
+# Scan shift and reset checks
+
+SIM_EXE := /usr/local/bin/poppy
+SIM_OPTIONS := -nospecify --threads 1
+CHECKS := $(BUILD)/checks
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODEL_FILES := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v)
+SIM_CELLS := $(CHECKS)/cells/cells.f
+TILE_NETLIST := $(BUILD)/vmul_tile/synth/vmul_tile.v
+TOP_NETLIST := $(BUILD)/vmul_top/synth/vmul_top.v
+TILE_PLACED := $(BUILD)/vmul_tile/place/vmul_tile
+TOP_PLACED := $(BUILD)/vmul_top/place/vmul_top
+
+.PHONY: vmul_tile-scan-sim vmul_tile-scan-sim-fault vmul_top-scan-sim vmul_top-scan-sim-fault
+.PHONY: vmul_tile-xcheck vmul_tile-xcheck-fault vmul_top-xcheck vmul_top-xcheck-fault
+
+# Name the kit's cell models for every threshold
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so run-time copies under build/ carry their names.
+$(SIM_CELLS): $(KIT_MODEL_FILES)
+	@test -n "$(KIT_MODEL_FILES)" || { echo "checks: FAIL, no cell models in $(KIT_MODELS)"; exit 1; }
+	@mkdir -p $(@D)
+	@for model in $^; do for vt in R L SL; do \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $$model > $(@D)/$$(basename $$model .v)_$$vt.v; \
+	done; done
+	@ls $(@D)/*.v > $@
+	@echo "checks: cell models for R, L and SL thresholds in $(@D)"
+
+# Trace and shift every chain of level $(1)
+# $(2) netlists, $(3) trace options, $(4) run folder, $(5) testbench prefix.
+# The trace reads the chains' lengths and inversions from the netlist, and
+# the shift runs even when it fails, so that both verdicts are seen.
+define scan_sim
+	@rm -rf $(4) && mkdir -p $(4)
+	@echo "scan-sim: $(1), tracing $(firstword $(2))"
+	@trace=0; python3 tests/scan/trace_chains.py --models $(KIT_MODELS) $(foreach netlist,$(2),--netlist $(netlist)) \
+	  --top $(1) $(3) --table $(4)/chains.txt || trace=$$?; \
+	test -s $(4)/chains.txt || { echo "scan-sim: $(1) FAIL, the trace wrote no chain table"; exit 1; }; \
+	echo "scan-sim: $(1), shifting in the simulator, log in $(4)/sim.log"; \
+	sim=0; $(SIM_EXE) sim $(SIM_OPTIONS) -f $(SIM_CELLS) $(2) tests/scan/scan_shift_check.sv tests/scan/$(5)_scan_tb.sv \
+	  --top $(5)_scan_tb +chains=$(4)/chains.txt 2>&1 | tee $(4)/sim.log | grep --line-buffered "^scan-sim:" || sim=$$?; \
+	if [ $$trace -ne 0 ] || [ $$sim -ne 0 ] || ! grep -q "^scan-sim: $(1) PASS" $(4)/sim.log; then \
+	  grep -q "^scan-sim: $(1) FAIL" $(4)/sim.log || tail -20 $(4)/sim.log; \
+	  echo "scan-sim: $(1) FAIL (trace exit $$trace, simulation exit $$sim)"; exit 1; \
+	fi; \
+	echo "scan-sim: $(1) PASS"
+endef
+
+TILE_CHAINS := $(call pnr_results,vmul_tile)/scan_chains.txt
+TOP_CHAINS := $(call pnr_results,vmul_top)/scan_chains.txt
+TOP_SCAN_TRACE := --record $(TOP_CHAINS) --block vmul_tile=$(TILE_CHAINS) --block-first 5
+
+vmul_tile-scan-sim: $(SIM_CELLS) $(TILE_PLACED).def
+	$(call scan_sim,vmul_tile,$(TILE_PLACED).v,--record $(TILE_CHAINS),$(CHECKS)/vmul_tile/scan,tile)
+
+vmul_top-scan-sim: $(SIM_CELLS) $(TOP_PLACED).def $(TILE_PLACED).def
+	$(call scan_sim,vmul_top,$(TOP_PLACED).v $(TILE_PLACED).v,$(TOP_SCAN_TRACE),$(CHECKS)/vmul_top/scan,top)
+
+# Shift through netlist copies with links cut and swapped, which must fail
+# The tile copy cuts chain 1 and swaps two links of chain 2. The top copy
+# cuts its own chain 0 and swaps the outputs of two tile chains of equal
+# length, which only the chains' own marker bits tell apart.
+vmul_tile-scan-sim-fault: $(SIM_CELLS) $(TILE_PLACED).def
+	@mkdir -p $(CHECKS)/vmul_tile/fault
+	@python3 tests/scan/make_fault.py --netlist $(TILE_PLACED).v --record $(TILE_CHAINS) \
+	  --out $(CHECKS)/vmul_tile/fault/vmul_tile.v --cut 1 --swap 2
+	$(call scan_sim,vmul_tile,$(CHECKS)/vmul_tile/fault/vmul_tile.v,--record $(TILE_CHAINS),$(CHECKS)/vmul_tile/scan_fault,tile)
+
+vmul_top-scan-sim-fault: $(SIM_CELLS) $(TOP_PLACED).def $(TILE_PLACED).def
+	@mkdir -p $(CHECKS)/vmul_top/fault
+	@python3 tests/scan/make_fault.py --netlist $(TOP_PLACED).v --record $(TOP_CHAINS) \
+	  --out $(CHECKS)/vmul_top/fault/vmul_top.v --cut 0 \
+	  --swap-pins 'g_lane[1].u_tile:scan_out[0]' 'g_lane[2].u_tile:scan_out[0]'
+	$(call scan_sim,vmul_top,$(CHECKS)/vmul_top/fault/vmul_top.v $(TILE_PLACED).v,$(TOP_SCAN_TRACE),$(CHECKS)/vmul_top/scan_fault,top)
+
+# Reset check of level $(1) on netlists $(2) in folder $(3)
+# $(4) testbench prefix, $(5) plusargs. The verdict is left in $(3)/verdict,
+# so that every netlist of a level runs before the level is judged.
+define xcheck
+	@mkdir -p $(3) && rm -f $(3)/sim.log $(3)/verdict
+	@echo "xcheck: $(1), $(strip $(firstword $(2)) $(5))"
+	@sim=0; $(SIM_EXE) sim $(SIM_OPTIONS) -f $(SIM_CELLS) $(2) tests/xcheck/$(4)_xcheck_tb.sv --top $(4)_xcheck_tb \
+	  $(if $(filter tile,$(4)),+incdir+$(3) +define+PROBES) $(5) 2>&1 | tee $(3)/sim.log | grep --line-buffered "^xcheck:" || sim=$$?; \
+	if [ $$sim -eq 0 ] && grep -q "^xcheck: $(1) PASS" $(3)/sim.log; then echo PASS > $(3)/verdict; \
+	else grep -q "^xcheck: $(1) FAIL" $(3)/sim.log || tail -20 $(3)/sim.log; \
+	  echo "xcheck: $(1) FAIL on $(firstword $(2)) (simulation exit $$sim)"; echo FAIL > $(3)/verdict; fi
+endef
+
+# Judge level $(1) on the runs in folders $(2)
+define xcheck_verdict
+	@failed=0; for run in $(2); do grep -qx PASS $$run/verdict 2>/dev/null || failed=$$((failed + 1)); done; \
+	if [ $$failed -ne 0 ]; then echo "xcheck: $(1) FAIL, $$failed of $(words $(2)) netlists"; exit 1; fi; \
+	echo "xcheck: $(1) PASS on $(words $(2)) netlists"
+endef
+
+# Probe the tile's reset-defined registers and clock gates
+# out_res carries data, which is undefined after reset, so the tile's only
+# control output is scan_out. The probes add the registers that rst_n
+# defines and the clock gates' outputs.
+TILE_PROBES := reset_n r1_valid r2_valid r3_valid r4_valid
+tile_probes = python3 tests/xcheck/probes.py --models $(KIT_MODELS) --netlist $(1) --top vmul_tile \
+  $(foreach name,$(TILE_PROBES),--register $(name)) --out $(2)/probes.svh \
+  || { echo "xcheck: vmul_tile FAIL, no probes from $(1)"; exit 1; }
+
+vmul_tile-xcheck: $(SIM_CELLS) $(TILE_NETLIST) $(TILE_PLACED).def
+	@mkdir -p $(CHECKS)/vmul_tile/xcheck_synth $(CHECKS)/vmul_tile/xcheck_place
+	@$(call tile_probes,$(TILE_NETLIST),$(CHECKS)/vmul_tile/xcheck_synth)
+	@$(call tile_probes,$(TILE_PLACED).v,$(CHECKS)/vmul_tile/xcheck_place)
+	$(call xcheck,vmul_tile,$(TILE_NETLIST),$(CHECKS)/vmul_tile/xcheck_synth,tile,)
+	$(call xcheck,vmul_tile,$(TILE_PLACED).v,$(CHECKS)/vmul_tile/xcheck_place,tile,)
+	$(call xcheck_verdict,vmul_tile,$(CHECKS)/vmul_tile/xcheck_synth $(CHECKS)/vmul_tile/xcheck_place)
+
+vmul_top-xcheck: $(SIM_CELLS) $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_PLACED).def $(TILE_PLACED).def
+	$(call xcheck,vmul_top,$(TOP_NETLIST) $(TILE_NETLIST),$(CHECKS)/vmul_top/xcheck_synth,top,)
+	$(call xcheck,vmul_top,$(TOP_PLACED).v $(TILE_PLACED).v,$(CHECKS)/vmul_top/xcheck_place,top,)
+	$(call xcheck_verdict,vmul_top,$(CHECKS)/vmul_top/xcheck_synth $(CHECKS)/vmul_top/xcheck_place)
+
+# Run the reset check with a reset held off, which must fail
+XCHECK_HOLD_OFF ?= rst_n
+
+vmul_tile-xcheck-fault: $(SIM_CELLS) $(TILE_NETLIST)
+	@mkdir -p $(CHECKS)/vmul_tile/xcheck_fault
+	@$(call tile_probes,$(TILE_NETLIST),$(CHECKS)/vmul_tile/xcheck_fault)
+	$(call xcheck,vmul_tile,$(TILE_NETLIST),$(CHECKS)/vmul_tile/xcheck_fault,tile,+hold_off=$(XCHECK_HOLD_OFF))
+	$(call xcheck_verdict,vmul_tile,$(CHECKS)/vmul_tile/xcheck_fault)
+
+vmul_top-xcheck-fault: $(SIM_CELLS) $(TOP_NETLIST) $(TILE_NETLIST)
+	$(call xcheck,vmul_top,$(TOP_NETLIST) $(TILE_NETLIST),$(CHECKS)/vmul_top/xcheck_fault,top,+hold_off=$(XCHECK_HOLD_OFF))
+	$(call xcheck_verdict,vmul_top,$(CHECKS)/vmul_top/xcheck_fault)
