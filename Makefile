@@ -30,6 +30,8 @@ vmul_tile_VIEWS_STAGE := 3_place
 # Top, kept by its own engineer
 -include flow/top/top.mk
 
+-include tools/checks.mk
+
 # Rewrite a digest only when what it covers changes
 # A stage depends on its digest, not on the files' times, so it is redone
 # exactly when the content of an input or a setting changes.
