@@ -121,3 +121,19 @@ outlines counted at the top.
      -
      -
      -
+   * - `scan_sim_1 <scan_sim_1.rst>`_
+     - scan shift of tile_place_4 and top_place_3
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `xcheck_1 <xcheck_1.rst>`_
+     - reset check of tile_place_4 and top_place_3, tile placed FAIL
+     -
+     -
+     -
+     -
+     -
+     -
