@@ -47,37 +47,38 @@ set_load 4 [all_outputs]
 
 # Port budgets
 # Budgets count from the mean clock arrival at the tile's registers, which
-# the top's tree aligns with its own staging registers. They are estimates
-# for SS with 5% derates, to be replaced by figures from the top's placement:
-#   in_a, in_b, in_c   staging register clock-to-output (70 ps) and up to
-#                      50 um of buffered spine wire (40 ps), with 40 ps of
-#                      skew between the top's registers and the tile's: 150
-#   in_valid, in_ctrl  staging register (70), decode and tag compare over
-#                      nine slots (about 10 gates, 200), and up to 200 um of
-#                      buffered wire to the outer tiles (80): 350
-#   cg_force, rst_n    a register of the top (70) and 200 um of wire (80): 150
-#   out_res            200 um of wire to the spine middle (80), the 8:2
-#                      carry-save reduction (four full-adder levels, 200),
-#                      setup (25) and skew (40): 350
+# the top's tree aligns with its own staging registers. They follow the
+# top's first placement at SS with ideal clocks (top_place_3), where the
+# latest arrivals over the eight tiles were 247 ps on the operands, 796 ps
+# on in_valid, 731 ps on in_ctrl, 381 ps on rst_n and 613 ps on cg_force,
+# and the reduction took 554 ps from out_res to its registers plus 49 ps
+# of setup. The tile needs 80 to 135 ps behind its inputs, and 100 ps
+# ahead of out_res once R6 sits at the pins:
+#   in_a, in_b, in_c   300
+#   in_valid, in_ctrl  750, 46 ps under the top's latest arrival
+#   rst_n              450
+#   cg_force           650
+#   out_res            600
 # The least input delay is the fast clock-to-output of a register of the
 # top (28 ps) less 18 ps of skew.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Operand ports
-set_input_delay {*}$outside -max 150 [get_ports {in_a[*] in_b[*] in_c[*]}]
+set_input_delay {*}$outside -max 300 [get_ports {in_a[*] in_b[*] in_c[*]}]
 set_input_delay {*}$outside -min 10 [get_ports {in_a[*] in_b[*] in_c[*]}]
 
 # Issue control
-set_input_delay {*}$outside -max 350 [get_ports {in_valid in_ctrl[*]}]
+set_input_delay {*}$outside -max 750 [get_ports {in_valid in_ctrl[*]}]
 set_input_delay {*}$outside -min 10 [get_ports {in_valid in_ctrl[*]}]
 
 # Reset and clock-gate override
-set_input_delay {*}$outside -max 150 [get_ports {rst_n cg_force}]
+set_input_delay {*}$outside -max 450 [get_ports rst_n]
+set_input_delay {*}$outside -max 650 [get_ports cg_force]
 set_input_delay {*}$outside -min 10 [get_ports {rst_n cg_force}]
 
 # Result
-set_output_delay {*}$outside -max 350 [get_ports {out_res[*]}]
+set_output_delay {*}$outside -max 600 [get_ports {out_res[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_res[*]}]
 
 # Scan ports, in every mode

@@ -17,9 +17,9 @@ name = "shift"
 sdc = ["constraints/vmul_tile.sdc"]
 vars = { SDC_MODE = "shift" }
 
-# Port budgets, derived in the tile's constraints from the top's data flow
-# and to be narrowed once the top is placed. Every port is driven as by the
-# top's BUFx2 and loaded with 4 fF.
+# Port budgets, derived in the tile's constraints from the top's first
+# placement. Every port is driven as by the top's BUFx2 and loaded with
+# 4 fF.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -27,35 +27,35 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "in_a*"
-input_ns = [0.01, 0.15]
+input_ns = [0.01, 0.3]
 
 [[timing.port]]
 name = "in_b*"
-input_ns = [0.01, 0.15]
+input_ns = [0.01, 0.3]
 
 [[timing.port]]
 name = "in_c*"
-input_ns = [0.01, 0.15]
+input_ns = [0.01, 0.3]
 
 [[timing.port]]
 name = "in_valid"
-input_ns = [0.01, 0.35]
+input_ns = [0.01, 0.75]
 
 [[timing.port]]
 name = "in_ctrl*"
-input_ns = [0.01, 0.35]
+input_ns = [0.01, 0.75]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.01, 0.15]
+input_ns = [0.01, 0.45]
 
 [[timing.port]]
 name = "cg_force"
-input_ns = [0.01, 0.15]
+input_ns = [0.01, 0.65]
 
 [[timing.port]]
 name = "out_res*"
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.6]
 
 # Scan ports take two fifths of the period each way in both modes.
 [[timing.port]]
