@@ -137,3 +137,19 @@ outlines counted at the top.
      -
      -
      -
+   * - `tile_place_6 <tile_place_6.rst>`_
+     - tile placed, budgets from the top
+     - 9.9
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3794.3
+   * - `tile_place_7 <tile_place_7.rst>`_
+     - tile placed, 105.84 x 70.2 um
+     - 24.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3792.0
