@@ -363,6 +363,7 @@ core register is reset at the end of cycle r + 3.
 * An operation is accepted in cycle k only when ``iss_valid`` is 1 and
   ``rst_n`` was high in cycles k - 3 to k. After a reset the first operation is
   therefore accepted three cycles after ``rst_n`` returns high.
+* A core reset must be applied after power-up before the first operation.
 * Operations accepted in cycles r - 5 to r - 1 are discarded without a
   writeback. Those accepted in cycle r - 6 or earlier are written back.
 * After the reset the entry table is empty, the bypass history holds no valid
@@ -423,10 +424,12 @@ access cycle in which ``apb_pready`` is 1.
        cycle after issue, modulo 2^32
      - 0
 
-The sticky flags are set by accepted operations one cycle after they issue: an
-illegal word sets only ``ILLEGAL``, a legal one sets ``HAZARD`` and ``LAYOUT``
-as it meets them. When a flag is set and cleared in the same cycle, it stays
-set. The counters count in the same cycle. A core reset clears the flags and
+An operation accepted in cycle k sets its flags and is counted at the end of
+cycle k + 1, so the registers include it from cycle k + 2. An illegal word sets
+only ``ILLEGAL``, a legal one sets ``HAZARD`` and ``LAYOUT`` as it meets them.
+When a flag is set and cleared in the same cycle, it stays set. An operation
+that a core reset later discards may already be counted, but the same reset
+clears the counters. A core reset clears the flags and
 counters; ``presetn`` does not.
 
 Transfers to ID and CTRL, writes to ID, OP_COUNT and ERR_COUNT (which are
