@@ -15,6 +15,16 @@ if {[info exists ::env(SCAN_NOT_LAST)]} {
   set not_last $::env(SCAN_NOT_LAST)
 }
 
+# Find the scan enable behind its port buffer
+set enable_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+set enable_loads [$enable_net getITerms]
+if {[llength $enable_loads] == 1} {
+  set port_buffer [[lindex $enable_loads 0] getInst]
+  if {[string match BUF* [[$port_buffer getMaster] getName]]} {
+    set enable_net [[$port_buffer findITerm Y] getNet]
+  }
+}
+
 # Sort the scan flops into their clock domains
 set domains {}
 foreach inst [$block getInsts] {
@@ -100,9 +110,10 @@ dict for {clock ports} $chains {
       }
     }
 
-    # Drive the scan output port through a buffer of its own
-    # The RTL ties the port low, so its old driver is removed once it
-    # drives nothing else.
+    # Drive the scan output port through a gate with the scan enable
+    # The gate holds the port low outside shift, as the RTL's constant
+    # does, so it is known after reset although the chain's last flop is
+    # not. The RTL's tie is removed once it drives nothing else.
     set old_net [$out_term getNet]
     $out_term disconnect
     if {$old_net ne "NULL"} {
@@ -119,12 +130,13 @@ dict for {clock ports} $chains {
     }
     set port_net [odb::dbNet_create $block "${out_port}_scan"]
     $out_term connect $port_net
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain\_$clock"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain\_$clock"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $port_net
     lassign [[lindex $order end] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
     lappend report [list $clock $chain $in_port $out_port [llength $order] [lmap inst $order { $inst getName }]]
     puts "scan_stitch: chain $chain on $clock, $in_port to $out_port, [llength $order] flops"
