@@ -53,11 +53,14 @@ set_load 4 [all_outputs]
 # on in_valid, 731 ps on in_ctrl, 381 ps on rst_n and 613 ps on cg_force,
 # and the reduction took 554 ps from out_res to its registers plus 49 ps
 # of setup. The tile needs 80 to 135 ps behind its inputs, and 100 ps
-# ahead of out_res once R6 sits at the pins:
+# ahead of out_res once R6 sits at the pins. in_valid and cg_force open
+# the clock gates, whose enables are due about 160 ps before the clock
+# reaches the 213 input registers that the first gate drives:
 #   in_a, in_b, in_c   300
-#   in_valid, in_ctrl  750, 46 ps under the top's latest arrival
+#   in_ctrl            750
+#   in_valid           600, 196 ps under the top's latest arrival
+#   cg_force           600
 #   rst_n              450
-#   cg_force           650
 #   out_res            600
 # The least input delay is the fast clock-to-output of a register of the
 # top (28 ps) less 18 ps of skew.
@@ -69,23 +72,35 @@ set_input_delay {*}$outside -max 300 [get_ports {in_a[*] in_b[*] in_c[*]}]
 set_input_delay {*}$outside -min 10 [get_ports {in_a[*] in_b[*] in_c[*]}]
 
 # Issue control
-set_input_delay {*}$outside -max 750 [get_ports {in_valid in_ctrl[*]}]
+set_input_delay {*}$outside -max 750 [get_ports {in_ctrl[*]}]
+set_input_delay {*}$outside -max 600 [get_ports in_valid]
 set_input_delay {*}$outside -min 10 [get_ports {in_valid in_ctrl[*]}]
 
 # Reset and clock-gate override
 set_input_delay {*}$outside -max 450 [get_ports rst_n]
-set_input_delay {*}$outside -max 650 [get_ports cg_force]
+set_input_delay {*}$outside -max 600 [get_ports cg_force]
 set_input_delay {*}$outside -min 10 [get_ports {rst_n cg_force}]
 
 # Result
 set_output_delay {*}$outside -max 600 [get_ports {out_res[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_res[*]}]
 
-# Scan ports, in every mode
-# The chains pass straight through the top between tiles and its scan
-# ports, so they get two fifths of the period each way and no hold credit.
-set scan_budget [expr {0.4 * $period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
+# Scan ports
+# In shift the top hands scan_in over about half way through the 10 ns
+# cycle and takes scan_out at the other half. In the other modes scan_en
+# is 0 and the scan ports carry nothing; they get a tenth of the period,
+# as at the top, which also leaves room for the path from scan_en through
+# the gates that hold scan_out low outside shift.
+if {$sdc_mode eq "shift"} {
+  set scan_in_budget [expr {0.6 * $period}]
+  set scan_out_budget [expr {0.4 * $period}]
+} else {
+  set scan_in_budget [expr {0.1 * $period}]
+  set scan_out_budget [expr {0.1 * $period}]
+}
+set scan_en_budget [expr {0.1 * $period}]
+set_input_delay {*}$outside -max $scan_en_budget [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -39,7 +39,7 @@ input_ns = [0.01, 0.3]
 
 [[timing.port]]
 name = "in_valid"
-input_ns = [0.01, 0.75]
+input_ns = [0.01, 0.6]
 
 [[timing.port]]
 name = "in_ctrl*"
@@ -51,24 +51,37 @@ input_ns = [0.01, 0.45]
 
 [[timing.port]]
 name = "cg_force"
-input_ns = [0.01, 0.65]
+input_ns = [0.01, 0.6]
 
 [[timing.port]]
 name = "out_res*"
 output_ns = [0.0, 0.6]
 
-# Scan ports take two fifths of the period each way in both modes.
+# Scan ports: in shift the top hands scan_in over about half way through
+# the cycle; in the functional mode they carry nothing and get a tenth.
 [[timing.port]]
 name = "scan_en"
-input_pct = [0, 40]
+input_pct = [0, 10]
 
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0, 40]
+modes = ["shift"]
+input_pct = [0, 60]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 10]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 10]
 
 # Scan flops are swapped in after the floorplan and stitched after global
 # placement; the RTL ties scan_out low and leaves scan_in unread.
