@@ -153,3 +153,27 @@ outlines counted at the top.
      - not run
      - not run
      - 3792.0
+   * - `tile_place_8 <tile_place_8.rst>`_
+     - tile placed, scan outputs gated
+     - -34.8
+     - -1075.2
+     - not run
+     - not run
+     - not run
+     - 3789.0
+   * - `tile_place_9 <tile_place_8.rst>`_
+     - tile placed, scan budgets a tenth outside shift
+     - -3.7
+     - -4.8
+     - not run
+     - not run
+     - not run
+     - 3790.2
+   * - `tile_place_10 <tile_place_8.rst>`_
+     - tile placed, in_valid and cg_force at 600 ps
+     - 25.7
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3804.9

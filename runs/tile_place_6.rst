@@ -60,5 +60,7 @@ falls from 322 to 261 ps.
      - 5.2%
 
 The early sign-off passes on the new layout, and the placed netlist is
-proved equal to the RTL. Unchecked: the top has not yet been placed over
-the new views, so whether it reaches 750 ps on in_valid is open.
+proved equal to the RTL. Missed here: the setup repair, which times clock
+gate enables against the tree to come, left the enable of the input
+registers' clock gate at -86.8 ps; tile_place_8 to tile_place_10 follow it
+up and move in_valid to 600 ps.
