@@ -47,6 +47,11 @@ export PLACE_DENSITY = 0.62
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/place_repair.tcl
 
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

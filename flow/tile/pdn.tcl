@@ -19,8 +19,9 @@ add_pdn_stripe -grid tile -layer M5 \
   -pitch $::env(TILE_M5_STRAP_PITCH) -offset $::env(TILE_M5_STRAP_OFFSET)
 
 # Lay the M6 straps at the stock pitch
-# These are the pins that the top's M7 straps land on, so they reach the
-# die edge.
+# These are the tile's supply pins, so they reach the die edge. The top's
+# M7 straps cross them at VDD 1.944 + 5.184 n um and VSS 2.592 um further,
+# in tile coordinates, and feed them only there.
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
   -extend_to_boundary
 
