@@ -23,6 +23,7 @@ vmul_tile_SIGNOFF := signoff/vmul_tile.toml
 vmul_tile_FLOORPLAN_FILES := flow/tile/pins.tcl flow/tile/pdn.tcl flow/tile/m6_bands.tcl \
   flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl
 vmul_tile_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/tile/place_repair.tcl
+vmul_tile_CTS_FILES := flow/scripts/post_cts.tcl
 vmul_tile_RESETS := rst_n
 vmul_tile_KEEP_MODULES :=
 vmul_tile_VIEWS_STAGE := 3_place
@@ -52,6 +53,7 @@ $(1)_NETLIST := $(BUILD)/$(1)/synth/$$($(1)_TOP).v
 $(1)_PLACED := $(BUILD)/$(1)/place/$$($(1)_TOP)
 $(1)_FLOORPLAN_FILES ?= $$($(1)_FLOW_FILES)
 $(1)_PLACE_FILES ?= $$($(1)_FLOW_FILES)
+$(1)_CTS_FILES ?= $$($(1)_FLOW_FILES)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish
 .PHONY: $(1)-equiv $(1)-early $(1)-views $(1)-check-faults ci-$(1)
@@ -92,17 +94,26 @@ $$($(1)_PLACED).def: $$($(1)_RESULTS)/3_place.odb flow/scripts/export_stage.tcl
 $(1)-place: $$($(1)_PLACED).def
 
 # Clock tree, routing and the final database
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
+$(BUILD)/$(1)/digests/cts.sum: $(BUILD)/$(1)/digests/place.sum FORCE
+	$$(call digest,$(BUILD)/$(1)/digests/place.sum $$($(1)_CTS_FILES))
+
+$$($(1)_RESULTS)/4_cts.odb: $(BUILD)/$(1)/digests/cts.sum $$($(1)_RESULTS)/3_place.odb
 	$$(call pnr_recipe,$(1),do-cts,cts)
 
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb
+$(BUILD)/$(1)/digests/route.sum: $(BUILD)/$(1)/digests/cts.sum FORCE
+	$$(call digest,$(BUILD)/$(1)/digests/cts.sum $$($(1)_ROUTE_FILES))
+
+$$($(1)_RESULTS)/5_route.odb: $(BUILD)/$(1)/digests/route.sum $$($(1)_RESULTS)/4_cts.odb
 	$$(call pnr_recipe,$(1),do-route,route)
 
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+$(BUILD)/$(1)/digests/finish.sum: $(BUILD)/$(1)/digests/route.sum FORCE
+	$$(call digest,$(BUILD)/$(1)/digests/route.sum $$($(1)_FINISH_FILES))
+
+$$($(1)_RESULTS)/6_final.odb: $(BUILD)/$(1)/digests/finish.sum $$($(1)_RESULTS)/5_route.odb
 	$$(call pnr_recipe,$(1),do-finish,finish)
 
 $(1)-finish: $$($(1)_RESULTS)/6_final.odb
