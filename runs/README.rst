@@ -177,3 +177,11 @@ outlines counted at the top.
      - not run
      - not run
      - 3804.9
+   * - `tile_cts_1 <tile_cts_1.rst>`_
+     - tile clock tree, scratch
+     - -18.4
+     - -44.2
+     - 12.6 (SS)
+     - not run
+     - not run
+     - not measured
