@@ -20,7 +20,7 @@ vmul_tile_DESIGN := designs/vmul_tile.json
 vmul_tile_SDC := constraints/vmul_tile.sdc
 vmul_tile_CONFIG := flow/tile/config.mk
 vmul_tile_SIGNOFF := signoff/vmul_tile.toml
-vmul_tile_FLOORPLAN_FILES := flow/tile/pins.tcl flow/tile/pdn.tcl flow/tile/m6_bands.tcl \
+vmul_tile_FLOORPLAN_FILES := flow/tile/pins.tcl flow/tile/taps.tcl flow/tile/pdn.tcl flow/tile/m6_bands.tcl \
   flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl
 vmul_tile_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/tile/place_repair.tcl
 vmul_tile_CTS_FILES := flow/scripts/post_cts.tcl

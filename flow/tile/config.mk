@@ -27,6 +27,9 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(TILE_DIR)/pins.tcl
 export TILE_PIN_LAYER = M5
 
+# Taps
+export TAPCELL_TCL = $(TILE_DIR)/taps.tcl
+
 # Power grid
 export PDN_TCL = $(TILE_DIR)/pdn.tcl
 export TILE_M5_STRAP_PITCH = 5.4
