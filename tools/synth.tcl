@@ -29,7 +29,7 @@ foreach view [split [string trim $env(SYNTH_BLOCK_LIBS)]] {
 
 # Bar cells without a scan twin or a use here
 # Flip-flops are held to DFFHQN, whose twin SDFH is swapped in after the
-# floorplan; DFFHQx4 has no twin and SDF cells are the swap's alone.
+# floorplan. DFFHQx4 has no twin, and the SDF cells are for the swap alone.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 set_port_buffer BUFx2_ASAP7_75t_L
