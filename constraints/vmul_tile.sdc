@@ -88,9 +88,9 @@ set_output_delay {*}$outside -min 0 [get_ports {out_res[*]}]
 # Scan ports
 # In shift the top hands scan_in over about half way through the 10 ns
 # cycle and takes scan_out at the other half. In the other modes scan_en
-# is 0 and the scan ports carry nothing; they get a tenth of the period,
-# as at the top, which also leaves room for the path from scan_en through
-# the gates that hold scan_out low outside shift.
+# is 0 and the scan ports carry nothing, so they get a tenth of the
+# period, as at the top. That also leaves room for the path from scan_en
+# through the gates that hold scan_out low outside shift.
 if {$sdc_mode eq "shift"} {
   set scan_in_budget [expr {0.6 * $period}]
   set scan_out_budget [expr {0.4 * $period}]

@@ -57,8 +57,8 @@ input_ns = [0.01, 0.6]
 name = "out_res*"
 output_ns = [0.0, 0.6]
 
-# Scan ports: in shift the top hands scan_in over about half way through
-# the cycle; in the functional mode they carry nothing and get a tenth.
+# In shift the top hands scan_in over about half way through the cycle.
+# In the functional mode the scan ports carry nothing and get a tenth.
 [[timing.port]]
 name = "scan_en"
 input_pct = [0, 10]
@@ -84,7 +84,7 @@ modes = ["func"]
 output_pct = [0, 10]
 
 # Scan flops are swapped in after the floorplan and stitched after global
-# placement; the RTL ties scan_out low and leaves scan_in unread.
+# placement. The RTL ties scan_out low and leaves scan_in unread.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

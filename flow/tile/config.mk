@@ -20,7 +20,7 @@ export LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DL
 
 # Floorplan
 # 240 rows (an even number, so MX copies keep the rail order) and twelve
-# periods of the M6 strap pitch; 1800 sites across for 3:2.
+# periods of the M6 strap pitch, with 1800 sites across for 3:2.
 export DIE_AREA = 0 0 97.2 64.8
 export CORE_AREA = 0.54 0.54 96.66 64.26
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
