@@ -463,7 +463,8 @@ transfer that is waiting on a handshake when the reset is seen completes so as
 well. ``CORE_RESET`` can read 1 only through such a read.
 
 A write to CTRL reaches the core domain through a two-stage synchronizer and a
-register, within four ``clk`` cycles of the transfer's completion.
+register in the top, then a register in each tile, so every clock gate follows
+it within six ``clk`` cycles of the transfer's completion.
 
 Clock gating
 ------------
@@ -494,7 +495,7 @@ staging registers and its decode, and reads ``out_res``.
    * - ``cg_force``
      - in
      - 1
-     - Opens every clock gate of the tile
+     - Opens every clock gate of the tile, one cycle after it is sampled
    * - ``in_valid``
      - in
      - 1

@@ -32,6 +32,7 @@ module vmul_tile
   localparam logic [TREE_ROWS-1:0][SUM_BITS-1:0] HIGH_REACH = tree_reach(pp_reach(1));
 
   logic reset_n;
+  logic gate_force;
   logic accept;
   logic r1_valid;
   logic r2_valid;
@@ -107,11 +108,13 @@ module vmul_tile
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
     if (!reset_n) begin
+      gate_force <= 1'b0;
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
       r3_valid <= 1'b0;
       r4_valid <= 1'b0;
     end else begin
+      gate_force <= cg_force;
       r1_valid <= in_valid;
       r2_valid <= r1_valid;
       r3_valid <= r2_valid;
@@ -122,11 +125,13 @@ module vmul_tile
   assign accept = in_valid & reset_n;
 
   // Gate each stage by valid
-  assign stage_enable[0] = accept | cg_force;
-  assign stage_enable[1] = r1_valid | cg_force;
-  assign stage_enable[2] = r2_valid | cg_force;
-  assign stage_enable[3] = r3_valid | cg_force;
-  assign stage_enable[4] = r4_valid | cg_force;
+  // The override is registered here because the top's copy arrives too late
+  // for the first stage's gate enable, which is due ahead of its clock.
+  assign stage_enable[0] = accept | gate_force;
+  assign stage_enable[1] = r1_valid | gate_force;
+  assign stage_enable[2] = r2_valid | gate_force;
+  assign stage_enable[3] = r3_valid | gate_force;
+  assign stage_enable[4] = r4_valid | gate_force;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage_gate
     vmul_clock_gate u_gate (
@@ -286,7 +291,7 @@ module vmul_tile
   assign e4_starts = field_starts(r4_layout);
   assign entry_read = r4_read;
   assign entry_write = {ACC_ENTRIES{r4_valid}} & r4_write;
-  assign entry_enable = entry_write | {ACC_ENTRIES{cg_force}};
+  assign entry_enable = entry_write | {ACC_ENTRIES{gate_force}};
 
   vmul_acc_file u_acc (
     .clk(clk),
@@ -323,6 +328,6 @@ module vmul_tile
   end
 
   // Check that the override opens every gate
-  a_gates_forced: assert property (@(posedge clk) cg_force |-> (&stage_enable && &entry_enable));
+  a_gates_forced: assert property (@(posedge clk) gate_force |-> (&stage_enable && &entry_enable));
 
 endmodule
