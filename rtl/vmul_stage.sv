@@ -13,6 +13,7 @@ module vmul_stage
   input  logic [BUS_BITS-1:0] opnd_b,
   input  logic [BUS_BITS-1:0] opnd_c,
   output logic                stage_valid,
+  output logic [LANES-1:0]    lane_valid,
   output op_t                 stage_op,
   output logic                stage_illegal,
   output logic [BUS_BITS-1:0] stage_a,
@@ -67,6 +68,13 @@ module vmul_stage
       .scan_en  (scan_en),
       .gated_clk(lane_clk[lane])
     );
+
+    // Copy the valid bit for each tile
+    // One register per lane sits beside its column, so that the tile's input
+    // valid does not cross the spine in the cycle that the tile samples it.
+    always_ff @(posedge clk) begin
+      lane_valid[lane] <= iss_valid & issue_ready;
+    end
 
     always_ff @(posedge lane_clk[lane]) begin
       stage_a[LOW +: LANE_BITS] <= opnd_a[LOW +: LANE_BITS];

@@ -40,6 +40,7 @@ module vmul_top
 
   // Staging and control
   logic                stage_valid;
+  logic [LANES-1:0]    lane_valid;
   op_t                 stage_op;
   logic                stage_illegal;
   logic [BUS_BITS-1:0] stage_a;
@@ -102,6 +103,7 @@ module vmul_top
     .opnd_b       (opnd_b),
     .opnd_c       (opnd_c),
     .stage_valid  (stage_valid),
+    .lane_valid   (lane_valid),
     .stage_op     (stage_op),
     .stage_illegal(stage_illegal),
     .stage_a      (stage_a),
@@ -141,7 +143,7 @@ module vmul_top
       .clk     (clk),
       .rst_n   (tile_reset_n[k]),
       .cg_force(cg_force),
-      .in_valid(stage_valid),
+      .in_valid(lane_valid[k]),
       .in_ctrl (tile_ctrl),
       .in_a    (stage_a[LOW +: LANE_BITS]),
       .in_b    (stage_b[LOW +: LANE_BITS]),

@@ -24,6 +24,7 @@ module top_smoke_scoreboard_tb;
   logic                core_reset_n;
   logic                issue_ready;
   logic                stage_valid;
+  logic [LANES-1:0] lane_valid;
   op_t                 stage_op;
   logic                stage_illegal;
   logic [BUS_BITS-1:0] stage_a;
