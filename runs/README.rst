@@ -185,3 +185,11 @@ outlines counted at the top.
      - not run
      - not run
      - not measured
+   * - `tile_place_11 <tile_place_11.rst>`_
+     - tile placed, 105.84 x 70.2 um at RTL freeze
+     - 23.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 3787.2

@@ -19,10 +19,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICG*
 
 # Floorplan
-# 240 rows (an even number, so MX copies keep the rail order) and twelve
-# periods of the M6 strap pitch, with 1800 sites across for 3:2.
-export DIE_AREA = 0 0 97.2 64.8
-export CORE_AREA = 0.54 0.54 96.66 64.26
+# The outline fixed at RTL freeze for 52% utilization: 260 rows (an even
+# number, so MX copies keep the rail order), thirteen periods of the M6
+# strap pitch, and 1960 sites across, 245 steps of 0.432 um, for 3:2.
+export DIE_AREA = 0 0 105.84 70.2
+export CORE_AREA = 0.54 0.54 105.3 69.66
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(TILE_DIR)/pins.tcl
 export TILE_PIN_LAYER = M5
