@@ -9,6 +9,7 @@ SIM_CELLS := $(CHECKS)/cells/cells.f
 TILE_NETLIST := $(BUILD)/vmul_tile/synth/vmul_tile.v
 TOP_NETLIST := $(BUILD)/vmul_top/synth/vmul_top.v
 TILE_PLACED := $(BUILD)/vmul_tile/place/vmul_tile
+TILE_FINAL := $(BUILD)/vmul_tile/final/vmul_tile
 TOP_PLACED := $(BUILD)/vmul_top/place/vmul_top
 
 .PHONY: vmul_tile-scan-sim vmul_tile-scan-sim-fault vmul_top-scan-sim vmul_top-scan-sim-fault
@@ -50,8 +51,8 @@ TILE_CHAINS := $(call pnr_results,vmul_tile)/scan_chains.txt
 TOP_CHAINS := $(call pnr_results,vmul_top)/scan_chains.txt
 TOP_SCAN_TRACE := --record $(TOP_CHAINS) --block vmul_tile=$(TILE_CHAINS) --block-first 5
 
-vmul_tile-scan-sim: $(SIM_CELLS) $(TILE_PLACED).def
-	$(call scan_sim,vmul_tile,$(TILE_PLACED).v,--record $(TILE_CHAINS),$(CHECKS)/vmul_tile/scan,tile)
+vmul_tile-scan-sim: $(SIM_CELLS) $(TILE_FINAL).def
+	$(call scan_sim,vmul_tile,$(TILE_FINAL).v,--record $(TILE_CHAINS),$(CHECKS)/vmul_tile/scan,tile)
 
 vmul_top-scan-sim: $(SIM_CELLS) $(TOP_PLACED).def $(TILE_PLACED).def
 	$(call scan_sim,vmul_top,$(TOP_PLACED).v $(TILE_PLACED).v,$(TOP_SCAN_TRACE),$(CHECKS)/vmul_top/scan,top)
@@ -60,9 +61,9 @@ vmul_top-scan-sim: $(SIM_CELLS) $(TOP_PLACED).def $(TILE_PLACED).def
 # The tile copy cuts chain 1 and swaps two links of chain 2. The top copy
 # cuts its own chain 0 and swaps the outputs of two tile chains of equal
 # length, which only the chains' own marker bits tell apart.
-vmul_tile-scan-sim-fault: $(SIM_CELLS) $(TILE_PLACED).def
+vmul_tile-scan-sim-fault: $(SIM_CELLS) $(TILE_FINAL).def
 	@mkdir -p $(CHECKS)/vmul_tile/fault
-	@python3 tests/scan/make_fault.py --netlist $(TILE_PLACED).v --record $(TILE_CHAINS) \
+	@python3 tests/scan/make_fault.py --netlist $(TILE_FINAL).v --record $(TILE_CHAINS) \
 	  --out $(CHECKS)/vmul_tile/fault/vmul_tile.v --cut 1 --swap 2
 	$(call scan_sim,vmul_tile,$(CHECKS)/vmul_tile/fault/vmul_tile.v,--record $(TILE_CHAINS),$(CHECKS)/vmul_tile/scan_fault,tile)
 
@@ -97,18 +98,18 @@ endef
 # out_res carries data, which is undefined after reset, so the tile's only
 # control output is scan_out. The probes add the registers that rst_n
 # defines and the clock gates' outputs.
-TILE_PROBES := reset_n r1_valid r2_valid r3_valid r4_valid
+TILE_PROBES := reset_n gate_force r1_valid r2_valid r3_valid r4_valid
 tile_probes = python3 tests/xcheck/probes.py --models $(KIT_MODELS) --netlist $(1) --top vmul_tile \
   $(foreach name,$(TILE_PROBES),--register $(name)) --out $(2)/probes.svh \
   || { echo "xcheck: vmul_tile FAIL, no probes from $(1)"; exit 1; }
 
-vmul_tile-xcheck: $(SIM_CELLS) $(TILE_NETLIST) $(TILE_PLACED).def
-	@mkdir -p $(CHECKS)/vmul_tile/xcheck_synth $(CHECKS)/vmul_tile/xcheck_place
+vmul_tile-xcheck: $(SIM_CELLS) $(TILE_NETLIST) $(TILE_FINAL).def
+	@mkdir -p $(CHECKS)/vmul_tile/xcheck_synth $(CHECKS)/vmul_tile/xcheck_final
 	@$(call tile_probes,$(TILE_NETLIST),$(CHECKS)/vmul_tile/xcheck_synth)
-	@$(call tile_probes,$(TILE_PLACED).v,$(CHECKS)/vmul_tile/xcheck_place)
+	@$(call tile_probes,$(TILE_FINAL).v,$(CHECKS)/vmul_tile/xcheck_final)
 	$(call xcheck,vmul_tile,$(TILE_NETLIST),$(CHECKS)/vmul_tile/xcheck_synth,tile,)
-	$(call xcheck,vmul_tile,$(TILE_PLACED).v,$(CHECKS)/vmul_tile/xcheck_place,tile,)
-	$(call xcheck_verdict,vmul_tile,$(CHECKS)/vmul_tile/xcheck_synth $(CHECKS)/vmul_tile/xcheck_place)
+	$(call xcheck,vmul_tile,$(TILE_FINAL).v,$(CHECKS)/vmul_tile/xcheck_final,tile,)
+	$(call xcheck_verdict,vmul_tile,$(CHECKS)/vmul_tile/xcheck_synth $(CHECKS)/vmul_tile/xcheck_final)
 
 vmul_top-xcheck: $(SIM_CELLS) $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_PLACED).def $(TILE_PLACED).def
 	$(call xcheck,vmul_top,$(TOP_NETLIST) $(TILE_NETLIST),$(CHECKS)/vmul_top/xcheck_synth,top,)

@@ -1,0 +1,29 @@
+# Timing repair on the routed layout
+
+# Read the constraints again on extracted wires
+# Port budgets count from the mean register arrival, which the routed tree
+# moves (229 ps at SS, against 238 ps estimated before routing).
+# Timing sees the extraction only through a SPEF, read for each corner.
+source $::env(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold, route and extract again
+repair_routed_timing -hold_margin $::env(LEVEL_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Report on the final extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
