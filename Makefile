@@ -24,9 +24,10 @@ vmul_tile_FLOORPLAN_FILES := flow/tile/pins.tcl flow/tile/taps.tcl flow/tile/pdn
   flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl
 vmul_tile_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/tile/place_repair.tcl
 vmul_tile_CTS_FILES := flow/scripts/post_cts.tcl
+vmul_tile_ROUTE_FILES := tools/routed_repair.tcl
 vmul_tile_RESETS := rst_n
 vmul_tile_KEEP_MODULES :=
-vmul_tile_VIEWS_STAGE := 3_place
+vmul_tile_VIEWS_STAGE := 6_final
 
 # Top, kept by its own engineer
 -include flow/top/top.mk
@@ -43,7 +44,7 @@ define digest
 endef
 
 views_args = VIEWS_ODB=$($(1)_VIEWS_STAGE).odb VIEWS_DIR=$(abspath $(BUILD)/$(1)/views) \
-  VIEWS_CORNER=$(2) VIEWS_LEF=$(3) CORNER=$(4) SDC_MODE=func SDC_VIEWS=1
+  VIEWS_CORNER=$(2) VIEWS_LEF=$(3) CORNER=$(4) CORNERS= SDC_MODE=func SDC_VIEWS=1
 
 # Stages of one level
 define level_rules
@@ -51,12 +52,13 @@ $(1)_RTL := $$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 $(1)_RESULTS := $$(call pnr_results,$(1))
 $(1)_NETLIST := $(BUILD)/$(1)/synth/$$($(1)_TOP).v
 $(1)_PLACED := $(BUILD)/$(1)/place/$$($(1)_TOP)
+$(1)_FINAL := $(BUILD)/$(1)/final/$$($(1)_TOP)
 $(1)_FLOORPLAN_FILES ?= $$($(1)_FLOW_FILES)
 $(1)_PLACE_FILES ?= $$($(1)_FLOW_FILES)
 $(1)_CTS_FILES ?= $$($(1)_FLOW_FILES)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish
-.PHONY: $(1)-equiv $(1)-early $(1)-views $(1)-check-faults ci-$(1)
+.PHONY: $(1)-equiv $(1)-early $(1)-views $(1)-check-faults $(1)-final ci-$(1)
 
 # Synthesis
 $(BUILD)/$(1)/digests/synth.sum: FORCE
@@ -114,9 +116,18 @@ $(BUILD)/$(1)/digests/finish.sum: $(BUILD)/$(1)/digests/route.sum FORCE
 	$$(call digest,$(BUILD)/$(1)/digests/route.sum $$($(1)_FINISH_FILES))
 
 $$($(1)_RESULTS)/6_final.odb: $(BUILD)/$(1)/digests/finish.sum $$($(1)_RESULTS)/5_route.odb
-	$$(call pnr_recipe,$(1),do-finish,finish)
+	$$(call pnr_recipe,$(1),do-finish do-gds,finish)
 
 $(1)-finish: $$($(1)_RESULTS)/6_final.odb
+
+# Final layout, netlist and GDS for sign-off
+$$($(1)_FINAL).def: $$($(1)_RESULTS)/6_final.odb flow/scripts/export_stage.tcl
+	@mkdir -p $$(@D)
+	$$(call pnr_script,$(1),flow/scripts/export_stage.tcl,export_final,EXPORT_ODB=6_final.odb EXPORT_SDC=6_final.sdc EXPORT_ROUTED=1 EXPORT_BASE=$$(abspath $$($(1)_FINAL)))
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL).gds
+	@cat $$($(1)_FINAL).summary
+
+$(1)-final: $$($(1)_FINAL).def
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/$(1)/equiv.ok: $$($(1)_PLACED).def $$($(1)_RTL)
@@ -136,7 +147,10 @@ $(1)-early: $$($(1)_PLACED).def
 $(1)-views: $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).odb
 	@mkdir -p $(BUILD)/$(1)/views
 	$$(call pnr_script,$(1),flow/scripts/write_views.tcl,views_SS,$$(call views_args,$(1),SS,1,WC))
+	$$(call pnr_script,$(1),flow/scripts/write_views.tcl,views_TT,$$(call views_args,$(1),TT,0,TC))
 	$$(call pnr_script,$(1),flow/scripts/write_views.tcl,views_FF,$$(call views_args,$(1),FF,0,BC))
+	@if [ -f $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).gds ]; then cp $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).gds $(BUILD)/$(1)/views/$$($(1)_TOP).gds; fi
+	@grep -h "^views:" $(BUILD)/$(1)/logs/views_SS.log $(BUILD)/$(1)/logs/views_TT.log $(BUILD)/$(1)/logs/views_FF.log
 	@echo "views: $(1) from $$($(1)_VIEWS_STAGE) in $(BUILD)/$(1)/views"
 
 # Stage checks, each against a fault planted for it

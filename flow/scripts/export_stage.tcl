@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(EXPORT_ODB) $::env(EXPORT_SDC)
-estimate_parasitics -placement
+set routed [expr {[info exists ::env(EXPORT_ROUTED)] && $::env(EXPORT_ROUTED)}]
 set base $::env(EXPORT_BASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,8 +45,29 @@ if {$fault ne "none"} {
 
 # Write the layout and its netlist
 write_def $base.def
-write_verilog -remove_cells $::env(TAP_CELL_NAME) $base.v
+write_verilog -remove_cells [find_physical_only_masters] $base.v
 puts "export: wrote $base.def and $base.v"
+
+# Time on extracted wires once routed
+# Extraction comes after the DEF, because it drops the router's patches
+# from the database. Timing sees the wires only through the SPEF, which is
+# read for each corner.
+if {$routed} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $base.spef
+  if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $base.spef
+    }
+  } else {
+    read_spef $base.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Check that every constraint names something
 # The committed constraints are read again with each query counting the
@@ -117,11 +138,15 @@ set counts {LVT 0 RVT 0 SLVT 0}
 set cell_area 0
 set tap_area 0
 set cells 0
+set physical [find_physical_only_masters]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[string match TAPCELL* [$master getName]]} {
     set tap_area [expr {$tap_area + $area}]
+    continue
+  }
+  if {[$master getName] in $physical || [string match DECAP* [$master getName]]} {
     continue
   }
   incr cells
@@ -147,6 +172,7 @@ set lines [list \
   [format "utilization_pct %.1f" [expr {100 * ($cell_area + $tap_area) / $core_area}]] \
   [format "setup_wns_ps %.1f" [worst_slack -max]] \
   [format "setup_tns_ps %.1f" [total_negative_slack -max]] \
+  [format "hold_wns_ps %.1f" [worst_slack -min]] \
   [format "lvt_rvt_slvt %d %d %d (SLVT %.1f%%)" [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] $slvt_pct] \
   "faults [llength $faults]"]
 set channel [open $base.summary w]

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # Repair setup, then hold
 source $::env(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
 repair_timing -setup -repair_tns 100
-repair_timing -hold
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize and report
 detailed_placement

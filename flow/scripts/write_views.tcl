@@ -3,13 +3,35 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEWS_ODB)
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set block [ord::get_db_block]
+
+# Extract a routed layout before the constraints
+# The port budgets then count from the mean arrival at the registers,
+# which the constraints measure on the built tree with these parasitics.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set name [$block getName]
 set dir $::env(VIEWS_DIR)
 file mkdir $dir
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $dir/${name}_$::env(VIEWS_CORNER).spef
+  read_spef $dir/${name}_$::env(VIEWS_CORNER).spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+}
+puts "views: [expr {$routed ? {extracted} : {estimated}}] parasitics of $::env(VIEWS_ODB)"
 
 # Write the abstract once
 # The reserved M6 bands are routing obstructions of the block, so they
@@ -19,25 +41,59 @@ if {$::env(VIEWS_LEF)} {
   puts "views: wrote $dir/$name.lef"
 }
 
-# Check that the bands reached the abstract
+# Check that every band reached the abstract whole
+# The abstract merges each band with the tile's own M6 wires beside it and
+# cuts the result into rectangles, so a band counts as kept when the M6
+# rectangles that span its height cover the full width of the tile.
 if {$::env(VIEWS_LEF) && [info exists ::env(TILE_M6_RESERVED_SHARE)]} {
   set channel [open $dir/$name.lef]
   set text [read $channel]
   close $channel
   set obstructions [string range $text [string first "  OBS" $text] end]
-  set m6 [lindex [regexp -inline {LAYER M6 ;([^L]*)} $obstructions] 1]
-  set covered 0.0
-  foreach {x0 y0 x1 y1} [regexp -all -inline {[-0-9.]+} [string map {RECT ""} $m6]] {
-    set covered [expr {$covered + $y1 - $y0}]
+  set rects {}
+  foreach {match body} [regexp -all -inline {LAYER M6 ;([^L]*)} $obstructions] {
+    foreach {x0 y0 x1 y1} [regexp -all -inline {[-0-9.]+} [string map {RECT ""} $body]] {
+      lappend rects [list $x0 $y0 $x1 $y1]
+    }
   }
-  set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
-  if {$covered < $::env(TILE_M6_RESERVED_SHARE) * $height} {
-    error [format "views: M6 obstructions cover %.1f of %.1f um in %s.lef" $covered $height $name]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {[[$block getDieArea] dx] / double($dbu)}]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set bands 0
+  set kept 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m6} continue
+    incr bands
+    set low [expr {[$box yMin] / double($dbu)}]
+    set high [expr {[$box yMax] / double($dbu)}]
+    set spans {}
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$y0 <= $low + 0.001 && $y1 >= $high - 0.001} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set reach 0.0
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $reach + 0.001} break
+      set reach [expr {max($reach, $x1)}]
+    }
+    if {$reach >= $width - 0.001} {
+      incr kept
+    } else {
+      puts [format "views: band at %.3f to %.3f um is open from x = %.3f um in %s.lef" $low $high $reach $name]
+    }
   }
-  puts [format "views: M6 obstructions cover %.1f of %.1f um" $covered $height]
+  if {$bands == 0 || $kept != $bands} {
+    error "views: $kept of $bands M6 bands are whole in $name.lef"
+  }
+  puts "views: all $bands M6 bands are whole obstructions in $name.lef"
 }
 
 # Write this corner's timing view
 set corner $::env(VIEWS_CORNER)
 write_timing_model -library_name ${name}_$corner -cell_name $name $dir/${name}_$corner.lib
 puts "views: wrote $dir/${name}_$corner.lib"
+puts [format "views: %s mean clock arrival at the registers %.1f ps" $corner [mean_clock_arrival clk]]

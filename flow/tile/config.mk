@@ -18,6 +18,11 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICG*
 
+# Time setup at the slow corner and hold at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
 # Floorplan
 # The outline fixed at RTL freeze for 52% utilization: 260 rows (an even
 # number, so MX copies keep the rail order), thirteen periods of the M6
@@ -56,6 +61,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 
+# Hold margin in ps
+# Hold inside a tile reads 4 to 6 ps worse in flat timing at the top than
+# alone, so every hold repair keeps 6 ps in hand.
+export HOLD_SLACK_MARGIN = 6
+
+# Copy the hold margin for the routing hook
+# The stock routing stage clears HOLD_SLACK_MARGIN before its hooks run.
+export LEVEL_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Repair once more on extracted wires
+# Hold that the repair at global routing left at 7.9 ps read 0.9 ps on the
+# extracted routes, under the 6 ps margin.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
