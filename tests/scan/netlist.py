@@ -241,6 +241,8 @@ class CellLibrary:
                     self.functions[base] = "inverter"
                 elif re.search(r"^\s*buf\s*\(\s*Y\s*,\s*A\s*\)", body, re.M):
                     self.functions[base] = "buffer"
+                elif re.search(r"^\s*and\s*\(\s*Y\s*,\s*A\s*,\s*B\s*\)", body, re.M):
+                    self.functions[base] = "and"
 
     def base(self, master):
         return CELL_SUFFIX.sub("", master)

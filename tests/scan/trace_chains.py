@@ -42,6 +42,7 @@ class Connectivity:
                 self.parent[self.find(left_bit)] = self.find(right_bit)
         self.loads = {}
         self.drivers = {}
+        self.net_drivers = {}
         self.port_outputs = {}
         self.port_inputs = {}
         for bit, direction in module.port_bits():
@@ -68,6 +69,7 @@ class Connectivity:
                     net = self.find(bit)
                     if direction == "output":
                         self.drivers[(instance.name, pin_bit)] = net
+                        self.net_drivers[net] = (instance, pin_bit)
                     else:
                         self.loads.setdefault(net, []).append((instance, pin_bit))
 
@@ -78,9 +80,10 @@ class Connectivity:
 
 
 class Tracer:
-    def __init__(self, modules, library):
+    def __init__(self, modules, library, enable_port):
         self.modules = modules
         self.library = library
+        self.enable_port = enable_port
         self.connections = {}
         self.segments = {}
 
@@ -92,28 +95,51 @@ class Tracer:
     def is_scan_flop(self, master):
         return self.library.knows(master) and self.library.direction(master, "SI") == "input"
 
+    def is_enable(self, links, net):
+        """Whether a net carries the scan enable, from its port through buffers alone."""
+        for _ in range(64):
+            if net == links.port_inputs.get(self.enable_port):
+                return True
+            driver = links.net_drivers.get(net)
+            if driver is None:
+                return False
+            instance, _ = driver
+            if self.library.function(instance.master) != "buffer" or not instance.pins.get("A"):
+                return False
+            net = links.find(instance.pins["A"][0])
+        return False
+
     def successors(self, links, net):
-        """Scan inputs reached from one net through buffers and inverters, with the inversions on the way."""
+        """Scan inputs reached from one net through buffers, inverters and gates with the scan enable."""
         found = []
-        frontier = [(net, 0)]
+        frontier = [(net, 0, 0)]
         seen = {net}
         while frontier:
-            net, inversions = frontier.pop()
+            net, inversions, gates = frontier.pop()
             for port in links.port_outputs.get(net, []):
                 if SCAN_OUT.match(port):
-                    found.append(("port", port, inversions))
+                    found.append(("port", port, inversions, gates))
             for instance, pin in links.loads.get(net, []):
+                function = self.library.function(instance.master) if instance.master not in self.modules else None
                 if instance.master in self.modules:
                     if SCAN_IN.match(pin):
-                        found.append(("block", (instance, pin), inversions))
-                elif pin == "SI" and self.is_scan_flop(instance.master):
-                    found.append(("flop", instance, inversions))
-                elif pin == "A" and self.library.function(instance.master):
-                    output = links.drivers.get((instance.name, "Y"))
-                    if output is not None and output not in seen:
-                        seen.add(output)
-                        inverts = self.library.function(instance.master) == "inverter"
-                        frontier.append((output, inversions + inverts))
+                        found.append(("block", (instance, pin), inversions, gates))
+                    continue
+                if pin == "SI" and self.is_scan_flop(instance.master):
+                    found.append(("flop", instance, inversions, gates))
+                    continue
+
+                # Pass an AND whose other input is the scan enable, which is 1 in shift
+                passes = function in ("buffer", "inverter") and pin == "A"
+                if function == "and" and pin in ("A", "B"):
+                    other = instance.pins.get("B" if pin == "A" else "A")
+                    passes = bool(other) and self.is_enable(links, links.find(other[0]))
+                if not passes:
+                    continue
+                output = links.drivers.get((instance.name, "Y"))
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    frontier.append((output, inversions + (function == "inverter"), gates + (function == "and")))
         return found
 
     def segment(self, module_name, port):
@@ -122,7 +148,7 @@ class Tracer:
         if key in self.segments:
             return self.segments[key]
         links = self.connectivity(module_name)
-        result = {"flops": [], "inverters": 0, "end": None, "error": None, "blocks": [], "flop_count": 0}
+        result = {"flops": [], "inverters": 0, "gates": 0, "end": None, "error": None, "blocks": [], "flop_count": 0}
         net = links.port_inputs.get(port)
         if net is None:
             result["error"] = f"no input port {port}"
@@ -131,11 +157,12 @@ class Tracer:
             found = self.successors(links, net)
             if len(found) != 1:
                 where = result["flops"][-1] if result["flops"] else port
-                reached = ", ".join(kind for kind, _, _ in found) or "nothing"
+                reached = ", ".join(kind for kind, _, _, _ in found) or "nothing"
                 result["error"] = f"after {where} the chain reaches {reached}"
                 break
-            kind, target, inversions = found[0]
+            kind, target, inversions, gates = found[0]
             result["inverters"] += inversions
+            result["gates"] += gates
             if kind == "port":
                 result["end"] = target
                 break
@@ -160,6 +187,7 @@ class Tracer:
                 break
             result["flop_count"] += inner["flop_count"]
             result["inverters"] += inner["inverters"]
+            result["gates"] += inner["gates"]
             net = links.drivers.get((instance.name, inner["end"]))
             if net is None:
                 result["error"] = f"{instance.name}.{inner['end']} drives nothing"
@@ -188,6 +216,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="MODULE=RECORD of a hardened block's chains")
     parser.add_argument("--block-first", type=int, default=0, help="first scan port bit of the blocks' chains")
     parser.add_argument("--table", required=True, help="chain table for the testbench")
+    parser.add_argument("--scan-enable", default="scan_en", help="scan enable port, 1 in shift")
     args = parser.parse_args()
 
     # Read the netlists and the kit's pin directions
@@ -198,7 +227,7 @@ def main():
         print(f"scan-trace: read {path}")
     if args.top not in modules:
         sys.exit(f"scan-trace: FAIL, no module {args.top}")
-    tracer = Tracer(modules, library)
+    tracer = Tracer(modules, library, args.scan_enable)
     own = read_record(args.record)
     blocks = {}
     for entry in args.block:
@@ -257,7 +286,8 @@ def main():
         verdict = "FAIL" if problems else "ok"
         failures += bool(problems)
         print(f"scan-trace: {port} {label}: {trace['flop_count']} flops traced, {expected} recorded, "
-              f"{trace['inverters']} inversions, {polarity}, {verdict}" + (f" ({'; '.join(problems)})" if problems else ""))
+              f"{trace['inverters']} inversions, {trace['gates']} enable gates, {polarity}, {verdict}"
+              + (f" ({'; '.join(problems)})" if problems else ""))
         rows.append(f"{index} {expected if expected is not None else 0} {parity} {label}")
 
     # Check that every scan flop of the level lies on a chain
