@@ -193,3 +193,19 @@ outlines counted at the top.
      - not run
      - not run
      - 3787.2
+   * - `tile_route_1 <tile_route_1.rst>`_
+     - tile routed and finished, views written
+     - 22.0
+     - 0.0
+     - 6.4 (SS and FF)
+     - 0
+     - 0
+     - 4001.2
+   * - `scan_sim_2 <scan_sim_2.rst>`_
+     - scan shift and reset check of tile_route_1
+     -
+     -
+     -
+     -
+     -
+     -
