@@ -52,11 +52,26 @@
       "tb/vmul_ref_pkg.sv",
       "tb/vmul_top_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/top_model_issue.hex",
+      "tests/cases/top_model_expect.hex"
+    ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modes",
+      "+test=bypass",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=reset_pulse",
+      "+test=apb_reset",
+      "+test=replay",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
