@@ -78,11 +78,11 @@ set_output_delay {*}$apb_side -max 5000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # Budget the scan ports
-# Chain 4 runs on pclk and every other chain on clk. In shift mode the
-# ports get half of their clock's period. In the other modes the chains
-# carry nothing, yet the paths from the tiles' last flops to the west
-# edge remain, so the ports take a tenth of the period there.
-set scan_share [expr {$sdc_mode eq "shift" ? 0.5 : 0.1}]
+# Chain 4 runs on pclk and every other chain on clk. In shift mode, and
+# in the layout's mode where scan_en is free, the ports get half of their
+# clock's period. In func the chains carry nothing and the scan outputs
+# are held low, so only the scan inputs remain, at a tenth of the period.
+set scan_share [expr {$sdc_mode eq "func" ? 0.1 : 0.5}]
 set clk_chains {0 1 2 3}
 for {set bit 5} {$bit < 37} {incr bit} {
   lappend clk_chains $bit
@@ -97,6 +97,19 @@ set_input_delay {*}$apb_side -max [expr {$scan_share * $pclk_period}] [get_ports
 set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$apb_side -max [expr {$scan_share * $pclk_period}] [get_ports {scan_out[4]}]
 set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[4]}]
+
+# Budget the scan enable in the layout's mode
+# scan_en is held by case analysis in both sign-off modes, so its paths
+# are timed only in the layout's mode. There half of clk's period would
+# leave no time for its tree to 2,900 flops, nor for its paths into pclk.
+# It settles long before a shift starts, so it counts from the edge.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_side -max 0 [get_ports scan_en]
+  # Drop scan_en's path through the pclk chain's output gate, which would
+  # be bounded as a crossing into pclk less that port's half period. The
+  # port keeps its path from the chain's last flop.
+  set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[4]}]
+}
 
 # Bound the crossings between clk and pclk
 # Every crossing path ends at a two-flop synchronizer or at a word that a
