@@ -3,7 +3,7 @@
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
 export PROJECT_FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
-TILE_VIEWS ?= $(PROJECT_DIR)/build/vmul_tile/views
+TILE_VIEWS ?= $(PROJECT_DIR)/build/vmul_top/tile_views
 
 # Design
 export DESIGN_NAME = vmul_top
@@ -13,26 +13,37 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/vmul_top.sdc
 export SDC_MODE = flow
 
 # Libraries
-# The tiles enter as hardened blocks by their abstract and slow view.
-# The same cells are barred as in the tile.
+# The tiles enter as hardened blocks by their abstract and timing views.
+# Both corners are loaded, so that repair sees setup at SS and hold at
+# SS and FF. The same cells are barred as in the tile.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICG*
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/vmul_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/vmul_tile_SS.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/vmul_tile_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/vmul_tile_FF.lib
 
 # Floorplan
+# Four tile columns a whole number of M7 same-rail pitches apart with at
+# least the least channel, 2.16 um beyond the outer tiles, and two tile
+# rows about the spine with 5.4 um beyond each row, so the outline
+# follows the tile's abstract. Rows outside the spine are removed, and
+# four rows next to each row of tiles stay empty.
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
-# 432 x 164.16 um (608 rows): four tile columns a whole number of M7
-# same-rail pitches apart, 103.68 um for the 97.2 um tile, and a spine of
-# 88 rows between the two rows of tiles. Rows outside the spine are
-# removed, and four rows next to each row of tiles stay empty.
-export DIE_AREA = 0 0 432 164.16
-export CORE_AREA = 2.16 0 429.84 164.16
-export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export TOP_M7_PITCH = 5.184
 export TOP_CHANNEL_MIN = 4.8
 export TOP_SPINE_ROWS = 88
 export TOP_KEEPOUT_ROWS = 4
+TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/vmul_tile.lef 2>/dev/null)
+TOP_SIZE := $(shell awk -v width=$(word 1,$(TILE_SIZE)) -v height=$(word 2,$(TILE_SIZE)) \
+  -v pitch=$(TOP_M7_PITCH) -v channel=$(TOP_CHANNEL_MIN) -v rows=$(TOP_SPINE_ROWS) 'BEGIN { \
+  steps = (width + channel) / pitch; column = pitch * (int(steps) + (steps > int(steps))); \
+  printf "%.3f %.3f", 3 * column + width + 4.32, 2 * height + rows * 0.27 + 10.8 }')
+export DIE_AREA = 0 0 $(TOP_SIZE)
+export CORE_AREA = 2.16 0 $(shell awk -v width=$(word 1,$(TOP_SIZE)) 'BEGIN { printf "%.3f", width - 2.16 }') $(word 2,$(TOP_SIZE))
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
 
@@ -40,8 +51,12 @@ export MACRO_ROWS_HALO_Y = 0
 # M7 straps cross the tiles at VDD 1.944 + 5.184 n um and VSS 2.592 um
 # further, in tile coordinates, and feed the tiles' M6 straps there.
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
-export TOP_M7_PITCH = 5.184
 export TOP_M7_FIRST_VDD = 1.944
+
+# Reserved M6
+# Nothing of the top's own goes on M6 over the tiles, nor across the rows
+# at the heights of the tiles' reserved bands.
+export POST_PDN_TCL = $(TOP_DIR)/m6_keepout.tcl
 
 # Scan
 # Four chains on clk and one on pclk; each tile chain passes to its own
@@ -59,6 +74,23 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/middle.tcl
 export PLACE_DENSITY = 0.55
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 
+# Clock tree
+# The tree builder balances the tiles' clock pins by the insertion delay
+# in their timing views, so their registers line up with the top's.
+# Unbounded, it spends skew on setup, which costs hold buffers at FF.
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Finish
+# The tiles' layout is merged into the GDS. The stock drop analysis is
+# left out, because the platform gives M8 and M9 no resistance.
+export ADDITIONAL_GDS = $(TILE_VIEWS)/vmul_tile.gds
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

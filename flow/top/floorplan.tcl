@@ -45,6 +45,21 @@ set left [expr {0.432 * round(($die_width - 3 * $column_pitch - $tile_width) / 2
 set bottom [expr {2 * $row_height * round(($die_height - 2 * $tile_height - $spine_height) / 2 / (2 * $row_height))}]
 set spine_low [expr {$bottom + $tile_height}]
 set spine_high [expr {$spine_low + $spine_height}]
+
+# Set the lower row's pin edge on the M4 tracks as the upper row's is
+# The routed abstract closes M4 and M5 around the tiles' M5 pins, which
+# are reached over the M4 track just inside their edge. The MX row is
+# lowered to the nearest y at which that track lies as deep inside its
+# pins as in the R0 row; at other depths some pins have no access.
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m4_first [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_first}]
+set upper_edge [expr {round($spine_high * $dbu)}]
+set depth [expr {($m4_first - $upper_edge) % $m4_pitch}]
+set lower_edge [expr {round($spine_low * $dbu)}]
+set lower_edge [expr {$lower_edge - ($lower_edge - $depth - $m4_first) % $m4_pitch}]
+set spine_low [expr {$lower_edge / double($dbu)}]
+set bottom [expr {$spine_low - $tile_height}]
 if {$left < 2.0 || $bottom < 2.0 || $spine_high + $tile_height > $die_height - 2.0} {
   error "floorplan: the tiles and the spine do not fit the die"
 }

@@ -3,10 +3,43 @@
 # Stitch the top's own chains
 source $::env(PROJECT_FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Move the scan output gates beside their ports
+# The stitch leaves each gate at its chain's last flop, up to 400 um from
+# the west edge, and scan_en then runs the length of the spine to it.
+set block [ord::get_db_block]
+set core_left [[$block getCoreArea] xMin]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match scan_out_gate_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set ports [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    if {![llength $ports] && [$iterm isInputSignal]} {
+      set ports [[[[$iterm getInst] findITerm Y] getNet] getBTerms]
+    }
+  }
+  if {[llength $ports] != 1} {
+    error "scan: [$inst getName] reaches [llength $ports] ports"
+  }
+  $inst setLocation $core_left [[[lindex $ports 0] getBBox] yCenter]
+  incr moved
+}
+puts "scan: $moved scan output gates moved beside their ports"
+
+# Rename the scan output nets without brackets
+# A net named like scan_out[k]_scan is written to SPEF in a form that the
+# timer does not find again, which leaves its wire unannotated.
+foreach net [$block getNets] {
+  if {[string match {scan_out\[*\]_*} [$net getName]]} {
+    $net rename [string map {[ _ ] {}} [$net getName]]
+  }
+}
+
 # Pass each tile chain to its own port pair
 # The RTL ties the scan outputs low. Each tie cell gives way to the tile's
 # chain output, scan_out[5 + 4 k + j] for chain j of lane k.
-set block [ord::get_db_block]
 set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "vmul_tile" ? $inst : [continue]}}]
 set passed 0
 foreach inst $tiles {

@@ -1,8 +1,12 @@
 # Cluster top build rules
 
 # Add the top level over the tiles' abstract and timing views
-TILE_VIEWS := $(BUILD)/vmul_tile/views
-TILE_VIEW_FILES := $(TILE_VIEWS)/vmul_tile.lef $(TILE_VIEWS)/vmul_tile_SS.lib $(TILE_VIEWS)/vmul_tile_FF.lib
+# The top works on its own copy of the tile's views, taken whenever their
+# content changes, so that views rewritten during a run of the top never
+# mix with those it started on.
+TILE_VIEWS := $(BUILD)/vmul_top/tile_views
+TILE_VIEW_NAMES := vmul_tile.lef vmul_tile_SS.lib vmul_tile_TT.lib vmul_tile_FF.lib vmul_tile.gds
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,vmul_tile.lef vmul_tile_SS.lib vmul_tile_FF.lib)
 LEVELS += vmul_top
 vmul_top_TOP := vmul_top
 vmul_top_DESIGN := design.json
@@ -16,11 +20,16 @@ vmul_top_BLACKBOXES := vmul_tile
 vmul_top_BLOCK_LIBS := $(TILE_VIEWS)/vmul_tile_SS.lib
 vmul_top_VIEWS_STAGE := 3_place
 
-# Make the tile's views before the top reads them
-$(TILE_VIEW_FILES) &: $(call pnr_results,vmul_tile)/$(vmul_tile_VIEWS_STAGE).odb
-	$(MAKE) --no-print-directory vmul_tile-views
+# Copy the tile's views when their content changes
+$(BUILD)/vmul_top/digests/tile_views.sum: FORCE
+	@test -f $(BUILD)/vmul_tile/views/vmul_tile.lef || { echo "top: no tile views in $(BUILD)/vmul_tile/views"; exit 1; }
+	$(call digest,$(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))))
 
-$(BUILD)/vmul_top/synth/vmul_top.v: $(TILE_VIEW_FILES)
+$(TILE_VIEW_FILES) &: $(BUILD)/vmul_top/digests/tile_views.sum
+	@mkdir -p $(TILE_VIEWS)
+	cp $(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_VIEWS)/
+
+$(BUILD)/vmul_top/digests/synth.sum: $(TILE_VIEW_FILES)
 $(BUILD)/vmul_top/digests/floorplan.sum: $(TILE_VIEW_FILES)
 
 # Write the bump feed points, committed as sign-off's power sources
@@ -60,3 +69,19 @@ check-floorplan: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/
 # Report the threshold mix and utilization of both levels
 vt-share: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def
 	scripts/vt_share $^ --lef $(TILE_VIEWS)/vmul_tile.lef
+
+# Time the cluster flat over the tiles' netlists and parasitics
+# Each mode is timed in a session of its own, setup at SS and hold at SS
+# and FF, with every tile's parasitics read under its instance.
+TOP_RESULTS := $(call pnr_results,vmul_top)
+FLAT_OUT := $(BUILD)/vmul_top/flat
+flat_args = FLAT_MODE=$(1) FLAT_OUT=$(abspath $(FLAT_OUT)) FLAT_SDC=$(abspath constraints/vmul_top.sdc) \
+  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  FLAT_TILE_NETLIST=$(abspath $(BUILD)/vmul_tile/final/vmul_tile.v) \
+  FLAT_TILE_SPEF_SLOW=$(abspath $(BUILD)/vmul_tile/views/vmul_tile_SS.spef) \
+  FLAT_TILE_SPEF_FAST=$(abspath $(BUILD)/vmul_tile/views/vmul_tile_FF.spef)
+.PHONY: flat-timing
+flat-timing: scripts/flat_timing.tcl
+	$(call pnr_script,vmul_top,scripts/flat_timing.tcl,flat_func,$(call flat_args,func))
+	$(call pnr_script,vmul_top,scripts/flat_timing.tcl,flat_shift,$(call flat_args,shift))
+	@cat $(FLAT_OUT)/func.summary.txt $(FLAT_OUT)/shift.summary.txt
