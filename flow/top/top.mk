@@ -75,11 +75,14 @@ vt-share: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_to
 # and FF, with every tile's parasitics read under its instance.
 TOP_RESULTS := $(call pnr_results,vmul_top)
 FLAT_OUT := $(BUILD)/vmul_top/flat
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TILE_NETLIST ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.v)
+FLAT_TILE_SPEF_SLOW ?= $(abspath $(BUILD)/vmul_tile/views/vmul_tile_SS.spef)
+FLAT_TILE_SPEF_FAST ?= $(abspath $(BUILD)/vmul_tile/views/vmul_tile_FF.spef)
 flat_args = FLAT_MODE=$(1) FLAT_OUT=$(abspath $(FLAT_OUT)) FLAT_SDC=$(abspath constraints/vmul_top.sdc) \
-  FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-  FLAT_TILE_NETLIST=$(abspath $(BUILD)/vmul_tile/final/vmul_tile.v) \
-  FLAT_TILE_SPEF_SLOW=$(abspath $(BUILD)/vmul_tile/views/vmul_tile_SS.spef) \
-  FLAT_TILE_SPEF_FAST=$(abspath $(BUILD)/vmul_tile/views/vmul_tile_FF.spef)
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+  FLAT_TILE_SPEF_SLOW=$(FLAT_TILE_SPEF_SLOW) FLAT_TILE_SPEF_FAST=$(FLAT_TILE_SPEF_FAST)
 .PHONY: flat-timing
 flat-timing: scripts/flat_timing.tcl
 	$(call pnr_script,vmul_top,scripts/flat_timing.tcl,flat_func,$(call flat_args,func))
