@@ -78,8 +78,8 @@ FLAT_OUT := $(BUILD)/vmul_top/flat
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_TILE_NETLIST ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.v)
-FLAT_TILE_SPEF_SLOW ?= $(abspath $(BUILD)/vmul_tile/views/vmul_tile_SS.spef)
-FLAT_TILE_SPEF_FAST ?= $(abspath $(BUILD)/vmul_tile/views/vmul_tile_FF.spef)
+FLAT_TILE_SPEF_SLOW ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.spef)
+FLAT_TILE_SPEF_FAST ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.spef)
 flat_args = FLAT_MODE=$(1) FLAT_OUT=$(abspath $(FLAT_OUT)) FLAT_SDC=$(abspath constraints/vmul_top.sdc) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   FLAT_TILE_SPEF_SLOW=$(FLAT_TILE_SPEF_SLOW) FLAT_TILE_SPEF_FAST=$(FLAT_TILE_SPEF_FAST)
@@ -88,3 +88,11 @@ flat-timing: scripts/flat_timing.tcl
 	$(call pnr_script,vmul_top,scripts/flat_timing.tcl,flat_func,$(call flat_args,func))
 	$(call pnr_script,vmul_top,scripts/flat_timing.tcl,flat_shift,$(call flat_args,shift))
 	@cat $(FLAT_OUT)/func.summary.txt $(FLAT_OUT)/shift.summary.txt
+
+# Draw the layout pictures of both levels from their GDS
+.PHONY: pictures
+pictures:
+	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_OUT=doc/vmul_top_layout.png PICTURE_WIDTH=900 \
+	  PICTURE_LAYERS="M3 M4 M5 M6 M7" klayout -zz -r scripts/layout_picture.py
+	PICTURE_GDS=$(BUILD)/vmul_tile/views/vmul_tile.gds PICTURE_OUT=doc/vmul_tile_layout.png PICTURE_WIDTH=600 \
+	  PICTURE_LAYERS="M3 M4 M5 M6" klayout -zz -r scripts/layout_picture.py
