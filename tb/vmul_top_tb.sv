@@ -174,10 +174,13 @@ module vmul_top_tb;
   // Drive the core inputs between rising edges
   always @(negedge clk) begin : drive_core
     core_item_t item;
-    if (core_queue.size() != 0)
+    int queued;
+
+    // Take the queue's size first, because Verilator may turn the branch into a select that reads it after the pop
+    queued = core_queue.size();
+    item = idle_item();
+    if (queued != 0)
       item = core_queue.pop_front();
-    else
-      item = idle_item();
     if (reset_cycles_left > 0) begin
       item.rst_n = 1'b0;
       reset_cycles_left--;
