@@ -220,5 +220,6 @@ SDC                           each level and mode (``func``, ``shift``)
 IR maps                       power-virus static drop of each level and net
 ============================  =================================================
 
-So far the build writes the tile's LEF and its SS and FF Liberty from the
-placed tile. The remaining views come from the routed levels.
+The build writes the tile's views from its routed database into
+``build/vmul_tile/views``: the GDS, the LEF, SPEF and Liberty at SS, TT and
+FF. The top's views still come from its placement.

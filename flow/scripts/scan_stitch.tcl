@@ -130,13 +130,29 @@ dict for {clock ports} $chains {
     }
     set port_net [odb::dbNet_create $block "${out_port}_scan"]
     $out_term connect $port_net
+    set gated_net [odb::dbNet_create $block "${out_port}_gated"]
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain\_$clock"]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $enable_net
-    [$gate findITerm Y] connect $port_net
+    [$gate findITerm Y] connect $gated_net
     lassign [[lindex $order end] getLocation] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+
+    # Buffer the port next to its pin
+    # Sign-off wants a buffer between every switching port and the logic,
+    # and the repairs would take out a buffer that is not held.
+    set master [$db findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain\_$clock"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $port_net
+    set pin [$out_term getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 
     lappend report [list $clock $chain $in_port $out_port [llength $order] [lmap inst $order { $inst getName }]]
     puts "scan_stitch: chain $chain on $clock, $in_port to $out_port, [llength $order] flops"

@@ -38,7 +38,11 @@ export TAPCELL_TCL = $(TILE_DIR)/taps.tcl
 
 # Power grid
 export PDN_TCL = $(TILE_DIR)/pdn.tcl
-export TILE_M5_STRAP_PITCH = 5.4
+
+# Lay M5 straps every 2.7 um
+# At 5.4 um the power-virus drop read 0.501% on VSS against the tile's
+# 0.5%, worst on the rails midway between two M5 straps (tile_signoff_1).
+export TILE_M5_STRAP_PITCH = 2.7
 export TILE_M5_STRAP_OFFSET = 0.3
 export TILE_M5_STRAP_WIDTH = 0.12
 export TILE_M5_STRAP_SPACING = 0.072
