@@ -96,16 +96,19 @@ class Tracer:
         return self.library.knows(master) and self.library.direction(master, "SI") == "input"
 
     def is_enable(self, links, net):
-        """Whether a net carries the scan enable, from its port through buffers alone."""
+        """Whether a net carries the scan enable, from its port through buffers and an even count of inverters."""
+        inversions = 0
         for _ in range(64):
             if net == links.port_inputs.get(self.enable_port):
-                return True
+                return inversions % 2 == 0
             driver = links.net_drivers.get(net)
             if driver is None:
                 return False
             instance, _ = driver
-            if self.library.function(instance.master) != "buffer" or not instance.pins.get("A"):
+            function = self.library.function(instance.master)
+            if function not in ("buffer", "inverter") or not instance.pins.get("A"):
                 return False
+            inversions += function == "inverter"
             net = links.find(instance.pins["A"][0])
         return False
 
