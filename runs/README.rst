@@ -209,3 +209,19 @@ outlines counted at the top.
      -
      -
      -
+   * - `tile_signoff_1 <tile_signoff_1.rst>`_
+     - tile sign-off FAIL (ir, electrical, record)
+     - 22.0
+     - 0.0
+     - 5.7 (SS), 6.3 (FF)
+     - 0
+     - 0
+     - 4001.2
+   * - `tile_ir_2 <tile_signoff_1.rst>`_
+     - ir and electrical PASS after M5 at 2.7 um and buffered scan outputs
+     - 16.6
+     - 0.0
+     - 6.1
+     - 0
+     - 0
+     - 3990.6
