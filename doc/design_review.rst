@@ -8,12 +8,17 @@ could show. The first review found faults 1 to 10 and the second, after the
 fixes, faults 11 to 14. Every fault was fixed in the plan or the interface,
 and none of the fixes relaxed a requirement.
 
-A row marked planned names a run or check that does not cover the fault
-yet, and says what is missing.
+The last column names what covers each fault: a testbench run by its
+arguments, a model test by its name, a run record in ``runs/``, or a script
+with its make target. A row that says open names what is still missing.
+The tile testbench's runs pass in sign-off on the RTL and on the
+synthesized and final netlists (tile_signoff_1). The cluster testbench's
+runs are in its run list (``design.json``), but no sign-off result of them
+is recorded yet, so every row that rests on them is open until one is.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 30 7 27 32
 
    * - No.
      - Failing case
@@ -30,8 +35,8 @@ yet, and says what is missing.
        results are the two halves of one sum. Only a packed high-half
        multiply adds C to the high half.
      - Model test ``test_known_answer[review_carry]``, tile run
-       ``test=modes``. Planned: top run ``test=modes``, which has the case
-       but is not yet in the top bench's run list.
+       ``+test=modes``. Open: a recorded pass of the cluster run
+       ``+test=modes``.
    * - 2
      - In a signed 8-bit dot product four products share columns, so 16
        Booth rows and their negation bits make 20 bits in one column, while
@@ -41,21 +46,25 @@ yet, and says what is missing.
        column over every mode, signed and unsigned, dot included (20 rows,
        five levels in each stage).
      - Column-height table of the plan from ``scripts/column_heights.py``,
-       tile runs ``test=modes`` and ``test=dot``. Planned: a run record of
-       the tile's placed timing through E2 and E3.
+       tile runs ``+test=modes`` and ``+test=dot``, and the placed tile's
+       stage timing in tile_place_3 (E2 22.1 ps, E3 64.1 ps of setup slack).
    * - 3
      - Writing CTRL.CG_FORCE to 1 reached only the top's clock gates,
        because the tile had no input for it, while the tiles hold most of
        the gates.
      - medium
      - Tile port ``cg_force``, driven from CTRL through a synchronizer and a
-       register in the top.
+       register in the top, and registered once more in the tile
+       (``gate_force``).
      - Assertion ``a_gates_forced`` in ``vmul_tile``, tile runs
-       ``test=random`` with ``cg_force`` toggled and held. Planned: top run
-       ``test=apb`` (CG_FORCE on with traffic), not yet in the run list.
+       ``+test=random +seed=1 +cg_force=toggle`` and
+       ``+test=random +seed=2 +cg_force=1``. Open: the tile's mutants with
+       ``gate_force`` stuck at 0 survive the bench (tile_signoff_1), and
+       the cluster run ``+test=apb`` (CG_FORCE on with traffic) has no
+       recorded pass.
    * - 4
      - A producer, one idle cycle, four other operations and a consumer six
-       cycles later: counting operations gave distance 5 and selected R6,
+       cycles later. Counting operations gave distance 5 and selected R6,
        which held the idle slot, so the operand was wrong with no error.
        After nine idle cycles a legal distance-10 consumer was flagged.
      - medium
@@ -64,8 +73,8 @@ yet, and says what is missing.
        and are not gated by valid.
      - Model tests ``test_known_answer[distances]`` and
        ``test_known_answer[review_idle_distance]``, tile run
-       ``test=bypass``. Planned: top run ``test=bypass`` (distances 1 to 12
-       with idle and busy gaps), not yet in the run list.
+       ``+test=bypass``. Open: a recorded pass of the cluster run
+       ``+test=bypass`` (distances 1 to 12 with idle, busy and mixed gaps).
    * - 5
      - An operation accepted in the first cycle after ``rst_n`` rose met a
        tile whose reset copy was still asserted. Its entry write was lost
@@ -76,9 +85,9 @@ yet, and says what is missing.
        stages, stated in the interface, and an operation is accepted only
        once the last copy has released the tiles.
      - Model test ``test_known_answer[reset_mid_traffic]``, tile run
-       ``test=reset``. Planned: top run ``test=core_reset``, not yet in the
-       run list, and sign-off's gate-level runs from random and all-ones
-       starts, which need the synthesized top.
+       ``+test=reset`` on the RTL and, from three random starts and all
+       ones, on both netlists (tile_signoff_1). Open: a recorded pass of
+       the cluster run ``+test=core_reset`` and of its gate-level runs.
    * - 6
      - A core reset of 1 to 4 ``clk`` cycles during a waiting APB read
        could fall between ``pclk`` edges, so the read completed OKAY with
@@ -89,9 +98,9 @@ yet, and says what is missing.
        handshake, and a four-phase handshake whose ``pclk`` side waits for
        the acknowledge to fall. Such a transfer ends with ``apb_pslverr``.
        Row 13 refines the flag.
-     - Planned: top run ``test=reset_pulse`` (pulses of 1 and 4 cycles
-       during a waiting read, then an access in the next cycle), not yet in
-       the run list.
+     - Cluster run ``+test=reset_pulse`` (pulses during a waiting read with
+       traffic running, then a STATUS read right after a pulse). Open: a
+       recorded pass of that run.
    * - 7
      - The cell ceiling of twice the estimate let a 75,000-cell tile pass,
        and the top's dependent-accumulate goal could be met by a figure
@@ -101,9 +110,10 @@ yet, and says what is missing.
        by half. The size is held by ``ACC_ENTRIES`` and the outline frozen
        at 52%. The goals' figures are defined per lane in the slowest lane
        and count only checked results.
-     - The cell count of every synthesis (22,573 tile cells at the first),
-       tile run ``test=workload``. Planned: top run ``test=workload``
-       against the real RTL.
+     - The cell count of every synthesis (acc_entries_1), 24,345 tile
+       cells at 52.7% of the fixed outline (tile_place_11), tile run
+       ``+test=workload`` with its goals met (tile_signoff_1). Open: the
+       cluster run ``+test=workload`` against its goals.
    * - 8
      - With bumps from (25, 25) um only three rows (27 bumps) covered the
        cluster, which scaled a measured 1.3% to about 2.7% for the top at
@@ -113,9 +123,10 @@ yet, and says what is missing.
        rows and 36 bumps and a row over each tile row's trees. M8 and M9
        cover most of each layer, each bump feeds the straps under its 16 um
        pad, and the 2.4% is shared as 1.9% top and 0.5% tile.
-     - IR estimate on the trial placement, run record top_ir_1: 1.40% on
-       VDD against 1.9%. Planned: sign-off's IR check on both routed
-       levels.
+     - IR estimates of the placed top with the real bump sources,
+       ``make vmul_top-ir`` (top_ir_1, 1.40% on VDD, and top_place_3,
+       1.28%), sign-off's IR check of the tile at 0.254% (tile_signoff_1).
+       Open: sign-off's IR check of the routed top.
    * - 9
      - A trunk balanced to the tiles' clock pins clocked R1 about 85 to
        100 ps after STG at FF, so about 1,700 staging-to-tile paths missed
@@ -124,9 +135,9 @@ yet, and says what is missing.
      - The top's tree is balanced to the tiles' internal registers, each
        tile pin reached earlier by the tile's insertion delay at each
        corner.
-     - Planned: flat timing at FF after the top's first clock tree, with
-       the count of hold buffers. Neither the tree nor the flat timing
-       script exists yet.
+     - ``make flat-timing`` with ``scripts/flat_timing.tcl`` on the routed
+       cluster (top_route_1). The 1,712 staging-to-tile paths meet hold by
+       35.3 ps at FF with no hold buffer of the top on them.
    * - 10
      - Doubling the tile's M6 straps over the trees took about 27% of the
        M6 signal tracks left after the reserved third, where M6 is short,
@@ -134,8 +145,11 @@ yet, and says what is missing.
      - medium
      - Tile M6 straps at the stock 5.4 um pitch. The trees' hot spots are
        cleared in the top's M7 to M9 straps and vias.
-     - Planned: the tile's congestion map over the trees at global route,
-       and sign-off's IR check on the routed tile.
+     - Global routing of the tile with the 13 bands kept, no overflow and
+       the tightest area at 85% (tile_route_1). Sign-off's IR check of the
+       tile passes at 0.254% after its M5 straps, not its M6 straps, went
+       to 2.7 um (tile_signoff_1). No congestion map of the trees was
+       drawn.
    * - 11
      - Bypass chose by register number alone, so it replaced a correct
        operand from the port when ``vs_c`` named no register or another
@@ -143,9 +157,10 @@ yet, and says what is missing.
      - high
      - Port ``iss_fwd_en[2:0]``, one bit per source. With the bit clear the
        port operand is used and no hazard is reported.
-     - Model test ``test_known_answer[fwd_en]`` and the cluster vectors in
-       ``tests/cases``. Planned: top runs ``test=bypass`` (forwarding
-       disabled per source) and ``test=replay``, not yet in the run list.
+     - Model test ``test_known_answer[fwd_en]``, the cluster vectors in
+       ``tests/cases`` (``test_top_files_replay``), cluster runs
+       ``+test=bypass`` (forwarding disabled per source) and
+       ``+test=replay``. Open: a recorded pass of the two cluster runs.
    * - 12
      - The drop along the tile's M6 straps was counted at neither level,
        since current enters an M6 strap only where an M7 strap crosses it.
@@ -155,10 +170,12 @@ yet, and says what is missing.
      - medium
      - The tile's IR sources lie only at the M7 crossings, which the
        floorplan fixes at the same x in every copy, and the tile keeps its
-       0.5%. The planned 5.184 um same-rail pitch makes the term 0.2 mV.
-     - ``scripts/check_floorplan`` (``tile.m7_crossings`` and the check of
-       the tile's sources against the crossings). Planned: sign-off's IR
-       check on the routed tile.
+       0.5%. The 5.184 um same-rail pitch makes the term 0.2 mV.
+     - Sign-off's IR check of the tile with its sources at the 20 crossings
+       of each M6 strap, 0.254% on VDD and 0.250% on VSS (tile_signoff_1).
+       ``make check-floorplan`` (items ``tile.m7_crossings`` and
+       ``tile.ir_sources``), seen to fail on sources at the wrong pitch
+       (top_checks_1). Open: ``make check-floorplan`` on the fixed outline.
    * - 13
      - A single sticky reset flag could not tell a reset before an APB
        transfer from one during it. Power-up set the flag, so the first
@@ -167,8 +184,10 @@ yet, and says what is missing.
      - high
      - Two handshakes per cross-domain access. The first clears the flag,
        the second carries the request and returns the flag.
-     - Planned: top runs ``test=apb`` and ``test=core_reset`` (first STATUS
-       read after reset) and ``test=reset_pulse``, not yet in the run list.
+     - Cluster runs ``+test=apb`` (first STATUS read after reset,
+       back-to-back handshakes), ``+test=core_reset`` (first STATUS read
+       after the reset) and ``+test=reset_pulse``. Open: a recorded pass
+       of these runs.
    * - 14
      - The STATUS bit CORE_RESET could never be read as 1, because every
        transfer during a core reset ended in an error.
@@ -176,5 +195,10 @@ yet, and says what is missing.
      - During a core reset a STATUS read is answered in the ``pclk`` domain
        with CORE_RESET set, the sticky flags zero and no error. Transfers
        that need the core domain still end in an error.
-     - Planned: top run ``test=core_reset`` (held in reset, reads and
-       writes of every register), not yet in the run list.
+     - Cluster run ``+test=core_reset`` (held in reset, with reads and
+       writes of every register). Open: a recorded pass of that run.
+
+Changes made during implementation have not had such a review: the source
+compare moved into cycle 0, a valid register for each lane, the override
+registered in the tile, the outline of 105.84 by 70.2 um with the wider
+cluster, and the tile's M5 straps every 2.7 um.

@@ -14,23 +14,49 @@ logic.
 What you see at the ports and registers, and every rule that a testbench
 checks there, is specified in the Rockjumper-VMUL interface and not repeated
 here. The requirements and limits are those of the Rockjumper-VMUL block
-implementation specification.
+implementation specification. Every measured figure below names the run
+record (in ``runs/``) that gives it. Figures without a run are estimates and
+are marked so.
 
 Levels and names
 ----------------
 
-=====  =============  ======  =================  ==========================
-Level  Module         Copies  Planned cells      Sign-off configuration
-=====  =============  ======  =================  ==========================
-tile   ``vmul_tile``  8       26,000             ``signoff/vmul_tile.toml``
-top    ``vmul_top``   1       14,000 of its own  ``signoff/vmul_top.toml``
-=====  =============  ======  =================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned cells
+     - Measured cells
+     - Sign-off configuration
+   * - tile
+     - ``vmul_tile``
+     - 8
+     - 26,000
+     - 24,345 synthesized, 26,352 placed (tile_place_11), 28,634 final
+       (tile_route_1)
+     - ``signoff/vmul_tile.toml``
+   * - top
+     - ``vmul_top``
+     - 1
+     - 14,000 of its own
+     - 8,133 synthesized (acc_entries_1), 13,784 placed (top_place_3),
+       20,140 final, of which 4,487 are hold buffers (top_route_1)
+     - ``signoff/vmul_top.toml``
 
 The tile is instantiated as ``g_lane[k].u_tile`` with no parameter override.
-Lane k owns bits 64k+63 to 64k of every bus. The sizing parameter is
-``ACC_ENTRIES`` in ``rtl/vmul_pkg.sv``, the number of accumulator entries in
-each lane (2 to 6, about 1,000 tile cells each). It is set from the first
-synthesis to the value that comes nearest 26,000 tile cells, which is 6.
+Lane k owns bits 64k+63 to 64k of every bus. The synthesized top is smaller
+than planned because its source compare runs in cycle 0 on the port word
+(see Pipeline), and nothing was added to reach a size. Its placed and final
+counts include the buffers of repair and scan.
+
+The sizing parameter is ``ACC_ENTRIES`` in ``rtl/vmul_pkg.sv``, the number of
+accumulator entries in each lane (2 to 6). It is 6. At the first full-size
+synthesis a tile had 22,573 cells with 4 entries and 24,460 with 6, and
+trial builds gave 23,513, 24,222 and 25,094 cells at 4, 5 and 6 entries,
+about 900 cells an entry (acc_entries_1). Six entries come nearest the
+planned 26,000 within the allowed range.
 
 The tile contains the operand bypass select and result history
 (``vmul_bypass``), the Booth encoder (``vmul_booth_encoder``), the partial
@@ -53,25 +79,55 @@ Every operation takes the same path, so the writeback bus never has a
 conflict and needs no backpressure. The cycle numbers below count from the
 cycle in which the operation is on the issue ports.
 
-=====  ===================  ==================================================  ==============
-Cycle  Unit                 Work                                                Register
-=====  ===================  ==================================================  ==============
-0      top stage            Operands and op word into the spine. The source      STG
-                            register numbers are compared with the issue
-                            history on the port word.
-1      top scoreboard       Decode, entry table, tile control word. The          tile R1
-                            control and operands cross the spine into the
-                            tiles.
-2      tile E1              Operand bypass select, Booth radix-4 encode of B.    R2
-3      tile E2              Partial products, five levels of each tree.          R3
-4      tile E3              Merge of both trees with C and the constant row.     R4
-5      tile E4              Entry select, 4:2 compressor with lane carry-kill,   R5, entry
-                            entry write.
-6      tile E5              128-bit carry-propagate adder, result formatting.    R6 (out_res)
-7      top reduction        Carry-save reduction across the eight lanes.         RED
-8      top reduction and    Reduction adder, lane select.                        WB
-       writeback
-=====  ===================  ==================================================  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 56 20
+
+   * - Cycle
+     - Unit
+     - Work
+     - Registers at the end
+   * - 0
+     - top stage and scoreboard
+     - Operands, the low half of the op word and a valid bit for each lane
+       into the staging registers in the spine. The source register numbers
+       of the port word are compared with the issue history, and only the
+       outcome (hazard and select of each source) is registered.
+     - STG, compare outcome, issue history
+   * - 1
+     - top scoreboard
+     - Entry table read, layout check, addend and tile control word from STG
+       and the registered compare. The control word and the operands cross
+       the spine into the tiles.
+     - tile R1, entry table
+   * - 2
+     - tile E1
+     - Operand bypass select, Booth radix-4 encode of B.
+     - R2
+   * - 3
+     - tile E2
+     - Partial products, five levels of each tree.
+     - R3
+   * - 4
+     - tile E3
+     - Merge of both trees with C and the constant row.
+     - R4
+   * - 5
+     - tile E4
+     - Entry select, 4:2 compressor with lane carry-kill, entry write.
+     - R5, entry
+   * - 6
+     - tile E5
+     - 128-bit carry-propagate adder, result formatting.
+     - R6 (``out_res``)
+   * - 7
+     - top reduction
+     - Carry-save reduction across the eight lanes.
+     - RED
+   * - 8
+     - top reduction and writeback
+     - Reduction adder, lane select.
+     - WB
 
 The tile latency is 6 cycles from its input ports to ``out_res`` and the
 cluster latency is 9 cycles from the issue ports to the writeback ports,
@@ -81,13 +137,19 @@ cycle. The accumulate loop closes within E4, so an accumulate can read the
 entry written by the operation one cycle ahead, which gives one dependent
 accumulate per lane per cycle.
 
-The source compare runs in cycle 0 on the port word, and only its outcome
-is registered, so that the control word has all of cycle 1 to cross up to
-200 um of spine to the outer tiles. The op word's earlier budget (380 ps
-against 515 ps for the operands) leaves room for the compare.
+The source compare runs in cycle 0 because the control word needs all of
+cycle 1 to cross up to 200 um of spine to the outer tiles. The op word's
+earlier budget (380 ps against 515 ps for the operands) leaves room for the
+compare. The source fields are therefore never staged. The valid bit is
+staged once for each lane, in a register beside the lane's column, because
+one shared valid reached the far tiles at 796 ps against their 600 ps
+budget (top_place_3 and tile_place_6).
 
-Each stage has about 650 ps of logic at SS after the register overhead, the
-28 ps uncertainty and the 5% derates (an estimate until the tile is routed).
+Each stage was planned with about 650 ps of logic at SS after the register
+overhead, the 28 ps uncertainty and the 5% derates (an estimate). On the
+placed tile E2 and E5 are the tightest stages, with 22.1 and 21.6 ps of
+setup slack, and E3 keeps 64.1 ps (tile_place_3). The routed tile closes
+setup with 16.6 ps (tile_signoff_1, the layout with M5 straps every 2.7 um).
 
 Multiplier
 ----------
@@ -95,25 +157,25 @@ Multiplier
 Each tile multiplies its 64 bits of A by its 64 bits of B with Booth radix-4
 encoding of B. Digit i takes the bits b[2i+1], b[2i] and b[2i-1] and has the
 value -2 b[2i+1] + b[2i] + b[2i-1], so it lies between -2 and 2. The encoder
-turns each digit into three selects: ``one`` (the magnitude is 1),
-``two`` (the magnitude is 2) and ``neg`` (the digit is negative). Element
-boundaries of the packed modes cut the digit chain, so that b[-1] is zero at
-the first digit of every element. For an unsigned element of width W the
-encoder adds one digit, which is b[W-1] and never negative.
+turns each digit into three selects: ``one`` (the magnitude is 1), ``two``
+(the magnitude is 2) and ``neg`` (the digit is negative). Element boundaries
+of the packed modes cut the digit chain, so that b[-1] is zero at the first
+digit of every element. For an unsigned element of width W the encoder adds
+one digit, which is b[W-1] and never negative.
 
 A Booth row is W+2 bits wide. It holds the selected multiple of A (A or 2A),
-inverted when ``neg`` is set, and its sign bit is inverted once more. The negation bit of a digit
-goes two columns under the next row of the same element, where that row is
-empty. The negation bit of the last digit of an element and the unsigned
-extra digit share an extra row for that element. The sign extension that
-the inverted sign bits leave out is one constant for each mode, which enters
-at the merge.
+inverted when ``neg`` is set, and its sign bit is inverted once more. The
+negation bit of a digit goes two columns under the next row of the same
+element, where that row is empty. The negation bit of the last digit of an
+element and the unsigned extra digit share an extra row for that element.
+The sign extension that the inverted sign bits leave out is one constant for
+each mode, which enters at the merge.
 
 The low tree takes the digits of B[31:0] and the high tree those of
-B[63:32]. A tree holds 16 Booth rows and 4 extra rows
-as 128-bit row vectors, and reduces them with rows of 3:2 compressors whose
-carries are dropped at the element boundaries of the operation's layout. In
-a dot product the partial products of a dot group start on the group's own
+B[63:32]. A tree holds 16 Booth rows and 4 extra rows as 128-bit row
+vectors, and reduces them with rows of 3:2 compressors whose carries are
+dropped at the element boundaries of the operation's layout. In a dot
+product the partial products of a dot group start on the group's own
 column, so that the four products of the group share columns and are summed
 by the tree. Packed elements lie on the diagonal of the array and share no
 column.
@@ -173,7 +235,8 @@ boundaries of the layout. The result goes to R5 and, with ``wr``, back into
 the entry through the entry's own clock gate. The loop from an entry through
 the select and the 4:2 compressor back to the entry is the critical loop of
 the tile. It spans the 128 columns of the tree's width, so the entry flops
-lie in the columns that they feed.
+lie in the columns that they feed. On the placed tile the loop keeps 182.3 ps
+of setup slack into the entries (tile_place_3).
 
 In E5 the final adder adds the pair with carries killed at the same
 boundaries, and formatting picks the low or high W bits of every element.
@@ -191,27 +254,37 @@ Clock     ``func``  ``shift``  Registers
 The uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is
 timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% derates early and
 late on cells and nets. In ``shift`` the constraints hold ``scan_en`` at 1 by
-case analysis, and in ``func`` at 0. Every crossing between ``clk`` and
-``pclk`` is a two-flop synchronizer (``vmul_sync``) or held data qualified by
-a synchronized handshake. The constraints bound each crossing by a maximum
-delay and check no hold on it, with the reason written beside each.
+case analysis, and in ``func`` at 0. The layout flow runs in a third mode,
+``flow``, which times like ``func`` with ``scan_en`` left free, so that hold
+repair also sees the shift paths.
+
+Every crossing between ``clk`` and ``pclk`` is a two-flop synchronizer
+(``vmul_sync``) or held data qualified by a synchronized handshake. The
+constraints bound each direction by one ``clk`` period as a maximum delay and
+check no hold across it, with the reason written beside each.
 
 The constraints are ``constraints/vmul_tile.sdc`` and
 ``constraints/vmul_top.sdc``, arranged by mode, clock and interface, in ps
-and fF.
+and fF. One file serves every mode, chosen by ``SDC_MODE``.
 
 Resets
 ------
 
 Both resets are synchronous and active low, because the ASAP7 scan flops
 have no asynchronous reset. The top registers ``rst_n`` once and copies the
-second stage, one register for each tile and one for its own units. Each
-copy drives one tile's ``rst_n`` and is registered once more inside it, and
-the top's own copy passes a third stage in the top. A copy for each tile
+result into one register for each tile and one for its own units. Each tile
+copy drives one tile's ``rst_n`` and is registered once more inside the tile,
+and the top's own copy passes a third stage in the top. A copy for each tile
 keeps the reset net short, and the equal depth makes every core register
 leave reset on the same edge. The stage count and the acceptance rule that
-follows from it are given in the Rockjumper-VMUL interface (Resets).
+follows from it are given in the Rockjumper-VMUL interface (Core reset).
 ``presetn`` resets the ``pclk`` registers directly.
+
+The clock-gate override takes the path given in the Rockjumper-VMUL
+interface (APB registers): a two-flop synchronizer and a register in the
+top, then a register inside each tile (``gate_force``). The tile registers
+it because the top's copy, driven straight to the first stage's gate enable,
+missed setup by 18.4 ps after the tile's clock tree (tile_cts_1).
 
 Floorplan
 ---------
@@ -219,26 +292,30 @@ Floorplan
 Lane tile
 ~~~~~~~~~
 
-The tile is about 3:2, with all signal pins on its south (long) edge on M5
-and ``clk`` at the middle of that edge. The pin of bit i of ``in_a``,
-``in_b``, ``in_c`` and ``out_res`` lies near the x that the datapath gives
-weight i, and the control, valid, reset and scan pins lie near the middle.
-The height is an even number of 0.27 um rows, so that the MX copies keep the
-rail order of the R0 copies, and a whole number of the 5.4 um M6 strap
-pitch, so that the straps and the reserved bands repeat alike in every copy.
+The tile is 105.84 by 70.2 um, with all 289 signal pins on its south (long)
+edge on M5 and ``clk`` near the middle of that edge. The pin of bit i of
+``in_a``, ``in_b``, ``in_c`` and ``out_res`` lies near the x that the
+datapath gives weight i, and the control, valid, reset and scan pins lie in
+one group in the middle. The pins keep clear of the M5 strap pairs by one
+track on either side (``flow/tile/pins.tcl``). The height is an even number
+of 0.27 um rows, so that the MX copies keep the rail order of the R0 copies,
+and a whole number of the 5.4 um M6 strap pitch, so that the straps and the
+reserved bands repeat alike in every copy.
 
 The regions follow the data flow from the pins. The operand registers (R1),
 the bypass history and R6 lie along the pin edge. The accumulator file and
 the final adder lie above them. The Booth encoder, the partial products and
 both trees lie in the north half, bit-sliced, with x following the column
-weight.
+weight. The tile's output budget pulls R6 to the pin edge (tile_place_6).
 
 A third of the tile's M6 tracks is reserved for the register-file buses of
 neighbouring execution units, which chip integration routes across the
-tiles. The reservation is a set of evenly spaced horizontal bands of M6
-routing blockage, one in each gap between the M6 strap pairs, written into
-the tile's LEF as obstructions. The tile routes nothing there, and neither
-does the top.
+tiles. The reservation is one horizontal band of M6 routing blockage in each
+gap above an M6 strap pair, 13 bands of 28 tracks (364 of 1,097 tracks),
+written into the tile's LEF as obstructions by ``flow/tile/m6_bands.tcl``
+(tile_place_11). The tile routes nothing there, and the view script checks
+that every band reaches the LEF whole (tile_route_1). The Rockjumper-VMUL
+integration notes give the band positions.
 
 Cluster
 ~~~~~~~
@@ -246,31 +323,45 @@ Cluster
 The upper row of four tiles is placed at R0 with its pins facing south and
 the lower row at MX with its pins facing north, both onto the spine. Column
 c holds the tiles of lanes c (upper) and c+4 (lower). The staging registers
-of a column lie in the spine under it. The scoreboard and the registers that
-take the reduction's carry-save sum are fenced at the middle of the spine,
-because the scoreboard drives all eight tiles and the sum gathers all eight
-lanes. The APB registers and the status crossing lie at the west end, next
-to their pins. Rows stay free for 1.08 um (four rows) next to each tile row,
-so that no cell sits under the ends of the tiles' M5 pins.
+of a column lie in the spine under it. The scoreboard and the registers of
+lanes 0 and 1 of the reduction, which take the carry-save sum of all eight
+lanes, are fenced at the middle of the spine just before global placement
+(``flow/top/middle.tcl``). The fence is made after the scan swap, because
+the swap makes every flop anew (top_place_3). The APB registers and the
+status crossing lie at the west end, next to their pins. Four rows next to
+each tile row stay free, so that no cell sits under the ends of the tiles'
+M5 pins.
 
 The column pitch is the least whole number of M7 same-rail pitches
 (5.184 um) that leaves a channel of at least 4.8 um beside the tile. The
 same-rail pitch is twelve steps of 0.432 um, the least step common to the
 site (0.054 um) and the M5 pin tracks (0.048 um), so every tile stays on
-both grids. Every channel then lies between 4.8 and 9.98 um, within the
-limit of 10 um.
+both grids. ``flow/top/config.mk`` and ``flow/top/floorplan.tcl`` derive
+the outline and the columns from the tile's LEF by this rule (see Main sizes
+and margins).
 
 The operand and writeback pins lie on the north edge on M7. The pins over
-column c carry lanes c and c+4 in bit order, each at the x of the matching
+column c carry lanes c and c+4 in bit order, near the x of the matching
 tile pin, so that the wires drop straight over the column's upper tile to
 the spine. The issue pins, ``clk``, ``rst_n`` and the writeback control pins
-lie at the middle of the north edge, also on M7, and keep clear of the M7
-supply straps. The APB pins, ``pclk``, ``presetn`` and the scan pins lie on
-the west edge of the spine on M4. The Rockjumper-VMUL integration notes
-give the pin table.
+lie at the middle of the north edge, also on M7. Every north pin keeps at
+least 0.318 um from the centre of an M7 supply strap. The APB pins,
+``pclk``, ``presetn`` and the scan pins lie on the west edge of the spine on
+M4. The Rockjumper-VMUL integration notes give the pin table.
+
+The lower row stands 24 nm lower than the spine's height would give,
+because the tile's routed abstract closes M4 and M5 around its M5 pins,
+which are then reached only over the M4 track just inside the tile's edge.
+At the first trial position that track fell at another depth in the MX pins
+than in the R0 pins, and 16 pins of the MX tiles had no access
+(top_route_1).
 
 The tiles route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power
-only.
+only. The top closes M6 over every tile except a 0.5 um strip along the
+pin edge, which some MX pins need for access, and continues the tiles'
+reserved bands across each whole row, channels and margins included
+(``flow/top/m6_keepout.tcl``). In top_route_1 the top's M6 wiring over the
+tiles was 277 short segments inside that strip and none in the bands.
 
 Clock tree
 ~~~~~~~~~~
@@ -278,12 +369,43 @@ Clock tree
 The clock enters at the middle of the north edge, runs down to the centre
 of the spine and along it as a trunk to the eight tiles and the top's own
 registers. The top's tree is balanced to the tiles' internal registers, not
-to their clock pins. Each tile's clock pin is reached earlier than the
-top's registers by the tile's own insertion delay at each corner, read from
-the tile's timing views. Without this, the tile's R1 would be clocked about
-85 to 100 ps after STG at FF, and the 1,700 staging-to-tile paths would
-need about 5,000 hold buffers in the spine. Flat timing of both levels at FF
-after the top's first clock tree is to confirm the balance.
+to their clock pins. The tree builder reads each tile's insertion delay from
+the tile's timing views at each corner, so every tile's clock pin is reached
+earlier than the top's registers by that delay. The builder is bounded to
+30 ps of skew, because unbounded it spent skew on setup and the hold repair
+then stopped at its limit of 2,879 buffers (top_route_1).
+
+Without the balance the tile's R1 would be clocked about 85 to 100 ps after
+STG at FF (an estimate from the design review), and the staging-to-tile
+paths would need about 5,000 hold buffers. As built, flat timing at FF
+reaches the worst staging register at 224.5 ps, the tile's clock pin at
+144.7 ps and its R1 register at 266.0 ps. The 1,712 paths from the staging
+registers and the scoreboard into the tiles' registers meet hold by 35.3 ps
+at FF and 99.9 ps at SS, with no hold buffer of the top on them
+(top_route_1).
+
+The top's final netlist still has 4,487 hold buffers, on other paths: 2,711
+on the staging registers' inputs from the operand ports (whose least input
+delay is 0), 1,229 on the scan inputs of the top's registers, 264 on the
+reduction and writeback registers from ``out_res`` and 283 elsewhere
+(top_route_1).
+
+Inside the tile the tree has 168 buffers (tile_route_1) and reaches all
+3,569 registers with 227.7 ps of mean latency at SS and 14.3 ps of skew,
+the port registers within 6.9 ps of the mean (tile_signoff_1). Written
+without a driver on ``clk``, the tile's views give a mean register arrival
+of 200.0 ps at SS, 141.9 ps at TT and 109.4 ps at FF (tile_route_1). Every
+hold repair in the tile keeps 6 ps in hand for flat timing at the top
+(tile_route_1), which reads hold at 2.7 ps at FF across both levels
+(top_route_1).
+
+After each level's tree the constraints are read again
+(``flow/scripts/post_cts.tcl`` in the tile, ``flow/top/clock.tcl`` in the
+top), so that the port budgets
+count from the mean clock arrival at the registers, and setup and then hold
+are repaired at SS and FF. With the stock step the budgets counted from the
+clock's source and every port path carried the whole tree latency
+(tile_cts_1).
 
 Power grid
 ----------
@@ -291,44 +413,61 @@ Power grid
 Tile
 ~~~~
 
-The tile has M1 and M2 followpins under the rows, M5 straps, and M6 straps
-at the stock 5.4 um pitch (0.288 um wide, 0.096 um apart, VDD and VSS in
-pairs). The M6 straps run the full width of the tile and are its supply
-pins. The stock pitch keeps M6 signal tracks over the trees, where M6 is
-shortest. Doubling the M6 straps there would take about 27% of the M6
-tracks that remain after the reserved third, for a tile drop of only 0.1 to
-0.2%.
+The tile has M1 and M2 followpins under the rows, M5 straps every 2.7 um
+(0.12 um wide, 0.072 um apart, VDD and VSS in pairs), and M6 straps at the
+stock 5.4 um pitch (0.288 um wide, 0.096 um apart, in pairs). The M6 straps
+run the full width of the tile and are its supply pins. The stock M6 pitch
+keeps M6 signal tracks over the trees, where M6 is shortest. Doubling the
+M6 straps there would take about 27% of the M6 tracks that remain after the
+reserved third (an estimate from the design review).
+
+The M5 straps were first laid at 5.4 um. The worst power-virus drop then lay
+on the M1 and M2 rails midway between two M5 straps, and read 0.472% on VDD
+and 0.501% on VSS against the tile's 0.5%. At 2.7 um the rails carry
+current half as far, and the drop fell to 0.254% and 0.250%
+(tile_signoff_1). The pins keep clear of the denser straps by the same rule
+as before, and routing stayed clean. The rebuilt layout, which also buffers
+the scan outputs, closes setup with 16.6 ps instead of 22.0 ps and has 9.5%
+SLVT cells instead of 6.3%.
 
 Top
 ~~~
 
-The top draws M7 straps over the whole die, 0.544 um wide. Over the tiles
+The top draws M7 straps 0.544 um wide over the whole die. Over the tiles
 they stand at a same-rail pitch of 5.184 um and reach down to the tiles' M6
-pins. In the channels and the spine every other pair continues. M8 and M9
-straps of 1.6 um at a pitch of 5.2 um cover about 62% of each layer. Added
-straps and vias over the trees are to clear the hot spots that the
-power-virus IR map shows. The spine has its
-own M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um. The first
-IR estimate showed that the spine's M5 pitch sets the drop under the staging
-registers' clock gates (run record top_ir_1).
+pins. In the channels and the spine every other pair continues, at a
+same-rail pitch of 10.368 um. M8 and M9 straps of 1.6 um at a pitch of
+5.2 um cover about 62% of each layer, and the M9 straps are the cluster's
+supply pins. The spine has its own M1 and M2 rails, M5 straps at 2.7 um and
+M6 straps at 5.4 um. The first IR estimate showed that the spine's M5 pitch
+sets the drop under the staging registers' clock gates (top_ir_1). The grid
+is ``flow/top/pdn.tcl``.
 
 A tile's supply enters only where the top's M7 straps cross its M6 straps.
 The crossings lie at fixed x in tile coordinates, the same in every copy,
 because the column pitch is a whole number of same-rail pitches and an MX
-copy mirrors only in y. The tile's own IR analysis therefore places its
-sources only at those crossings. The Rockjumper-VMUL integration notes give
-the positions.
+copy mirrors only in y. With the 105.84 um tile there are 20 VDD and 20 VSS
+crossings on each M6 strap. The tile's own IR analysis places its sources
+only at those crossings (``signoff/vmul_tile.toml``). The Rockjumper-VMUL
+integration notes give the positions.
+
+Over the tiles, where the trees draw the most current, the M7 pitch is half
+that of the channels. Nothing else was added over the trees, since the
+estimates and the tile's sign-off drop stay within their shares (see IR
+budget).
 
 Bumps
 ~~~~~
 
 Supply enters from bumps on the chip's 50 um grid, VDD and VSS in a
 checkerboard, each feeding the M9 straps of its net under its 16 um pad at
-several points. The cluster is placed with grid points at (7 + 50i,
-7 + 50j) um from its lower-left corner, VDD where i + j is even. On a cluster
-about 432 by 164 um this gives four rows of nine, 36 bumps. The outer rows
-(7 and 157 um) lie over the tree halves of the two tile rows, and the inner
-rows (57 and 107 um) over their pin halves next to the spine.
+four heights. The cluster is placed with grid points at (7 + 50i,
+7 + 50j) um from its lower-left corner, VDD where i + j is even. On the
+452.304 by 174.96 um cluster this gives four rows of nine, 36 bumps, with
+200 VDD and 192 VSS feed points (``signoff/vmul_top.bumps.toml``, written by
+``scripts/bump_sources.tcl``). The outer rows (7 and 157 um) lie over the
+tree halves of the two tile rows, and the inner rows (57 and 107 um) over
+their pin halves next to the spine.
 
 IR budget
 ---------
@@ -337,10 +476,10 @@ The limit is 3% static drop per rail from the bump at 1.25 times the
 power-virus power. Static drop scales with current, so this is 2.4% at the
 power-virus power, which is the power that sign-off's IR check applies. The
 two levels' drops add, and the 2.4% is shared as 1.9% for the top and 0.5%
-for a tile. Most of the drop lies between the bumps and the tiles' M6 pins,
-because the current spreads from bumps 50 um apart through the thin M9 and
-M8. Inside a tile the path from an M6 strap down to the cells is a few
-microns long, and the tile's own drop is estimated at 0.1 to 0.2%.
+for a tile. Most of the drop was expected between the bumps and the tiles'
+M6 pins, because the current spreads from bumps 50 um apart through the
+thin M9 and M8. The tile's own drop was estimated at 0.1 to 0.2%, which the
+first sign-off of the tile showed to be low (see Power grid).
 
 The tile's 0.5% includes the drop along its M6 straps between the feeding
 M7 straps, which neither level would see if the tile were fed along the full
@@ -349,12 +488,33 @@ unit length, with resistance r per unit length and fed every L, the worst
 drop is I r L^2 / 8. At 50 uA/um on the 1.3 ohm/um M6 strap, same-rail M7
 straps 20 um apart would add 3.3 mV (0.5% of 0.63 V), so that both levels at
 their limits would make 2.9% at 1.0 times and 3.6% at 1.25 times. At the
-planned 5.184 um the term is 0.2 mV (0.03%).
+built 5.184 um the term is 0.2 mV (0.03%).
 
-The first estimate on the top's trial placement read 1.40% on VDD and 1.27%
-on VSS against the top's 1.9% (run record top_ir_1). It rests on a
-vectorless activity that gives about 2.8 W/mm2, roughly 1.7 times the
-expected density, and is an estimate, not sign-off.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - VDD
+     - VSS
+     - Share
+   * - tile
+     - tile_signoff_1, sign-off's IR check after the M5 change (tile_ir_2)
+     - 0.254%
+     - 0.250%
+     - 0.5%
+   * - top
+     - top_place_3 (top_ir_2), estimate on the placed top
+     - 1.28%
+     - 1.06%
+     - 1.9%
+
+The top's figure is an estimate. It rests on a vectorless activity that
+gives about 2.8 W/mm2, roughly 1.7 times the density that the design review
+assumed, on the tile's placed netlist and on the analysis tool's model of
+each tile as one current sink (top_ir_1). Added to the tile's sign-off
+figure, it gives 1.53% at 1.0 times and 1.92% at 1.25 times on VDD, within
+the 3%. Sign-off's IR check of the routed top has not been recorded yet.
 
 Main sizes and margins
 ----------------------
@@ -362,23 +522,23 @@ Main sizes and margins
 Tile outline
 ~~~~~~~~~~~~
 
-The tile outline is fixed at RTL freeze for 52% utilization. With the
-planned 26,000 cells and an average cell area of about 0.132 um2, the cells
-take about 3,430 um2, and at 52% the core is about 6,600 um2, that is about
-100 by 66 um at 3:2. The height is rounded to a whole number of 5.4 um strap
-periods, which is also an even number of rows. The trial outline of the
-layout scripts is 97.2 by 64.8 um (240 rows).
+The tile outline is fixed at RTL freeze for 52% utilization. The plan's
+estimate was 26,000 cells at about 0.132 um2 each, 3,430 um2, which at 52%
+needs a core of about 6,600 um2, or about 100 by 66 um at 3:2. The trial
+outline of 97.2 by 64.8 um followed from it.
 
-The first placement of the tile (24,755 cells in 3,644 um2, 59.9% of the
-trial outline, before ``ACC_ENTRIES`` rose from 4 to 6) averages 0.147 um2 a
-cell. If that holds at RTL freeze, 26,000 cells need a core of about
-7,350 um2 (an estimate). The outline then grows in height, not in width, so
-that the column pitch of 103.68 um stays and with it the cluster's width and
-its nine bump columns. The tile can widen only to about 98.8 um, which
-leaves the least channel of 4.8 um, and then needs 75.6 um of height (14
-strap periods, 280 rows), a ratio of about 1.3. The cluster's height
-grows to about 180 um, which still holds four bump rows with the outer rows
-over the tree halves.
+At RTL freeze the placed tile holds 26,352 cells in 3,787.2 um2, which is
+0.144 um2 a cell, and needs a core of about 7,280 um2 at 52%. The smallest
+outline that keeps about 3:2, an even number of rows, whole periods of the
+5.4 um strap pitch and whole 0.432 um steps is 105.84 by 70.2 um: 260 rows
+(13 strap periods) and 1,960 sites (245 steps). Its core of 104.76 by
+69.12 um (7,241 um2) puts the cells and taps at 52.7% (tile_place_11). The
+ratio is 1.51. An outline of 99.36 by 75.6 um would have kept the trial
+column pitch at 52%, but at 1.31:1 (tile_place_7).
+
+The layout rebuilt with M5 straps every 2.7 um places at 52.7% for the
+cells alone and 53.2% with the taps (tile_signoff_1). The routed tile, with
+its clock tree and hold buffers, fills 55.7% of the core (tile_route_1).
 
 Channels and cluster
 ~~~~~~~~~~~~~~~~~~~~
@@ -386,17 +546,26 @@ Channels and cluster
 Nothing but power crosses the channels, since every tile pin faces the
 spine. A channel therefore only has to hold the M7 straps that continue
 between the tiles and keep the two tiles' edges apart, and the
-specification caps it at 10 um. The trial column pitch is 103.68 um (20
-same-rail pitches), which leaves 6.48 um channels beside a 97.2 um tile.
-Four columns and the margins at the west and east edges give a cluster
-432 um wide.
+specification caps it at 10 um. For the 105.84 um tile, 105.84 + 4.8 um
+needs 21.3 same-rail pitches, so the column pitch is 22 pitches
+(114.048 um), and each channel is 8.208 um. Four columns and 2.16 um (five
+steps of 0.432 um) at the west and east edges give a cluster
+3 x 114.048 + 105.84 + 2 x 2.16 = 452.304 um wide (top_route_1).
+
+The cluster's height is two tile heights, the spine and 5.4 um at the
+north and south edges, 2 x 70.2 + 23.76 + 2 x 5.4 = 174.96 um. With the MX row
+24 nm lower, the lower row spans 5.376 to 75.576 um, the spine 75.576 to
+99.36 um and the upper row 99.36 to 169.56 um (top_route_1).
 
 Spine
 ~~~~~
 
-The top's 14,000 cells at about 0.15 um2 each (the top's first placement
-averages 0.153 um2) take about 2,100 um2. Spread along the 428 um of spine
-rows at the top's placement density of 0.55, they need about 9 um of rows.
+The top's 14,000 cells at about 0.15 um2 each were planned to take about
+2,100 um2 (an estimate). Spread along the 448 um of spine rows at the top's
+placement density of 0.55, they need about 9 um of rows. The routed top's
+own cells take 2,652 um2 (62,092.2 um2 with the tiles less eight tile
+outlines of 7,430 um2, top_route_1), 27% of the 80 rows that the spine
+leaves for cells.
 
 The spine's height is set by its horizontal wires, which run over those
 rows. The 1,536 operand wires need no horizontal track, because each
@@ -409,18 +578,17 @@ which makes about 320 wires on the west side of the middle. M4 and M6 give
 about 34 horizontal tracks per micron together, after the M6 straps. At
 half of them, 320 wires need about 18 um. The control broadcast to the
 eight tiles, the clock trunk and the four keep-out rows on each side bring
-this to about 24 um. The trial floorplan uses 88 rows (23.76 um).
-
-The cluster's height is two tile heights and the spine. With the trial tile
-(2 x 64.8 + 23.76 um) that is 153.36 um, and the 164.16 um of the trial
-floorplan leave 5.4 um at the north and south edges.
+this to about 24 um, and the floorplan uses 88 rows (23.76 um). Global
+routing of the top left 214 tracks over the adjusted capacity on 212 edges,
+all with free tracks (top_route_1).
 
 Port budgets
 ~~~~~~~~~~~~
 
 The top's port budgets are the specification's and count from the mean
 clock arrival at the top's registers. Inputs are timed with a
-``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load.
+``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load. The third column
+is an estimate from the floorplan.
 
 ===============================  =========================  ============================================
 Ports                            Budget                     Time left inside the cluster at 943 ps
@@ -432,25 +600,65 @@ Ports                            Budget                     Time left inside the
 ``apb_*``                        5 ns input and output      registered on both sides, no path through
 ===============================  =========================  ============================================
 
-The tile's budgets follow from the top's placement and are not locked. The
-first figures in ``constraints/vmul_tile.sdc`` are estimates made before
-the top was placed, and they are revised from the placed top.
+Flat timing of the routed cluster over the tiles' netlists and parasitics
+meets setup in ``func`` with 25.6 ps at SS and hold with 19.3 ps at SS and
+2.7 ps at FF (top_route_1).
 
-==================================  ===============  ========================================================
-Tile ports                          Budget           Derivation (estimates, SS with derates)
-==================================  ===============  ========================================================
-``in_a``, ``in_b``, ``in_c``        150 ps input     STG clock-to-output 70 ps, up to 50 um of spine wire
-                                                     40 ps, skew between the top's and the tile's registers
-                                                     40 ps
-``in_valid``, ``in_ctrl``           350 ps input     scoreboard register 70 ps, decode 200 ps, up to 200 um
-                                                     of buffered wire to the outer tiles 80 ps
-``rst_n``, ``cg_force``             150 ps input     a top register 70 ps and 200 um of wire 80 ps
-``out_res``                         350 ps output    200 um of wire to the middle 80 ps, four full-adder
-                                                     levels of the reduction 200 ps, setup 25 ps, skew 40 ps
-==================================  ===============  ========================================================
+The tile's budgets are derived by the project and are not locked. The
+first ones were estimates made before the top was placed. They were then
+set from the latest arrivals at the eight tiles in the top's placement
+top_place_3, timed at SS with ideal clocks (tile_place_6), and two were
+brought in again for the tile's first clock gate (tile_place_8). The tile
+needs 80 to 135 ps behind its inputs, and the reduction 554 ps after
+``out_res`` plus 49 ps of setup. ``constraints/vmul_tile.sdc`` holds the
+figures with their reasons, and ``signoff/vmul_tile.toml`` the same.
 
-The least input delay of the tile is 10 ps, the fast clock-to-output of a
-top register (28 ps) less 18 ps of skew.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Tile ports
+     - Budget
+     - Derivation
+   * - ``in_a``, ``in_b``, ``in_c``
+     - 300 ps input
+     - Latest arrival 247 ps (top_place_3).
+   * - ``in_ctrl``
+     - 750 ps input
+     - Latest arrival 731 ps (top_place_3).
+   * - ``in_valid``
+     - 600 ps input
+     - It opens the clock gate of the 213 input registers, whose enable is
+       due about 160 ps before the clock reaches them (tile_place_8). The
+       shared valid arrived at 796 ps, so each lane now has its own
+       staging register.
+   * - ``cg_force``
+     - 600 ps input
+     - Latest arrival 613 ps (top_place_3). It now ends at the tile's own
+       register ``gate_force``.
+   * - ``rst_n``
+     - 450 ps input
+     - Latest arrival 381 ps (top_place_3).
+   * - ``out_res``
+     - 600 ps output
+     - The reduction takes 554 ps and 49 ps of setup after the pin
+       (top_place_3).
+   * - every input, least
+     - 10 ps input
+     - The fast clock-to-output of a top register (28 ps) less 18 ps of
+       skew.
+   * - ``scan_in``, ``scan_out``
+     - 60% and 40% of 10 ns in ``shift``, 10% otherwise
+     - In shift the top hands ``scan_in`` over about half way through the
+       cycle. Outside shift the scan ports carry nothing, and a tenth leaves
+       room for the path from ``scan_en`` through the output gates.
+   * - ``scan_en``
+     - 10% of the period
+     - Held by case analysis in both sign-off modes.
+
+In flat timing the 1,712 paths from the top's staging registers and
+scoreboard into the tiles' registers meet setup by 108.6 ps at SS
+(top_route_1).
 
 Power-virus workload
 --------------------
@@ -471,91 +679,169 @@ by an XOR with 0xAAAA_AAAA_AAAA_AAAB. Neither value may have a zero digit
 (bit triples 000 and 111), so the odd bits of B must alternate and b[1]
 must differ from b[0].
 
-The workload runs use B = 0x6666_6666_6666_6666 (digits -2, +2, -2, ...) and
-B = 0xCCCC_CCCC_CCCC_CCCD (digits +1, -1, +1, ...) in turn, which meets both
-conditions, so all 96 selects of a lane flip every cycle. A alternates
-between 0x5555_5555_5555_5555 in the cycles of the first B and
+B alternates between 0x6666_6666_6666_6666 (digits -2, +2, -2, ...) and
+0xCCCC_CCCC_CCCC_CCCD (digits +1, -1, +1, ...), which meets both
+conditions, so all 96 selects of a lane flip every cycle. A is
+0x5555_5555_5555_5555 in the cycles of the first B and
 0xAAAA_AAAA_AAAA_AAAA in those of the second. The multiple that a row
 selects (2A in the first cycle, A in the second) is then the same bit
-pattern while ``neg`` inverts, so every partial-product bit changes as
-well.
+pattern while ``neg`` inverts, so the partial-product bits change as well.
+Counted on the bit matrix of ``scripts/column_heights.py`` for the signed
+64-bit mode, 2,080 of the 2,144 bits of a lane change every cycle. Only the
+two highest bits of each row keep their value, because the sign of the
+multiple and ``neg`` invert together.
 
-The workload is the first run of both testbenches. Its activity gives the
-power of both levels, and therefore the IR drop that sign-off checks.
+The workload is the first run of both testbenches (``+test=workload``).
+The cluster testbench uses the operands above. The tile testbench deviates
+from them. It pairs A the other way round (0xAAAA... with 0x6666... and
+0x5555... with 0xCCCC...CD), so that 2A and A also differ in bit 0, and
+2,048 of the 2,144 bits change every cycle. Both runs flip all 96 selects.
+The workload's activity gives the power of both levels, and therefore the
+IR drop that sign-off checks. On the final tile it draws 20.55 mW at TT
+(tile_signoff_1).
 
 Design for test
 ---------------
 
 The design is full scan with ASAP7 scan flops. The flops are swapped for
-scan flops after the floorplan and stitched by location after a first global
-placement. Each tile has 4 chains, and the top has 4 chains in ``clk`` and 1
-in ``pclk``. The top brings every tile chain to its own pair of cluster scan
-ports, so the cluster has 37 chains. The port map is in the Rockjumper-VMUL
-interface (Scan). The scan flop (SDFH) has only an inverted output, so a
-chain may invert, and no chain ends on the first stage of a synchronizer.
+scan flops after the floorplan (``flow/scripts/scan_swap.tcl``) and stitched
+by location after global placement (``flow/scripts/scan_stitch.tcl``, with
+``flow/top/scan.tcl`` at the top). Each tile has 4 chains, and the top has 4
+chains in ``clk`` and 1 in ``pclk``. The top brings every tile chain to its
+own pair of cluster scan ports, so the cluster has 37 chains. The port map
+is in the Rockjumper-VMUL interface (Scan). The scan flop (SDFH) has only an
+inverted output, so a chain may invert, and no chain ends on the first stage
+of a synchronizer.
+
+In the RTL the scan outputs are zero, and the scan ports appear in the
+sign-off configuration as inserted. The stitch drives each scan output
+through an AND2 with ``scan_en``, so that the port is 0 outside shift, as
+the RTL's constant is (xcheck_1, tile_place_8). A buffer next to the pin
+follows the gate, because sign-off wants a buffer between every switching
+port and the logic (tile_signoff_1). At the top the five output gates of
+its own chains are moved beside their ports, so that ``scan_en`` does not
+run the length of the spine to them (top_route_1).
 
 ASAP7 scan flops have no asynchronous reset, which is why no flop uses one.
 Clock gates are the kit's ICG cell behind ``vmul_clock_gate``, with SE on
-``scan_en``, so every gate is open in shift. In the RTL the scan outputs are
-zero, and the scan ports appear in the sign-off configuration as inserted.
+``scan_en``, so every gate is open in shift.
 
 Verification
 ------------
 
 The specification and a Python reference model (``model/vmul_model.py``)
-come before the RTL. The model computes the lane arithmetic of every mode,
-the tile cycle by cycle and the cluster's core side cycle by cycle, and its
-tests (``tests/model/test_model.py``) check known answers and are each seen
-to fail on a deliberately wrong model. The model writes the vector files in
-``tests/cases/`` that both testbenches replay.
+came before the RTL. The model computes the lane arithmetic of every mode,
+the tile cycle by cycle and the cluster's core side cycle by cycle. Its
+tests (``tests/model/test_model.py``, run with pytest from the repository's
+root) check 19 known answers, each against a planted fault in a copy of the
+model that it must catch, and replay the vector files. The model writes
+the vector files in ``tests/cases/`` that both testbenches replay
+(``model/gen_cases.py``).
 
 Each level has a self-checking testbench written from this specification
 and the interface by an engineer other than the RTL's author, with at most
-twelve runs that take under 40 s together. The top's testbench is still
-being written, and its run list holds only the workload so far.
+twelve runs that take under 40 s together. Sign-off runs them on the RTL
+and, from three random starts and all ones, on the synthesized and the
+final netlist.
 
-========  ===========================  ================================================
-Level     Testbench                    Runs
-========  ===========================  ================================================
-tile      ``tb/vmul_tile_tb.sv``       workload, modes, dot, bypass, reset, two random
-                                       runs with ``cg_force`` toggled and held, model
-                                       vectors
-top       ``tb/vmul_top_tb.sv``        workload, modes, bypass (with hazards and
-                                       ``iss_fwd_en``), apb, core reset, reset pulses
-                                       during APB, APB reset, model replay, random
-========  ===========================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Testbench
+     - Runs, by their arguments
+   * - tile
+     - ``tb/vmul_tile_tb.sv``
+     - ``+test=workload``, ``+test=modes``, ``+test=dot``,
+       ``+test=bypass``, ``+test=reset``,
+       ``+test=random +seed=1 +cg_force=toggle``,
+       ``+test=random +seed=2 +cg_force=1``, ``+test=cases``
+   * - top
+     - ``tb/vmul_top_tb.sv`` with ``tb/vmul_top_tests.sv`` and
+       ``tb/vmul_top_apb.sv``
+     - ``+test=workload``, ``+test=modes``, ``+test=bypass`` (with hazards
+       and ``iss_fwd_en``), ``+test=apb``, ``+test=core_reset``,
+       ``+test=reset_pulse``, ``+test=apb_reset``, ``+test=replay``,
+       ``+test=random +seed=1``, ``+test=random +seed=2``
 
 The workload run of each level prints the figures of the specification's
-goals, counting only results that it checked.
+goals, counting only results that it checked. The run lists stand in
+``designs/vmul_tile.json`` and ``design.json``.
 
-=================================  ====  =======
-Figure                             Tile  Cluster
-=================================  ====  =======
-``lane_ops_per_cycle``             1.0   8.0
-``dependent_acc_per_cycle``        1.0   1.0
-``madd_latency_cycles``            6     9
-=================================  ====  =======
+=================================  ====  =======  ================================
+Figure                             Tile  Cluster  Result
+=================================  ====  =======  ================================
+``lane_ops_per_cycle``             1.0   8.0      tile 1.0 (tile_signoff_1)
+``dependent_acc_per_cycle``        1.0   1.0      tile 1.0 (tile_signoff_1)
+``madd_latency_cycles``            6     9        tile 6 (tile_signoff_1)
+=================================  ====  =======  ================================
 
-Sign-off runs the benches on the RTL, on the synthesized netlist and on the
-final netlist, and requires 90% line and branch coverage and the catch of 26
-of 30 mutants over all modules and 14 of 20 in control logic. Survivors are
-answered with better tests.
+Every tile run passes on the RTL and on both netlists, with 100% line and
+branch coverage, and the mutants pass. Five mutants in control logic
+survive around the registered override (``gate_force`` stuck at 0 and the
+enables of the first two stages stuck at 1), which the bench does not yet
+tell apart (tile_signoff_1). The cluster's runs have no recorded sign-off
+result yet, and its goals are open.
 
-The project's own scripts cover what sign-off does not measure. The first
-three in this list are planned and not written yet.
+Smoke tests of single units build with the same simulator as sign-off's
+bench and end with a PASS line or a failure. ``tests/unit/run_tile_smoke.sh``
+drives random legal operations through the tile against its own reference.
+``tests/unit/top_smoke_run.py`` runs four benches: the scoreboard and
+staging, the reduction and writeback, the APB registers with the status
+crossing, and the whole cluster. No run record keeps their results.
 
-* A scan shift simulation through every chain of both levels.
-* A four-state simulation in which no control output is unknown after
-  reset.
-* Flat timing of both levels across the hierarchy, at SS and FF.
-* ``scripts/check_floorplan``, which holds both placed levels to the
-  floorplan and scan targets (utilization, keep-outs, pin sides, channel
-  widths, M6 reservation, chains, routing layers).
-* ``scripts/vt_share``, the SLVT share (at most 35%) and utilization of each
-  level.
-* ``scripts/ir_estimate.tcl``, the top's IR estimate from the real bump
-  sources before the outline is frozen.
-* ``scripts/column_heights.py``, the table above.
+The project's own scripts cover what sign-off does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Check
+     - Make target and script
+     - Last recorded result
+   * - Scan shift through every chain, with a netlist trace of each chain's
+       length and inversions
+     - ``vmul_tile-scan-sim`` and ``vmul_top-scan-sim`` in
+       ``tools/checks.mk``, ``tests/scan/``
+     - All 4 chains of the final tile (scan_sim_2) and all 37 of the placed
+       cluster (scan_sim_1) pass. The routed cluster is not yet checked.
+   * - Four-state simulation in which no control output is unknown after
+       reset
+     - ``vmul_tile-xcheck`` and ``vmul_top-xcheck``, ``tests/xcheck/``
+     - Pass on the synthesized and final tile (scan_sim_2) and on the
+       synthesized and placed cluster (xcheck_1).
+   * - Flat timing of the cluster over the tiles' netlists and parasitics,
+       setup at SS and hold at SS and FF
+     - ``flat-timing``, ``scripts/flat_timing.tcl``
+     - Pass in ``func`` and ``shift`` (top_route_1). The tiles' scan
+       outputs have no timing arc in their views and are not timed.
+   * - Floorplan and scan targets (utilization, keep-outs, pin sides,
+       channel widths, M6 reservation, M7 crossings, chains, routing
+       layers)
+     - ``check-floorplan``, ``scripts/check_floorplan``
+     - 23 of 24 items on top_place_3 (top_checks_1). Not run on the
+       105.84 by 70.2 um tile and the cluster over it.
+   * - SLVT share (at most 35%) and utilization of each level
+     - ``vt-share``, ``scripts/vt_share``
+     - 9.5% in the tile (tile_signoff_1), 11.3% in the top (top_route_1).
+   * - Static IR estimate of the top from the real bump sources
+     - ``vmul_top-ir``, ``scripts/ir_estimate.tcl``
+     - 1.28% on VDD, 1.06% on VSS on the placed top (top_place_3).
+   * - Both levels' drops added per rail at 1.25 times power
+     - none in the repository yet
+     - Open. The sum above is made by hand from two runs.
+   * - Column heights of the trees
+     - ``scripts/column_heights.py``
+     - The table in Multiplier.
+
+Each check that the project writes was seen to fail on a bad input
+(tile_checks_1, top_checks_1, scan_sim_1, scan_sim_2, xcheck_1).
+
+The tile's whole sign-off failed on IR, the port buffers of the scan
+outputs and the missing record row. The first two pass on the rebuilt
+layout, and the record stands in ``signoff/pending`` (tile_signoff_1). No
+whole sign-off of the top is recorded yet.
 
 Hand-off
 --------
@@ -565,5 +851,5 @@ FF, the final netlist, SPEF and the SDC of each mode, and the power-virus IR
 maps of both levels. The tile's LEF carries the reserved M6 bands as
 obstructions. Each timing view is written in a session of its own corner
 from constraints without a driving cell on the clock port. The
-Rockjumper-VMUL integration notes describe how the cluster is placed and fed
-on the chip.
+Rockjumper-VMUL integration notes list the views, the make targets that
+write them and what is still open.
