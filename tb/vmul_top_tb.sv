@@ -131,22 +131,25 @@ module vmul_top_tb;
 
   // Random words
   function automatic logic [63:0] random_word();
-    /*verilator no_inline_task*/
     return {$urandom(), $urandom()};
   endfunction
 
-  function automatic logic [BUS_BITS-1:0] random_bus();
-    /*verilator no_inline_task*/
-    logic [BUS_BITS-1:0] bus;
-    for (int k = 0; k < LANES; k++)
-      bus[64*k +: 64] = random_word();
-    return bus;
-  endfunction
-
   // Core stimulus, one item a cycle
+  typedef enum logic [1:0] {
+    OPERANDS_GIVEN,
+    OPERANDS_RANDOM,
+    OPERANDS_PATTERN,
+    OPERANDS_UNIFORM
+  } operand_source_t;
+
   typedef struct packed {
     logic rst_n;
     logic valid;
+    operand_source_t source;
+    logic [6:0] width;
+    logic [7:0] kind_a;
+    logic [7:0] kind_b;
+    logic [7:0] kind_c;
     logic [2:0] fwd_en;
     logic [31:0] op;
     logic [BUS_BITS-1:0] a;
@@ -161,13 +164,9 @@ module vmul_top_tb;
 
   function automatic core_item_t idle_item();
     core_item_t item;
+    item = '0;
     item.rst_n = 1'b1;
-    item.valid = 1'b0;
-    item.fwd_en = 3'($urandom());
-    item.op = $urandom();
-    item.a = random_bus();
-    item.b = random_bus();
-    item.c = random_bus();
+    item.source = OPERANDS_RANDOM;
     return item;
   endfunction
 
@@ -181,6 +180,29 @@ module vmul_top_tb;
     item = idle_item();
     if (queued != 0)
       item = core_queue.pop_front();
+
+    // Draw the operands here, so that the pattern code is expanded once
+    if (!item.valid) begin
+      item.op = $urandom();
+      item.fwd_en = 3'($urandom());
+    end
+    for (int operand = 0; operand < 3; operand++) begin
+      logic [BUS_BITS-1:0] bus;
+      int kind;
+      kind = (operand == 0) ? int'(item.kind_a) : (operand == 1) ? int'(item.kind_b) : int'(item.kind_c);
+      case (item.source)
+        OPERANDS_RANDOM: bus = random_pattern_bus();
+        OPERANDS_PATTERN: bus = pattern_bus(int'(item.width), kind);
+        OPERANDS_UNIFORM: bus = {LANES{pattern_lane(int'(item.width), kind)}};
+        default: bus = (operand == 0) ? item.a : (operand == 1) ? item.b : item.c;
+      endcase
+      if (operand == 0)
+        item.a = bus;
+      else if (operand == 1)
+        item.b = bus;
+      else
+        item.c = bus;
+    end
     if (reset_cycles_left > 0) begin
       item.rst_n = 1'b0;
       reset_cycles_left--;
@@ -222,6 +244,7 @@ module vmul_top_tb;
   logic [31:0] model_err_count = '0;
   int unsigned model_accepted = 0;
   int unsigned model_resets = 0;
+  int lanes_modelled = LANES;
 
   typedef struct {
     bit valid;
@@ -272,13 +295,6 @@ module vmul_top_tb;
     if ((op.acc || op.wr) && int'(op.idx) >= ACC_ENTRIES)
       return 1'b1;
     return 1'b0;
-  endfunction
-
-  // One lane through the reference, kept out of line so the lane loop stays small
-  function automatic lane_out_t lane_step(tile_ctrl_t ctrl, logic [63:0] a, logic [63:0] b, logic [63:0] c,
-                                          logic [127:0] entry);
-    /*verilator no_inline_task*/
-    return lane_compute(ctrl, a, b, c, entry);
   endfunction
 
   // Youngest producer of a register, as a distance, or 0
@@ -362,10 +378,10 @@ module vmul_top_tb;
         end
       end
 
-      // Lanes
-      for (int k = 0; k < LANES; k++) begin
+      // Lanes, with a bound read at run time so that the reference is not unrolled eight times
+      for (int k = 0; k < lanes_modelled; k++) begin
         entry = (int'(op.idx) < ACC_ENTRIES) ? entry_value[k][op.idx] : '0;
-        lane = lane_step(ctrl, operand[0][64*k +: 64], operand[1][64*k +: 64], operand[2][64*k +: 64], entry);
+        lane = lane_compute(ctrl, operand[0][64*k +: 64], operand[1][64*k +: 64], operand[2][64*k +: 64], entry);
         data[64*k +: 64] = lane.result;
         if (op.wr)
           entry_value[k][op.idx] = lane.entry;

@@ -36,7 +36,6 @@
 
   // Element patterns: zero, minus one, most negative, most positive, one, mixed, random
   function automatic logic [63:0] pattern_lane(int width, int kind);
-    /*verilator no_inline_task*/
     logic [63:0] value;
     logic [63:0] element;
     logic [63:0] mask;
@@ -58,7 +57,6 @@
   endfunction
 
   function automatic logic [BUS_BITS-1:0] pattern_bus(int width, int kind);
-    /*verilator no_inline_task*/
     logic [BUS_BITS-1:0] bus;
     for (int k = 0; k < LANES; k++)
       bus[64*k +: 64] = pattern_lane(width, kind + k);
@@ -66,7 +64,6 @@
   endfunction
 
   function automatic logic [BUS_BITS-1:0] random_pattern_bus();
-    /*verilator no_inline_task*/
     logic [BUS_BITS-1:0] bus;
     for (int k = 0; k < LANES; k++)
       bus[64*k +: 64] = pattern_lane(8 << $urandom_range(0, 3), $urandom_range(0, 11));
@@ -77,8 +74,10 @@
   task automatic push_op(op_t op, logic [BUS_BITS-1:0] a, logic [BUS_BITS-1:0] b, logic [BUS_BITS-1:0] c,
                          logic [2:0] fwd_en = 3'b111, logic reset_n = 1'b1);
     core_item_t item;
+    item = '0;
     item.rst_n = reset_n;
     item.valid = 1'b1;
+    item.source = OPERANDS_GIVEN;
     item.fwd_en = fwd_en;
     item.op = op;
     item.a = a;
@@ -87,17 +86,33 @@
     core_queue.push_back(item);
   endtask
 
-  task automatic push_random_op(op_t op, logic [2:0] fwd_en = 3'b111);
-    push_op(op, random_pattern_bus(), random_pattern_bus(), random_pattern_bus(), fwd_en);
+  // Operations whose operands the driver draws from a recipe
+  task automatic push_recipe(op_t op, operand_source_t source, int width, int kind_a, int kind_b, int kind_c,
+                             logic [2:0] fwd_en = 3'b111, logic reset_n = 1'b1);
+    core_item_t item;
+    item = '0;
+    item.rst_n = reset_n;
+    item.valid = 1'b1;
+    item.source = source;
+    item.width = 7'(width);
+    item.kind_a = 8'(kind_a);
+    item.kind_b = 8'(kind_b);
+    item.kind_c = 8'(kind_c);
+    item.fwd_en = fwd_en;
+    item.op = op;
+    core_queue.push_back(item);
+  endtask
+
+  task automatic push_random_op(op_t op, logic [2:0] fwd_en = 3'b111, logic reset_n = 1'b1);
+    push_recipe(op, OPERANDS_RANDOM, 0, 0, 0, 0, fwd_en, reset_n);
   endtask
 
   task automatic push_idle(int cycles, logic reset_n = 1'b1);
     core_item_t item;
-    for (int n = 0; n < cycles; n++) begin
-      item = idle_item();
-      item.rst_n = reset_n;
+    item = idle_item();
+    item.rst_n = reset_n;
+    for (int n = 0; n < cycles; n++)
       core_queue.push_back(item);
-    end
   endtask
 
   // Wait until every queued operation is written back
@@ -269,14 +284,10 @@
     $display("modes: every width and signedness, low and high halves, corner operands");
     for (int m = 0; m < 6; m++)
       for (int sgn = 0; sgn < 2; sgn++)
-        for (int kind = 0; kind < 8; kind++) begin
-          width = 64 >> MODES[m].fmt;
-          a = pattern_bus(width, kind);
-          b = pattern_bus(width, 3 * kind + 1);
-          c = pattern_bus(width, 5 * kind + 2);
+        for (int kind = 0; kind < 8; kind++)
           for (int hi = 0; hi < 2; hi++)
-            push_op(plain_op(MODES[m], 1'(sgn), 1'(hi)), a, b, c);
-        end
+            push_recipe(plain_op(MODES[m], 1'(sgn), 1'(hi)), OPERANDS_PATTERN, 64 >> MODES[m].fmt, kind, 3 * kind + 1,
+                        5 * kind + 2);
     core_drain();
 
     $display("modes: accumulate chains in every layout, back to back and with gaps");
@@ -306,8 +317,7 @@
           width = 64 >> MODES[m].fmt;
           op = plain_op(MODES[m], 1'(sgn), 1'(hi));
           op.red = 1'b1;
-          push_op(op, {LANES{pattern_lane(width, 3)}}, {LANES{pattern_lane(width, 3)}},
-                  {LANES{pattern_lane(width, 1)}});
+          push_recipe(op, OPERANDS_UNIFORM, width, 3, 3, 1);
           push_random_op(op);
         end
 
@@ -692,7 +702,7 @@
       op = random_op(1'b1);
       op.wr = 1'b1;
       op.idx = 3'd0;
-      push_op(op, random_bus(), random_bus(), random_bus(), 3'b111, n >= low_cycles);
+      push_random_op(op, 3'b111, n >= low_cycles);
     end
     op = plain_op(MODES[0], 1'b1, 1'b0);
     op.wr = 1'b1;
@@ -944,7 +954,9 @@
     push_idle(3);
     for (int n = 0; n < issue_lines; n++) begin
       word = issue_words[n];
+      item = '0;
       item.rst_n = 1'b1;
+      item.source = OPERANDS_GIVEN;
       item.valid = word[1571];
       item.fwd_en = word[1570:1568];
       item.op = word[1567:1536];
