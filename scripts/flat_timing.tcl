@@ -68,6 +68,21 @@ foreach name $listed {
   }
 }
 puts "flat_timing: [llength $listed] drivers without parasitics, [llength $missing] of them with loads"
+
+# Pass by the drivers that FLAT_ACCEPT names, each printed
+# This is for a known fault of a netlist's parasitics, which is then a
+# listed miss; by default nothing is passed by.
+if {[info exists ::env(FLAT_ACCEPT)] && $::env(FLAT_ACCEPT) ne ""} {
+  set kept {}
+  foreach name $missing {
+    if {1 in [lmap pattern $::env(FLAT_ACCEPT) {string match $pattern $name}]} {
+      puts "flat_timing: accepted without parasitics: $name"
+    } else {
+      lappend kept $name
+    }
+  }
+  set missing $kept
+}
 if {[llength $missing]} {
   puts "flat_timing: FAIL, no parasitics on [lrange $missing 0 9]"
   exit 1
@@ -90,6 +105,18 @@ foreach {check corner} {max slow min slow min fast} {
     -fields {fanout capacitance slew} -digits 1 > $out.$label.$corner.paths.txt
   report_checks -path_delay $check -corner $corner -group_path_count 100 -format end -digits 1 \
     > $out.$label.$corner.ends.txt
+}
+
+# Report the worst slack between registers alone
+# In the flat netlist the constraints' mean clock arrival also counts the
+# tiles' registers, so the port budgets count from a later edge than at
+# the top, where the specification places them.
+set registers [all_registers -cells]
+foreach {check corner} {max slow min slow min fast} {
+  set paths [find_timing_paths -path_delay $check -corner $corner -from $registers -to $registers -group_path_count 1]
+  set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+  set label [expr {$check eq "max" ? "setup" : "hold"}]
+  lappend summary [format "%s %s %s register_to_register_wns_ps %.1f" $mode $label $corner $worst]
 }
 
 # Report the staging registers into the tiles
