@@ -83,10 +83,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
+export LEVEL_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Repair once more on extracted wires
+# Flat timing on the extracted routes read the operand ports' hold into
+# the staging registers at -15.0 ps at FF, where the repair at global
+# routing had left it met.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 
 # Finish
 # The tiles' layout is merged into the GDS. The stock drop analysis is

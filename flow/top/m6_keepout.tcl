@@ -54,19 +54,12 @@ if {![llength $bands]} {
 }
 puts "m6_keepout: the tile's M6 obstructions close [llength $bands] spans end to end"
 
-# Block M6 over every tile but along its pin edge
-# The top routes over the tiles on M7 alone. A strip of 0.5 um stays open
-# over the M5 pins at the spine's edge, because some pins of the MX tiles
-# have no other access between the tile's M4 obstruction and the spine's
-# M5 straps.
-set strip [expr {round(0.5 * $dbu)}]
+# Block M6 over every tile
+# The top routes over the tiles on M7 alone; the tiles' own M6 wiring is
+# not all in their abstract.
 foreach inst $tiles {
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $strip}]
-  } else {
-    odb::dbObstruction_create $block $m6 [$box xMin] [expr {[$box yMin] + $strip}] [$box xMax] [$box yMax]
-  }
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # Continue the reserved bands across each row

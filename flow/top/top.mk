@@ -2,11 +2,13 @@
 
 # Add the top level over the tiles' abstract and timing views
 # The top works on its own copy of the tile's views, taken whenever their
-# content changes, so that views rewritten during a run of the top never
-# mix with those it started on.
+# content or the tile's final database changes, so that views rewritten
+# during a run of the top never mix with those it started on. The
+# abstract is written anew from that database with the pins' own detail.
 TILE_VIEWS := $(BUILD)/vmul_top/tile_views
-TILE_VIEW_NAMES := vmul_tile.lef vmul_tile_SS.lib vmul_tile_TT.lib vmul_tile_FF.lib vmul_tile.gds
+TILE_VIEW_NAMES := vmul_tile_SS.lib vmul_tile_TT.lib vmul_tile_FF.lib vmul_tile.gds
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,vmul_tile.lef vmul_tile_SS.lib vmul_tile_FF.lib)
+TILE_DB := $(call pnr_results,vmul_tile)/6_final.odb
 LEVELS += vmul_top
 vmul_top_TOP := vmul_top
 vmul_top_DESIGN := design.json
@@ -19,15 +21,17 @@ vmul_top_KEEP_MODULES :=
 vmul_top_BLACKBOXES := vmul_tile
 vmul_top_BLOCK_LIBS := $(TILE_VIEWS)/vmul_tile_SS.lib
 vmul_top_VIEWS_STAGE := 3_place
+vmul_top_ROUTE_FILES := tools/routed_repair.tcl
 
 # Copy the tile's views when their content changes
 $(BUILD)/vmul_top/digests/tile_views.sum: FORCE
-	@test -f $(BUILD)/vmul_tile/views/vmul_tile.lef || { echo "top: no tile views in $(BUILD)/vmul_tile/views"; exit 1; }
-	$(call digest,$(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))))
+	@test -f $(TILE_DB) || { echo "top: no tile database $(TILE_DB)"; exit 1; }
+	$(call digest,$(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_DB) flow/top/tile_abstract.tcl)
 
 $(TILE_VIEW_FILES) &: $(BUILD)/vmul_top/digests/tile_views.sum
 	@mkdir -p $(TILE_VIEWS)
 	cp $(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_VIEWS)/
+	$(call pnr_script,vmul_top,flow/top/tile_abstract.tcl,tile_abstract,TILE_DB=$(TILE_DB) TILE_LEF=$(abspath $(TILE_VIEWS)/vmul_tile.lef))
 
 $(BUILD)/vmul_top/digests/synth.sum: $(TILE_VIEW_FILES)
 $(BUILD)/vmul_top/digests/floorplan.sum: $(TILE_VIEW_FILES)
@@ -39,26 +43,34 @@ vmul_top-bumps: $(TOP_FLOORPLAN)
 	$(call pnr_script,vmul_top,scripts/bump_sources.tcl,bumps,BUMP_DB=$(TOP_FLOORPLAN) BUMP_OUT=$(abspath signoff/vmul_top.bumps.toml))
 	@grep -h "^bump_sources:" $(BUILD)/vmul_top/logs/bumps.log
 
-# Estimate one tile's power-virus power from its placed database
 TOP_IR := $(BUILD)/vmul_top/ir
-$(TOP_IR)/tile_power.txt: $(call pnr_results,vmul_tile)/3_place.odb scripts/virus_power.tcl
-	@mkdir -p $(@D)
-	$(call pnr_script,vmul_top,scripts/virus_power.tcl,tile_power,POWER_DB=$< \
-	  POWER_SDC=$(abspath constraints/vmul_tile.sdc) POWER_OUT=$(abspath $@) \
-	  POWER_TOGGLE='in_a[*] in_b[*] in_c[*]' POWER_HIGH='in_valid rst_n' \
-	  POWER_LOW='in_ctrl[*] cg_force scan_en scan_in[*]')
-	@grep -h "^virus_power:" $(BUILD)/vmul_top/logs/tile_power.log
 
-# Estimate the top's static drop on its trial placement
+# Estimate the top's static drop on its routed layout
+# A tile's power is sign-off's figure from the tile's own run where that
+# run measured it; the top's own cells are estimated without vectors.
+TILE_SIGNOFF := $(BUILD)/signoff-tile-full
+TILE_SIGNOFF_MW = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+  $(TILE_SIGNOFF)/report.json 2>/dev/null)
 .PHONY: vmul_top-ir
-vmul_top-ir: $(call pnr_results,vmul_top)/3_place.odb $(TOP_IR)/tile_power.txt signoff/vmul_top.bumps.toml
+vmul_top-ir: $(call pnr_results,vmul_top)/6_final.odb signoff/vmul_top.bumps.toml
+	@test -n "$(TILE_SIGNOFF_MW)" || { echo "ir: no power figure in $(TILE_SIGNOFF)/report.json"; exit 1; }
 	$(call pnr_script,vmul_top,scripts/ir_estimate.tcl,ir_estimate,POWER_DB=$< \
 	  POWER_SDC=$(abspath constraints/vmul_top.sdc) POWER_BLOCK_LIBS=$(abspath $(TILE_VIEWS)/vmul_tile_SS.lib) \
 	  POWER_TOGGLE='opnd_a[*] opnd_b[*] opnd_c[*]' POWER_HIGH='iss_valid rst_n presetn' \
 	  POWER_LOW='iss_op[*] iss_fwd_en[*] apb_* scan_*' \
-	  IR_SOURCES=$(abspath signoff/vmul_top.bumps.toml) IR_TILE_POWER_MW=$$(cat $(TOP_IR)/tile_power.txt) \
+	  IR_SOURCES=$(abspath signoff/vmul_top.bumps.toml) IR_TILE_POWER_MW=$(TILE_SIGNOFF_MW) \
 	  IR_LIMIT_PCT=$$(sed -n 's/^ir_drop_pct = //p' signoff/vmul_top.limits.toml) IR_OUT=$(abspath $(TOP_IR)))
 	@grep -h "^ir_estimate:\|^virus_power:" $(BUILD)/vmul_top/logs/ir_estimate.log
+
+# Add both levels' drops per rail at 1.25 times power
+# The top's map carries the cluster's power and the tile's map its own
+# sign-off power, so each is scaled by 1.25 alone.
+.PHONY: ir-sum
+ir-sum: scripts/ir_sum.py
+	@cluster=$$(sed -n 's/^ir_estimate: tiles .* cluster \([0-9.]*\) mW/\1/p' $(BUILD)/vmul_top/logs/ir_estimate.log); \
+	test -n "$$cluster" || { echo "ir_sum: no cluster power in the estimate's log"; exit 1; }; \
+	python3 scripts/ir_sum.py --top $(TOP_IR) --tile $(TILE_SIGNOFF)/ir --top-map-mw $$cluster --top-mw $$cluster \
+	  --tile-map-mw $(TILE_SIGNOFF_MW) --tile-mw $(TILE_SIGNOFF_MW) --pictures runs
 
 # Check the floorplan and scan of both levels
 .PHONY: check-floorplan vt-share
@@ -82,7 +94,7 @@ FLAT_TILE_SPEF_SLOW ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.spef)
 FLAT_TILE_SPEF_FAST ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.spef)
 flat_args = FLAT_MODE=$(1) FLAT_OUT=$(abspath $(FLAT_OUT)) FLAT_SDC=$(abspath constraints/vmul_top.sdc) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-  FLAT_TILE_SPEF_SLOW=$(FLAT_TILE_SPEF_SLOW) FLAT_TILE_SPEF_FAST=$(FLAT_TILE_SPEF_FAST)
+  FLAT_TILE_SPEF_SLOW=$(FLAT_TILE_SPEF_SLOW) FLAT_TILE_SPEF_FAST=$(FLAT_TILE_SPEF_FAST) FLAT_ACCEPT='$(FLAT_ACCEPT)'
 .PHONY: flat-timing
 flat-timing: scripts/flat_timing.tcl
 	$(call pnr_script,vmul_top,scripts/flat_timing.tcl,flat_func,$(call flat_args,func))
