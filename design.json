@@ -76,7 +76,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/vmul_model.py",
-  "macros": [],
+  "macros": [
+    "vmul_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top/config.mk",

@@ -1,10 +1,12 @@
 include = ["signoff/vmul_top.limits.toml", "signoff/vmul_top.bumps.toml"]
 design = "design.json"
 
+# The final layout and its GDS, with the tiles merged, as the layout flow
+# leaves them
 [files]
 synth = "build/vmul_top/synth/vmul_top.v"
-def = "build/vmul_top/final/vmul_top.def"
-gds = "build/vmul_top/final/vmul_top.gds"
+def = "build/vmul_top/pnr/results/asap7/vmul_top/base/6_final.def"
+gds = "build/vmul_top/pnr/results/asap7/vmul_top/base/6_final.gds"
 
 # Functional mode and scan shift, from one constraints file
 [[mode]]
@@ -72,7 +74,7 @@ output_ns = [0.0, 5.0]
 [[macro]]
 name = "vmul_tile"
 lef = "build/vmul_tile/views/vmul_tile.lef"
-gds = "build/vmul_tile/final/vmul_tile.gds"
+gds = "build/vmul_tile/views/vmul_tile.gds"
 lib = { slow = "build/vmul_tile/views/vmul_tile_SS.lib", typical = "build/vmul_tile/views/vmul_tile_TT.lib", fast = "build/vmul_tile/views/vmul_tile_FF.lib" }
 
 # Scan flops are swapped in after the floorplan and stitched after global
@@ -84,24 +86,67 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, and the top's and the tiles' chains are stitched to their ports after global placement"
 
+# Unread APB inputs
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]",
+  "apb_paddr[1]",
+  "apb_pwdata[3]",
+  "apb_pwdata[4]",
+  "apb_pwdata[5]",
+  "apb_pwdata[6]",
+  "apb_pwdata[7]",
+  "apb_pwdata[8]",
+  "apb_pwdata[9]",
+  "apb_pwdata[10]",
+  "apb_pwdata[11]",
+  "apb_pwdata[12]",
+  "apb_pwdata[13]",
+  "apb_pwdata[14]",
+  "apb_pwdata[15]",
+  "apb_pwdata[16]",
+  "apb_pwdata[17]",
+  "apb_pwdata[18]",
+  "apb_pwdata[19]",
+  "apb_pwdata[20]",
+  "apb_pwdata[21]",
+  "apb_pwdata[22]",
+  "apb_pwdata[23]",
+  "apb_pwdata[24]",
+  "apb_pwdata[25]",
+  "apb_pwdata[26]",
+  "apb_pwdata[27]",
+  "apb_pwdata[28]",
+  "apb_pwdata[29]",
+  "apb_pwdata[30]",
+  "apb_pwdata[31]",
+]
+reason = "the APB byte address's bits 1:0 are ignored, and no register takes write data above bit 2 (CTRL bit 0, STATUS bits 2:0)"
+
 # APB to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["request", "ctrl_cg_force"]
+from = ["u_apb_regs.request", "u_apb_regs.ctrl_cg_force"]
 reason = "the request of the four-phase handshake and the CTRL clock-gate override, each into a two-flop synchronizer in the clk domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["request_access", "request_write", "request_word", "request_clear"]
+from = ["u_apb_regs.request_access", "u_apb_regs.request_write", "u_apb_regs.request_word", "u_apb_regs.request_clear"]
 reason = "held by the APB side from before it raises the request until the acknowledge falls, and read in the clk domain only on the synchronized request"
 
 # Core to APB
 [[crossing]]
 scheme = "synchroniser"
-from = ["ack", "core_reset_n"]
-reason = "the acknowledge of the handshake and the core-in-reset indication, each into a two-flop synchronizer in the pclk domain"
+from = ["u_status_sync.ack"]
+reason = "the acknowledge of the handshake, into a two-flop synchronizer in the pclk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_reset_n"]
+reason = "the core-in-reset indication, the registered core reset, into a two-flop synchronizer in the pclk domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["return_data", "return_flag"]
+from = ["u_status_sync.return_data", "u_status_sync.return_flag"]
 reason = "captured in the clk domain before the acknowledge rises and held until the next request, and read in the pclk domain only on the synchronized acknowledge"
