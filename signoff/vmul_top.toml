@@ -71,9 +71,11 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Lane tile, hardened once and placed eight times
+# The abstract is the top's own, written from the tile's final database
+# with the pins' own detail; the timing views and GDS are the tile's.
 [[macro]]
 name = "vmul_tile"
-lef = "build/vmul_tile/views/vmul_tile.lef"
+lef = "build/vmul_top/tile_views/vmul_tile.lef"
 gds = "build/vmul_tile/views/vmul_tile.gds"
 lib = { slow = "build/vmul_tile/views/vmul_tile_SS.lib", typical = "build/vmul_tile/views/vmul_tile_TT.lib", fast = "build/vmul_tile/views/vmul_tile_FF.lib" }
 
