@@ -25,7 +25,12 @@ endef
 pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $($(1)_CONFIG)) WORK_HOME=$(abspath $(BUILD)/$(1)/pnr) \
   OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS='$$(LEVEL_DONT_USE)' SKIP_REPORT_METRICS=1 SLVT_MAX_PCT=$(SLVT_MAX_PCT)
+  DONT_USE_CELLS='$$(LEVEL_DONT_USE)' SKIP_REPORT_METRICS=1 SLVT_MAX_PCT=$(SLVT_MAX_PCT) $($(1)_PNR_ARGS)
+
+# Tree skew bound of the top
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it,
+# and at the top that cost 2,879 hold buffers at FF.
+vmul_top_PNR_ARGS := CTS_ARGS='-max_skew 30'
 
 pnr_results = $(abspath $(BUILD)/$(1)/pnr)/results/asap7/$($(1)_TOP)/base
 
