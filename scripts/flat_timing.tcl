@@ -97,13 +97,13 @@ set_propagated_clock [all_clocks]
 # Report the worst slack of each check
 set summary {}
 foreach {check corner} {max slow min slow min fast} {
-  set wns [worst_slack -corner $corner -$check]
-  set tns [total_negative_slack -corner $corner -$check]
+  set wns [worst_slack -scene $corner -$check]
+  set tns [total_negative_slack -scene $corner -$check]
   set label [expr {$check eq "max" ? "setup" : "hold"}]
   lappend summary [format "%s %s %s wns_ps %.1f tns_ps %.1f" $mode $label $corner $wns $tns]
-  report_checks -path_delay $check -corner $corner -group_path_count 5 -format full_clock_expanded \
+  report_checks -path_delay $check -scenes $corner -group_path_count 5 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $out.$label.$corner.paths.txt
-  report_checks -path_delay $check -corner $corner -group_path_count 100 -format end -digits 1 \
+  report_checks -path_delay $check -scenes $corner -group_path_count 100 -format end -digits 1 \
     > $out.$label.$corner.ends.txt
 }
 
@@ -113,7 +113,7 @@ foreach {check corner} {max slow min slow min fast} {
 # the top, where the specification places them.
 set registers [all_registers -cells]
 foreach {check corner} {max slow min slow min fast} {
-  set paths [find_timing_paths -path_delay $check -corner $corner -from $registers -to $registers -group_path_count 1]
+  set paths [find_timing_paths -path_delay $check -scenes $corner -from $registers -to $registers -group_path_count 1]
   set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
   set label [expr {$check eq "max" ? "setup" : "hold"}]
   lappend summary [format "%s %s %s register_to_register_wns_ps %.1f" $mode $label $corner $worst]
@@ -131,7 +131,7 @@ foreach register [all_registers -cells] {
 }
 set tile_inputs [get_pins [lmap tile $tiles {string cat $tile /in_*}]]
 foreach {check corner} {max slow min slow min fast} {
-  set paths [find_timing_paths -path_delay $check -corner $corner -from $stage_from -through $tile_inputs \
+  set paths [find_timing_paths -path_delay $check -scenes $corner -from $stage_from -through $tile_inputs \
     -group_path_count 4000 -endpoint_path_count 1]
   set slacks [lsort -real [lmap path $paths {get_property $path slack}]]
   set failing [llength [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]]
@@ -142,7 +142,7 @@ foreach {check corner} {max slow min slow min fast} {
   }
   lappend summary [format "%s stage_to_tile %s %s paths %d worst_ps %.1f failing %d" \
     $mode $label $corner [llength $slacks] [lindex $slacks 0] $failing]
-  report_checks -path_delay $check -corner $corner -from $stage_from -through $tile_inputs \
+  report_checks -path_delay $check -scenes $corner -from $stage_from -through $tile_inputs \
     -format full_clock_expanded -digits 1 > $out.stage_to_tile.$label.$corner.txt
 }
 

@@ -10,7 +10,7 @@ source $::env(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
 
 # Report the tree's arrivals with the tiles' own insertion delay
 foreach corner [sta::corners] {
-  report_clock_latency -clock clk -corner [$corner name] -include_internal_latency
+  report_clock_latency -clocks clk -scenes [$corner name] -include_internal_latency
 }
 
 # Repair setup
@@ -31,6 +31,6 @@ check_placement -verbose
 estimate_parasitics -placement
 foreach corner [sta::corners] {
   puts [format "clock: %s setup %.1f ps, hold %.1f ps" [$corner name] \
-    [worst_slack -corner [$corner name] -max] [worst_slack -corner [$corner name] -min]]
+    [worst_slack -scene [$corner name] -max] [worst_slack -scene [$corner name] -min]]
 }
 report_tns

@@ -76,18 +76,22 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 
 # Clock tree
 # The tree builder balances the tiles' clock pins by the insertion delay
-# in their timing views, so their registers line up with the top's.
-# Unbounded, it spends skew on setup, which costs hold buffers at FF.
-export CTS_ARGS = -max_skew 30
+# in their timing views, so their registers line up with the top's. Its
+# skew bound is set with the tools.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/tools/effort.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
 export LEVEL_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Routing
+# The repairs of both routing stages run at the tools' higher effort,
+# which the issue port's paths into the scoreboard need.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/effort.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/effort.tcl
 
 # Repair once more on extracted wires
 # Flat timing on the extracted routes read the operand ports' hold into

@@ -21,17 +21,17 @@ vmul_top_KEEP_MODULES :=
 vmul_top_BLACKBOXES := vmul_tile
 vmul_top_BLOCK_LIBS := $(TILE_VIEWS)/vmul_tile_SS.lib
 vmul_top_VIEWS_STAGE := 3_place
-vmul_top_ROUTE_FILES := tools/routed_repair.tcl
+vmul_top_ROUTE_FILES := tools/routed_repair.tcl tools/effort.tcl
 
 # Copy the tile's views when their content changes
 $(BUILD)/vmul_top/digests/tile_views.sum: FORCE
 	@test -f $(TILE_DB) || { echo "top: no tile database $(TILE_DB)"; exit 1; }
-	$(call digest,$(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_DB) flow/top/tile_abstract.tcl)
+	$(call digest,$(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_DB) tools/tile_abstract.tcl)
 
 $(TILE_VIEW_FILES) &: $(BUILD)/vmul_top/digests/tile_views.sum
 	@mkdir -p $(TILE_VIEWS)
 	cp $(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_VIEWS)/
-	$(call pnr_script,vmul_top,flow/top/tile_abstract.tcl,tile_abstract,TILE_DB=$(TILE_DB) TILE_LEF=$(abspath $(TILE_VIEWS)/vmul_tile.lef))
+	$(call pnr_script,vmul_top,tools/tile_abstract.tcl,tile_abstract,TILE_DB=$(TILE_DB) TILE_LEF=$(abspath $(TILE_VIEWS)/vmul_tile.lef))
 
 $(BUILD)/vmul_top/digests/synth.sum: $(TILE_VIEW_FILES)
 $(BUILD)/vmul_top/digests/floorplan.sum: $(TILE_VIEW_FILES)
@@ -48,7 +48,7 @@ TOP_IR := $(BUILD)/vmul_top/ir
 # Estimate the top's static drop on its routed layout
 # A tile's power is sign-off's figure from the tile's own run where that
 # run measured it; the top's own cells are estimated without vectors.
-TILE_SIGNOFF := $(BUILD)/signoff-tile-full
+TILE_SIGNOFF ?= $(BUILD)/signoff-tile-full-2
 TILE_SIGNOFF_MW = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
   $(TILE_SIGNOFF)/report.json 2>/dev/null)
 .PHONY: vmul_top-ir
