@@ -13,6 +13,8 @@ export FLOW_HOME
 
 include tools/flow.mk
 
+.DEFAULT_GOAL := all
+
 # Lane tile
 LEVELS := vmul_tile
 vmul_tile_TOP := vmul_tile
@@ -176,8 +178,48 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Reference model tests
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q tests/model
+
+# Testbench and mutants of each level against its sign-off configuration
+.PHONY: function-vmul_tile function-vmul_top
+function-vmul_tile function-vmul_top: function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/$*-function
+
+# Top placed over the placed tile, its early sign-off and the floorplan check
+# CI does not route the tile, so the top is built over the views of the
+# placed tile, which carry the same outline, pins, bands and budgets.
+.PHONY: ci-cluster
+ci-cluster:
+	$(MAKE) vmul_tile-views vmul_tile_VIEWS_STAGE=3_place
+	$(MAKE) vmul_top-place
+	$(MAKE) vmul_top-early
+	$(MAKE) check-floorplan
+
+# Every level to GDS with its hand-off views
+.PHONY: all
+all:
+	$(MAKE) vmul_tile-final vmul_tile-views
+	$(MAKE) vmul_top-final vmul_top-views
+
+# Sign-off of every level from a clean checkout, then the own checks
+# A failing step does not stop the others, so that one run lists every miss.
+OWN_CHECKS := vmul_tile-scan-sim vmul_top-scan-sim vmul_tile-xcheck vmul_top-xcheck \
+  flat-timing ir-sum check-floorplan vt-share
+.PHONY: signoff
+signoff: all
+	@status=0; \
+	signoff run signoff/vmul_tile.toml || status=1; \
+	signoff run signoff/vmul_top.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # Continuous integration
-CI_TARGETS ?= ci-vmul_tile
+CI_TARGETS ?= model-test function-vmul_tile function-vmul_top ci-vmul_tile ci-cluster
 .PHONY: ci FORCE
 ci: $(CI_TARGETS)
 
