@@ -225,3 +225,35 @@ outlines counted at the top.
      - 0
      - 0
      - 3990.6
+   * - `top_route_1 <top_route_1.rst>`_
+     - top routed over the tile's first routed views
+     - 25.4
+     - 0.0
+     - 0.3 (SS and FF)
+     - 214 over the adjusted capacity
+     - 8
+     - 62092.2
+   * - `top_signoff_1 <top_signoff_1.rst>`_
+     - top sign-off FAIL on top_route_1 (bench, crossings, routing, constrained, levels)
+     - 24.9
+     - 0.0
+     - 2.1 (FF)
+     - not run
+     - 78 router, 0 deck
+     - 62092.2
+   * - `top_route_2 <top_route_2.rst>`_
+     - top routed over its own tile abstract, repaired on extracted wires
+     - 7.6
+     - 0.0
+     - 5.6 (SS and FF)
+     - 99 over the adjusted capacity
+     - 0
+     - 62100.7
+   * - `top_ir_3 <top_ir_3.rst>`_
+     - IR of both levels at 1.25 times power, VDD 1.79%, VSS 1.67%
+     - 7.6
+     - 0.0
+     - 5.6
+     - 99 over the adjusted capacity
+     - 0
+     - 62100.7
