@@ -257,3 +257,11 @@ outlines counted at the top.
      - 99 over the adjusted capacity
      - 0
      - 62100.7
+   * - `tile_signoff_2 <tile_signoff_2.rst>`_
+     - tile sign-off PASS (third whole run; the second failed only its record)
+     - 20.2
+     - 0.0
+     - 8.8 (SS), 7.2 (FF)
+     - 0
+     - 0
+     - 3990.6
