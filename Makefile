@@ -188,12 +188,10 @@ model-test:
 function-vmul_tile function-vmul_top: function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/$*-function
 
-# Top placed over the placed tile, its early sign-off and the floorplan check
-# CI does not route the tile, so the top is built over the views of the
-# placed tile, which carry the same outline, pins, bands and budgets.
+# Top placed over the routed tile, its early sign-off and the floorplan check
 .PHONY: ci-cluster
 ci-cluster:
-	$(MAKE) vmul_tile-views vmul_tile_VIEWS_STAGE=3_place
+	$(MAKE) vmul_tile-views
 	$(MAKE) vmul_top-place
 	$(MAKE) vmul_top-early
 	$(MAKE) check-floorplan
