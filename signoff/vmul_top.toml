@@ -152,3 +152,11 @@ reason = "the core-in-reset indication, the registered core reset, into a two-fl
 scheme = "qualified"
 from = ["u_status_sync.return_data", "u_status_sync.return_flag"]
 reason = "captured in the clk domain before the acknowledge rises and held until the next request, and read in the pclk domain only on the synchronized acknowledge"
+
+# Mutants of the top's own logic
+# The lane tile is a hardened block whose own sign-off draws and catches its
+# mutants with the tile's testbench. Mutating it again here made the RTL
+# reader time out on eight flattened copies.
+[[mutants.keep]]
+module = "vmul_tile"
+reason = "hardened lane tile, whose mutants are drawn and caught by its own sign-off (signoff/vmul_tile.toml)"
