@@ -432,6 +432,10 @@ that a core reset later discards may already be counted, but the same reset
 clears the counters. A core reset clears the flags and
 counters; ``presetn`` does not.
 
+Register bits that the table does not name read zero, and writes to them are
+ignored. ``apb_pready`` is 1 only in the access cycle in which a transfer
+completes.
+
 Transfers to ID and CTRL, writes to ID, OP_COUNT and ERR_COUNT (which are
 ignored), and transfers to other offsets complete in the first access cycle.
 Other offsets complete with ``apb_pslverr``, read zero and change nothing.
@@ -455,8 +459,9 @@ new request.
   edge, too short for the ``pclk`` side to see, comes before the access and is
   not reported; the access then returns the values after the reset.
 
-While the core domain is in reset, as seen through a synchronizer in the
-``pclk`` domain, STATUS reads complete without wait states and without error,
+While the core domain is in reset, as seen through a two-stage synchronizer
+in the ``pclk`` domain (within three ``pclk`` cycles of the core registers
+entering or leaving reset), STATUS reads complete without wait states and without error,
 with ``CORE_RESET`` set and the sticky flags zero. Other transfers that need the
 core domain complete with ``apb_pslverr`` and zero, without wait states, and a
 transfer that is waiting on a handshake when the reset is seen completes so as
