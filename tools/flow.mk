@@ -45,6 +45,7 @@ endef
 # A script of ours in the layout tool, with the flow's settings
 define pnr_script
 	@echo "layout: $(1) $(notdir $(2))"
+	@mkdir -p $(BUILD)/$(1)/logs
 	@$(call pnr_make,$(1)) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) $(4) \
 	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
