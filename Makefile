@@ -183,10 +183,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 model-test:
 	python3 -m pytest -q tests/model
 
-# Testbench and mutants of each level against its sign-off configuration
+# Testbench, coverage and mutants of each level against its sign-off configuration
 .PHONY: function-vmul_tile function-vmul_top
 function-vmul_tile function-vmul_top: function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/$*-function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/$*-function
 
 # Top placed over the routed tile, its early sign-off and the floorplan check
 .PHONY: ci-cluster
