@@ -13,8 +13,8 @@ arguments, a model test by its name, a run record in ``runs/``, or a script
 with its make target. A row that says open names what is still missing.
 The tile testbench's runs pass in sign-off on the RTL and on the
 synthesized and final netlists (tile_signoff_1). The cluster testbench's
-runs are in its run list (``design.json``), but no sign-off result of them
-is recorded yet, so every row that rests on them is open until one is.
+runs pass in sign-off on the RTL with 100% line and branch coverage
+(top_bench_1); their gate-level runs wait for the top's whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +35,7 @@ is recorded yet, so every row that rests on them is open until one is.
        results are the two halves of one sum. Only a packed high-half
        multiply adds C to the high half.
      - Model test ``test_known_answer[review_carry]``, tile run
-       ``+test=modes``. Open: a recorded pass of the cluster run
-       ``+test=modes``.
+       ``+test=modes``, cluster run ``+test=modes`` (top_bench_1).
    * - 2
      - In a signed 8-bit dot product four products share columns, so 16
        Booth rows and their negation bits make 20 bits in one column, while
@@ -73,8 +72,8 @@ is recorded yet, so every row that rests on them is open until one is.
        and are not gated by valid.
      - Model tests ``test_known_answer[distances]`` and
        ``test_known_answer[review_idle_distance]``, tile run
-       ``+test=bypass``. Open: a recorded pass of the cluster run
-       ``+test=bypass`` (distances 1 to 12 with idle, busy and mixed gaps).
+       ``+test=bypass``, cluster run ``+test=bypass`` (distances 1 to 12
+       with idle, busy and mixed gaps, top_bench_1).
    * - 5
      - An operation accepted in the first cycle after ``rst_n`` rose met a
        tile whose reset copy was still asserted. Its entry write was lost
@@ -86,8 +85,9 @@ is recorded yet, so every row that rests on them is open until one is.
        once the last copy has released the tiles.
      - Model test ``test_known_answer[reset_mid_traffic]``, tile run
        ``+test=reset`` on the RTL and, from three random starts and all
-       ones, on both netlists (tile_signoff_1). Open: a recorded pass of
-       the cluster run ``+test=core_reset`` and of its gate-level runs.
+       ones, on both netlists (tile_signoff_1), cluster run
+       ``+test=core_reset`` on the RTL (top_bench_1). Open: its gate-level
+       runs in the top's whole sign-off.
    * - 6
      - A core reset of 1 to 4 ``clk`` cycles during a waiting APB read
        could fall between ``pclk`` edges, so the read completed OKAY with
@@ -99,8 +99,8 @@ is recorded yet, so every row that rests on them is open until one is.
        the acknowledge to fall. Such a transfer ends with ``apb_pslverr``.
        Row 13 refines the flag.
      - Cluster run ``+test=reset_pulse`` (pulses during a waiting read with
-       traffic running, then a STATUS read right after a pulse). Open: a
-       recorded pass of that run.
+       traffic running, then a STATUS read right after a pulse), passing in
+       top_bench_1.
    * - 7
      - The cell ceiling of twice the estimate let a 75,000-cell tile pass,
        and the top's dependent-accumulate goal could be met by a figure
@@ -112,8 +112,9 @@ is recorded yet, so every row that rests on them is open until one is.
        and count only checked results.
      - The cell count of every synthesis (acc_entries_1), 24,345 tile
        cells at 52.7% of the fixed outline (tile_place_11), tile run
-       ``+test=workload`` with its goals met (tile_signoff_1). Open: the
-       cluster run ``+test=workload`` against its goals.
+       ``+test=workload`` with its goals met (tile_signoff_1), cluster run
+       ``+test=workload`` at 8.0 lane results and 1.0 dependent
+       accumulates per cycle (top_bench_1).
    * - 8
      - With bumps from (25, 25) um only three rows (27 bumps) covered the
        cluster, which scaled a measured 1.3% to about 2.7% for the top at
@@ -160,7 +161,7 @@ is recorded yet, so every row that rests on them is open until one is.
      - Model test ``test_known_answer[fwd_en]``, the cluster vectors in
        ``tests/cases`` (``test_top_files_replay``), cluster runs
        ``+test=bypass`` (forwarding disabled per source) and
-       ``+test=replay``. Open: a recorded pass of the two cluster runs.
+       ``+test=replay``, both passing in top_bench_1.
    * - 12
      - The drop along the tile's M6 straps was counted at neither level,
        since current enters an M6 strap only where an M7 strap crosses it.
@@ -175,7 +176,8 @@ is recorded yet, so every row that rests on them is open until one is.
        of each M6 strap, 0.254% on VDD and 0.250% on VSS (tile_signoff_1).
        ``make check-floorplan`` (items ``tile.m7_crossings`` and
        ``tile.ir_sources``), seen to fail on sources at the wrong pitch
-       (top_checks_1). Open: ``make check-floorplan`` on the fixed outline.
+       (top_checks_1), and ``tile.ir_sources`` passing on the fixed outline
+       (floorplan_check_1).
    * - 13
      - A single sticky reset flag could not tell a reset before an APB
        transfer from one during it. Power-up set the flag, so the first
@@ -186,8 +188,7 @@ is recorded yet, so every row that rests on them is open until one is.
        the second carries the request and returns the flag.
      - Cluster runs ``+test=apb`` (first STATUS read after reset,
        back-to-back handshakes), ``+test=core_reset`` (first STATUS read
-       after the reset) and ``+test=reset_pulse``. Open: a recorded pass
-       of these runs.
+       after the reset) and ``+test=reset_pulse``, passing in top_bench_1.
    * - 14
      - The STATUS bit CORE_RESET could never be read as 1, because every
        transfer during a core reset ended in an error.
@@ -196,7 +197,7 @@ is recorded yet, so every row that rests on them is open until one is.
        with CORE_RESET set, the sticky flags zero and no error. Transfers
        that need the core domain still end in an error.
      - Cluster run ``+test=core_reset`` (held in reset, with reads and
-       writes of every register). Open: a recorded pass of that run.
+       writes of every register), passing in top_bench_1.
 
 Changes made during implementation have not had such a review: the source
 compare moved into cycle 0, a valid register for each lane, the override
