@@ -82,7 +82,7 @@ outside the checkout if you want results kept between checkouts.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile through routing with its equivalence proof and early sign-off, the top placed over the tile with its early sign-off, and the floorplan and scan check |
+| `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top's synthesized netlist under the early sign-off, and the tile's floorplan and scan check |
 | `make` | every level to GDS with its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make signoff` | rebuilds every level, runs `signoff run` on the tile and then the top, and the project's own checks (scan shift, four-state reset, flat timing, IR sum, floorplan, threshold mix) |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
