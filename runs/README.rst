@@ -265,3 +265,35 @@ outlines counted at the top.
      - 0
      - 0
      - 3990.6
+   * - `acc_entries_1 <acc_entries_1.rst>`_
+     - both levels synthesized; ACC_ENTRIES set to 6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3378 (tile cells)
+   * - `top_bench_1 <top_bench_1.rst>`_
+     - cluster bench, coverage and mutants PASS under sign-off
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - `vt_share_1 <vt_share_1.rst>`_
+     - threshold mix of both final layouts, SLVT 9.5% tile, 10.1% top
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - `floorplan_check_1 <floorplan_check_1.rst>`_
+     - floorplan and scan check on the frozen outline, 23 of 24 (top utilization read on a filled layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
