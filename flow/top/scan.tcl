@@ -37,9 +37,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Pass each tile chain to its own port pair
+# Pass each tile chain to its own port pair through a buffer
 # The RTL ties the scan outputs low. Each tie cell gives way to the tile's
-# chain output, scan_out[5 + 4 k + j] for chain j of lane k.
+# chain output, scan_out[5 + 4 k + j] for chain j of lane k. Sign-off
+# wants a buffer between every switching port and the logic, and the
+# port buffering leaves out ports that a block drives, so each chain gets
+# one beside its pin, held against the repairs.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "vmul_tile" ? $inst : [continue]}}]
 set passed 0
 foreach inst $tiles {
@@ -60,11 +64,19 @@ foreach inst $tiles {
     if {[$tile_pin getNet] ne "NULL"} {
       $tile_pin disconnect
     }
-    $tile_pin connect $port_net
+    set chain_net [odb::dbNet_create $block "tile_scan_out_${lane}_$chain"]
+    $tile_pin connect $chain_net
+    set buffer [odb::dbInst_create $block $buffer_master "tile_scan_out_buffer_${lane}_$chain"]
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation $core_left [[[$block findBTerm $port_name] getBBox] yCenter]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     incr passed
   }
 }
 if {$passed != 32} {
   error "scan: passed $passed tile chains to ports, expected 32"
 }
-puts "scan: 32 tile chains passed to their ports"
+global_connect
+puts "scan: 32 tile chains passed to their ports through buffers"
