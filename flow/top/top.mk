@@ -29,7 +29,7 @@ $(BUILD)/vmul_top/digests/tile_views.sum: FORCE
 	$(call digest,$(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_DB) tools/tile_abstract.tcl)
 
 $(TILE_VIEW_FILES) &: $(BUILD)/vmul_top/digests/tile_views.sum
-	@mkdir -p $(TILE_VIEWS)
+	@mkdir -p $(TILE_VIEWS) $(BUILD)/vmul_top/logs
 	cp $(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_VIEWS)/
 	$(call pnr_script,vmul_top,tools/tile_abstract.tcl,tile_abstract,TILE_DB=$(TILE_DB) TILE_LEF=$(abspath $(TILE_VIEWS)/vmul_tile.lef))
 
@@ -48,7 +48,7 @@ TOP_IR := $(BUILD)/vmul_top/ir
 # Estimate the top's static drop on its routed layout
 # A tile's power is sign-off's figure from the tile's own run where that
 # run measured it; the top's own cells are estimated without vectors.
-TILE_SIGNOFF ?= $(BUILD)/signoff-tile-full-2
+TILE_SIGNOFF ?= $(BUILD)/signoff-tile-full
 TILE_SIGNOFF_MW = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
   $(TILE_SIGNOFF)/report.json 2>/dev/null)
 .PHONY: vmul_top-ir
@@ -63,13 +63,22 @@ vmul_top-ir: $(call pnr_results,vmul_top)/6_final.odb signoff/vmul_top.bumps.tom
 	@grep -h "^ir_estimate:\|^virus_power:" $(BUILD)/vmul_top/logs/ir_estimate.log
 
 # Add both levels' drops per rail at 1.25 times power
-# The top's map carries the cluster's power and the tile's map its own
-# sign-off power, so each is scaled by 1.25 alone.
+# Each level's map is sign-off's where its whole run measured power and
+# drop, else the top's map is the estimate above. A map carries its own
+# level's power-virus power, so each is scaled by 1.25 alone.
+TOP_SIGNOFF ?= $(BUILD)/signoff-top-full
+TOP_SIGNOFF_MW = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+  $(TOP_SIGNOFF)/report.json 2>/dev/null)
 .PHONY: ir-sum
 ir-sum: scripts/ir_sum.py
-	@cluster=$$(sed -n 's/^ir_estimate: tiles .* cluster \([0-9.]*\) mW/\1/p' $(BUILD)/vmul_top/logs/ir_estimate.log); \
-	test -n "$$cluster" || { echo "ir_sum: no cluster power in the estimate's log"; exit 1; }; \
-	python3 scripts/ir_sum.py --top $(TOP_IR) --tile $(TILE_SIGNOFF)/ir --top-map-mw $$cluster --top-mw $$cluster \
+	@if [ -n "$(TOP_SIGNOFF_MW)" ] && [ -f $(TOP_SIGNOFF)/ir/VDD.voltage.csv ]; then \
+	  top=$(TOP_SIGNOFF)/ir; power=$(TOP_SIGNOFF_MW); echo "ir_sum: the top's map and power from $(TOP_SIGNOFF)"; \
+	else \
+	  top=$(TOP_IR); power=$$(sed -n 's/^ir_estimate: tiles .* cluster \([0-9.]*\) mW/\1/p' $(BUILD)/vmul_top/logs/ir_estimate.log); \
+	  echo "ir_sum: the top's map and power from the estimate"; \
+	fi; \
+	test -n "$$power" || { echo "ir_sum: no power for the top's map"; exit 1; }; \
+	python3 scripts/ir_sum.py --top $$top --tile $(TILE_SIGNOFF)/ir --top-map-mw $$power --top-mw $$power \
 	  --tile-map-mw $(TILE_SIGNOFF_MW) --tile-mw $(TILE_SIGNOFF_MW) --pictures runs
 
 # Check the floorplan and scan of both levels
