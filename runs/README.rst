@@ -250,13 +250,13 @@ outlines counted at the top.
      - 0
      - 62100.7
    * - `top_ir_3 <top_ir_3.rst>`_
-     - IR of both levels at 1.25 times power, VDD 1.79%, VSS 1.67%
-     - 7.6
-     - 0.0
-     - 5.6
-     - 99 over the adjusted capacity
-     - 0
-     - 62100.7
+     - IR of both levels at 1.25 times power, VDD 1.47%, VSS 1.53%
+     -
+     -
+     -
+     -
+     -
+     -
    * - `tile_signoff_2 <tile_signoff_2.rst>`_
      - tile sign-off PASS (third whole run; the second failed only its record)
      - 20.2
@@ -297,3 +297,11 @@ outlines counted at the top.
      - not run
      - not run
      - not measured
+   * - `top_signoff_2 <top_signoff_2.rst>`_
+     - top sign-off FAIL on top_route_2 (mutants, crossings, routing, electrical, constrained, record)
+     - 10.8
+     - 0.0
+     - 6.5 (FF)
+     - 99 over the adjusted capacity
+     - 2976 router, 0 deck
+     - 62100.7
