@@ -23,22 +23,22 @@ table in `runs/README.rst`.
 
 ## Targets and results
 
-Figures are from commit 3173979 and the runs named beside them (records in
+Figures are from commit 09b57ac and the runs named beside them (records in
 `runs/`). Limits are the specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **PASS**, 28 checks (tile_signoff_2) | **not signed off**: FAIL on its first whole run (top_signoff_1), see Open |
-| Setup slack at SS, func | >= 0 | +20.2 ps (tile_signoff_2) | +24.9 ps (top_signoff_1); flat +25.6 ps (top_route_1) |
-| Hold slack at SS and FF | >= 0 | +8.8 / +7.2 ps (tile_signoff_2) | +2.1 ps at FF (top_signoff_1); flat +2.7 ps at FF (top_route_1) |
-| Static IR drop, 1.25x power virus, per rail from the bump | < 3% (shared 0.5% tile, 1.9% top at 1.0x) | 0.254% VDD, 0.250% VSS at 1.0x (tile_signoff_2) | sum of both levels 1.79% VDD, 1.67% VSS at 1.25x, top part an estimate without vectors (top_ir_3) |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **PASS**, 28 checks (tile_signoff_2) | **not signed off**: FAIL, 24 of 30 checks passed on its second whole run (top_signoff_2), see Open |
+| Setup slack at SS, func | >= 0 | +20.2 ps (tile_signoff_2) | +10.8 ps (top_signoff_2); flat +25.6 ps (top_route_1) |
+| Hold slack at SS and FF | >= 0 | +8.8 / +7.2 ps (tile_signoff_2) | +6.5 ps at FF (top_signoff_2); flat +2.7 ps at FF (top_route_1), -0.3 ps on the later layout (top_route_3, open) |
+| Static IR drop, 1.25x power virus, per rail from the bump | < 3% (shared 0.5% tile, 1.9% top at 1.0x) | 0.254% VDD, 0.250% VSS at 1.0x (tile_signoff_2) | top 0.92% VDD, 0.98% VSS at 1.0x (top_signoff_2); both levels added at 1.25x: 1.47% VDD, 1.53% VSS (top_ir_3) |
 | Tile utilization at RTL freeze | 52% | 52.7% placed, 55.5% final (tile_place_11, tile_signoff_2) | |
 | Channels between tiles | <= 10 um | | 8.208 um (top_route_1) |
 | SLVT share of cells | <= 35% | 9.5% final (vt_share_1) | 10.1% of the top's cells (vt_share_1) |
 | Dependent accumulates per lane per cycle | 1 | 1.0 (tile bench, workload) | 1.0 (top bench, workload) |
 | Lane results per cycle | 1 per lane | 1.0 | 8.0 |
 | Multiply-add latency, port to port | tile <= 6, cluster <= 9 | 6 | 9 |
-| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,323 final | 8,098 synthesized, 20,140 final with 4,487 hold buffers |
+| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,323 final | 8,098 synthesized, 20,140 final with 4,487 hold buffers (top_route_1) |
 
 ## RTL freeze
 
@@ -59,17 +59,29 @@ sign-off (SIGNOFF PASS), flat timing across the hierarchy, the scan shift
 simulation through all 4 tile and 37 cluster chains, the four-state reset
 check of both levels, the IR sum of both levels, and the floorplan check.
 
-Open (the cluster is not signed off):
+Open (the cluster is not signed off; `signoff/pending` lists each miss
+with its figure):
 
-- The top's whole sign-off has not passed. Its first run (top_signoff_1)
-  failed on items since fixed in the configuration, the testbench and the
-  tile's abstract, and on 32 tile scan outputs that the tile's timing views
-  do not time. `signoff/pending` lists what is still open with its figure.
-- The top's drop is an estimate without simulated activity until sign-off's
-  power of the top exists.
-- Tile mutants that change only clock-gate enables survive, because they
-  change no output; the mutant bars are met (tile 100% and 75% of control,
-  top 29 of 30 and 18 of 20).
+- Routing at the top: 2,976 end-of-line markers on M5 where the top's wires
+  end on the tiles' pins, against the tile's own wires that the top's
+  abstract of the tile shows; the DRC deck on the merged GDS finds none
+  (top_signoff_2).
+- The 32 scan outputs that the tile chains drive have no timing arc in the
+  tile's views, so they are unconstrained at the top, and placing the top
+  stops on them. CI therefore places the tile alone and holds the top's
+  synthesized netlist to the early sign-off; the top's floorplan check runs
+  in `make signoff`.
+- Flat timing on the latest top layout misses hold by 0.3 ps at FF from an
+  operand port into the staging registers (top_route_3).
+- The top has no recorded row in `runs/signoff.csv` yet. Its mutants, which
+  timed out in top_signoff_2, now pass with the hardened tile kept
+  unmutated (top_bench_1).
+- Mutant survivors: at the tile, clock-gate enable mutants that change no
+  output; at the top, three that no legal test at the specified clocks
+  reaches (top_bench_1). The bars are met at both levels.
+- The operand ports' least input delay of 0 ps costs about 2,700 hold
+  buffers at the staging registers, which chip integration may want to
+  revisit.
 
 ## Build and test
 
