@@ -23,7 +23,7 @@ table in `runs/README.rst`.
 
 ## Targets and results
 
-Figures are from commit 09b57ac and the runs named beside them (records in
+Figures are from the runs named beside them, on commits up to 69b9442 (records in
 `runs/`). Limits are the specification's.
 
 | Target | Limit | Tile | Cluster top |
