@@ -305,3 +305,11 @@ outlines counted at the top.
      - 99 over the adjusted capacity
      - 2976 router, 0 deck
      - 62100.7
+   * - `top_signoff_3 <top_signoff_3.rst>`_
+     - top sign-off FAIL on top_route_3 (routing, constrained, record), IR sum 1.55% VDD, 1.54% VSS
+     - 1.3
+     - 0.0
+     - 5.1 (FF)
+     - 116 over the adjusted capacity
+     - 2976 router, 0 deck
+     - 62344.3

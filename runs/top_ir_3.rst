@@ -4,7 +4,7 @@ top_ir_3: power-virus drop of both levels, added per rail
 The drop of each level was taken at its power-virus power and scaled to
 1.25 times that power, and the two levels' worst drops were added per
 rail against the specification's 3%. ``make ir-sum`` took both maps from
-sign-off's own ``ir`` (the tile's passing whole run, and top_signoff_2),
+sign-off's own ``ir`` (the tile's passing whole run, and top_signoff_3),
 each at the power that its workload gave, and drew the maps
 ``ir_top.png`` and ``ir_tile.png`` beside this record, in percent of the
 0.7 V supply at 1.25 times power.
@@ -19,14 +19,14 @@ each at the power that its workload gave, and drew the maps
      - 21.07 mW
      - 0.25% (fed at the top's M7 crossings)
    * - Cluster, the tiles at 21.07 mW each
-     - 189.8 mW
-     - 0.92% VDD, 0.98% VSS (from the 36 bumps)
+     - 191.9 mW
+     - 0.99% VDD, 0.98% VSS (from the 36 bumps)
 
 ::
 
   ir_sum: the top's map and power from build/signoff-top-full
-  ir_sum: VDD top 1.15% (at clkbuf_leaf_4__03492_), tile 0.32% (at clkbuf_0__03579_), sum 1.47% against 3.0%: PASS
-  ir_sum: VSS top 1.22% (at g_lane\[2\].u_tile), tile 0.31% (at clkbuf_leaf_6__03579_), sum 1.53% against 3.0%: PASS
+  ir_sum: VDD top 1.24% (at clkbuf_leaf_4__03492_), tile 0.32% (at clkbuf_0__03579_), sum 1.55% against 3.0%: PASS
+  ir_sum: VSS top 1.23% (at g_lane\[2\].u_tile), tile 0.31% (at clkbuf_leaf_6__03579_), sum 1.54% against 3.0%: PASS
 
 .. list-table::
    :header-rows: 1
@@ -37,19 +37,20 @@ each at the power that its workload gave, and drew the maps
      - Sum
      - Limit
    * - VDD
-     - 1.15%
+     - 1.24%
      - 0.32%
-     - 1.47%
+     - 1.55%
      - 3%
    * - VSS
-     - 1.22%
+     - 1.23%
      - 0.31%
-     - 1.53%
+     - 1.54%
      - 3%
 
 The sum adds each level's worst pin, wherever it lies. At the tiles'
-supply the top's drop is 1.07% on VDD and 1.22% on VSS, which gives 1.39%
-and 1.53% with the tile's own.
+supply the top's drop is 1.08% on VDD and 1.23% on VSS, which gives 1.40%
+and 1.54% with the tile's own. On the layout of top_signoff_2 the sum was
+1.47% on VDD and 1.53% on VSS.
 
 The top's own estimate (``make vmul_top-ir``, its cells at 21.72 mW
 without vectors, the tiles at 21.07 mW) read 1.18% on VDD and 1.09% on
