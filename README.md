@@ -23,12 +23,12 @@ table in `runs/README.rst`.
 
 ## Targets and results
 
-Figures are from the runs named beside them, on commits up to 69b9442 (records in
+Figures are from the runs named beside them, on commits up to 7b9d9b8 (records in
 `runs/`). Limits are the specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **PASS**, 28 checks (tile_signoff_2) | **not signed off**: FAIL, 24 of 30 checks passed on its second whole run (top_signoff_2), see Open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **PASS**, 28 checks (tile_signoff_2) | **not signed off**: FAIL, 27 checks passed on its third whole run, routing, constrained and record open (top_signoff_3), see Open |
 | Setup slack at SS, func | >= 0 | +20.2 ps (tile_signoff_2) | +10.8 ps (top_signoff_2); flat +25.6 ps (top_route_1) |
 | Hold slack at SS and FF | >= 0 | +8.8 / +7.2 ps (tile_signoff_2) | +6.5 ps at FF (top_signoff_2); flat +2.7 ps at FF (top_route_1), -0.3 ps on the later layout (top_route_3, open) |
 | Static IR drop, 1.25x power virus, per rail from the bump | < 3% (shared 0.5% tile, 1.9% top at 1.0x) | 0.254% VDD, 0.250% VSS at 1.0x (tile_signoff_2) | top 0.92% VDD, 0.98% VSS at 1.0x (top_signoff_2); both levels added at 1.25x: 1.47% VDD, 1.53% VSS (top_ir_3) |
