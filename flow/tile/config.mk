@@ -32,6 +32,7 @@ export CORE_AREA = 0.54 0.54 105.3 69.66
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(TILE_DIR)/pins.tcl
 export TILE_PIN_LAYER = M5
+export TILE_PIN_DEPTH = 0.3
 
 # Taps
 export TAPCELL_TCL = $(TILE_DIR)/taps.tcl

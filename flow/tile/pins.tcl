@@ -64,6 +64,12 @@ foreach port $control {
 }
 
 # Snap each pin to the next free track, in order
+# Each pin reaches 0.3 um into the tile, so that a top wire ending on it
+# keeps its end-of-line zone inside the pin rather than over the tile's
+# own wires.
+set pin_width [expr {[$layer getWidth] / double($dbu)}]
+set pin_depth $::env(TILE_PIN_DEPTH)
+set pin_xs {}
 set wanted [lsort -real -index 1 $wanted]
 set last_x -1
 set placed 0
@@ -83,10 +89,53 @@ foreach entry $wanted {
   if {[$block findBTerm $port] eq "NULL"} {
     error "pins: the netlist has no port $port"
   }
-  place_pin -pin_name $port -layer $layer_name -location [list $chosen 0] -force_to_die_boundary
+  place_pin -pin_name $port -layer $layer_name -location [list $chosen [expr {$pin_depth / 2}]] \
+    -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+  lappend pin_xs $chosen
   set last_x $chosen
   incr placed
 }
+
+# Keep other nets' M5 away from the pin row
+# Over the pins' depth and 0.12 um beyond, M5 is blocked but for a lane
+# at each pin, the pin's width and its spacing on either side, which
+# stays open to 0.08 um past the pin's inner end. Only the pin's own net
+# can then reach it, from M4 or M6 by a via, and no other net's M5 lies
+# where a top wire's end-of-line zone (0.048 um ahead, 0.024 um beside)
+# can reach. The band ends 0.1 um below the core, or the first row's
+# rail loses its vias up to the M5 straps.
+set lane [expr {$pin_width / 2 + [$layer getSpacing] / double($dbu)}]
+set band [expr {$pin_depth + 0.12}]
+if {$band > [$core yMin] / double($dbu) - 0.1} {
+  error "pins: the pin row's obstructions would reach the first row's rails"
+}
+set lane_end [expr {$pin_depth + 0.08}]
+
+# Give each obstruction the least width for its spacing
+# Counted as wide metal, an obstruction would need 0.072 um to every
+# wire, and the pins' own vias could not fit in their lanes.
+set effective_width [$layer getWidth]
+proc block_m5 {block layer width x0 y0 x1 y1} {
+  set obstruction [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  $obstruction setEffectiveWidth $width
+}
+set obstructions 0
+set gap_start 0.0
+foreach x [lsort -real $pin_xs] {
+  set gap_end [expr {$x - $lane}]
+  if {$gap_end > $gap_start + 1e-6} {
+    block_m5 $block $layer $effective_width [expr {round($gap_start * $dbu)}] 0 \
+      [expr {round($gap_end * $dbu)}] [expr {round($band * $dbu)}]
+    incr obstructions
+  }
+  block_m5 $block $layer $effective_width [expr {round($gap_end * $dbu)}] [expr {round($lane_end * $dbu)}] \
+    [expr {round(($x + $lane) * $dbu)}] [expr {round($band * $dbu)}]
+  incr obstructions
+  set gap_start [expr {$x + $lane}]
+}
+block_m5 $block $layer $effective_width [expr {round($gap_start * $dbu)}] 0 [$die xMax] [expr {round($band * $dbu)}]
+incr obstructions
+puts [format "pins: %d %s obstructions over the pin row, %.2f um deep" $obstructions $layer_name $band]
 
 # Check that every port has its place
 set ports [llength [$block getBTerms]]
