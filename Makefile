@@ -46,7 +46,7 @@ define digest
 endef
 
 views_args = VIEWS_ODB=$($(1)_VIEWS_STAGE).odb VIEWS_DIR=$(abspath $(BUILD)/$(1)/views) \
-  VIEWS_CORNER=$(2) VIEWS_LEF=$(3) CORNER=$(4) CORNERS= SDC_MODE=func SDC_VIEWS=1
+  VIEWS_CORNER=$(2) VIEWS_LEF=$(3) CORNER=$(4) CORNERS= SDC_MODE=flow SDC_VIEWS=1
 
 # Stages of one level
 define level_rules

@@ -96,4 +96,57 @@ if {$::env(VIEWS_LEF) && [info exists ::env(TILE_M6_RESERVED_SHARE)]} {
 set corner $::env(VIEWS_CORNER)
 write_timing_model -library_name ${name}_$corner -cell_name $name $dir/${name}_$corner.lib
 puts "views: wrote $dir/${name}_$corner.lib"
+
+# Collect each pin's arcs from the written view
+set channel [open $dir/${name}_$corner.lib]
+set text [read $channel]
+close $channel
+set arcs [dict create]
+set pin ""
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    dict set arcs $pin {}
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {related_pin\s*:\s*"?([^";]+)"?} $line -> related]} {
+    set from $related
+  } elseif {$pin ne "" && [regexp {timing_type\s*:\s*([a-z_]+)} $line -> type]} {
+    dict lappend arcs $pin "$from:$type"
+  }
+}
+
+# Check every port's arcs against the port list
+# An input needs setup and hold against clk and an output an arc from
+# clk, or the top leaves its paths unconstrained. A scan output also
+# needs the arc from the scan enable through the gate that holds it low.
+set scan_outputs {}
+foreach spec [split [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : ""}]] {
+  lappend scan_outputs [lindex [split $spec :] 2]
+}
+set clock_port clk
+set missing {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $port eq $clock_port} continue
+  incr checked
+  if {[$bterm getIoType] eq "INPUT"} {
+    set wanted [list $clock_port:setup_rising $clock_port:hold_rising]
+  } else {
+    set wanted [list $clock_port:rising_edge]
+    if {$port in $scan_outputs} {
+      lappend wanted $::env(SCAN_ENABLE):combinational
+    }
+  }
+  set found [expr {[dict exists $arcs $port] ? [dict get $arcs $port] : {}}]
+  foreach arc $wanted {
+    if {$arc ni $found} {
+      lappend missing "$port ($arc)"
+    }
+  }
+}
+if {[llength $missing]} {
+  error "views: [llength $missing] arcs missing from ${name}_$corner.lib: [lrange $missing 0 9]"
+}
+puts "views: each of $checked signal ports besides $clock_port has its arcs in ${name}_$corner.lib"
 puts [format "views: %s mean clock arrival at the registers %.1f ps" $corner [mean_clock_arrival clk]]
