@@ -68,21 +68,6 @@ foreach name $listed {
   }
 }
 puts "flat_timing: [llength $listed] drivers without parasitics, [llength $missing] of them with loads"
-
-# Pass by the drivers that FLAT_ACCEPT names, each printed
-# This is for a known fault of a netlist's parasitics, which is then a
-# listed miss; by default nothing is passed by.
-if {[info exists ::env(FLAT_ACCEPT)] && $::env(FLAT_ACCEPT) ne ""} {
-  set kept {}
-  foreach name $missing {
-    if {1 in [lmap pattern $::env(FLAT_ACCEPT) {string match $pattern $name}]} {
-      puts "flat_timing: accepted without parasitics: $name"
-    } else {
-      lappend kept $name
-    }
-  }
-  set missing $kept
-}
 if {[llength $missing]} {
   puts "flat_timing: FAIL, no parasitics on [lrange $missing 0 9]"
   exit 1

@@ -128,9 +128,11 @@ dict for {clock ports} $chains {
         odb::dbNet_destroy $old_net
       }
     }
-    set port_net [odb::dbNet_create $block "${out_port}_scan"]
+    # Name the new nets without brackets, which the netlist escapes and
+    # the parasitics do not, so that flat timing finds their wires.
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain\_$clock"]
     $out_term connect $port_net
-    set gated_net [odb::dbNet_create $block "${out_port}_gated"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain\_$clock"]
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain\_$clock"]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $enable_net

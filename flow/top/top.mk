@@ -103,7 +103,7 @@ FLAT_TILE_SPEF_SLOW ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.spef)
 FLAT_TILE_SPEF_FAST ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.spef)
 flat_args = FLAT_MODE=$(1) FLAT_OUT=$(abspath $(FLAT_OUT)) FLAT_SDC=$(abspath constraints/vmul_top.sdc) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-  FLAT_TILE_SPEF_SLOW=$(FLAT_TILE_SPEF_SLOW) FLAT_TILE_SPEF_FAST=$(FLAT_TILE_SPEF_FAST) FLAT_ACCEPT='$(FLAT_ACCEPT)'
+  FLAT_TILE_SPEF_SLOW=$(FLAT_TILE_SPEF_SLOW) FLAT_TILE_SPEF_FAST=$(FLAT_TILE_SPEF_FAST)
 .PHONY: flat-timing
 flat-timing: scripts/flat_timing.tcl
 	$(call pnr_script,vmul_top,scripts/flat_timing.tcl,flat_func,$(call flat_args,func))
