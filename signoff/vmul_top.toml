@@ -160,10 +160,3 @@ reason = "captured in the clk domain before the acknowledge rises and held until
 [[mutants.keep]]
 module = "vmul_tile"
 reason = "hardened lane tile, whose mutants are drawn and caught by its own sign-off (signoff/vmul_tile.toml)"
-
-# Tile chains to the cluster's scan outputs
-[[crossing]]
-scheme = "static"
-modes = ["func"]
-from = ["g_lane[*].u_tile.scan_out"]
-reason = "each tile holds its scan outputs low through a gate on scan_en outside shift, and its timing view gives them no arc, so they count as unclocked"
