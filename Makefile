@@ -46,7 +46,11 @@ define digest
 endef
 
 views_args = VIEWS_ODB=$($(1)_VIEWS_STAGE).odb VIEWS_DIR=$(abspath $(BUILD)/$(1)/views) \
-  VIEWS_CORNER=$(2) VIEWS_LEF=$(3) CORNER=$(4) CORNERS= SDC_MODE=func SDC_VIEWS=1
+  VIEWS_CORNER=$(2) VIEWS_LEF=$(3) CORNER=$(4) CORNERS= SDC_MODE=func SDC_VIEWS=1 $(call $(1)_VIEWS_ARGS,$(2))
+
+HANDOFF := $(BUILD)/handoff
+mode_sdc_args = MODE_SDC_ODB=6_final.odb MODE_SDC_SPEF=$(abspath $(BUILD)/$(1)/views/$($(1)_TOP)_SS.spef) \
+  MODE_SDC_OUT=$(abspath $(HANDOFF)/$(1)/$($(1)_TOP)_$(2).sdc) SDC_MODE=$(2) CORNERS=
 
 # Stages of one level
 define level_rules
@@ -60,7 +64,7 @@ $(1)_PLACE_FILES ?= $$($(1)_FLOW_FILES)
 $(1)_CTS_FILES ?= $$($(1)_FLOW_FILES)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish
-.PHONY: $(1)-equiv $(1)-early $(1)-views $(1)-check-faults $(1)-final ci-$(1)
+.PHONY: $(1)-equiv $(1)-early $(1)-views $(1)-handoff $(1)-check-faults $(1)-final ci-$(1)
 
 # Synthesis
 $(BUILD)/$(1)/digests/synth.sum: FORCE
@@ -145,15 +149,62 @@ $(1)-early: $$($(1)_PLACED).def
 
 # Abstract and timing views, one corner a session
 # With both corners loaded the fast view would get the slow corner's
-# clock-to-output, which hides hold at the top.
-$(1)-views: $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).odb
-	@mkdir -p $(BUILD)/$(1)/views
+# clock-to-output, which hides hold at the top. The views are written
+# again only when their database, script or constraints change.
+$(1)_VIEWS := $(BUILD)/$(1)/views
+$(1)_VIEW_FILES := $$(addprefix $$($(1)_VIEWS)/$$($(1)_TOP),.lef _SS.lib _TT.lib _FF.lib)
+
+$(BUILD)/$(1)/digests/views.sum: $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).odb FORCE
+	$$(call digest,$$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).odb flow/scripts/write_views.tcl $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_VIEWS_INPUTS),$$($(1)_VIEWS_STAGE))
+
+$$($(1)_VIEW_FILES) &: $(BUILD)/$(1)/digests/views.sum
+	@mkdir -p $$($(1)_VIEWS)
+	@rm -f $$($(1)_VIEWS)/$$($(1)_TOP).gds $$($(1)_VIEWS)/$$($(1)_TOP)_*.spef
 	$$(call pnr_script,$(1),flow/scripts/write_views.tcl,views_SS,$$(call views_args,$(1),SS,1,WC))
 	$$(call pnr_script,$(1),flow/scripts/write_views.tcl,views_TT,$$(call views_args,$(1),TT,0,TC))
 	$$(call pnr_script,$(1),flow/scripts/write_views.tcl,views_FF,$$(call views_args,$(1),FF,0,BC))
-	@if [ -f $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).gds ]; then cp $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).gds $(BUILD)/$(1)/views/$$($(1)_TOP).gds; fi
+	@if [ -f $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).gds ]; then cp $$($(1)_RESULTS)/$$($(1)_VIEWS_STAGE).gds $$($(1)_VIEWS)/$$($(1)_TOP).gds; fi
 	@grep -h "^views:" $(BUILD)/$(1)/logs/views_SS.log $(BUILD)/$(1)/logs/views_TT.log $(BUILD)/$(1)/logs/views_FF.log
-	@echo "views: $(1) from $$($(1)_VIEWS_STAGE) in $(BUILD)/$(1)/views"
+	@echo "views: $(1) from $$($(1)_VIEWS_STAGE) in $$($(1)_VIEWS)"
+
+$(1)-views: $$($(1)_VIEW_FILES)
+
+# Hand-off folder of one level, from its final database
+# The constraints are written out once for each mode by the layout tool,
+# so that each file stands alone, without the mode variable or the
+# sign-off helper that the committed constraints read. The kit's
+# extraction rules hold one corner, so one SPEF serves every Liberty corner.
+$(1)_HANDOFF := $(HANDOFF)/$(1)
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_TOP),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
+$(1)_HANDOFF_SOURCES := $$($(1)_VIEW_FILES) $$($(1)_VIEWS)/$$($(1)_TOP).gds \
+  $$($(1)_VIEWS)/$$($(1)_TOP)_SS.spef $$($(1)_RESULTS)/6_final.v
+
+$(BUILD)/$(1)/digests/handoff.sum: $$($(1)_VIEW_FILES) $$($(1)_RESULTS)/6_final.odb FORCE
+	$$(call digest,$$(wildcard $$($(1)_HANDOFF_SOURCES)) $$($(1)_SDC) scripts/mode_sdc.tcl,$$($(1)_VIEWS_STAGE))
+
+$$($(1)_HANDOFF)/SHA256SUMS: $(BUILD)/$(1)/digests/handoff.sum
+	@rm -rf $$($(1)_HANDOFF) && mkdir -p $$($(1)_HANDOFF)
+	@for source in $$($(1)_HANDOFF_SOURCES); do \
+	  name=$$$$(basename $$$$source); \
+	  case $$$$name in 6_final.v) name=$$($(1)_TOP).v ;; *_SS.spef) name=$$($(1)_TOP).spef ;; esac; \
+	  if [ -f $$$$source ]; then cp $$$$source $$($(1)_HANDOFF)/$$$$name; fi; \
+	done
+	$$(call pnr_script,$(1),scripts/mode_sdc.tcl,handoff_sdc_func,$$(call mode_sdc_args,$(1),func))
+	$$(call pnr_script,$(1),scripts/mode_sdc.tcl,handoff_sdc_shift,$$(call mode_sdc_args,$(1),shift))
+	@missing=0; \
+	if [ "$$($(1)_VIEWS_STAGE)" != 6_final ]; then \
+	  echo "handoff: $(1) views come from $$($(1)_VIEWS_STAGE), not the final database"; missing=1; \
+	fi; \
+	for name in $$($(1)_HANDOFF_FILES); do \
+	  if [ ! -s $$($(1)_HANDOFF)/$$$$name ]; then \
+	    echo "handoff: $(1) $$$$name is $$$$([ -e $$($(1)_HANDOFF)/$$$$name ] && echo empty || echo missing)"; missing=1; \
+	  fi; \
+	done; \
+	if [ $$$$missing -ne 0 ]; then echo "handoff: $(1) FAIL, incomplete"; exit 1; fi
+	@cd $$($(1)_HANDOFF) && sha256sum $$($(1)_HANDOFF_FILES) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@echo "handoff: $(1), $$(words $$($(1)_HANDOFF_FILES)) files in $$($(1)_HANDOFF)"
+
+$(1)-handoff: $$($(1)_HANDOFF)/SHA256SUMS
 
 # Stage checks, each against a fault planted for it
 $(1)-check-faults: $$($(1)_PLACED).def
@@ -205,10 +256,12 @@ ci-cluster:
 	$(MAKE) check-floorplan-tile
 
 # Every level to GDS with its hand-off views
+# The top's hand-off comes before its final export, so that a check of
+# the export that fails leaves the hand-off written.
 .PHONY: all
 all:
-	$(MAKE) vmul_tile-final vmul_tile-views
-	$(MAKE) vmul_top-final vmul_top-views
+	$(MAKE) vmul_tile-final vmul_tile-views vmul_tile-handoff
+	$(MAKE) vmul_top-views vmul_top-handoff vmul_top-final
 
 # Sign-off of every level from a clean checkout, then the own checks
 # A failing step does not stop the others, so that one run lists every miss.

@@ -20,7 +20,8 @@ vmul_top_RESETS := rst_n presetn
 vmul_top_KEEP_MODULES :=
 vmul_top_BLACKBOXES := vmul_tile
 vmul_top_BLOCK_LIBS := $(TILE_VIEWS)/vmul_tile_SS.lib
-vmul_top_VIEWS_STAGE := 3_place
+vmul_top_VIEWS_STAGE := 6_final
+vmul_top_VIEWS_INPUTS := $(addprefix $(TILE_VIEWS)/,vmul_tile_SS.lib vmul_tile_TT.lib vmul_tile_FF.lib)
 vmul_top_ROUTE_FILES := tools/routed_repair.tcl tools/effort.tcl
 
 # Copy the tile's views when their content changes
@@ -32,6 +33,10 @@ $(TILE_VIEW_FILES) &: $(BUILD)/vmul_top/digests/tile_views.sum
 	@mkdir -p $(TILE_VIEWS) $(BUILD)/vmul_top/logs
 	cp $(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_VIEWS)/
 	$(call pnr_script,vmul_top,tools/tile_abstract.tcl,tile_abstract,TILE_DB=$(TILE_DB) TILE_LEF=$(abspath $(TILE_VIEWS)/vmul_tile.lef))
+
+# Time the tiles at the corner of each of the top's views
+# The layout flow loads the tile's SS view alone outside its corner list.
+vmul_top_VIEWS_ARGS = ADDITIONAL_LIBS=$(abspath $(TILE_VIEWS))/vmul_tile_$(1).lib
 
 $(BUILD)/vmul_top/digests/synth.sum: $(TILE_VIEW_FILES)
 $(BUILD)/vmul_top/digests/floorplan.sum: $(TILE_VIEW_FILES)
