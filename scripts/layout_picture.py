@@ -11,6 +11,15 @@ import pya
 METALS = {"M2": (20, 0x3b6fd4), "M3": (30, 0x2fa84f), "M4": (40, 0xe08a1e),
           "M5": (50, 0xd23c3c), "M6": (60, 0x8e44ad), "M7": (70, 0x17a2b8)}
 
+# Shapes at least this wide are supply straps, left out of the picture
+STRAP_WIDTH_UM = 0.1
+
+# Supply nets, whose pins are left out
+SUPPLY_NETS = ("VDD", "VSS")
+
+# Cells that carry no logic
+SKIPPED_CELLS = ("VIA", "FILLER", "DECAP", "TAPCELL")
+
 # Read the settings
 settings = {}
 for name in ("PICTURE_GDS", "PICTURE_OUT", "PICTURE_WIDTH", "PICTURE_LAYERS"):
@@ -18,38 +27,138 @@ for name in ("PICTURE_GDS", "PICTURE_OUT", "PICTURE_WIDTH", "PICTURE_LAYERS"):
         print(f"layout_picture: FAIL, set {name}", flush=True)
         sys.exit(1)
     settings[name] = os.environ[name]
-
-# Load the layout with every level of the hierarchy shown
-view = pya.LayoutView()
-view.load_layout(settings["PICTURE_GDS"], 0)
-view.max_hier()
-view.clear_layers()
-view.set_config("background-color", "#ffffff")
-
-# Show the chosen metals in solid colours, the lower ones first
+block_names = os.environ.get("PICTURE_BLOCKS", "").split()
+labels = [label.strip() for label in os.environ.get("PICTURE_LABELS", "").split(",") if label.strip()]
 for name in settings["PICTURE_LAYERS"].split():
-    layer, colour = METALS[name]
+    if name not in METALS:
+        print(f"layout_picture: FAIL, no colour for layer {name}", flush=True)
+        sys.exit(1)
+
+# Load the layout
+layout = pya.Layout()
+layout.read(settings["PICTURE_GDS"])
+top = layout.top_cell()
+die = top.bbox()
+width = int(settings["PICTURE_WIDTH"])
+pixel = die.width() / width
+print(f"layout_picture: {top.name}, {die.width() * layout.dbu:.3f} x {die.height() * layout.dbu:.3f} um, "
+      f"{pixel * layout.dbu:.3f} um a pixel", flush=True)
+
+
+# Find the signal pins of a cell, which the GDS holds on datatype 251
+def signal_pins(cell):
+    region = pya.Region()
+    for number, _ in METALS.values():
+        index = layout.find_layer(number, 251)
+        if index is None:
+            continue
+        for shape in cell.shapes(index).each(pya.Shapes.SBoxes | pya.Shapes.SPolygons | pya.Shapes.SPaths):
+            if shape.property(1) not in SUPPLY_NETS:
+                region.insert(shape.polygon)
+    return region
+
+
+# Sort the instances into hardened blocks and the level's own cells
+# The cells' outlines are widened by three pixels, merged and narrowed
+# again, so that the rows of cells show as one area. The pins of the
+# level and its blocks are widened by two pixels, so that they show.
+blocks = []
+cells = pya.Region()
+pins = signal_pins(top)
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name in block_names:
+        blocks.append(instance.bbox())
+        pins.insert(signal_pins(instance.cell).transformed(instance.cplx_trans))
+    elif not name.startswith(SKIPPED_CELLS):
+        cells.insert(instance.bbox())
+pins = pins.sized(round(2 * pixel))
+cells = cells.sized(round(3 * pixel)).sized(-round(3 * pixel))
+if block_names and not blocks:
+    print(f"layout_picture: FAIL, no instance of {' '.join(block_names)} in {top.name}", flush=True)
+    sys.exit(1)
+print(f"layout_picture: {len(blocks)} blocks, {pins.count()} pin groups and {cells.count()} areas of cells",
+      flush=True)
+
+# Keep the level's own signal wires on each chosen layer
+# Wires one pixel apart are joined, so that a bus shows as one band.
+wires = {}
+for name in settings["PICTURE_LAYERS"].split():
+    number = METALS[name][0]
+    index = layout.find_layer(number, 0)
+    region = pya.Region()
+    if index is not None:
+        strap = STRAP_WIDTH_UM / layout.dbu
+        for shape in top.shapes(index).each(pya.Shapes.SBoxes | pya.Shapes.SPolygons | pya.Shapes.SPaths):
+            box = shape.bbox()
+            if min(box.width(), box.height()) < strap:
+                region.insert(shape.polygon)
+    wires[name] = region.sized(round(pixel)).sized(-round(pixel))
+    print(f"layout_picture: {name}, {region.count()} wire shapes", flush=True)
+
+# Build the picture's own layout
+picture = pya.Layout()
+picture.dbu = layout.dbu
+canvas = picture.create_cell(top.name)
+canvas.shapes(picture.layer(1, 0)).insert(die)
+for box in blocks:
+    canvas.shapes(picture.layer(2, 0)).insert(box)
+canvas.shapes(picture.layer(3, 0)).insert(cells)
+canvas.shapes(picture.layer(4, 0)).insert(pins)
+for position, name in enumerate(wires):
+    canvas.shapes(picture.layer(10 + position, 0)).insert(wires[name])
+
+# Label the blocks in rows from the top, left to right
+rows = sorted(blocks, key=lambda box: (-box.center().y, box.center().x))
+for box, label in zip(rows, labels):
+    text = pya.Text(label, pya.Trans(box.center()))
+    text.halign = pya.Text.HAlignCenter
+    text.valign = pya.Text.VAlignCenter
+    canvas.shapes(picture.layer(9, 0)).insert(text)
+
+# Draw the die, the blocks, the cells, the pins and the wires
+# The wires are hatched so that the blocks and cells below them show.
+view = pya.LayoutView()
+view.show_layout(picture, False)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("text-color", "#1c2b4a")
+view.set_config("text-font", "0")
+view.set_config("default-text-size", str(0.06 * die.height() * layout.dbu))
+view.set_config("grid-visible", "false")
+view.clear_layers()
+
+
+def show(source, fill, frame, pattern=0, width=1):
     node = pya.LayerPropertiesNode()
-    node.source = f"{layer}/0@1"
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = 0
+    node.source = source
+    node.fill_color = fill
+    node.frame_color = frame
+    node.dither_pattern = pattern
     node.transparent = False
-    node.width = 0
+    node.width = width
     view.insert_layer(view.end_layers(), node)
 
+
+show("1/0@1", 0xf4f4f4, 0x404040)
+show("2/0@1", 0xc9d7ee, 0x1f3f7a, width=2)
+show("3/0@1", 0xb4b4b4, 0xb4b4b4)
+show("4/0@1", 0x1f3f7a, 0x1f3f7a)
+for position, name in enumerate(wires):
+    colour = METALS[name][1]
+    show(f"{10 + position}/0@1", colour, colour, pattern=5)
+show("9/0@1", 0x1c2b4a, 0x1c2b4a)
+
 # Save the picture at the die's aspect ratio
-box = view.active_cellview().cell.dbbox()
-width = int(settings["PICTURE_WIDTH"])
-height = max(1, round(width * box.height() / box.width()))
-view.zoom_box(box)
+height = max(1, round(width * die.height() / die.width()))
+view.zoom_box(die.to_dtype(picture.dbu))
 view.save_image(settings["PICTURE_OUT"], width, height)
 
 # Name the generator in the picture's first text chunk
-with open(settings["PICTURE_OUT"], "rb") as picture:
-    data = picture.read()
+with open(settings["PICTURE_OUT"], "rb") as file:
+    data = file.read()
 text = b"Comment\0Generated by scripts/layout_picture.py from " + os.path.basename(settings["PICTURE_GDS"]).encode()
 chunk = struct.pack(">I", len(text)) + b"tEXt" + text + struct.pack(">I", zlib.crc32(b"tEXt" + text))
-with open(settings["PICTURE_OUT"], "wb") as picture:
-    picture.write(data[:33] + chunk + data[33:])
+with open(settings["PICTURE_OUT"], "wb") as file:
+    file.write(data[:33] + chunk + data[33:])
 print(f"layout_picture: wrote {settings['PICTURE_OUT']}, {width} x {height} pixels", flush=True)

@@ -116,9 +116,12 @@ flat-timing: scripts/flat_timing.tcl
 	@cat $(FLAT_OUT)/func.summary.txt $(FLAT_OUT)/shift.summary.txt
 
 # Draw the layout pictures of both levels from their GDS
+# The cluster shows its tiles as labelled blocks and its own wires on M7,
+# and the tile its own wires on M6, where the reserved bands lie.
 .PHONY: pictures
 pictures:
 	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_OUT=doc/vmul_top_layout.png PICTURE_WIDTH=900 \
-	  PICTURE_LAYERS="M3 M4 M5 M6 M7" klayout -zz -r scripts/layout_picture.py
+	  PICTURE_LAYERS="M7" PICTURE_BLOCKS=vmul_tile \
+	  PICTURE_LABELS="lane 0,lane 1,lane 2,lane 3,lane 4,lane 5,lane 6,lane 7" klayout -zz -r scripts/layout_picture.py
 	PICTURE_GDS=$(BUILD)/vmul_tile/views/vmul_tile.gds PICTURE_OUT=doc/vmul_tile_layout.png PICTURE_WIDTH=600 \
-	  PICTURE_LAYERS="M3 M4 M5 M6" klayout -zz -r scripts/layout_picture.py
+	  PICTURE_LAYERS="M6" klayout -zz -r scripts/layout_picture.py
