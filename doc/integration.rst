@@ -7,16 +7,19 @@ vector execution partition. It contains eight copies of the lane tile
 from the chip's bumps straight above the cluster, its signal pins lie on the
 north edge and on the west end of the spine, and a third of the tiles' M6
 tracks stays free for the register-file buses of the neighbouring execution
-units. The ports, registers and their behaviour are given in the
+units. The behaviour at the ports and registers is specified in the
 Rockjumper-VMUL interface, and the reasons for the sizes below in the
 Rockjumper-VMUL plan.
 
 Coordinates are in microns from the lower-left corner of the cluster, or of
-a tile where the text says tile coordinates. The values are those of the
-routed layout of run top_route_1 over the tile of tile_route_1, as the
-scripts named in each table compute them. The scripts derive every position
-from the tile's LEF, so a change of the tile's outline moves them by the
-same rules.
+a tile where the text says tile coordinates. Every figure names the run in
+``runs/`` that measured it. Positions are those of the routed layout of
+top_route_1 over the tile of tile_route_1, as the scripts named in each
+table compute them. The scripts derive every position from the tile's LEF,
+so a change of the tile's outline moves them by the same rules.
+
+The cluster is not signed off yet. ``signoff/pending`` lists what is open,
+with its figure, and the README summarizes it.
 
 Outline and bumps
 -----------------
@@ -57,8 +60,8 @@ facing north.
      - ``flow/top/floorplan.tcl``
 
 Column c (0 to 3) holds lane c in the upper row and lane c+4 in the lower
-row. The rows of the spine keep four rows free next to each tile row, so
-the top's cells lie between y = 76.68 and 98.28.
+row. The spine keeps four rows free next to each tile row, so the top's
+cells lie between y = 76.68 and 98.28.
 
 You place the cluster on the chip's 50 um bump grid so that grid points fall
 at (7 + 50i, 7 + 50j) from the cluster's lower-left corner, i = 0 to 8 and
@@ -66,17 +69,17 @@ j = 0 to 3. The point at (7, 7) must be a VDD bump, so that VDD lies where
 i + j is even and VSS where it is odd. The cluster then holds 36 bumps, 18
 VDD and 18 VSS. The rows at y = 7 and 157 lie over the tree halves of the
 two tile rows, where the current is highest, and those at y = 57 and 107
-over the tile halves next to the spine. Each bump feeds the cluster's M9
-straps of its own net that lie wholly under its 16 um pad, at four heights
-(y - 6, y - 2, y + 2 and y + 6 um), 200 VDD and 192 VSS points in all. The
-pads of the bumps at the west and south edges reach 1 um beyond the
-cluster's outline.
+over the tile halves next to the spine. The pads of the bumps at the west
+and south edges reach 1 um beyond the cluster's outline.
 
-``make vmul_top-bumps`` writes these points from the top's floorplan with
+Each bump feeds the cluster's M9 straps of its own net that lie wholly under
+its 16 um pad, at four heights (y - 6, y - 2, y + 2 and y + 6 um). These
+are the feed points of the cluster's IR analysis, 200 for VDD and 192 for
+VSS. ``make vmul_top-bumps`` writes them from the top's floorplan with
 ``scripts/bump_sources.tcl`` into ``signoff/vmul_top.bumps.toml``, which the
-top's sign-off and IR estimate read. The cluster's IR analysis feeds its
-grid only from these bumps. If you place the cluster at another offset, the
-top's IR result no longer holds.
+top's sign-off and IR estimate read. If you place the cluster at another
+offset, the drop figures below no longer hold, and the file must be written
+again and the drop measured again.
 
 Pins
 ----
@@ -109,30 +112,36 @@ Pins
      - west, within the spine
      - M4
      - y = 76.67 to 86.84
+   * - VDD, VSS
+     - whole die
+     - M9
+     - 1.6 um straps at a 5.2 um pitch, VDD first at x = 1.3
 
-``flow/top/floorplan.tcl`` places every pin. Within a column the operand
-and writeback pins follow the bit order of the tile's own pins, so the wires
-drop straight down over the upper tile to the column's staging registers in
-the spine. You must bring the register-file buses of lanes c and c+4 to the
-north edge above column c. North pins keep at least 0.318 um between their
-centres and the centre of an M7 supply strap.
+``flow/top/floorplan.tcl`` places every signal pin (top_route_1). Within a
+column the operand and writeback pins follow the bit order of the tile's
+own pins, so the wires drop straight down over the upper tile to the
+column's staging registers in the spine. You must bring the register-file
+buses of lanes c and c+4 to the north edge above column c. North pins keep
+at least 0.318 um between their centres and the centre of an M7 supply
+strap.
 
 The tile's 289 signal pins lie on its south edge on M5, 0.084 um deep. The
 operand and result bits run from x = 1.40 to 104.32 in tile coordinates,
 and the control, scan, reset and clock pins form a group from x = 49.84 to
 55.93, with ``clk`` at x = 53.24 (``flow/tile/pins.tcl``).
 
-M6 reservation
---------------
+M6 tracks for the neighbouring units
+------------------------------------
 
-A third of each tile's M6 tracks is reserved for the register-file buses of
-the neighbouring units, which you route across the cluster. The reservation
-is one horizontal band in each gap above a pair of the tile's M6 straps,
+A third of each tile's M6 tracks is left to the register-file buses of the
+neighbouring units, which you route across the cluster. The reservation is
+one horizontal band in each gap above a pair of the tile's M6 straps,
 placed centrally in the gap on whole M6 tracks. Each band is 28 M6 tracks
 (1.792 um) high and spans the full width of the tile. The tile's 13 bands
 hold 364 of its 1,097 M6 tracks (tile_place_11). ``flow/tile/m6_bands.tcl``
 draws them as routing obstructions, and the tile's LEF carries every band as
-an M6 obstruction, which the view script checks (tile_route_1).
+an M6 obstruction, which the view script checks each time it writes the LEF
+(handoff_1: all 13 bands whole).
 
 .. list-table::
    :header-rows: 1
@@ -153,41 +162,8 @@ The upper row is placed at R0, so a tile y becomes 99.36 + y in the
 cluster. The lower row is mirrored, so a tile y becomes 75.576 - y. The
 bands of all four tiles of a row lie at the same heights, so each band forms
 a corridor across the row. The top keeps these corridors free of M6 across
-the whole row, channels and margins included, and draws no M6 over a tile
-except in a 0.5 um strip along the tile's pin edge, which some pins of the
-MX tiles need for access (``flow/top/m6_keepout.tcl``).
-
-Power grid
-----------
-
-The tile's M6 straps are its supply pins. They run the full width of the
-tile, in VSS and VDD pairs every 5.4 um. The tile also has M5 straps every
-2.7 um (tile_signoff_1), which you need not touch. The top lays M7 straps
-over the whole cluster, 0.544 um wide, and joins them to the tiles' M6 pins
-with vias. A tile's supply enters only where these M7 straps cross its M6
-straps. The tile's own IR analysis places its current sources only at those
-crossings (``signoff/vmul_tile.toml``), so that the drop along the M6 straps
-between them is counted in the tile's share.
-
-The crossings lie at the same x in tile coordinates in every copy, because
-the column pitch is a whole number of M7 same-rail pitches and an MX copy
-mirrors only in y. ``flow/top/pdn.tcl`` lays them by this rule over every
-tile.
-
-============  ======================  =========================================
-Net           Strap centre            In the 105.84 um tile
-============  ======================  =========================================
-VDD           x = 1.944 + 5.184 n     n = 0 to 19, 20 crossings on each strap
-VSS           x = 4.536 + 5.184 n     n = 0 to 19, 20 crossings on each strap
-============  ======================  =========================================
-
-In the cluster, add the left edge of the tile's column (2.16 + 114.048 c).
-In the channels and the spine every other pair of the pattern continues, at
-a same-rail pitch of 10.368 um. One of these straps stands over the east
-edge of each tile (x = 105.62 in tile coordinates) and feeds only the spine.
-M8 and M9 carry 1.6 um straps at a 5.2 um pitch over the whole cluster, VDD
-first at x = 1.3, and the cluster's supply pins are its M9 straps. Nothing
-of yours may route on M8 or M9 over the cluster.
+the whole row, channels and margins included, and routes no M6 over a tile
+(``flow/top/m6_keepout.tcl``, top_route_2).
 
 Routing layers
 --------------
@@ -199,103 +175,363 @@ tile       M2 to M6           M1, M2, M5, M6
 top        M2 to M7           M1, M2, M5 to M9
 =========  =================  ==================
 
-Over the tiles the top uses M7, and M6 only in the strip along the tiles'
-pin edges. The chip may use the reserved M6 bands over the tiles and their
-corridors across the rows, and nothing else of M2 to M9 inside the
-cluster's outline.
+Over the tiles the top uses M7 only. You may use the reserved M6 bands over
+the tiles and their corridors across the rows, and nothing else of M2 to M9
+inside the cluster's outline.
 
-Clocks and resets
------------------
+Power grid and drop
+-------------------
+
+The cluster's supply pins are its M9 straps. The tile's M6 straps are its
+supply pins, in VSS and VDD pairs every 5.4 um over the full width of the
+tile, and it has M5 straps every 2.7 um inside (tile_signoff_1). The top
+lays 0.544 um M7 straps over the whole cluster and joins them to the tiles'
+M6 pins with vias, so a tile's supply enters only where these M7 straps
+cross its M6 straps. The tile's own IR analysis places its sources only at
+those crossings (``signoff/vmul_tile.toml``), so the drop along the M6
+straps between them is counted in the tile's share.
+
+============  ======================  =========================================
+Net           Strap centre            In the 105.84 um tile
+============  ======================  =========================================
+VDD           x = 1.944 + 5.184 n     n = 0 to 19, 20 crossings on each strap
+VSS           x = 4.536 + 5.184 n     n = 0 to 19, 20 crossings on each strap
+============  ======================  =========================================
+
+In the cluster, add the left edge of the tile's column (2.16 + 114.048 c).
+In the channels and the spine every other pair of the pattern continues, at
+a same-rail pitch of 10.368 um (``flow/top/pdn.tcl``).
+
+The specification allows 3% of static drop per rail from the bump at 1.25
+times the power-virus power, for the whole cluster, tiles included. The
+cluster takes about half of it. The top's and the tile's drops add, and the
+sum below adds each level's worst pin, wherever it lies, so it errs high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and power
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Top, from the bumps to the tiles' pins and its own cells, at 1.0
+       times
+     - 1.9%
+     - 0.99%
+     - 0.98%
+     - top_signoff_3
+   * - Tile, from the M7 crossings, at 1.0 times
+     - 0.5%
+     - 0.254%
+     - 0.250%
+     - tile_signoff_2
+   * - Both levels at 1.25 times
+     - 3%
+     - 1.55%
+     - 1.54%
+     - top_ir_3
+
+Nothing of yours may route on M8 or M9 over the cluster, and the drop
+above assumes that every bump of the grid is present.
+
+Power
+-----
+
+Power is sign-off's figure at TT on the final netlist with its extracted
+parasitics, with the activity of a testbench run. The power virus is the
+testbench run in which every lane issues a signed 64x64 multiply-add that
+accumulates into one entry every cycle, with operands that flip every
+Booth select every cycle (Rockjumper-VMUL plan, Power-virus workload).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Tile
+     - Cluster
+     - Runs
+   * - Power virus at 1.06 GHz
+     - 21.07 mW
+     - 191.9 mW, the tiles' share at 21.07 mW each
+     - tile_signoff_2, top_signoff_3
+   * - Random mix of legal operations (the tile testbench's
+       ``+test=random +seed=3``)
+     - 8.88 mW
+     - not measured
+     - handoff_1
+
+No workload traced from a real program has been run. The random mix
+issues on about two cycles in three, with random operands and formats and
+idle cycles that carry random data, so it stands in for a typical workload
+only until such a trace exists. The cluster's power at that mix has not
+been measured, because it needs the top's final netlist.
+
+Clocks
+------
 
 ``clk`` (943 ps) enters at the middle of the north edge and ``pclk`` (10 ns,
 asynchronous to ``clk``) on the west edge. In scan shift both run at
 100 MHz. The top's clock tree runs down from the pin to the centre of the
-spine and along it as a trunk. It is balanced to the tiles' internal
-registers, not to their clock pins, using each tile's insertion delay at
-each corner from the tile's timing views. In the routed cluster the tree
-reaches its sinks between 264 and 512 ps at SS, the tiles' clock pins first
-(top_route_1). The cluster's Liberty gives its clock latency, which you
-balance against the register file that drives the operand ports.
+spine and along it as a trunk to the eight tiles and the top's own
+registers.
 
-Both resets are synchronous and active low. ``rst_n`` is registered at the
-port and reaches every core register through a fixed number of stages, and
-``presetn`` acts on the ``pclk`` registers directly. The stage count, the
-first cycle in which an operation is accepted after ``rst_n`` and the
-operations that a core reset discards are given in the Rockjumper-VMUL
-interface (Resets). You keep APB idle while ``presetn`` is low.
+The tree is balanced to the tiles' internal registers, not to their clock
+pins. The tree builder reads each tile's insertion delay at each corner
+from the tile's Liberty, where it stands as the clock tree path of the
+``clk`` pin, and reaches each tile's clock pin earlier than the top's
+registers by that delay. The tiles' registers then line up with the top's
+staging, scoreboard, reduction and writeback registers, and the paths from
+the staging registers into the tiles need no hold buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Clock latency from ``clk`` to the top's registers, skew and slew
+     - 557 ps, 30.1 ps, 33.7 ps
+     - top_signoff_3
+   * - The tile's mean insertion delay to its registers, in its views
+       (SS, TT, FF)
+     - 199.8, 140.4, 107.3 ps
+     - handoff_1
+   * - At FF, the clock at a staging register, at the tile's clock pin and
+       at the tile's input register on the worst staging-to-tile path
+     - 224.5, 144.7 and 266.0 ps
+     - top_route_1
+   * - Hold of the 1,712 staging-to-tile paths at FF and SS, flat
+     - 52.8 ps and 110.4 ps
+     - top_route_3
+
+The cluster's Liberty gives its clock latency at each corner as the clock
+tree path of ``clk``, as the tile's does. You balance the register file
+that drives the operand ports against that latency, because the port
+budgets below count from it. The top's Liberty has not yet been written
+from its final database (see Hand-off views).
 
 Port budgets
 ------------
 
-The port budgets of the cluster count from the mean arrival of the clock at
-its registers, and are given in the Rockjumper-VMUL plan (Main sizes and
-margins, Port budgets). The operand and issue pins are the latest inputs,
-and the register file must deliver them within those budgets in the cycle
-of issue.
+The cluster's port budgets are the specification's. They count from the
+mean clock arrival at the top's registers, which the hand-off constraints
+name as the reference pin of every input and output delay. Inputs are
+timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Latest
+     - Least
+   * - ``opnd_a``, ``opnd_b``, ``opnd_c``
+     - ``func``
+     - 515 ps input delay
+     - 0 ps
+   * - ``iss_valid``, ``iss_op``, ``iss_fwd_en``
+     - ``func``
+     - 380 ps input delay
+     - 0 ps
+   * - ``wb_valid``, ``wb_tag``, ``wb_err``, ``wb_data``
+     - ``func``
+     - 425 ps output delay
+     - 0 ps
+   * - ``rst_n``
+     - both
+     - half of the ``clk`` period
+     - 0 ps
+   * - ``apb_*``, ``presetn``
+     - both
+     - 5 ns input and output delay on ``pclk``
+     - 0 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``shift``
+     - half of the chain's clock period
+     - 0 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``func``
+     - a tenth of the chain's clock period
+     - 0 ps
+
+In ``shift`` the operand, issue, writeback and APB ports keep their
+``func`` budgets. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift`` by case analysis.
+
+The least input delay of 0 ps on the operand and issue ports is the
+interface's contract with the register file. You may let these inputs
+change right at the reference clock edge, and the cluster holds them for
+that. The cost is in the top's hold repair. On its third layout 4,714 of
+its 7,407 hold buffers sit at the staging registers' inputs from the
+operand and issue ports (top_route_3). If the register file can promise a
+later least arrival, most of them can go.
+
+Resets
+------
+
+Both resets are synchronous and active low, so ``clk`` runs while
+``rst_n`` is low and ``pclk`` runs while ``presetn`` is low. Each domain can
+be reset alone, and neither needs the other first. After power-up you:
+
+1. Hold ``presetn`` low for at least one ``pclk`` cycle with APB idle.
+   It resets the ``pclk`` registers in the same cycle, and CTRL returns to
+   zero.
+2. Hold ``rst_n`` low for at least one ``clk`` cycle. It passes two
+   register stages in the top and one in each tile, so every core register
+   is reset at the end of cycle r + 3 when ``rst_n`` is low in cycle r.
+3. Issue the first operation no earlier than three cycles after ``rst_n``
+   returns high. An operation is accepted in cycle k only when ``rst_n``
+   was high in cycles k - 3 to k.
+
+A later core reset discards the operations accepted in the five cycles
+before it, without a writeback, and clears the STATUS flags and counters.
+CTRL lives in the ``pclk`` domain and keeps its value, and the clock-gate
+override, which is off during a core reset, follows it again when the
+reset ends. The accumulator entries and the datapath registers are not
+reset. The Rockjumper-VMUL interface (Resets) gives the complete rules.
+
+APB registers
+-------------
+
+APB runs on ``pclk`` with the usual setup and access phases, and
+``apb_paddr`` is a byte address whose bits 1:0 are ignored. The
+Rockjumper-VMUL interface (APB registers) gives every bit and the wait
+states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x564D0106
+     - Code 0x564D, revision 0x01, ``ACC_ENTRIES`` (6)
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - Bit 0 ``CG_FORCE``, every clock gate of the top and the tiles open
+   * - 0x008
+     - STATUS
+     - RW1C, RO
+     - 0
+     - Sticky ``HAZARD`` (0), ``LAYOUT`` (1), ``ILLEGAL`` (2), and
+       ``CORE_RESET`` (8), read-only
+   * - 0x00C
+     - OP_COUNT
+     - RO
+     - 0
+     - Operations accepted, modulo 2^32
+   * - 0x010
+     - ERR_COUNT
+     - RO
+     - 0
+     - Operations written back with ``wb_err``, modulo 2^32
+
+Other offsets complete with ``apb_pslverr`` and read zero. STATUS,
+OP_COUNT and ERR_COUNT live in the ``clk`` domain, so their transfers take
+fewer than 32 ``pclk`` cycles of wait states while ``clk`` runs. While the
+core domain is in reset, a STATUS read returns ``CORE_RESET`` set without
+wait states, and the other transfers to these registers complete with
+``apb_pslverr``.
 
 Scan
 ----
 
-The cluster has 37 scan chains, 4 in ``clk`` and 1 in ``pclk`` for the top
-and 4 for each tile, each tile chain on its own pair of cluster ports. The
-port map is in the Rockjumper-VMUL interface (Scan). ``scan_en`` is 1 in
-shift and 0 in functional mode, and opens every clock gate while it is 1.
-Every scan output is 0 while ``scan_en`` is 0. A chain may invert, because
-the kit's scan flop has only an inverted output. The stitch writes each
-level's chains, with their ports, lengths and flops in order, to
-``scan_chains.txt`` in the level's layout results.
+The cluster has 37 scan chains, each on its own pair of ports. ``scan_en``
+is 1 in shift and 0 in functional mode, and opens every clock gate while it
+is 1. Every scan output is 0 while ``scan_en`` is 0. A chain may invert,
+because the kit's scan flop has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+     - Flops per chain
+     - Run
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - the top's own
+     - ``clk``
+     - 714, 715, 715, 715
+     - scan_sim_1
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - the top's own
+     - ``pclk``
+     - 59
+     - scan_sim_1
+   * - ``scan_in[5 + 4k + j]``, ``scan_out[5 + 4k + j]``
+     - chain j (0 to 3) of the tile of lane k
+     - ``clk``
+     - 892, 892, 892, 893 for j = 0 to 3
+     - scan_sim_2, handoff_1
+
+The top's chain lengths come from the placed cluster of top_place_3, the
+last one whose chains were simulated. The stitch writes each level's
+chains, with their ports, lengths and flops in order, to
+``scan_chains.txt`` in the level's layout results. The routed cluster's
+chains have not been simulated.
 
 Hand-off views
 --------------
 
-The views come from the layout flow's results under ``build/`` and are not
-committed. ``make vmul_tile-final`` and ``make vmul_tile-views`` write the
-tile's, and ``make vmul_top-finish``, ``make vmul_top-final`` and
-``make vmul_top-views`` the top's.
+``make`` builds both levels and writes the views of each into its own
+folder under ``build/handoff``, every one from the level's final routed
+database. The folder is written again only when the content of a view, the
+constraints or the script that writes them changes. The rule then checks
+that every file below is there and not empty and that the views come from
+the final database, and fails otherwise. ``SHA256SUMS`` in each folder lists
+the files with their checksums. ``make vmul_tile-handoff`` and
+``make vmul_top-handoff`` write one level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 18 40 42
 
    * - View
-     - Tile
-     - Top
+     - File in ``build/handoff/vmul_tile`` and ``build/handoff/vmul_top``
+     - Notes
    * - GDS
-     - ``build/vmul_tile/views/vmul_tile.gds``, from the final database
-     - ``6_final.gds`` in ``build/vmul_top/pnr/results/asap7/vmul_top/base``,
-       with the tiles' GDS merged
-   * - LEF
-     - ``build/vmul_tile/views/vmul_tile.lef``, with the M6 bands as
-       obstructions
-     - ``build/vmul_top/views/vmul_top.lef``, from the placed database
+     - ``vmul_tile.gds``, ``vmul_top.gds``
+     - The top's GDS has the tiles' layout merged in.
+   * - LEF abstract
+     - ``vmul_tile.lef``, ``vmul_top.lef``
+     - The tile's LEF carries the reserved M6 bands as obstructions.
    * - Liberty
-     - ``vmul_tile_SS.lib``, ``vmul_tile_TT.lib`` and ``vmul_tile_FF.lib``
-       in ``build/vmul_tile/views``, each written in a session of its own
-       corner
-     - The same three corners in ``build/vmul_top/views``, from the placed
-       database
-   * - Netlist
-     - ``build/vmul_tile/final/vmul_tile.v``
-     - ``build/vmul_top/final/vmul_top.v``
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - Each is written in a session of its own corner, from constraints
+       without a driving cell on the clock port. The top's views time the
+       tiles with the tile's view of the same corner.
+   * - Verilog netlist
+     - ``vmul_tile.v``, ``vmul_top.v``
+     - Without the physical cells (fill, taps).
    * - SPEF
-     - ``build/vmul_tile/final/vmul_tile.spef``, and one for each corner in
-       ``build/vmul_tile/views``
-     - ``build/vmul_top/final/vmul_top.spef``
-   * - SDC
-     - ``constraints/vmul_tile.sdc`` with ``SDC_MODE`` set to ``func`` or
-       ``shift``
-     - ``constraints/vmul_top.sdc`` with ``SDC_MODE`` set to ``func`` or
-       ``shift``
-   * - IR maps
-     - Sign-off's IR check of the tile, in its report folder
-     - ``build/vmul_top/ir``, from ``make vmul_top-ir``
+     - ``vmul_tile.spef``, ``vmul_top.spef``
+     - The kit's extraction rules hold one corner, so one SPEF serves SS,
+       TT and FF.
+   * - SDC, by mode
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - Written by the layout tool from the committed constraints with
+       ``SDC_MODE`` set, as plain commands with propagated clocks and the
+       reference pin named. They need no variable and no script of the
+       project, and on the tile they time exactly as the committed
+       constraints (handoff_1).
 
-Three views of the top are not yet in their final form. Its LEF and Liberty
-come from the placed database (``vmul_top_VIEWS_STAGE`` is ``3_place`` in
-``flow/top/top.mk``). ``make vmul_top-final`` writes the netlist and SPEF
-but then fails its own check on the 32 unconstrained scan outputs of the
-tiles, so it copies neither the DEF nor the GDS into
-``build/vmul_top/final`` (top_route_1). The top's router also left eight M5
-spacing markers at ``out_res[34]`` of each tile, against the tile's abstract,
-which an abstract that keeps the pins' own shapes clears (top_route_1). No
-per-mode SDC file is written, and the constraints file serves every mode.
+The tile's part was built and checked on its final database (handoff_1).
+The top's part has not been run yet, and was only checked as a dry run of
+``make`` (handoff_1), because the top's flow is long. The top's final
+export (``make vmul_top-final``) checks for unconstrained endpoints, and
+stopped on the tiles' 32 scan outputs (top_route_1), which still stand open
+in ``signoff/pending``. ``make`` therefore writes the top's hand-off before
+that step.
+
+The power-virus IR maps of both levels are sign-off's, in the ``ir``
+folder of each level's sign-off report, and are drawn in
+``runs/ir_top.png`` and ``runs/ir_tile.png`` (top_ir_3).
