@@ -313,3 +313,11 @@ outlines counted at the top.
      - 116 over the adjusted capacity
      - 2976 router, 0 deck
      - 62344.3
+   * - `handoff_1 <handoff_1.rst>`_
+     - tile rebuilt and written to its hand-off folder, check failed on three bad inputs; the top's part a dry run only
+     - 16.6
+     - 0.0
+     - 6.1
+     - 0
+     - 0 router
+     - 3990.6
