@@ -20,7 +20,8 @@ vmul_top_RESETS := rst_n presetn
 vmul_top_KEEP_MODULES :=
 vmul_top_BLACKBOXES := vmul_tile
 vmul_top_BLOCK_LIBS := $(TILE_VIEWS)/vmul_tile_SS.lib
-vmul_top_VIEWS_STAGE := 3_place
+vmul_top_VIEWS_STAGE := 6_final
+vmul_top_VIEWS_INPUTS := $(addprefix $(TILE_VIEWS)/,vmul_tile_SS.lib vmul_tile_TT.lib vmul_tile_FF.lib)
 vmul_top_ROUTE_FILES := tools/routed_repair.tcl tools/effort.tcl
 
 # Copy the tile's views when their content changes
@@ -32,6 +33,10 @@ $(TILE_VIEW_FILES) &: $(BUILD)/vmul_top/digests/tile_views.sum
 	@mkdir -p $(TILE_VIEWS) $(BUILD)/vmul_top/logs
 	cp $(wildcard $(addprefix $(BUILD)/vmul_tile/views/,$(TILE_VIEW_NAMES))) $(TILE_VIEWS)/
 	$(call pnr_script,vmul_top,tools/tile_abstract.tcl,tile_abstract,TILE_DB=$(TILE_DB) TILE_LEF=$(abspath $(TILE_VIEWS)/vmul_tile.lef))
+
+# Time the tiles at the corner of each of the top's views
+# The layout flow loads the tile's SS view alone outside its corner list.
+vmul_top_VIEWS_ARGS = ADDITIONAL_LIBS=$(abspath $(TILE_VIEWS))/vmul_tile_$(1).lib
 
 $(BUILD)/vmul_top/digests/synth.sum: $(TILE_VIEW_FILES)
 $(BUILD)/vmul_top/digests/floorplan.sum: $(TILE_VIEW_FILES)
@@ -111,9 +116,12 @@ flat-timing: scripts/flat_timing.tcl
 	@cat $(FLAT_OUT)/func.summary.txt $(FLAT_OUT)/shift.summary.txt
 
 # Draw the layout pictures of both levels from their GDS
+# The cluster shows its tiles as labelled blocks and its own wires on M7,
+# and the tile its own wires on M6, where the reserved bands lie.
 .PHONY: pictures
 pictures:
 	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_OUT=doc/vmul_top_layout.png PICTURE_WIDTH=900 \
-	  PICTURE_LAYERS="M3 M4 M5 M6 M7" klayout -zz -r scripts/layout_picture.py
+	  PICTURE_LAYERS="M7" PICTURE_BLOCKS=vmul_tile \
+	  PICTURE_LABELS="lane 0,lane 1,lane 2,lane 3,lane 4,lane 5,lane 6,lane 7" klayout -zz -r scripts/layout_picture.py
 	PICTURE_GDS=$(BUILD)/vmul_tile/views/vmul_tile.gds PICTURE_OUT=doc/vmul_tile_layout.png PICTURE_WIDTH=600 \
-	  PICTURE_LAYERS="M3 M4 M5 M6" klayout -zz -r scripts/layout_picture.py
+	  PICTURE_LAYERS="M6" klayout -zz -r scripts/layout_picture.py
