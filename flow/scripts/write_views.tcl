@@ -116,37 +116,44 @@ foreach line [split $text "\n"] {
 }
 
 # Check every port's arcs against the port list
-# An input needs setup and hold against clk and an output an arc from
-# clk, or the top leaves its paths unconstrained. A scan output also
+# An input needs setup and hold against a clock and an output an arc from
+# a clock, or the top leaves its paths unconstrained. A scan output also
 # needs the arc from the scan enable through the gate that holds it low.
+# An input that drives nothing and an output that a tie cell drives have
+# no arcs, and are counted apart.
 set scan_outputs {}
 foreach spec [split [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : ""}]] {
   lappend scan_outputs [lindex [split $spec :] 2]
 }
-set clock_port clk
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set missing {}
 set checked 0
+set idle {}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $port eq $clock_port} continue
+  if {[$bterm getSigType] in {POWER GROUND} || $port in $clock_ports} continue
+  set net [$bterm getNet]
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : [continue]} }]
+  if {[$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 0
+      || [$bterm getIoType] ne "INPUT" && [llength $drivers] == 1 && [string match TIE* [[lindex $drivers 0] getName]]} {
+    lappend idle $port
+    continue
+  }
   incr checked
-  if {[$bterm getIoType] eq "INPUT"} {
-    set wanted [list $clock_port:setup_rising $clock_port:hold_rising]
-  } else {
-    set wanted [list $clock_port:rising_edge]
-    if {$port in $scan_outputs} {
-      lappend wanted $::env(SCAN_ENABLE):combinational
+  set found [expr {[dict exists $arcs $port] ? [dict get $arcs $port] : {}}]
+  set wanted [expr {[$bterm getIoType] eq "INPUT" ? {setup_rising hold_rising} : {rising_edge}}]
+  foreach type $wanted {
+    if {![llength [lmap clock $clock_ports { expr {"$clock:$type" in $found ? 1 : [continue]} }]]} {
+      lappend missing "$port ($type)"
     }
   }
-  set found [expr {[dict exists $arcs $port] ? [dict get $arcs $port] : {}}]
-  foreach arc $wanted {
-    if {$arc ni $found} {
-      lappend missing "$port ($arc)"
-    }
+  if {$port in $scan_outputs && "$::env(SCAN_ENABLE):combinational" ni $found} {
+    lappend missing "$port ($::env(SCAN_ENABLE) combinational)"
   }
 }
 if {[llength $missing]} {
   error "views: [llength $missing] arcs missing from ${name}_$corner.lib: [lrange $missing 0 9]"
 }
-puts "views: each of $checked signal ports besides $clock_port has its arcs in ${name}_$corner.lib"
+puts "views: each of $checked signal ports besides the clocks has its arcs in ${name}_$corner.lib,\
+  [llength $idle] ports are unloaded or tied[expr {[llength $idle] ? " ([lrange $idle 0 4])" : ""}]"
 puts [format "views: %s mean clock arrival at the registers %.1f ps" $corner [mean_clock_arrival clk]]
