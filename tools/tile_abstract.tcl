@@ -138,6 +138,9 @@ if {$gap_start < [$die xMax]} {
 }
 
 # Write the abstract again with the band and the pins' own M5
+# The band holds no metal but the pins' own, so its obstructions ask only
+# the least spacing of a top wire, as the tile's router was told.
+set rule_width [format %.3f [expr {[$m5 getWidth] / double($dbu)}]]
 set channel [open $drawn]
 set text [read $channel]
 close $channel
@@ -161,12 +164,14 @@ foreach line [split [string trimright $text "\n"] "\n"] {
     set in_obs 0
   }
   if {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-    lappend out $line
     if {$in_obs && $layer eq "M5"} {
+      lappend out "    LAYER M5 DESIGNRULEWIDTH $rule_width ;"
       foreach rect $band_obs {
         lappend out "     [lef_rect $rect $dbu]"
       }
-    } elseif {$pin ne "" && $layer eq "M5" && [dict exists $added $pin]} {
+    }
+    lappend out $line
+    if {$pin ne "" && $layer eq "M5" && [dict exists $added $pin]} {
       foreach rect [dict get $added $pin] {
         lappend out "        [lef_rect $rect $dbu]"
       }
