@@ -244,16 +244,13 @@ function-vmul_tile function-vmul_top: function-%:
 check-floorplan-tile: $(BUILD)/vmul_tile/place/vmul_tile.def
 	scripts/check_floorplan --tile-only --tile-def $< --tile-lef $(BUILD)/vmul_top/tile_views/vmul_tile.lef
 
-# Early sign-off of the top's synthesized netlist over the routed tile
-# CI places the main partition, the tile, alone. The top's placement still
-# finds 32 unconstrained tile scan outputs, which stand open in the
-# pending list, so it is run by make signoff and not here.
+# Early sign-off of the top's placement over the routed tile
 .PHONY: ci-cluster
 ci-cluster:
 	$(MAKE) vmul_tile-views
-	$(MAKE) vmul_top-synth
-	signoff run signoff/vmul_top.toml --early $(BUILD)/vmul_top/synth/vmul_top.v --out $(BUILD)/signoff-ci/vmul_top-early
-	$(MAKE) check-floorplan-tile
+	$(MAKE) vmul_top-place
+	signoff run signoff/vmul_top.toml --early $(BUILD)/vmul_top/place/vmul_top.def --out $(BUILD)/signoff-ci/vmul_top-early
+	$(MAKE) check-floorplan
 
 # Every level to GDS with its hand-off views
 # The top's hand-off comes before its final export, so that a check of

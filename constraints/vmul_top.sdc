@@ -78,11 +78,14 @@ set_output_delay {*}$apb_side -max 5000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # Budget the scan ports
-# Chain 4 runs on pclk and every other chain on clk. In shift mode, and
-# in the layout's mode where scan_en is free, the ports get half of their
-# clock's period. In func the chains carry nothing and the scan outputs
-# are held low, so only the scan inputs remain, at a tenth of the period.
-set scan_share [expr {$sdc_mode eq "func" ? 0.1 : 0.5}]
+# Chain 4 runs on pclk and every other chain on clk. In shift mode the
+# ports get half of their clock's period. In func the chains carry
+# nothing, and the ports get a tenth of the period. So do they in the
+# layout's mode, which times the shift paths at the functional period, a
+# tighter bound than half of the shift period. The tiles' scan outputs
+# leave each tile behind its own tree and last flop and cross the die to
+# their ports, and at half of 943 ps they missed by up to 77.8 ps at SS.
+set scan_share [expr {$sdc_mode eq "shift" ? 0.5 : 0.1}]
 set clk_chains {0 1 2 3}
 for {set bit 5} {$bit < 37} {incr bit} {
   lappend clk_chains $bit
