@@ -91,50 +91,33 @@ foreach entry $wanted {
   }
   place_pin -pin_name $port -layer $layer_name -location [list $chosen [expr {$pin_depth / 2}]] \
     -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
-  lappend pin_xs $chosen
+  lappend pin_xs [expr {round($chosen * $dbu)}]
   set last_x $chosen
   incr placed
 }
 
 # Keep other nets' M5 away from the pin row
-# Over the pins' depth and 0.12 um beyond, M5 is blocked but for a lane
-# at each pin, the pin's width and its spacing on either side, which
-# stays open to 0.08 um past the pin's inner end. Only the pin's own net
-# can then reach it, from M4 or M6 by a via, and no other net's M5 lies
-# where a top wire's end-of-line zone (0.048 um ahead, 0.024 um beside)
-# can reach. The band ends 0.1 um below the core, or the first row's
+# Over the pins' depth and 0.12 um beyond, every M5 track is blocked but
+# a pin's own, which stays open to 0.08 um past the pin's inner end. Only
+# the pin's own net can then reach it, from M4 or M6 by a via, and no
+# other net's M5 lies where a top wire's end-of-line zone (0.048 um
+# ahead, 0.024 um beside) can reach. Each track is blocked by a wire's
+# width, since a wider obstruction counts as wide metal and wants 0.072 um
+# to every wire. The band ends 0.1 um below the core, or the first row's
 # rail loses its vias up to the M5 straps.
-set lane [expr {$pin_width / 2 + [$layer getSpacing] / double($dbu)}]
 set band [expr {$pin_depth + 0.12}]
 if {$band > [$core yMin] / double($dbu) - 0.1} {
   error "pins: the pin row's obstructions would reach the first row's rails"
 }
 set lane_end [expr {$pin_depth + 0.08}]
-
-# Give each obstruction the least width for its spacing
-# Counted as wide metal, an obstruction would need 0.072 um to every
-# wire, and the pins' own vias could not fit in their lanes.
-set effective_width [$layer getWidth]
-proc block_m5 {block layer width x0 y0 x1 y1} {
-  set obstruction [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-  $obstruction setEffectiveWidth $width
-}
+set half [expr {[$layer getWidth] / 2}]
 set obstructions 0
-set gap_start 0.0
-foreach x [lsort -real $pin_xs] {
-  set gap_end [expr {$x - $lane}]
-  if {$gap_end > $gap_start + 1e-6} {
-    block_m5 $block $layer $effective_width [expr {round($gap_start * $dbu)}] 0 \
-      [expr {round($gap_end * $dbu)}] [expr {round($band * $dbu)}]
-    incr obstructions
-  }
-  block_m5 $block $layer $effective_width [expr {round($gap_end * $dbu)}] [expr {round($lane_end * $dbu)}] \
-    [expr {round(($x + $lane) * $dbu)}] [expr {round($band * $dbu)}]
+foreach x [$track_grid getGridX] {
+  if {$x - $half < [$die xMin] || $x + $half > [$die xMax]} continue
+  set low [expr {$x in $pin_xs ? round($lane_end * $dbu) : 0}]
+  odb::dbObstruction_create $block $layer [expr {$x - $half}] $low [expr {$x + $half}] [expr {round($band * $dbu)}]
   incr obstructions
-  set gap_start [expr {$x + $lane}]
 }
-block_m5 $block $layer $effective_width [expr {round($gap_start * $dbu)}] 0 [$die xMax] [expr {round($band * $dbu)}]
-incr obstructions
 puts [format "pins: %d %s obstructions over the pin row, %.2f um deep" $obstructions $layer_name $band]
 
 # Check that every port has its place
