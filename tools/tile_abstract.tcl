@@ -108,39 +108,35 @@ if {[llength $strays]} {
 
 # Open a lane in the band at each pin for the top's wire
 # The top's wire ends anywhere on the pin, and its end-of-line zone
-# reaches 0.048 um ahead and 0.024 um beside. Each lane is one track
-# either side of the pin and ends 0.06 um past the pin's own M5; the rest
-# of the band stays an obstruction, as the tile blocks it.
+# reaches 0.048 um ahead and 0.024 um beside. The pin's track stays open
+# to 0.06 um past the pin's own M5, and the tracks beside it stay open.
+# Every other track is an obstruction of a wire's width over the band,
+# as the tile blocks it, so that a top wire needs only the least spacing.
 set pitch [$m5 getPitch]
 set reach [expr {round(0.06 * $dbu)}]
-set lanes {}
+set lane_tops [dict create]
 dict for {pin rects} $pin_rects {
   set all [concat $rects [expr {[dict exists $added $pin] ? [dict get $added $pin] : {}}]]
   set top [tcl::mathfunc::max {*}[lmap rect $all { lindex $rect 3 }]]
   set centre [expr {([lindex $rects 0 0] + [lindex $rects 0 2]) / 2}]
-  lappend lanes [list [expr {$centre - $pitch}] [expr {$centre + $pitch}] [expr {min($top + $reach, $band_top)}]]
+  dict set lane_tops $centre [expr {min($top + $reach, $band_top)}]
 }
 set die [$block getDieArea]
+set half [expr {[$m5 getWidth] / 2}]
 set band_obs {}
-set gap_start [$die xMin]
-foreach lane [lsort -integer -index 0 $lanes] {
-  lassign $lane x0 x1 open_top
-  if {$x0 > $gap_start} {
-    lappend band_obs [list $gap_start [$die yMin] $x0 $band_top]
+foreach x [[$block findTrackGrid $m5] getGridX] {
+  if {$x - $half < [$die xMin] || $x + $half > [$die xMax]} continue
+  if {[dict exists $lane_tops $x]} {
+    if {[dict get $lane_tops $x] < $band_top} {
+      lappend band_obs [list [expr {$x - $half}] [dict get $lane_tops $x] [expr {$x + $half}] $band_top]
+    }
+  } elseif {![dict exists $lane_tops [expr {$x - $pitch}]] && ![dict exists $lane_tops [expr {$x + $pitch}]]} {
+    lappend band_obs [list [expr {$x - $half}] [$die yMin] [expr {$x + $half}] $band_top]
   }
-  if {$open_top < $band_top} {
-    lappend band_obs [list $x0 $open_top $x1 $band_top]
-  }
-  set gap_start [expr {max($gap_start, $x1)}]
 }
-if {$gap_start < [$die xMax]} {
-  lappend band_obs [list $gap_start [$die yMin] [$die xMax] $band_top]
-}
+set lanes [dict size $lane_tops]
 
 # Write the abstract again with the band and the pins' own M5
-# The band holds no metal but the pins' own, so its obstructions ask only
-# the least spacing of a top wire, as the tile's router was told.
-set rule_width [format %.3f [expr {[$m5 getWidth] / double($dbu)}]]
 set channel [open $drawn]
 set text [read $channel]
 close $channel
@@ -164,14 +160,12 @@ foreach line [split [string trimright $text "\n"] "\n"] {
     set in_obs 0
   }
   if {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+    lappend out $line
     if {$in_obs && $layer eq "M5"} {
-      lappend out "    LAYER M5 DESIGNRULEWIDTH $rule_width ;"
       foreach rect $band_obs {
         lappend out "     [lef_rect $rect $dbu]"
       }
-    }
-    lappend out $line
-    if {$pin ne "" && $layer eq "M5" && [dict exists $added $pin]} {
+    } elseif {$pin ne "" && $layer eq "M5" && [dict exists $added $pin]} {
       foreach rect [dict get $added $pin] {
         lappend out "        [lef_rect $rect $dbu]"
       }
@@ -195,5 +189,5 @@ set channel [open $::env(TILE_LEF) w]
 puts $channel [join $out "\n"]
 close $channel
 puts [format "tile_abstract: pin row band %.3f um deep, %d lanes in %d M5 obstructions, %d merged ones clipped, %d pins given their own M5 beyond the pin" \
-  [expr {$band_top / double($dbu)}] [llength $lanes] [llength $band_obs] $clipped [dict size $added]]
+  [expr {$band_top / double($dbu)}] $lanes [llength $band_obs] $clipped [dict size $added]]
 puts "tile_abstract: wrote $::env(TILE_LEF) from $::env(TILE_DB)"
