@@ -117,3 +117,12 @@ pictures:
 	  PICTURE_LAYERS="M3 M4 M5 M6 M7" klayout -zz -r scripts/layout_picture.py
 	PICTURE_GDS=$(BUILD)/vmul_tile/views/vmul_tile.gds PICTURE_OUT=doc/vmul_tile_layout.png PICTURE_WIDTH=600 \
 	  PICTURE_LAYERS="M3 M4 M5 M6" klayout -zz -r scripts/layout_picture.py
+
+# Count the top's hold buffers by endpoint class
+# HOLD_STAGE names the database, 4_cts by default.
+HOLD_STAGE ?= 4_cts
+.PHONY: vmul_top-hold-buffers
+vmul_top-hold-buffers:
+	$(call pnr_script,vmul_top,scripts/hold_buffers.tcl,hold_buffers_$(HOLD_STAGE),HOLD_DB=$(TOP_RESULTS)/$(HOLD_STAGE).odb \
+	  HOLD_OUT=$(abspath $(BUILD)/vmul_top/hold_buffers_$(HOLD_STAGE).tsv))
+	@grep -h "^hold_buffers:" $(BUILD)/vmul_top/logs/hold_buffers_$(HOLD_STAGE).log
