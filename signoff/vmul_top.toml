@@ -126,6 +126,15 @@ names = [
 ]
 reason = "the APB byte address's bits 1:0 are ignored, and no register takes write data above bit 2 (CTRL bit 0, STATUS bits 2:0)"
 
+# Lock-up latches of the top's chains
+# The chains are ordered along the clock tree after it is built, and a
+# DLLx1 joins two leaves where the next is not clearly earlier, so that no
+# shift path needs hold padding. Each latch feeds only a scan input.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches between leaves of the clock tree on the top's scan chains, transparent while their leaf's clock is low; each drives only the next flop's scan input"
+
 # APB to core
 [[crossing]]
 scheme = "synchroniser"

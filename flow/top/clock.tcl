@@ -1,12 +1,95 @@
 # Repair after the top's clock tree
 
-# Read the constraints again against the built tree
+set block [ord::get_db_block]
+
+# Report the mean arrival of each register group at each corner
+# A register's arrival is taken midway between its early and late edge.
+proc report_group_arrivals {label} {
+  set groups {
+    staging {u_stage.*}
+    reduction {u_reduce.*}
+    writeback {u_writeback.*}
+  }
+  set sums {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set group other
+    foreach {name pattern} $groups {
+      if {[string match $pattern $inst]} {
+        set group $name
+        break
+      }
+    }
+    foreach scene [sta::scenes] {
+      set scene_name [$scene name]
+      with_output_to_variable text {report_arrival -scene $scene_name -digits 2 $pin}
+      if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} continue
+      dict lappend sums "$scene_name $group" [expr {($early + $late) / 2}]
+      dict lappend sums "$scene_name all" [expr {($early + $late) / 2}]
+    }
+  }
+  foreach scene [sta::scenes] {
+    set line "clock: $label [$scene name] arrivals (ps)"
+    foreach group {all staging reduction writeback other} {
+      set times [dict get $sums "[$scene name] $group"]
+      append line [format " %s %.1f" $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+    puts $line
+  }
+}
+
+# Read the constraints against the built tree
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree does.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
+report_group_arrivals tree
+
+# Clock the staging registers ahead of the mean
+# The operand and issue ports' least input delay of 0 counts from the mean
+# arrival, and the staging registers, over half of the top's registers,
+# sit behind their lanes' clock gates. The tree puts them at the mean, so
+# every port path into them needs the early and late spread of the whole
+# tree as padding. Each staging gate's clock pin is therefore moved up the
+# tree by TOP_STAGE_CLOCK_LEVELS buffers. Their paths from the ports have
+# setup to spare, and those into the tiles keep the hold margin that the
+# tiles' own insertion delay gives them.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match u_stage.*u_icg [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < $::env(TOP_STAGE_CLOCK_LEVELS)} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "clock: [$inst getName] is only [expr {$level}] buffers below the root"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  incr moved
+}
+if {$moved != 9} {
+  error "clock: moved $moved staging clock gates, expected 9"
+}
+puts "clock: $moved staging clock gates moved $::env(TOP_STAGE_CLOCK_LEVELS) levels up the tree"
+
+# Read the constraints again for the new mean
+read_sdc $::env(LEVEL_SDC)
+estimate_parasitics -placement
+report_group_arrivals staging
 source $::env(PROJECT_FLOW_SCRIPTS)/dont_use.tcl
+
+# Order the top's chains along the tree's branches
+source $::env(TOP_SCAN_ORDER_TCL)
 
 # Report the tree's arrivals with the tiles' own insertion delay
 foreach corner [sta::corners] {

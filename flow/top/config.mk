@@ -15,10 +15,11 @@ export SDC_MODE = flow
 # Libraries
 # The tiles enter as hardened blocks by their abstract and timing views.
 # Both corners are loaded, so that repair sees setup at SS and hold at
-# SS and FF. The same cells are barred as in the tile.
+# SS and FF. The same cells are barred as in the tile, but for DLLx1,
+# which the chains take as their lock-up latch.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICG*
+export LEVEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLLx2* DLLx3* ICG*
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/vmul_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/vmul_tile_SS.lib
 export CORNERS = slow fast
@@ -83,6 +84,18 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/tools/effort.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
+
+# Clock the staging registers ahead of the mean
+# Their nine clock gates hang two buffers higher in the tree than the
+# builder put them, about 35 ps at FF and 60 ps at SS.
+export TOP_STAGE_CLOCK_LEVELS = 2
+
+# Order the chains along the tree
+# After the tree the top's chains are ordered leaf by leaf, with a lock-up
+# latch where the next leaf is not at least the guard (ps) earlier at
+# every corner.
+export TOP_SCAN_ORDER_TCL = $(TOP_DIR)/scan_order.tcl
+export TOP_SCAN_LOCKUP_GUARD = 10
 export LEVEL_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Routing

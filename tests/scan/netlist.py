@@ -222,7 +222,7 @@ def read_netlist(path):
 
 
 class CellLibrary:
-    """Pin directions and buffer functions of the kit's cells, read from its models."""
+    """Pin directions and buffer, gate and latch functions of the kit's cells, read from its models."""
 
     def __init__(self, folder, pattern="asap7sc7p5t_*.v"):
         self.directions = {}
@@ -243,6 +243,8 @@ class CellLibrary:
                     self.functions[base] = "buffer"
                 elif re.search(r"^\s*and\s*\(\s*Y\s*,\s*A\s*,\s*B\s*\)", body, re.M):
                     self.functions[base] = "and"
+                elif "altos_latch" in body and pins.get("D") == "input" and pins.get("Q") == "output":
+                    self.functions[base] = "latch"
 
     def base(self, master):
         return CELL_SUFFIX.sub("", master)

@@ -137,9 +137,15 @@ class Tracer:
                 if function == "and" and pin in ("A", "B"):
                     other = instance.pins.get("B" if pin == "A" else "A")
                     passes = bool(other) and self.is_enable(links, links.find(other[0]))
+
+                # Pass a lock-up latch between two leaves of the clock tree
+                output_pin = "Y"
+                if function == "latch" and pin == "D":
+                    passes = True
+                    output_pin = "Q"
                 if not passes:
                     continue
-                output = links.drivers.get((instance.name, "Y"))
+                output = links.drivers.get((instance.name, output_pin))
                 if output is not None and output not in seen:
                     seen.add(output)
                     frontier.append((output, inversions + (function == "inverter"), gates + (function == "and")))
