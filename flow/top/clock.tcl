@@ -57,6 +57,7 @@ report_group_arrivals tree
 # setup to spare, and those into the tiles keep the hold margin that the
 # tiles' own insertion delay gives them.
 set moved 0
+set leaves {}
 foreach inst [$block getInsts] {
   if {![string match u_stage.*u_icg [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
@@ -73,14 +74,35 @@ foreach inst [$block getInsts] {
     }
     set net [[$driver findITerm A] getNet]
   }
+  set leaf [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $net
+  lappend leaves $leaf
   incr moved
 }
 if {$moved != 9} {
   error "clock: moved $moved staging clock gates, expected 9"
 }
 puts "clock: $moved staging clock gates moved $::env(TOP_STAGE_CLOCK_LEVELS) levels up the tree"
+
+# Remove the tree buffers that now drive nothing
+set removed 0
+while {[llength $leaves]} {
+  set net [lindex $leaves 0]
+  set leaves [lrange $leaves 1 end]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] || [llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    lappend leaves $input
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "clock: $removed tree buffers left without loads removed"
 
 # Read the constraints again for the new mean
 read_sdc $::env(LEVEL_SDC)
