@@ -104,6 +104,25 @@ while {[llength $leaves]} {
 }
 puts "clock: $removed tree buffers left without loads removed"
 
+# Delay each tile's clock pin by one buffer
+# Moving the staging registers ahead takes the same time from the hold of
+# the tiles' out_res into the reduction and writeback registers, which the
+# tiles' early clock pins then miss at global routing. A buffer before
+# each tile's clock pin shares the margin between the paths into the
+# tiles and those out of them.
+if {$::env(TOP_TILE_CLOCK_BUFFER) ne ""} {
+  set index 0
+  foreach pin [get_pins g_lane*.u_tile/clk] {
+    set buffer [insert_buffer -buffer_cell $::env(TOP_TILE_CLOCK_BUFFER) -load_pins [list $pin] \
+      -buffer_name tile_clock_delay_$index -net_name tile_clock_delay_$index]
+    if {[catch {$buffer setDoNotTouch 1}]} {
+      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    }
+    incr index
+  }
+  puts "clock: $index tile clock pins delayed by $::env(TOP_TILE_CLOCK_BUFFER)"
+}
+
 # Read the constraints again for the new mean
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement

@@ -90,6 +90,12 @@ export HOLD_SLACK_MARGIN = 5
 # builder put them, about 35 ps at FF and 60 ps at SS.
 export TOP_STAGE_CLOCK_LEVELS = 2
 
+# Delay the tiles' clock pins
+# One buffer before each tile's clock pin moves the tiles' registers later
+# by about 20 ps at FF, between the early staging registers that feed them
+# and the reduction and writeback registers that capture their out_res.
+export TOP_TILE_CLOCK_BUFFER = BUFx2_ASAP7_75t_R
+
 # Order the chains along the tree
 # After the tree the top's chains are ordered leaf by leaf, with a lock-up
 # latch where the next leaf is not at least the guard (ps) earlier at
