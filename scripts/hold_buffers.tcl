@@ -68,7 +68,7 @@ proc is_endpoint_cell {master} {
 }
 
 set counts [dict create staging 0 shift 0 reduce 0 other 0]
-set other_kinds {}
+array set kinds {staging {} other {}}
 dict for {name inst} $hold {
   set ends {}
   set frontier [list $inst]
@@ -99,6 +99,8 @@ dict for {name inst} $hold {
         set class [endpoint_class $load_name $pin_name]
         if {$class eq "other"} {
           lappend ends [list other [other_kind $load $pin_name]]
+        } elseif {$class eq "staging"} {
+          lappend ends [list staging [expr {[regexp {^u_stage\.stage_[abc]\\?\[} $load_name] ? "operand registers" : "issue registers"}]]
         } else {
           lappend ends [list $class ""]
         }
@@ -120,10 +122,10 @@ dict for {name inst} $hold {
     }
   }
   dict incr counts $best
-  if {$best eq "other"} {
+  if {$best in {staging other}} {
     foreach end $ends {
-      if {[lindex $end 0] eq "other"} {
-        dict incr other_kinds [lindex $end 1]
+      if {[lindex $end 0] eq $best} {
+        dict incr kinds($best) [lindex $end 1]
         break
       }
     }
@@ -150,8 +152,10 @@ foreach class {staging shift reduce other} {
 }
 lappend lines "total\t[dict size $hold]\tevery hold buffer"
 lappend lines "cells\t$cells\tplaced cells, $tiles tiles among them, fill, tap and decap cells left out"
-foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $other_kinds] {
-  lappend lines "other:$kind\t$count\tother buffers by their first endpoint"
+foreach class {staging other} {
+  foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds($class)] {
+    lappend lines "$class:$kind\t$count\t$class buffers by their first endpoint"
+  }
 }
 foreach line $lines {
   puts "hold_buffers: [string map {\t "  "} $line]"
