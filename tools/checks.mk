@@ -11,7 +11,7 @@ TOP_NETLIST := $(BUILD)/vmul_top/synth/vmul_top.v
 TILE_PLACED := $(BUILD)/vmul_tile/place/vmul_tile
 TILE_FINAL := $(BUILD)/vmul_tile/final/vmul_tile
 TOP_PLACED := $(BUILD)/vmul_top/place/vmul_top
-TOP_FINAL := $(BUILD)/vmul_top/final/vmul_top
+TOP_FINAL := $(call pnr_results,vmul_top)/6_final
 
 .PHONY: vmul_tile-scan-sim vmul_tile-scan-sim-fault vmul_top-scan-sim vmul_top-scan-sim-fault
 .PHONY: vmul_tile-xcheck vmul_tile-xcheck-fault vmul_top-xcheck vmul_top-xcheck-fault
@@ -57,7 +57,7 @@ vmul_tile-scan-sim: $(SIM_CELLS) $(TILE_FINAL).def
 
 # The top's chains are ordered again after its clock tree, with lock-up
 # latches, so its shift runs on the final netlist.
-vmul_top-scan-sim: $(SIM_CELLS) $(TOP_FINAL).def $(TILE_PLACED).def
+vmul_top-scan-sim: $(SIM_CELLS) $(TOP_FINAL).odb $(TILE_PLACED).def
 	$(call scan_sim,vmul_top,$(TOP_FINAL).v $(TILE_PLACED).v,$(TOP_SCAN_TRACE),$(CHECKS)/vmul_top/scan,top)
 
 # Shift through netlist copies with links cut and swapped, which must fail
@@ -70,7 +70,7 @@ vmul_tile-scan-sim-fault: $(SIM_CELLS) $(TILE_FINAL).def
 	  --out $(CHECKS)/vmul_tile/fault/vmul_tile.v --cut 1 --swap 2
 	$(call scan_sim,vmul_tile,$(CHECKS)/vmul_tile/fault/vmul_tile.v,--record $(TILE_CHAINS),$(CHECKS)/vmul_tile/scan_fault,tile)
 
-vmul_top-scan-sim-fault: $(SIM_CELLS) $(TOP_FINAL).def $(TILE_PLACED).def
+vmul_top-scan-sim-fault: $(SIM_CELLS) $(TOP_FINAL).odb $(TILE_PLACED).def
 	@mkdir -p $(CHECKS)/vmul_top/fault
 	@python3 tests/scan/make_fault.py --netlist $(TOP_FINAL).v --record $(TOP_CHAINS) \
 	  --out $(CHECKS)/vmul_top/fault/vmul_top.v --cut 0 \
