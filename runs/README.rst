@@ -313,3 +313,11 @@ outlines counted at the top.
      - 116 over the adjusted capacity
      - 2976 router, 0 deck
      - 62344.3
+   * - `top_clock_1 <top_clock_1.rst>`_
+     - top routed and finished, staging registers ahead of the mean and chains along the tree, 3,146 hold buffers against 7,407
+     - 27.4
+     - 0.0
+     - 19.4 (SS), 5.4 (FF)
+     - 210 over the adjusted capacity
+     - 0 router
+     - 62012.2
