@@ -321,3 +321,11 @@ outlines counted at the top.
      - 0
      - 0 router
      - 3990.6
+   * - `top_clock_1 <top_clock_1.rst>`_
+     - top routed and finished, staging registers ahead of the mean and chains along the tree, 3,146 hold buffers against 7,407
+     - 27.4
+     - 0.0
+     - 19.4 (SS), 5.4 (FF)
+     - 210 over the adjusted capacity
+     - 0 router
+     - 62012.2
