@@ -329,3 +329,27 @@ outlines counted at the top.
      - 210 over the adjusted capacity
      - 0 router
      - 62012.2
+   * - `tile_pins_1 <tile_pins_1.rst>`_
+     - tile with 0.3 um pins and its pin row blocked one M5 track at a time, views with arcs to the scan outputs
+     - 15.5
+     - 0.0
+     - 7.3
+     - 0
+     - 0 router
+     - 3990.7
+   * - `tile_signoff_3 <tile_signoff_3.rst>`_
+     - tile SIGNOFF PASS on tile_pins_1, row recorded
+     - 14.2
+     - 0.0
+     - 7.2 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 3990.7
+   * - `top_route_4 <top_route_4.rst>`_
+     - top over the deep-pinned tile: no M5 markers at the pins, no unconstrained endpoint; flat hold -1.7 ps at FF
+     - 5.1
+     - 0.0
+     - 5.2 (FF)
+     - not read
+     - 0 router
+     - 62114.2
