@@ -108,13 +108,13 @@ set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[4]}]
 # It settles long before a shift starts, so it counts from the edge.
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_side -max 0 [get_ports scan_en]
-  # Drop scan_en's paths through the gates that hold the scan outputs low
-  # outside shift, the top's own and the tiles'. Through a tile they run
-  # through both trees of scan_en and need about 850 ps, and through the
-  # pclk chain's gate they would be bounded as a crossing. Neither
-  # sign-off mode has them, since both hold scan_en constant, and each
-  # port keeps its path from its chain's last flop.
-  set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+  # Drop scan_en's setup, but keep its hold. Through the tiles it runs
+  # through both trees of scan_en, to the tiles' flops and to their scan
+  # output gates, and missed by up to 405.8 ps, and into pclk it would be
+  # bounded as a crossing. Neither sign-off mode has these paths, since
+  # both hold scan_en constant, and each scan output keeps its path from
+  # its chain's last flop.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Bound the crossings between clk and pclk
