@@ -53,9 +53,9 @@ report_group_arrivals tree
 # sit behind their lanes' clock gates. The tree puts them at the mean, so
 # every port path into them needs the early and late spread of the whole
 # tree as padding. Each staging gate's clock pin is therefore moved up the
-# tree by TOP_STAGE_CLOCK_LEVELS buffers. Their paths from the ports have
-# setup to spare, and those into the tiles keep the hold margin that the
-# tiles' own insertion delay gives them.
+# tree by TOP_STAGE_CLOCK_LEVELS buffers. Sign-off bounds every register
+# on a port path to 5% of the period from the mean, at SS too, which
+# limits the move.
 set moved 0
 set leaves {}
 foreach inst [$block getInsts] {

@@ -86,13 +86,14 @@ export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
 
 # Clock the staging registers ahead of the mean
-# Their nine clock gates hang two buffers higher in the tree than the
-# builder put them, about 35 ps at FF and 60 ps at SS.
-export TOP_STAGE_CLOCK_LEVELS = 2
+# Their nine clock gates hang one buffer higher in the tree than the
+# builder put them. Two buffers put the registers on port paths up to
+# 66.5 ps from the mean at SS, over sign-off's bound of 5% of the period.
+export TOP_STAGE_CLOCK_LEVELS = 1
 
 # Delay the tiles' clock pins
-# One buffer before each tile's clock pin moves the tiles' registers later
-# by about 20 ps at FF, between the early staging registers that feed them
+# One buffer before each tile's clock pin moves the tiles' registers about
+# 20 ps later at FF, between the early staging registers that feed them
 # and the reduction and writeback registers that capture their out_res.
 export TOP_TILE_CLOCK_BUFFER = BUFx2_ASAP7_75t_R
 
