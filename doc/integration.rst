@@ -237,10 +237,11 @@ The least input delay of 0 ps on the operand ports is the cluster's
 contract with the register file: an operand may change as early as the
 mean clock arrival at the cluster's registers, and the staging registers
 still capture the value of the cycle before. The top clocks its staging
-registers ahead of that mean for this, and the routed layout still holds
-2,196 hold buffers on the paths from the operand ports into them
-(top_clock_1). If the register file can hold its operands for longer after
-the clock, you can agree a larger least delay and save most of them.
+registers ahead of that mean for this, as far as the bound on port skew
+allows, and the routed layout still holds 3,801 hold buffers on the paths
+from the operand ports into them (top_clock_1). If the register file can
+hold its operands for longer after the clock, you can agree a larger least
+delay and save most of them.
 
 Scan
 ----

@@ -314,10 +314,10 @@ outlines counted at the top.
      - 2976 router, 0 deck
      - 62344.3
    * - `top_clock_1 <top_clock_1.rst>`_
-     - top routed and finished, staging registers ahead of the mean and chains along the tree, 3,146 hold buffers against 7,407
-     - 27.4
+     - top routed and finished, staging registers one tree level ahead and chains along the tree, 4,632 hold buffers against 7,407
+     - 10.3
      - 0.0
-     - 19.4 (SS), 5.4 (FF)
-     - 210 over the adjusted capacity
+     - 30.1 (SS), 8.7 (FF)
+     - 223 over the adjusted capacity
      - 0 router
-     - 62012.2
+     - 62145.2
