@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      error "clock: [$inst getName] is only [expr {$level}] buffers below the root"
+      error "clock: [$inst getName] is only $level buffers below the root"
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 if {$moved != 9} {
   error "clock: moved $moved staging clock gates, expected 9"
 }
-puts "clock: $moved staging clock gates moved $::env(TOP_STAGE_CLOCK_LEVELS) levels up the tree"
+puts "clock: $moved staging clock gates moved up the tree by $::env(TOP_STAGE_CLOCK_LEVELS) buffers"
 
 # Remove the tree buffers that now drive nothing
 set removed 0
