@@ -53,9 +53,9 @@ report_group_arrivals tree
 # sit behind their lanes' clock gates. The tree puts them at the mean, so
 # every port path into them needs the early and late spread of the whole
 # tree as padding. Each staging gate's clock pin is therefore moved up the
-# tree by TOP_STAGE_CLOCK_LEVELS buffers. Their paths from the ports have
-# setup to spare, and those into the tiles keep the hold margin that the
-# tiles' own insertion delay gives them.
+# tree by TOP_STAGE_CLOCK_LEVELS buffers. Sign-off bounds every register
+# on a port path to 5% of the period from the mean, at SS too, which
+# limits the move.
 set moved 0
 set leaves {}
 foreach inst [$block getInsts] {
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      error "clock: [$inst getName] is only [expr {$level}] buffers below the root"
+      error "clock: [$inst getName] is only $level buffers below the root"
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 if {$moved != 9} {
   error "clock: moved $moved staging clock gates, expected 9"
 }
-puts "clock: $moved staging clock gates moved $::env(TOP_STAGE_CLOCK_LEVELS) levels up the tree"
+puts "clock: $moved staging clock gates moved up the tree by $::env(TOP_STAGE_CLOCK_LEVELS) buffers"
 
 # Remove the tree buffers that now drive nothing
 set removed 0
