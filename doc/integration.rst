@@ -125,7 +125,11 @@ buses of lanes c and c+4 to the north edge above column c. North pins keep
 at least 0.318 um between their centres and the centre of an M7 supply
 strap.
 
-The tile's 289 signal pins lie on its south edge on M5, 0.084 um deep. The
+The tile's 289 signal pins lie on its south edge on M5, 0.3 um deep. Over
+the pins' depth and 0.12 um beyond, the tile keeps M5 free of every other
+net, so that a wire of yours that ends on a pin keeps its end-of-line zone
+clear of the tile (tile_pins_1). The tile's abstract shows each pin with
+its net's own M5 and a one-track lane on either side. The
 operand and result bits run from x = 1.40 to 104.32 in tile coordinates,
 and the control, scan, reset and clock pins form a group from x = 49.84 to
 55.93, with ``clk`` at x = 53.24 (``flow/tile/pins.tcl``).

@@ -350,11 +350,13 @@ least 0.318 um from the centre of an M7 supply strap. The APB pins,
 M4. The Rockjumper-VMUL integration notes give the pin table.
 
 The lower row stands 24 nm lower than the spine's height would give,
-because the tile's routed abstract closes M4 and M5 around its M5 pins,
-which are then reached only over the M4 track just inside the tile's edge.
+because the tile's routed abstract closed M4 and M5 around its M5 pins,
+which were then reached only over the M4 track just inside the tile's edge.
 At the first trial position that track fell at another depth in the MX pins
 than in the R0 pins, and 16 pins of the MX tiles had no access
-(top_route_1).
+(top_route_1). The pins are now 0.3 um deep, with M5 blocked around them
+for other nets, so that a top wire ending on a pin keeps its end-of-line
+zone inside the pin's lane (tile_pins_1).
 
 The tiles route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power
 only. The top closes M6 over every tile except a 0.5 um strip along the
