@@ -91,11 +91,11 @@ export HOLD_SLACK_MARGIN = 5
 # 66.5 ps from the mean at SS, over sign-off's bound of 5% of the period.
 export TOP_STAGE_CLOCK_LEVELS = 1
 
-# Delay the tiles' clock pins
-# One buffer before each tile's clock pin moves the tiles' registers about
-# 20 ps later at FF, between the early staging registers that feed them
-# and the reduction and writeback registers that capture their out_res.
-export TOP_TILE_CLOCK_BUFFER = BUFx2_ASAP7_75t_R
+# Leave the tiles' clock pins on the tree
+# A buffer before each tile's clock pin (BUFx2_ASAP7_75t_R) moves the
+# tiles' registers about 20 ps later at FF. Over the tile with deep pins
+# it cost 16 ps of setup and 183 hold buffers more than none (top_route_5).
+export TOP_TILE_CLOCK_BUFFER =
 
 # Order the chains along the tree
 # After the tree the top's chains are ordered leaf by leaf, with a lock-up
