@@ -188,6 +188,17 @@ model-test:
 function-vmul_tile function-vmul_top: function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/$*-function
 
+# Clock-gate checks of both testbenches
+# Sign-off's benches keep to the ports, so these runs add a monitor bound
+# into every gate cell and judge each edge. The fault runs must be caught.
+.PHONY: bench-gates bench-gates-fault
+bench-gates:
+	python3 tests/unit/bench_gates.py --threads $(THREADS)
+
+bench-gates-fault:
+	python3 tests/unit/bench_gates.py --threads $(THREADS) --fault tile_stage0_open --fault tile_stage1_open \
+	  --fault tile_stage2_open --fault tile_override_lost --fault top_reduce_open
+
 # Floorplan and scan check of the placed tile
 .PHONY: check-floorplan-tile
 check-floorplan-tile: $(BUILD)/vmul_tile/place/vmul_tile.def

@@ -4,6 +4,17 @@ package vmul_ref_pkg;
 
   import vmul_pkg::*;
 
+  // Clock-gate cells and their pulses, counted where a monitor is bound
+  // into every gate cell (tests/unit/gate_monitor.sv)
+  int unsigned gate_cells = 0;
+  int unsigned gate_pulses = 0;
+
+  function automatic string gate_check_text(bit enabled);
+    if (enabled)
+      return "checked";
+    return "not checked (no +gate_check)";
+  endfunction
+
   // Lane outcome: the result and the entry after the operation
   typedef struct packed {
     logic [127:0] entry;

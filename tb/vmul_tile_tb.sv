@@ -10,6 +10,9 @@ module vmul_tile_tb;
   localparam int MODES = 6;
   localparam int MAX_ERRORS = 8;
   localparam int WARMUP = 32;
+  localparam int STAGE_GATES = 5;
+  localparam int GATE_CELLS = STAGE_GATES + ACC_ENTRIES;
+  localparam int GATE_HISTORY = 8;
 
   // Power virus operands
   //
@@ -86,6 +89,15 @@ module vmul_tile_tb;
   // Operations presented one to four cycles ago
   tile_op_t    pipe [1:4];
 
+  // Driven cycles, as the clock gates see them
+  bit          driven_accept [GATE_HISTORY];
+  bit          driven_write [GATE_HISTORY];
+  logic        driven_force [GATE_HISTORY];
+  logic        driven_reset [GATE_HISTORY];
+  int unsigned pulses_seen = 0;
+  int          gate_checks = 0;
+  bit          gate_check = 1'b0;
+
   // Accumulator entries after the entry stage
   logic [127:0] entry_value [ACC_ENTRIES];
   bit           entry_known [ACC_ENTRIES];
@@ -123,6 +135,7 @@ module vmul_tile_tb;
     void'($value$plusargs("cg_force=%s", cg_option));
     void'($value$plusargs("length=%d", length));
     void'($value$plusargs("period_ns=%f", period_ns));
+    gate_check = $test$plusargs("gate_check");
     void'($urandom(seed));
   endfunction
 
@@ -433,6 +446,12 @@ module vmul_tile_tb;
       pipe[stage] = pipe[stage - 1];
     pipe[1] = '{default: '0};
 
+    // Note what the clock gates of this cycle follow
+    driven_accept[cycle % GATE_HISTORY] = op.valid && reset_before;
+    driven_write[cycle % GATE_HISTORY] = op.valid && reset_before && op.ctrl.wr && op.ctrl.idx < ACC_ENTRIES;
+    driven_force[cycle % GATE_HISTORY] = cg_force;
+    driven_reset[cycle % GATE_HISTORY] = reset_level;
+
     // Take the operation when the tile's registered reset is high
     if (op.valid && reset_before) begin
       accepted++;
@@ -464,12 +483,63 @@ module vmul_tile_tb;
     reset_before = reset_level;
   endfunction
 
+  // Compare the gated clocks of the last rising edge with the stages it loads
+  //
+  // The edge ends cycle e. It loads R1 with an operation accepted in cycle e
+  // and R(s+1) with one accepted in cycle e - s, unless a reset cancelled it,
+  // which takes rst_n high in cycles e - s to e - 2. A write loads its entry
+  // together with R5. The override, registered in the tile, opens every gate
+  // one cycle after it is sampled, and only while the registered reset is high.
+  function automatic void check_gates();
+    int edge_cycle;
+    int past;
+    int pulses;
+    int expected;
+    bit alive;
+    bit forced;
+    pulses = int'(gate_pulses - pulses_seen);
+    pulses_seen = gate_pulses;
+    edge_cycle = cycle - 1;
+    if (!gate_check || edge_cycle < GATE_HISTORY)
+      return;
+
+    // Stop when the monitors did not reach every gate, since no edge could then be judged
+    if (gate_cells != GATE_CELLS) begin
+      $display("BENCH FAIL: %0d clock-gate cells are monitored, the tile has %0d", gate_cells, GATE_CELLS);
+      $error("clock gates not monitored");
+      $finish;
+    end
+    forced = driven_reset[(edge_cycle - 2) % GATE_HISTORY] === 1'b1
+          && driven_force[(edge_cycle - 1) % GATE_HISTORY] === 1'b1;
+    expected = 0;
+    if (forced) begin
+      expected = GATE_CELLS;
+    end else begin
+      alive = 1'b1;
+      for (int stage = 0; stage < STAGE_GATES; stage++) begin
+        past = (edge_cycle - stage) % GATE_HISTORY;
+        if (stage >= 2)
+          alive = alive && driven_reset[past] === 1'b1;
+        if (alive && driven_accept[past]) begin
+          expected++;
+          if (stage == STAGE_GATES - 1 && driven_write[past])
+            expected++;
+        end
+      end
+    end
+    gate_checks++;
+    if (pulses != expected)
+      fail($sformatf("clock gates: %0d of %0d opened at the edge ending cycle %0d, expected %0d (override %0b)",
+                     pulses, gate_cells, edge_cycle, expected, forced));
+  endfunction
+
   // Check, drive and model one cycle
   //
   // Inputs change and outputs are read on the falling edge, so that netlist
   // runs without delays see no race with the rising edge.
   always @(negedge clk) begin
     if (running) begin
+      check_gates();
       check_outputs();
       rst_n = reset_level;
       if (cg_option == "1")
@@ -918,7 +988,8 @@ module vmul_tile_tb;
       run_clock();
       run_watchdog();
     join_none
-    $display("vmul_tile_tb: test %s, seed %0d, cg_force %s, period %0.3f ns", test_name, seed, cg_option, period_ns);
+    $display("vmul_tile_tb: test %s, seed %0d, cg_force %s, period %0.3f ns, clock gates %s", test_name, seed,
+             cg_option, period_ns, gate_check_text(gate_check));
     minimum = 100;
     next_op = idle_op();
     running = 1'b1;
@@ -938,11 +1009,11 @@ module vmul_tile_tb;
       end
     endcase
     running = 1'b0;
-    $display("%s: %0d cycles, %0d operations accepted, %0d results checked, %0d mismatches",
-             test_name, cycle, accepted, checks, errors);
-    if (errors > 0 || checks < minimum) begin
+    $display("%s: %0d cycles, %0d operations accepted, %0d results checked, %0d clock-gate edges checked, %0d mismatches",
+             test_name, cycle, accepted, checks, gate_checks, errors);
+    if (errors > 0 || checks < minimum || (gate_check && gate_checks == 0)) begin
       $display("BENCH FAIL");
-      $error("%0d mismatches, %0d results checked", errors, checks);
+      $error("%0d mismatches, %0d results checked, %0d clock-gate edges checked", errors, checks, gate_checks);
     end else begin
       $display("BENCH PASS");
     end

@@ -157,8 +157,10 @@
       0: judge_local(r, 1'b0, ID_VALUE);
       1: begin
         judge_local(r, 1'b0, {31'b0, ctrl_model});
-        if (r.write && !r.error)
+        if (r.write && !r.error) begin
           ctrl_model = r.wdata[0];
+          override_changed(1'b1);
+        end
       end
       2: judge_core(r, forced);
       3, 4: begin
@@ -258,10 +260,12 @@
       if (request.kind == REQUEST_PRESETN) begin
         apb_rest();
         presetn = 1'b0;
+        override_changed(1'b0);
         repeat (request.low_cycles)
           @(negedge pclk);
         presetn = 1'b1;
         ctrl_model = 1'b0;
+        override_changed(1'b1);
         apb_done++;
         wait (apb_queue.size() != 0);
         request = apb_queue.pop_front();

@@ -17,6 +17,8 @@ module vmul_top_tb;
   localparam int REPLAY_DEPTH = 16384;
   localparam logic [31:0] ID_VALUE = {ID_CODE, ID_REVISION, 8'(ACC_ENTRIES)};
   localparam logic [31:0] CORE_RESET_BIT = 32'h100;
+  localparam int GATE_QUIET_CYCLES = 12;
+  localparam int OVERRIDE_SETTLE_CYCLES = 8;
 
   // Ports
   logic clk = 1'b0;
@@ -559,6 +561,7 @@ module vmul_top_tb;
   end
 
   `include "vmul_top_apb.sv"
+  `include "vmul_top_gates.sv"
   `include "vmul_top_tests.sv"
 
 endmodule

@@ -1029,8 +1029,10 @@
     reset_cycles_left = 10;
     repeat (3) @(negedge pclk);
     presetn = 1'b1;
+    override_changed(1'b1);
     wait_reset_settled();
-    $display("%s: both resets released at %0.3f ns, clk period %0.3f ns", test_name, $realtime, clk_period);
+    $display("%s: both resets released at %0.3f ns, clk period %0.3f ns, clock gates %s", test_name, $realtime,
+             clk_period, gate_check_text(gate_check));
 
     case (test_name)
       "workload": test_workload();
@@ -1045,7 +1047,9 @@
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_drain();
-    $display("%s: %0d operations accepted, %0d APB transfers, %0d core resets modelled", test_name, model_accepted,
-             apb_transfers, model_resets);
+    $display("%s: %0d operations accepted, %0d APB transfers, %0d core resets modelled, %0d clock-gate edges judged",
+             test_name, model_accepted, apb_transfers, model_resets, gate_checks);
+    if (gate_check && gate_checks == 0)
+      fail("clock gates: no edge was judged");
     finish_bench();
   end
