@@ -722,7 +722,15 @@
     push_random_ops(20, 10, 1'b1);
   endtask
 
+  // Run the core clock at another period
+  task automatic set_core_period(realtime period);
+    clk_low = $floor(period * 500.0) / 1000.0;
+    clk_high = period - clk_low;
+  endtask
+
   localparam int QUIET_RESET_CYCLES [4] = '{1, 2, 4, 9};
+  localparam realtime SLOW_CLK_NS = 8.0;
+  localparam realtime SLOW_SETTLE_NS = 120.0;
   localparam int BUSY_RESET_CYCLES [4] = '{1, 3, 6, 12};
 
   task automatic test_core_reset();
@@ -800,6 +808,24 @@
     core_drain();
     wait_reset_settled();
     read_core_registers();
+
+    // The core domain takes a request two or three clk edges after it rises,
+    // which at this period comes after the next pclk edge, so the request
+    // fields of the clear handshake must still hold when it is taken.
+    $display("core reset: first reads after a reset with clk at %0.1f ns, slower than a third of pclk", SLOW_CLK_NS);
+    set_core_period(SLOW_CLK_NS);
+    push_random_ops(20, 10, 1'b1);
+    core_drain();
+    reset_cycles_left = 3;
+    while (reset_cycles_left != 0 || !rst_n)
+      @(negedge clk);
+    #(SLOW_SETTLE_NS);
+    apb_expect(ADDR_STATUS, 32'h0);
+    read_core_registers();
+    push_random_ops(20, 10, 1'b1);
+    core_drain();
+    read_core_registers();
+    set_core_period(clk_period);
   endtask
 
   // Short core resets while an APB read waits on the handshake
