@@ -52,6 +52,20 @@ package vmul_ref_pkg;
     return 64 >> fmt;
   endfunction
 
+  // Tile control word of an op word, with the addend select given
+  function automatic tile_ctrl_t op_tile_ctrl(op_t op, addend_t addend);
+    tile_ctrl_t ctrl;
+    ctrl = '0;
+    ctrl.fmt = op.fmt;
+    ctrl.dot = op.dot;
+    ctrl.sgn = op.sgn;
+    ctrl.hi = op.hi;
+    ctrl.addend = addend;
+    ctrl.wr = op.wr;
+    ctrl.idx = op.idx;
+    return ctrl;
+  endfunction
+
   // One lane of one operation
   //
   // The addend select follows the tile control word: C, entry idx, or zero.

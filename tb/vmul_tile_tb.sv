@@ -43,34 +43,7 @@ module vmul_tile_tb;
     int          issue;
   } tile_op_t;
 
-  // Tile ports
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        cg_force = 1'b0;
-  logic        in_valid = 1'b0;
-  logic [19:0] in_ctrl = '0;
-  logic [63:0] in_a = '0;
-  logic [63:0] in_b = '0;
-  logic [63:0] in_c = '0;
-  logic [63:0] out_res;
-  logic        scan_en = 1'b0;
-  logic [3:0]  scan_in = '0;
-  logic [3:0]  scan_out;
-
-  vmul_tile dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .cg_force(cg_force),
-    .in_valid(in_valid),
-    .in_ctrl(in_ctrl),
-    .in_a(in_a),
-    .in_b(in_b),
-    .in_c(in_c),
-    .out_res(out_res),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "vmul_tile_dut.svh"
 
   // Run options
   string       test_name = "random";

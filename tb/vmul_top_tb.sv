@@ -20,60 +20,7 @@ module vmul_top_tb;
   localparam int GATE_QUIET_CYCLES = 12;
   localparam int OVERRIDE_SETTLE_CYCLES = 8;
 
-  // Ports
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic iss_valid = 1'b0;
-  logic [31:0] iss_op = '0;
-  logic [2:0] iss_fwd_en = '0;
-  logic [BUS_BITS-1:0] opnd_a = '0;
-  logic [BUS_BITS-1:0] opnd_b = '0;
-  logic [BUS_BITS-1:0] opnd_c = '0;
-  logic wb_valid;
-  logic [4:0] wb_tag;
-  logic wb_err;
-  logic [BUS_BITS-1:0] wb_data;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [31:0] apb_prdata;
-  logic apb_pready;
-  logic apb_pslverr;
-  logic scan_en = 1'b0;
-  logic [SCAN_CHAINS-1:0] scan_in = '0;
-  logic [SCAN_CHAINS-1:0] scan_out;
-
-  vmul_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .iss_valid(iss_valid),
-    .iss_op(iss_op),
-    .iss_fwd_en(iss_fwd_en),
-    .opnd_a(opnd_a),
-    .opnd_b(opnd_b),
-    .opnd_c(opnd_c),
-    .wb_valid(wb_valid),
-    .wb_tag(wb_tag),
-    .wb_err(wb_err),
-    .wb_data(wb_data),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "vmul_top_dut.svh"
 
   // Error count and the end of a run
   int errors = 0;
@@ -362,14 +309,7 @@ module vmul_top_tb;
 
       // Addend and entry table
       layout = op_layout(op.fmt, op.dot);
-      ctrl = '0;
-      ctrl.fmt = op.fmt;
-      ctrl.dot = op.dot;
-      ctrl.sgn = op.sgn;
-      ctrl.hi = op.hi;
-      ctrl.wr = op.wr;
-      ctrl.idx = op.idx;
-      ctrl.addend = ADDEND_C;
+      ctrl = op_tile_ctrl(op, ADDEND_C);
       if (op.acc) begin
         if (entry_valid[op.idx] && entry_layout[op.idx] == layout) begin
           ctrl.addend = ADDEND_ENTRY;

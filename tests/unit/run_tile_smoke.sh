@@ -11,7 +11,7 @@ work=${TILE_SMOKE_DIR:-$root/build/tile-rtl/smoke}
 echo "tile smoke: building in $work"
 mkdir -p "$work"
 verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tile_smoke_tb -F "$root/tests/unit/tile_smoke.f" \
+  --top-module tile_smoke_tb -I"$root/tb" -F "$root/tests/unit/tile_smoke.f" \
   -Mdir "$work" -o tile_smoke >"$work/build.log" 2>&1 || {
   tail -20 "$work/build.log"
   echo "tile smoke: FAIL, build error"

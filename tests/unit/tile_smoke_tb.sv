@@ -9,33 +9,7 @@ module tile_smoke_tb;
   localparam int LATENCY = 6;
   localparam int MAX_CYCLES = 40000;
 
-  logic clk;
-  logic rst_n;
-  logic cg_force;
-  logic in_valid;
-  tile_ctrl_t in_ctrl;
-  logic [LANE_BITS-1:0] in_a;
-  logic [LANE_BITS-1:0] in_b;
-  logic [LANE_BITS-1:0] in_c;
-  logic [LANE_BITS-1:0] out_res;
-  logic scan_en;
-  logic [TILE_SCAN_CHAINS-1:0] scan_in;
-  logic [TILE_SCAN_CHAINS-1:0] scan_out;
-
-  vmul_tile dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .cg_force(cg_force),
-    .in_valid(in_valid),
-    .in_ctrl(in_ctrl),
-    .in_a(in_a),
-    .in_b(in_b),
-    .in_c(in_c),
-    .out_res(out_res),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "vmul_tile_dut.svh"
 
   // Reference state
   int cycle;

@@ -12,17 +12,8 @@ module top_smoke_apb_tb;
   localparam logic [31:0] ID_VALUE = {ID_CODE, ID_REVISION, 8'(ACC_ENTRIES)};
 
   logic        clk = 1'b0;
-  logic        pclk = 1'b0;
   logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
-  logic        apb_psel = 1'b0;
-  logic        apb_penable = 1'b0;
-  logic        apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
+  `include "vmul_apb_ports.svh"
   logic        op_event = 1'b0;
   logic        err_event = 1'b0;
   logic        hazard_event = 1'b0;

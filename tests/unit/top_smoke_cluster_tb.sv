@@ -12,34 +12,7 @@ module top_smoke_cluster_tb;
   localparam int LATENCY = 9;
   localparam int RANDOM_CYCLES = 400;
 
-  // Ports
-  logic                   clk = 1'b0;
-  logic                   rst_n = 1'b0;
-  logic                   pclk = 1'b0;
-  logic                   presetn = 1'b0;
-  logic                   iss_valid = 1'b0;
-  logic [31:0]            iss_op = '0;
-  logic [2:0]             iss_fwd_en = '0;
-  logic [BUS_BITS-1:0]    opnd_a = '0;
-  logic [BUS_BITS-1:0]    opnd_b = '0;
-  logic [BUS_BITS-1:0]    opnd_c = '0;
-  logic                   wb_valid;
-  logic [4:0]             wb_tag;
-  logic                   wb_err;
-  logic [BUS_BITS-1:0]    wb_data;
-  logic                   apb_psel = 1'b0;
-  logic                   apb_penable = 1'b0;
-  logic                   apb_pwrite = 1'b0;
-  logic [11:0]            apb_paddr = '0;
-  logic [31:0]            apb_pwdata = '0;
-  logic [31:0]            apb_prdata;
-  logic                   apb_pready;
-  logic                   apb_pslverr;
-  logic                   scan_en = 1'b0;
-  logic [SCAN_CHAINS-1:0] scan_in = '0;
-  logic [SCAN_CHAINS-1:0] scan_out;
-
-  vmul_top dut (.*);
+  `include "vmul_top_dut.svh"
 
   always #(CLK_HALF * 1ns) clk = ~clk;
   always #(PCLK_HALF * 1ns) pclk = ~pclk;
@@ -143,13 +116,7 @@ module top_smoke_cluster_tb;
     end
 
     // Pick the addend
-    ctrl = '0;
-    ctrl.fmt = op.fmt;
-    ctrl.dot = op.dot;
-    ctrl.sgn = op.sgn;
-    ctrl.hi = op.hi;
-    ctrl.wr = op.wr;
-    ctrl.idx = op.idx;
+    ctrl = op_tile_ctrl(op, ADDEND_C);
     layout_error = 1'b0;
     if (!op.acc)
       ctrl.addend = ADDEND_C;

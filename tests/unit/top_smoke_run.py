@@ -43,7 +43,7 @@ def run(name):
     print(f"{name}: building", flush=True)
     build = subprocess.run(
         ["verilator", "--binary", "--timing", "--assert", "-j", "1", "-Wno-fatal", "-Wno-lint",
-         "-Wno-style", "--top-module", top, "-Mdir", str(out)] + sources(name),
+         "-Wno-style", "-Itb", "--top-module", top, "-Mdir", str(out)] + sources(name),
         cwd=ROOT, capture_output=True, text=True)
     (out / "build.log").write_text(build.stdout + build.stderr)
     if build.returncode != 0:

@@ -13,12 +13,7 @@ module top_smoke_scoreboard_tb;
   logic                rst_n = 1'b0;
   logic                scan_en = 1'b0;
   logic                cg_force = 1'b0;
-  logic                iss_valid = 1'b0;
-  logic [31:0]         iss_op = '0;
-  logic [2:0]          iss_fwd_en = '0;
-  logic [BUS_BITS-1:0] opnd_a = '0;
-  logic [BUS_BITS-1:0] opnd_b = '1;
-  logic [BUS_BITS-1:0] opnd_c = '0;
+  `include "vmul_issue_ports.svh"
 
   logic [LANES-1:0]    tile_reset_n;
   logic                core_reset_n;
@@ -225,7 +220,9 @@ module top_smoke_scoreboard_tb;
     return op;
   endfunction
 
+  // Hold B at all ones, so that an illegal word's zero shows in stage_b
   initial begin
+    opnd_b = '1;
     for (int d = 1; d <= HISTORY; d++)
       history_valid[d] = 1'b0;
     for (int e = 0; e < ACC_ENTRIES; e++)
