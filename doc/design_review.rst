@@ -14,7 +14,8 @@ with its make target. A row that says open names what is still missing.
 The tile testbench's runs pass in sign-off on the RTL and on the
 synthesized and final netlists (tile_signoff_1). The cluster testbench's
 runs pass in sign-off on the RTL with 100% line and branch coverage
-(top_bench_1); their gate-level runs wait for the top's whole sign-off.
+(top_bench_1, top_bench_2); their gate-level runs wait for the top's whole
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -57,10 +58,13 @@ runs pass in sign-off on the RTL with 100% line and branch coverage
        (``gate_force``).
      - Assertion ``a_gates_forced`` in ``vmul_tile``, tile runs
        ``+test=random +seed=1 +cg_force=toggle`` and
-       ``+test=random +seed=2 +cg_force=1``. Open: the tile's mutants with
-       ``gate_force`` stuck at 0 survive the bench (tile_signoff_1), and
-       the cluster run ``+test=apb`` (CG_FORCE on with traffic) has no
-       recorded pass.
+       ``+test=random +seed=2 +cg_force=1`` and cluster run ``+test=apb``
+       (CG_FORCE on with traffic), which ``make bench-gates`` repeats with
+       every gate judged at every edge. There a lost override planted in a
+       copy of the tile fails both tile runs (top_bench_2). Open: sign-off's
+       benches may not reach inside the design, so the tile's mutants with
+       ``gate_force`` stuck at 0 still survive sign-off's mutant check
+       (top_bench_2).
    * - 4
      - A producer, one idle cycle, four other operations and a consumer six
        cycles later. Counting operations gave distance 5 and selected R6,
@@ -203,3 +207,39 @@ Changes made during implementation have not had such a review: the source
 compare moved into cycle 0, a valid register for each lane, the override
 registered in the tile, the outline of 105.84 by 70.2 um with the wider
 cluster, and the tile's M5 straps every 2.7 um.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check draws its mutants from the RTL and counts those that
+no bench run catches. The bars are met at both levels, and each survivor
+that remains is listed here with the reason that no test answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Why no sign-off run catches it
+     - Covered by
+   * - Tile: ``gate_force`` stuck at 0 (two mutants), ``stage_enable[0]``
+       and ``stage_enable[1]`` stuck at 1, ``r2_valid`` stuck at 1 in
+       ``stage_enable[2]``
+     - A gate that opens too often, or an override that opens none, changes
+       no port value, and sign-off's benches may not reach inside the
+       design to see the gates.
+     - ``make bench-gates-fault``, which catches each of them planted in a
+       copy of the tile (top_bench_2)
+   * - Cluster: ``err_count[22]`` stuck at 0 (``vmul_status_sync.sv``)
+     - It shows only after 2^22 errored operations since a core reset,
+       3.96 ms of ``clk``. At the 1.9 us a second of the workload run that
+       is about 34 minutes of one RTL run, against 40 s for all runs.
+     - The counter's low bits in cluster runs ``+test=apb`` and
+       ``+test=random`` (top_bench_2)
+   * - Cluster: the held ``apb_pslverr`` of a STATUS read during a core
+       reset stuck at 0 (``vmul_apb_regs.sv`` line 130)
+     - It differs only when a transfer starts while ``apb_pslverr`` is still
+       high from an access that the master left before ``apb_pready``,
+       which APB forbids and the interface gives no outcome for.
+     - Cluster run ``+test=core_reset`` (STATUS reads while the core is in
+       reset, top_bench_2)

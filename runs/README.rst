@@ -313,3 +313,11 @@ outlines counted at the top.
      - 116 over the adjusted capacity
      - 2976 router, 0 deck
      - 62344.3
+   * - `top_bench_2 <top_bench_2.rst>`_
+     - benches judge every clock gate in make bench-gates; cluster survivor at line 205 caught, two listed; function checks PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured

@@ -3,7 +3,7 @@ top_bench_1: the cluster testbench, its coverage and mutants under sign-off
 
 On a clean clone of commit 06f50ff, ``make function-vmul_top`` ran
 ``signoff run signoff/vmul_top.toml --only lock,design,bench,mutants``
-(lock was not applicable outside the project's shared tree), and
+(lock found no locked limits beside that clone), and
 ``signoff run signoff/vmul_top.toml --only coverage`` followed::
 
   PASS  design       14 of 14 items passed, 11 s
@@ -32,3 +32,4 @@ at the specified clocks can see:
   core domain samples it within about 3 ns.
 
 They are not answered by a test, and stand here as known survivors.
+top_bench_2 answers the one at line 205 with a run at a slower core clock.
