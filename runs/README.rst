@@ -353,3 +353,11 @@ outlines counted at the top.
      - not read
      - 0 router
      - 62114.2
+   * - `top_bench_2 <top_bench_2.rst>`_
+     - benches judge every clock gate in make bench-gates; cluster survivor at line 205 caught, two listed; function checks PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured

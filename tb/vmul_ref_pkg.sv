@@ -4,6 +4,17 @@ package vmul_ref_pkg;
 
   import vmul_pkg::*;
 
+  // Clock-gate cells and their pulses, counted where a monitor is bound
+  // into every gate cell (tests/unit/gate_monitor.sv)
+  int unsigned gate_cells = 0;
+  int unsigned gate_pulses = 0;
+
+  function automatic string gate_check_text(bit enabled);
+    if (enabled)
+      return "checked";
+    return "not checked (no +gate_check)";
+  endfunction
+
   // Lane outcome: the result and the entry after the operation
   typedef struct packed {
     logic [127:0] entry;
@@ -39,6 +50,20 @@ package vmul_ref_pkg;
     if (dot && fmt == FMT_8)
       return 32;
     return 64 >> fmt;
+  endfunction
+
+  // Tile control word of an op word, with the addend select given
+  function automatic tile_ctrl_t op_tile_ctrl(op_t op, addend_t addend);
+    tile_ctrl_t ctrl;
+    ctrl = '0;
+    ctrl.fmt = op.fmt;
+    ctrl.dot = op.dot;
+    ctrl.sgn = op.sgn;
+    ctrl.hi = op.hi;
+    ctrl.addend = addend;
+    ctrl.wr = op.wr;
+    ctrl.idx = op.idx;
+    return ctrl;
   endfunction
 
   // One lane of one operation

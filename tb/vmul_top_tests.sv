@@ -722,7 +722,15 @@
     push_random_ops(20, 10, 1'b1);
   endtask
 
+  // Run the core clock at another period
+  task automatic set_core_period(realtime period);
+    clk_low = $floor(period * 500.0) / 1000.0;
+    clk_high = period - clk_low;
+  endtask
+
   localparam int QUIET_RESET_CYCLES [4] = '{1, 2, 4, 9};
+  localparam realtime SLOW_CLK_NS = 8.0;
+  localparam realtime SLOW_SETTLE_NS = 120.0;
   localparam int BUSY_RESET_CYCLES [4] = '{1, 3, 6, 12};
 
   task automatic test_core_reset();
@@ -800,6 +808,24 @@
     core_drain();
     wait_reset_settled();
     read_core_registers();
+
+    // The core domain takes a request two or three clk edges after it rises,
+    // which at this period comes after the next pclk edge, so the request
+    // fields of the clear handshake must still hold when it is taken.
+    $display("core reset: first reads after a reset with clk at %0.1f ns, slower than a third of pclk", SLOW_CLK_NS);
+    set_core_period(SLOW_CLK_NS);
+    push_random_ops(20, 10, 1'b1);
+    core_drain();
+    reset_cycles_left = 3;
+    while (reset_cycles_left != 0 || !rst_n)
+      @(negedge clk);
+    #(SLOW_SETTLE_NS);
+    apb_expect(ADDR_STATUS, 32'h0);
+    read_core_registers();
+    push_random_ops(20, 10, 1'b1);
+    core_drain();
+    read_core_registers();
+    set_core_period(clk_period);
   endtask
 
   // Short core resets while an APB read waits on the handshake
@@ -1029,8 +1055,10 @@
     reset_cycles_left = 10;
     repeat (3) @(negedge pclk);
     presetn = 1'b1;
+    override_changed(1'b1);
     wait_reset_settled();
-    $display("%s: both resets released at %0.3f ns, clk period %0.3f ns", test_name, $realtime, clk_period);
+    $display("%s: both resets released at %0.3f ns, clk period %0.3f ns, clock gates %s", test_name, $realtime,
+             clk_period, gate_check_text(gate_check));
 
     case (test_name)
       "workload": test_workload();
@@ -1045,7 +1073,9 @@
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_drain();
-    $display("%s: %0d operations accepted, %0d APB transfers, %0d core resets modelled", test_name, model_accepted,
-             apb_transfers, model_resets);
+    $display("%s: %0d operations accepted, %0d APB transfers, %0d core resets modelled, %0d clock-gate edges judged",
+             test_name, model_accepted, apb_transfers, model_resets, gate_checks);
+    if (gate_check && gate_checks == 0)
+      fail("clock gates: no edge was judged");
     finish_bench();
   end
