@@ -361,3 +361,11 @@ outlines counted at the top.
      - not run
      - not run
      - not measured
+   * - `top_route_5 <top_route_5.rst>`_
+     - top with the clock plan over the deep-pinned tile, tile clock buffer left out: 3,552 hold buffers, flat timing met
+     - 25.5
+     - 0.0
+     - 5.1
+     - not read
+     - 0 router
+     - 62021.2
