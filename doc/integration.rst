@@ -365,11 +365,14 @@ In ``shift`` the operand, issue, writeback and APB ports keep their
 
 The least input delay of 0 ps on the operand and issue ports is the
 interface's contract with the register file. You may let these inputs
-change right at the reference clock edge, and the cluster holds them for
-that. The cost is in the top's hold repair. On its third layout 4,714 of
-its 7,407 hold buffers sit at the staging registers' inputs from the
-operand and issue ports (top_route_3). If the register file can promise a
-later least arrival, most of them can go.
+change right at the mean clock arrival at the cluster's registers, and the
+staging registers still capture the value of the cycle before. The top
+clocks its staging registers one tree level ahead of that mean for this,
+as far as the bound on port skew allows. The cost is in the top's hold
+repair: 3,299 of the routed top's 3,552 hold buffers sit at the staging
+registers' inputs from these ports (top_route_5). If the register file can
+hold its operands for longer after the clock, you can agree a larger least
+delay and save most of them.
 
 Resets
 ------
@@ -445,15 +448,6 @@ core domain is in reset, a STATUS read returns ``CORE_RESET`` set without
 wait states, and the other transfers to these registers complete with
 ``apb_pslverr``.
 
-The least input delay of 0 ps on the operand ports is the cluster's
-contract with the register file: an operand may change as early as the
-mean clock arrival at the cluster's registers, and the staging registers
-still capture the value of the cycle before. The top clocks its staging
-registers ahead of that mean for this, as far as the bound on port skew
-allows, and the routed layout still holds 3,801 hold buffers on the paths
-from the operand ports into them (top_clock_1). If the register file can
-hold its operands for longer after the clock, you can agree a larger least
-delay and save most of them.
 
 Scan
 ----
