@@ -63,6 +63,11 @@ on the kept layout::
     PASS  electrical   13 of 13 items passed, 140 s
     PASS  slack        36 of 36 items passed, 140 s
     PASS  routing      6 of 6 items passed, 684 s
+    PASS  clocks       16 of 16 items passed, 728 s
+    PASS  exceptions   3 of 3 items passed, 728 s
+    PASS  constrained  19 of 19 items passed, 729 s
+    PASS  sdc          21 of 21 items passed, 732 s
+    figures: ... setup_slack_ns=0.025347 hold_slack_ns=0.005886 timed_endpoints=16851 exceptions=6 excepted_endpoints=296
 
 Flat timing
 -----------
