@@ -97,3 +97,16 @@ drivers without parasitics, none with loads):
 Every flat figure is met, so the flat-timing row leaves the pending list.
 With the staging registers one tree level earlier, the operand ports' hold
 into them is met at FF, where top_route_4 missed by 1.7 ps.
+
+Worst setup paths
+-----------------
+
+The worst setup paths at SS in ``func`` all end at staging registers and
+start at the ports. ``opnd_c[52]`` into ``u_stage.stage_c[52]`` meets by
+25.3 ps: the 515 ps budget leaves 297 ps, and the input buffer and five
+hold buffers take 209 ps of it, so the hold padding for the ports' 0 ps
+least delay decides the path. Next, ``iss_op[8]`` into
+``u_stage.stage_b[338]`` meets by 25.5 ps: the 380 ps budget leaves about
+400 ps, the issue decode and its fan-out to the operand gates take 217
+ps, and three hold buffers 98 ps. The ports count from the lock-up latch
+nearest the mean arrival (``scan_lockup_clk_0_9``, 500 ps at SS).
