@@ -113,8 +113,11 @@ if {$sdc_mode eq "flow"} {
   # output gates, and missed by up to 405.8 ps, and into pclk it would be
   # bounded as a crossing. Neither sign-off mode has these paths, since
   # both hold scan_en constant, and each scan output keeps its path from
-  # its chain's last flop.
-  set_false_path -setup -from [get_ports scan_en]
+  # its chain's last flop. The timing views keep these paths, so that
+  # they carry scan_en's arcs.
+  if {![info exists ::env(SDC_VIEWS)] || !$::env(SDC_VIEWS)} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 # Bound the crossings between clk and pclk
