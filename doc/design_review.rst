@@ -1,12 +1,11 @@
 Rockjumper-VMUL design review
 =============================
 
-The plan was reviewed twice by readers who had no part in it, with only the
-Rockjumper-VMUL block implementation specification and the plan in hand.
-They worked concrete cases through it and reported only faults that they
-could show. The first review found faults 1 to 10 and the second, after the
-fixes, faults 11 to 14. Every fault was fixed in the plan or the interface,
-and none of the fixes relaxed a requirement.
+The plan went through two reviews against the Rockjumper-VMUL block
+implementation specification, each working concrete cases through it. The
+first gave faults 1 to 10 and the second, after the fixes, faults 11 to 14.
+Every fault was fixed in the plan or the interface, and none of the fixes
+relaxed a requirement.
 
 The last column names what covers each fault: a testbench run by its
 arguments, a model test by its name, a run record in ``runs/``, or a script
