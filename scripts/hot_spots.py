@@ -308,11 +308,12 @@ def main():
                         default=[f"{lef_dir}/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")])
     parser.add_argument("--supply", type=float, default=0.7, help="supply of the maps, V")
     parser.add_argument("--bin", type=float, default=2.7, help="bin size, um")
-    parser.add_argument("--hot", type=float, default=0.85,
+    parser.add_argument("--hot", type=float, default=0.7,
                         help="a bin is hot when its worst pin reaches this share of the rail's peak")
     parser.add_argument("--run", default="", help="run name written on the pictures")
     parser.add_argument("--json", help="write the hot spots and the trees' region here")
     parser.add_argument("--picture", help="draw both rails' maps with the hot spots and the trees into this PNG")
+    parser.add_argument("--scale-max", type=float, help="top of the pictures' colour scale, % (default: the peak)")
     args = parser.parse_args()
 
     if not 0 < args.hot < 1:
@@ -481,12 +482,13 @@ def draw(maps, report, grid, die, args):
     import matplotlib.pyplot as plt
     from matplotlib.patches import Rectangle
 
-    wide = (die[2] - die[0]) > 2 * (die[3] - die[1])
-    figure, axes = plt.subplots(*((2, 1) if wide else (1, 2)), figsize=(7, 5.4) if wide else (10, 3.8), dpi=80)
+    height = 7.0 * (die[3] - die[1]) / (die[2] - die[0])
+    figure, axes = plt.subplots(2, 1, figsize=(7, 2 * height + 1.4), dpi=80)
     for axis, rail in zip(axes, RAILS):
         points = maps[rail]
         shown = axis.scatter([p[0] for p in points], [p[1] for p in points],
-                             c=[100 * p[2] / args.supply for p in points], s=1, cmap="inferno", linewidths=0)
+                             c=[100 * p[2] / args.supply for p in points], s=2.5, cmap="inferno", linewidths=0,
+                             vmin=0.0, vmax=args.scale_max)
         box = report["trees"]["box_um"]
         axis.add_patch(Rectangle((box[0], box[1]), box[2] - box[0], box[3] - box[1],
                                  fill=False, edgecolor="#19a0ff", linestyle="--", linewidth=1.0))
@@ -495,7 +497,7 @@ def draw(maps, report, grid, die, args):
             axis.add_patch(Rectangle((x0, y0), x1 - x0, y1 - y0, fill=False, edgecolor="#00d060", linewidth=1.0))
             axis.text(x0, y1, str(index), color="#00a040", fontsize=7, va="bottom")
         data = report["rails"][rail]
-        axis.set_title(f"{report['level']} {rail}, {args.run}: peak {data['peak_pct']:.3f}%, "
+        axis.set_title(f"{report['level']} {rail}, {args.run}\npeak {data['peak_pct']:.3f}%, "
                        f"median {data['median_pct']:.3f}%", fontsize=8)
         axis.set_xlim(die[0], die[2])
         axis.set_ylim(die[1], die[3])
