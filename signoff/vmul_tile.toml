@@ -1,6 +1,11 @@
 include = "signoff/vmul_tile.limits.toml"
 design = "designs/vmul_tile.json"
 
+# Allow each tool twice its time
+# make signoff runs both levels side by side, and the tile's RTL reader
+# then ran past its 15 minutes while the top's checks shared the cores.
+patience = 2
+
 [files]
 synth = "build/vmul_tile/synth/vmul_tile.v"
 def = "build/vmul_tile/final/vmul_tile.def"

@@ -1,6 +1,11 @@
 include = ["signoff/vmul_top.limits.toml", "signoff/vmul_top.bumps.toml"]
 design = "design.json"
 
+# Allow each tool twice its time
+# make signoff runs both levels side by side, and the tile's RTL reader
+# then ran past its 15 minutes while the top's checks shared the cores.
+patience = 2
+
 # The final layout and its GDS, with the tiles merged, as the layout flow
 # leaves them
 [files]

@@ -114,7 +114,7 @@ if {$::env(TOP_TILE_CLOCK_BUFFER) ne ""} {
   set index 0
   foreach pin [get_pins g_lane*.u_tile/clk] {
     set buffer [insert_buffer -buffer_cell $::env(TOP_TILE_CLOCK_BUFFER) -load_pins [list $pin] \
-      -buffer_name tile_clock_delay_$index -net_name tile_clock_delay_$index]
+      -buffer_name tile_clock_delay_$index -net_name tile_clock_delay_net_$index]
     if {[catch {$buffer setDoNotTouch 1}]} {
       [$block findInst [get_full_name $buffer]] setDoNotTouch 1
     }

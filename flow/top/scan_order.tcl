@@ -164,7 +164,9 @@ dict for {key flops} $chains {
         set latch [odb::dbInst_create $block $lockup_master $name]
         [$latch findITerm D] connect $net
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-        set net [odb::dbNet_create $block $name]
+        # Name the latch's output apart from the latch, since the netlist
+        # cannot hold a net and an instance of one name.
+        set net [odb::dbNet_create $block "${name}_q"]
         [$latch findITerm Q] connect $net
         lassign [$previous getLocation] x y
         $latch setLocation $x $y
