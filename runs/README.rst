@@ -370,7 +370,7 @@ outlines counted at the top.
      - 0 router
      - 62021.2
    * - `ir_hotspots_1 <ir_hotspots_1.rst>`_
-     - tile hot spots named and cleared on the tile before its deep pins (settings not in release 1.0), sign-off PASS, drop 0.148% VDD, 0.157% VSS
+     - tile hot spots named and cleared on the tile before its deep pins (settings not yet taken into the cluster), sign-off PASS, drop 0.148% VDD, 0.157% VSS
      - 15.4
      - 0.0
      - 12.1 (SS), 7.9 (FF)

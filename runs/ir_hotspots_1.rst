@@ -3,9 +3,9 @@ ir_hotspots_1: the tile's power-virus hot spots named and cleared
 
 This run was made on the tile before its pins were deepened
 (tile_pins_1), from the flow settings of commit b813175, which stand on the
-``ir`` branch of the repository and are not in release 1.0: the cluster's
-release was built and signed off on the tile of tile_signoff_3 while this
-work was under way. The tile's row in ``runs/signoff.csv`` that this run
+``ir`` branch of the repository and are not taken into the cluster yet:
+the cluster's whole sign-off was built on the tile of tile_pins_1 while
+this work was under way. The tile's row in ``runs/signoff.csv`` that this run
 wrote was not kept. Taking these settings over the deep-pinned tile, with
 its own sign-off and the top's, is the next step.
 
