@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--factor", type=float, default=1.25, help="times the power-virus power")
     parser.add_argument("--limit-pct", type=float, default=3.0, help="limit per rail, % of supply")
     parser.add_argument("--pictures", help="folder for the PNG maps")
+    parser.add_argument("--run", default="", help="run named in the maps' titles")
     args = parser.parse_args()
 
     for name in ("top_map_mw", "top_mw", "tile_map_mw", "tile_mw"):
@@ -115,8 +116,9 @@ def main():
     # Draw the maps
     if args.pictures:
         Path(args.pictures).mkdir(parents=True, exist_ok=True)
-        draw(top, top_scale, args.supply, f"vmul_top at {args.factor} x power", Path(args.pictures) / "ir_top.png")
-        draw(tile, tile_scale, args.supply, f"vmul_tile at {args.factor} x power", Path(args.pictures) / "ir_tile.png")
+        run = f", {args.run}" if args.run else ""
+        draw(top, top_scale, args.supply, f"vmul_top at {args.factor} x power{run}", Path(args.pictures) / "ir_top.png")
+        draw(tile, tile_scale, args.supply, f"vmul_tile at {args.factor} x power{run}", Path(args.pictures) / "ir_tile.png")
 
     sys.exit(1 if failed else 0)
 

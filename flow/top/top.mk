@@ -74,6 +74,9 @@ vmul_top-ir: $(call pnr_results,vmul_top)/6_final.odb signoff/vmul_top.bumps.tom
 TOP_SIGNOFF ?= $(BUILD)/signoff-top-full
 TOP_SIGNOFF_MW = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
   $(TOP_SIGNOFF)/report.json 2>/dev/null)
+# The maps go to the build folder, or to doc/ with the run's name given
+IR_PICTURES ?= $(BUILD)/ir_sum
+IR_SUM_RUN ?=
 .PHONY: ir-sum
 ir-sum: scripts/ir_sum.py
 	@if [ -n "$(TOP_SIGNOFF_MW)" ] && [ -f $(TOP_SIGNOFF)/ir/VDD.voltage.csv ]; then \
@@ -84,7 +87,7 @@ ir-sum: scripts/ir_sum.py
 	fi; \
 	test -n "$$power" || { echo "ir_sum: no power for the top's map"; exit 1; }; \
 	python3 scripts/ir_sum.py --top $$top --tile $(TILE_SIGNOFF)/ir --top-map-mw $$power --top-mw $$power \
-	  --tile-map-mw $(TILE_SIGNOFF_MW) --tile-mw $(TILE_SIGNOFF_MW) --pictures runs
+	  --tile-map-mw $(TILE_SIGNOFF_MW) --tile-mw $(TILE_SIGNOFF_MW) --pictures $(IR_PICTURES) --run "$(IR_SUM_RUN)"
 
 # Check the floorplan and scan of both levels
 .PHONY: check-floorplan vt-share
