@@ -53,7 +53,9 @@ TOP_IR := $(BUILD)/vmul_top/ir
 # Estimate the top's static drop on its routed layout
 # A tile's power is sign-off's figure from the tile's own run where that
 # run measured it; the top's own cells are estimated without vectors.
-TILE_SIGNOFF ?= $(BUILD)/signoff-tile-full
+# The tile's whole run stays in sign-off's own folder, where the top's
+# levels check looks for it.
+TILE_SIGNOFF ?= $(BUILD)/signoff/vmul_tile
 TILE_SIGNOFF_MW = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
   $(TILE_SIGNOFF)/report.json 2>/dev/null)
 .PHONY: vmul_top-ir
@@ -71,7 +73,7 @@ vmul_top-ir: $(call pnr_results,vmul_top)/6_final.odb signoff/vmul_top.bumps.tom
 # Each level's map is sign-off's where its whole run measured power and
 # drop, else the top's map is the estimate above. A map carries its own
 # level's power-virus power, so each is scaled by 1.25 alone.
-TOP_SIGNOFF ?= $(BUILD)/signoff-top-full
+TOP_SIGNOFF ?= $(BUILD)/signoff/vmul_top
 TOP_SIGNOFF_MW = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
   $(TOP_SIGNOFF)/report.json 2>/dev/null)
 # The maps go to the build folder, or to doc/ with the run's name given
