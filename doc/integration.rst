@@ -222,19 +222,19 @@ sum below adds each level's worst pin, wherever it lies, so it errs high.
    * - Top, from the bumps to the tiles' pins and its own cells, at 1.0
        times
      - 1.9%
-     - 0.99%
-     - 0.98%
-     - top_signoff_3
+     - 0.47%
+     - 0.48%
+     - make_signoff_1
    * - Tile, from the M7 crossings, at 1.0 times
      - 0.5%
-     - 0.254%
-     - 0.250%
-     - tile_signoff_2
+     - 0.263%
+     - 0.258%
+     - make_signoff_1
    * - Both levels at 1.25 times
      - 3%
-     - 1.55%
-     - 1.54%
-     - top_ir_3
+     - 0.92%
+     - 0.92%
+     - make_signoff_1
 
 Nothing of yours may route on M8 or M9 over the cluster, and the drop
 above assumes that every bump of the grid is present.
@@ -256,9 +256,9 @@ Booth select every cycle (Rockjumper-VMUL plan, Power-virus workload).
      - Cluster
      - Runs
    * - Power virus at 1.06 GHz
-     - 21.07 mW
-     - 191.9 mW, the tiles' share at 21.07 mW each
-     - tile_signoff_2, top_signoff_3
+     - 20.99 mW
+     - 188.6 mW: the top's own 20.72 mW and 20.99 mW for each tile
+     - make_signoff_1
    * - Random mix of legal operations (the tile testbench's
        ``+test=random +seed=3``)
      - 8.88 mW
@@ -286,7 +286,10 @@ from the tile's Liberty, where it stands as the clock tree path of the
 ``clk`` pin, and reaches each tile's clock pin earlier than the top's
 registers by that delay. The tiles' registers then line up with the top's
 staging, scoreboard, reduction and writeback registers, and the paths from
-the staging registers into the tiles need no hold buffer.
+the staging registers into the tiles need no hold buffer. The staging
+registers' nine clock gates hang one tree level higher than the builder put
+them, so that the staging registers are clocked ahead of the mean and take
+the operand ports' hold with fewer buffers (top_route_5).
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +298,9 @@ the staging registers into the tiles need no hold buffer.
      - Value
      - Run
    * - Clock latency from ``clk`` to the top's registers, skew and slew
-     - 557 ps, 30.1 ps, 33.7 ps
-     - top_signoff_3
+     - 467.7 ps, 88.6 ps, 27.4 ps at SS; the registers on port paths within
+       37.2 ps of the mean
+     - make_signoff_1
    * - The tile's mean insertion delay to its registers, in its views
        (SS, TT, FF)
      - 199.8, 140.4, 107.3 ps
@@ -306,14 +310,14 @@ the staging registers into the tiles need no hold buffer.
      - 224.5, 144.7 and 266.0 ps
      - top_route_1
    * - Hold of the 1,712 staging-to-tile paths at FF and SS, flat
-     - 52.8 ps and 110.4 ps
-     - top_route_3
+     - 19.7 ps and 52.9 ps
+     - make_signoff_1
 
 The cluster's Liberty gives its clock latency at each corner as the clock
 tree path of ``clk``, as the tile's does. You balance the register file
 that drives the operand ports against that latency, because the port
-budgets below count from it. The top's Liberty has not yet been written
-from its final database (see Hand-off views).
+budgets below count from it. The top's Liberty is written from its final
+database (see Hand-off views).
 
 Port budgets
 ------------
@@ -532,14 +536,9 @@ the files with their checksums. ``make vmul_tile-handoff`` and
        project, and on the tile they time exactly as the committed
        constraints (handoff_1).
 
-The tile's part was built and checked on its final database (handoff_1).
-The top's part has not been run yet, and was only checked as a dry run of
-``make`` (handoff_1), because the top's flow is long. The top's final
-export (``make vmul_top-final``) checks for unconstrained endpoints, and
-stopped on the tiles' 32 scan outputs (top_route_1), which still stand open
-in ``signoff/pending``. ``make`` therefore writes the top's hand-off before
-that step.
+Both levels' parts were built and checked on their final databases by
+``make`` in make_signoff_1, 9 files and ``SHA256SUMS`` for each level.
 
 The power-virus IR maps of both levels are sign-off's, in the ``ir``
 folder of each level's sign-off report, and are drawn in
-``runs/ir_top.png`` and ``runs/ir_tile.png`` (top_ir_3).
+``doc/ir_top.png`` and ``doc/ir_tile.png`` (make_signoff_1).

@@ -377,3 +377,11 @@ outlines counted at the top.
      - 3 over the adjusted capacity
      - 0
      - 3999.8
+   * - `make_signoff_1 <make_signoff_1.rst>`_
+     - make signoff from a clean checkout of d3c5dc8: tile SIGNOFF PASS (and under --release), top FAIL on drc (4 V4 spacing markers at tile pins) and levels; own checks pass, IR sum 0.92% per rail
+     - 14.2 tile, 25.3 top
+     - 0.0
+     - 7.2 tile, 5.9 top (FF)
+     - not read
+     - 0 router, 4 deck at the top
+     - 3990.7 tile, 62021.2 top
