@@ -23,22 +23,47 @@ table in `runs/README.rst`.
 
 ## Targets and results
 
-Figures are from the runs named beside them, on commits up to 7b9d9b8 (records in
-`runs/`). Limits are the specification's.
+Every figure below comes from one `make signoff` from a clean checkout of
+commit d3c5dc8 with an empty build folder, whose two whole sign-off runs
+wrote both levels' rows in `runs/signoff.csv` (make_signoff_1), unless
+another run is named. Limits are the specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **PASS**, 28 checks (tile_signoff_2) | **not signed off**: FAIL, 27 checks passed on its third whole run, routing, constrained and record open (top_signoff_3), see Open |
-| Setup slack at SS, func | >= 0 | +20.2 ps (tile_signoff_2) | +10.8 ps (top_signoff_2); flat +25.6 ps (top_route_1) |
-| Hold slack at SS and FF | >= 0 | +8.8 / +7.2 ps (tile_signoff_2) | +6.5 ps at FF (top_signoff_2); flat +2.7 ps at FF (top_route_1), -0.3 ps on the later layout (top_route_3, open) |
-| Static IR drop, 1.25x power virus, per rail from the bump | < 3% (shared 0.5% tile, 1.9% top at 1.0x) | 0.254% VDD, 0.250% VSS at 1.0x (tile_signoff_2) | top 0.92% VDD, 0.98% VSS at 1.0x (top_signoff_2); both levels added at 1.25x: 1.47% VDD, 1.53% VSS (top_ir_3) |
-| Tile utilization at RTL freeze | 52% | 52.7% placed, 55.5% final (tile_place_11, tile_signoff_2) | |
-| Channels between tiles | <= 10 um | | 8.208 um (top_route_1) |
-| SLVT share of cells | <= 35% | 9.5% final (vt_share_1) | 10.1% of the top's cells (vt_share_1) |
-| Dependent accumulates per lane per cycle | 1 | 1.0 (tile bench, workload) | 1.0 (top bench, workload) |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **not signed off**: FAIL, 27 checks passed, `drc` (4 V4 spacing markers at tile pins) and `levels` open, see Open |
+| Setup slack at SS, func | >= 0 | +14.2 ps | +25.3 ps |
+| Hold slack at SS and FF | >= 0 | +10.0 / +7.2 ps | +19.0 / +5.9 ps |
+| Flat timing across the hierarchy, func | >= 0 | | setup +1.4 ps at SS, hold +21.1 ps at SS and +7.3 ps at FF, no net passed by |
+| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.263% VDD, 0.258% VSS at 1.0x | top 0.47% VDD, 0.48% VSS at 1.0x; both levels at 1.25x: **0.92% VDD, 0.92% VSS** |
+| Power at the power virus, TT | | 20.99 mW | 20.72 mW of its own, 188.6 mW with the eight tiles |
+| Tile utilization at RTL freeze | 52% | 52.7% placed, 55.5% final (tile_place_11) | |
+| Die area | tile 7,430 um2, cluster 79,136 um2 | 7,430 um2 (105.84 x 70.2 um) | 79,135 um2 (452.304 x 174.96 um) |
+| Channels between tiles | <= 10 um | | 8.208 um |
+| SLVT share of cells | <= 35% | 4.1% placed | 2.1% of the top's cells placed |
+| Dependent accumulates per lane per cycle | 1 | 1.0 (tile bench, workload) | 1.0 (cluster bench, workload) |
 | Lane results per cycle | 1 per lane | 1.0 | 8.0 |
 | Multiply-add latency, port to port | tile <= 6, cluster <= 9 | 6 | 9 |
-| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,323 final | 8,098 synthesized, 20,140 final with 4,487 hold buffers (top_route_1) |
+| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,302 final | 8,102 synthesized, 19,289 placed with 3,552 hold buffers (top_route_5) |
+
+## Hand-off views
+
+Release 1.0 is not cut yet: the hot spots of the power-virus drop are named
+on both levels but not yet cleared in these layouts, and the top is not
+signed off (see Open).
+The tile passed sign-off's release bars as well (make_signoff_1); the top
+has not been run with them.
+
+`make` writes the hand-off views of both levels into `build/handoff/`, a
+folder for each level with a `SHA256SUMS` file:
+
+| File | Contents |
+| --- | --- |
+| `LEVEL.gds` | layout, the cluster's with the tiles merged |
+| `LEVEL.lef` | abstract, with the M6 reservation of the tiles as obstructions |
+| `LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | timing views, each written in a session of its own corner |
+| `LEVEL.v` | routed netlist |
+| `LEVEL.spef` | parasitics (the kit's extraction rules hold one corner) |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, written out as plain commands |
 
 ## RTL freeze
 
@@ -46,42 +71,47 @@ The RTL is frozen at commit 7bc95d4: the runs since then call for no RTL
 change, and a later change needs a reason from a report, a review or a
 failing test. The tile's outline was fixed from that netlist for 52%
 utilization at 105.84 x 70.2 um (260 rows), a die area of 7,430 um2 per
-tile (tile_place_11). The cluster's die is 452.304 x 174.96 um, 79,135 um2
-(top_route_1).
+tile (tile_place_11). The cluster's die is 452.304 x 174.96 um.
 
 ## Closed and open
 
 Closed: the specification and its reference model (`model/`), the full RTL
 (`rtl/`, one module per file), a self-checking testbench per level with the
-power-virus workload (`tb/`), constraints by mode (`constraints/`), the flow
-of both levels to GDS with scan, clock trees and hand-off views, the tile's
-sign-off (SIGNOFF PASS), flat timing across the hierarchy, the scan shift
-simulation through all 4 tile and 37 cluster chains, the four-state reset
-check of both levels, the IR sum of both levels, and the floorplan check.
+power-virus workload and a check of every clock gate (`tb/`), constraints by
+mode (`constraints/`), the flow of both levels to GDS with scan, clock trees
+and hand-off views, the tile's sign-off (SIGNOFF PASS, also under the
+release bars), and the project's own checks on the final layouts: scan
+shift through all 4 tile and 37 cluster chains, the four-state reset check
+of both levels, flat timing across the hierarchy, the IR sum of both
+levels, the floorplan and scan check, and the threshold mix. Since the
+earlier whole runs of the top, its routing markers at the tiles' pins and
+its unconstrained scan outputs are gone (tile_pins_1, top_route_4), and
+its hold buffers fell from 7,407 to 3,552 (top_route_5).
 
-Open (the cluster is not signed off; `signoff/pending` lists each miss
-with its figure):
+Open (`signoff/pending` lists each miss of sign-off with its figure):
 
-- Routing at the top: 2,976 end-of-line markers on M5 where the top's wires
-  end on the tiles' pins, against the tile's own wires that the top's
-  abstract of the tile shows; the DRC deck on the merged GDS finds none
-  (top_signoff_2).
-- The 32 scan outputs that the tile chains drive have no timing arc in the
-  tile's views, so they are unconstrained at the top, and placing the top
-  stops on them. CI therefore places the tile alone and holds the top's
-  synthesized netlist to the early sign-off; the top's floorplan check runs
-  in `make signoff`.
-- Flat timing on the latest top layout misses hold by 0.3 ps at FF from an
-  operand port into the staging registers (top_route_3).
-- The top has no recorded row in `runs/signoff.csv` yet. Its mutants, which
-  timed out in top_signoff_2, now pass with the hardened tile kept
-  unmutated (top_bench_1).
-- Mutant survivors: at the tile, clock-gate enable mutants that change no
-  output; at the top, three that no legal test at the specified clocks
-  reaches (top_bench_1). The bars are met at both levels.
-- The operand ports' least input delay of 0 ps costs about 2,700 hold
-  buffers at the staging registers, which chip integration may want to
-  revisit.
+- The top is not signed off. Its whole run in make_signoff_1 failed on
+  `drc`: 4 V4 cuts of the top 24 nm from a tile's own V4 at a pin's outer
+  end, against 33 nm, because the tile's abstract carried no cut layers.
+  It also failed `levels`, because `make signoff` wrote the tile's run
+  outside `build/signoff`; the rule now writes it there, not yet run again.
+- The hot spots of the power-virus drop are named on both levels
+  (make_signoff_1, `doc/ir_hotspots_tile.png`, `doc/ir_hotspots_top.png`)
+  but not cleared in these layouts. Straps over the tile's trees, spread
+  clock buffers and a lower placement density took the tile's drop from
+  0.254% to 0.148% on the tile before its deep pins, with 4.8 ps less setup
+  (ir_hotspots_1); those settings are not yet taken into the cluster.
+- Release 1.0 is not cut: the top has not passed, nor been run under the
+  release bars.
+- Mutant survivors: the tile's five clock-gate enable mutants, which change
+  no output and which sign-off's own benches cannot see (the clock-gate
+  check runs in `make bench-gates`), and at the top `err_count[22]`, which
+  needs 2^22 errors after a reset, and line 130 of the APB registers, which
+  only a protocol violation reaches (top_bench_2). The bars are met at both
+  levels.
+- The operand ports' least input delay of 0 ps costs 3,299 hold buffers at
+  the staging registers (top_route_5), and decides the top's worst setup
+  paths.
 
 ## Build and test
 
@@ -94,9 +124,11 @@ outside the checkout if you want results kept between checkouts.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top's synthesized netlist under the early sign-off, and the tile's floorplan and scan check |
-| `make` | every level to GDS with its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then the top, and the project's own checks (scan shift, four-state reset, flat timing, IR sum, floorplan, threshold mix) |
+| `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (about 25 minutes) |
+| `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
+| `make signoff` | rebuilds every level, runs `signoff run` on both levels side by side (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (about 100 minutes on 15 cores) |
+| `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
+| `make pictures` | the layout pictures in `doc/` from the built GDS |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
 
 `.ci/run` installs the Python test runner and calls `make ci`.
