@@ -42,7 +42,7 @@ Levels and names
      - 1
      - 14,000 of its own
      - 8,133 synthesized (acc_entries_1), 13,784 placed (top_place_3),
-       20,140 final, of which 4,487 are hold buffers (top_route_1)
+       19,297 final, of which 3,552 are hold buffers (top_route_5)
      - ``signoff/vmul_top.toml``
 
 The tile is instantiated as ``g_lane[k].u_tile`` with no parameter override.
@@ -386,11 +386,18 @@ registers and the scoreboard into the tiles' registers meet hold by 35.3 ps
 at FF and 99.9 ps at SS, with no hold buffer of the top on them
 (top_route_1).
 
-The top's final netlist still has 4,487 hold buffers, on other paths: 2,711
-on the staging registers' inputs from the operand ports (whose least input
-delay is 0), 1,229 on the scan inputs of the top's registers, 264 on the
+That layout still had 4,487 hold buffers, on other paths: 2,711 on the
+staging registers' inputs from the operand ports (whose least input delay
+is 0), 1,229 on the scan inputs of the top's registers, 264 on the
 reduction and writeback registers from ``out_res`` and 283 elsewhere
-(top_route_1).
+(top_route_1). After the tree is built, the staging registers' nine clock
+gates now hang one tree level higher, so that the staging registers are
+clocked ahead of the mean arrival from which the ports count, as far as
+the bound on port skew allows (two levels broke it). The top's chains are
+then ordered leaf by leaf along the tree, with a lock-up latch where the
+next leaf is not clearly earlier. The final layout has 3,552 hold buffers:
+3,299 at the staging registers, 13 on shift paths, 225 on ``out_res`` and
+15 elsewhere (top_clock_1, top_route_5).
 
 Inside the tile the tree has 168 buffers (tile_route_1) and reaches all
 3,569 registers with 227.7 ps of mean latency at SS and 14.3 ps of skew,
