@@ -508,22 +508,20 @@ built 5.184 um the term is 0.2 mV (0.03%).
      - VSS
      - Share
    * - tile
-     - tile_signoff_1, sign-off's IR check after the M5 change (tile_ir_2)
-     - 0.254%
-     - 0.250%
+     - make_signoff_1, sign-off's IR check of the final tile
+     - 0.263%
+     - 0.258%
      - 0.5%
    * - top
-     - top_place_3 (top_ir_2), estimate on the placed top
-     - 1.28%
-     - 1.06%
+     - make_signoff_1, sign-off's IR check of the routed top
+     - 0.47%
+     - 0.48%
      - 1.9%
 
-The top's figure is an estimate. It rests on a vectorless activity that
-gives about 2.8 W/mm2, roughly 1.7 times the density that the design review
-assumed, on the tile's placed netlist and on the analysis tool's model of
-each tile as one current sink (top_ir_1). Added to the tile's sign-off
-figure, it gives 1.53% at 1.0 times and 1.92% at 1.25 times on VDD, within
-the 3%. Sign-off's IR check of the routed top has not been recorded yet.
+Scaled to 1.25 times the power-virus power and added at each level's
+worst pin, the two levels give 0.92% on each rail against the 3%
+(make_signoff_1). The top's worst drop lies in the middle of the spine,
+over the staging, reduction and writeback logic.
 
 Main sizes and margins
 ----------------------
