@@ -273,23 +273,19 @@ all:
 
 # Sign-off of every level from a clean checkout, then the own checks
 # A failing step does not stop the others, so that one run lists every
-# miss. Both levels run side by side, each with its log in the build
-# folder. SIGNOFF_ARGS passes --record or --release to both runs (sign-off
-# takes one or the other), and the IR sum reads both runs' maps.
+# miss. The tile runs whole before the top, whose levels check reads the
+# tile's run, and a tile run started during the top's empties its folder.
+# SIGNOFF_ARGS passes --record or --release to both runs (sign-off takes
+# one or the other), and the IR sum reads both runs' maps.
 OWN_CHECKS := vmul_tile-scan-sim vmul_top-scan-sim vmul_tile-xcheck vmul_top-xcheck \
   flat-timing ir-sum check-floorplan vt-share
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: all
 	@status=0; \
-	signoff run signoff/vmul_tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF) $(SIGNOFF_ARGS) \
-	  > $(BUILD)/signoff-vmul_tile.log 2>&1 & tile=$$!; \
-	signoff run signoff/vmul_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) $(SIGNOFF_ARGS) \
-	  > $(BUILD)/signoff-vmul_top.log 2>&1 & top=$$!; \
-	wait $$tile || status=1; \
-	wait $$top || status=1; \
-	cat $(BUILD)/signoff-vmul_tile.log $(BUILD)/signoff-vmul_top.log; \
+	signoff run signoff/vmul_tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/vmul_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
