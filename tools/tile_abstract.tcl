@@ -136,7 +136,34 @@ foreach x [[$block findTrackGrid $m5] getGridX] {
 }
 set lanes [dict size $lane_tops]
 
-# Write the abstract again with the band and the pins' own M5
+# Collect the tile's V4 and V5 cuts in the pin row
+# The writer above leaves cut layers out, and a top via beside a pin's own
+# via then broke the cuts' spacing (V4.S.1-2-3) in the merged layout.
+set cuts [dict create]
+foreach name {V4 V5} {
+  dict set cuts $name {}
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [[$wire getBBox] yMin] >= $band_top} continue
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {![$shape isVia]} continue
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} continue
+    lassign [$shape getViaXY] x y
+    foreach box [$via getBoxes] {
+      set cut [[$box getTechLayer] getName]
+      if {![dict exists $cuts $cut] || $y + [$box yMin] >= $band_top} continue
+      dict lappend cuts $cut [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+}
+
+# Write the abstract again with the band, the pins' own M5 and the cuts
 set channel [open $drawn]
 set text [read $channel]
 close $channel
@@ -156,8 +183,15 @@ foreach line [split [string trimright $text "\n"] "\n"] {
     set pin ""
   } elseif {$line eq "  OBS"} {
     set in_obs 1
-  } elseif {$line eq "  END"} {
+  } elseif {$line eq "  END" && $in_obs} {
     set in_obs 0
+    dict for {cut rects} $cuts {
+      if {![llength $rects]} continue
+      lappend out "    LAYER $cut ;"
+      foreach rect $rects {
+        lappend out "     [lef_rect $rect $dbu]"
+      }
+    }
   }
   if {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
     lappend out $line
@@ -188,6 +222,7 @@ foreach line [split [string trimright $text "\n"] "\n"] {
 set channel [open $::env(TILE_LEF) w]
 puts $channel [join $out "\n"]
 close $channel
-puts [format "tile_abstract: pin row band %.3f um deep, %d lanes in %d M5 obstructions, %d merged ones clipped, %d pins given their own M5 beyond the pin" \
-  [expr {$band_top / double($dbu)}] $lanes [llength $band_obs] $clipped [dict size $added]]
+puts [format "tile_abstract: pin row band %.3f um deep, %d lanes in %d M5 obstructions, %d merged ones clipped, %d pins given their own M5 beyond the pin, %d V4 and %d V5 cuts" \
+  [expr {$band_top / double($dbu)}] $lanes [llength $band_obs] $clipped [dict size $added] \
+  [llength [dict get $cuts V4]] [llength [dict get $cuts V5]]]
 puts "tile_abstract: wrote $::env(TILE_LEF) from $::env(TILE_DB)"
