@@ -385,3 +385,11 @@ outlines counted at the top.
      - not read
      - 0 router, 4 deck at the top
      - 3990.7 tile, 62021.2 top
+   * - `top_signoff_4 <top_signoff_4.rst>`_
+     - the tile's cuts in its abstract: top 28 checks passed, drc clean, levels failed on the order of the runs and passed alone; tile SIGNOFF PASS beside it; both rows recorded
+     - 26.6 top, 14.2 tile
+     - 0.0
+     - 5.8 top, 7.2 tile (FF)
+     - not read
+     - 0 router, 0 deck
+     - 62021.2 top, 3990.7 tile
