@@ -9,7 +9,8 @@ stage now adds the tile's V4 and V5 cuts in the pin row as obstructions
 THREADS=8 vmul_top-final`` over the tile of make_signoff_1. The merged GDS
 then held no two V4 cuts closer than 72 nm at the four places.
 
-Both levels were then run whole with ``--record`` on that commit, the tile
+Both levels were then run whole with ``--record`` on that flow (the flow
+files of commit 3cd59e7), the tile
 (``signoff run signoff/vmul_tile.toml -j 3 --record``) beside the top
 (``signoff run signoff/vmul_top.toml -j 12 --record``), each in
 sign-off's own folder::
@@ -35,8 +36,8 @@ the tile's run had ended, the check alone passed::
 
 ``make signoff`` now runs the tile whole before the top. The top's row in
 ``runs/signoff.csv`` is this run's, the tile's that of the tile's run
-beside it; both runs' figures equal those of make_signoff_1 within 2%,
-but for the V4 markers.
+beside it. The tile's figures equal those of make_signoff_1, and the top's
+moved by the new route (setup 25.3 to 26.6 ps).
 
 .. list-table::
    :header-rows: 1

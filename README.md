@@ -24,13 +24,15 @@ table in `runs/README.rst`.
 ## Targets and results
 
 Every figure below comes from one `make signoff` from a clean checkout of
-commit d3c5dc8 with an empty build folder, whose two whole sign-off runs
-wrote both levels' rows in `runs/signoff.csv` (make_signoff_1), unless
-another run is named. Limits are the specification's.
+commit d3c5dc8 with an empty build folder (make_signoff_1), unless another
+run is named. The rows in `runs/signoff.csv` come from the whole runs of
+both levels of top_signoff_4, on the flow of commit 3cd59e7, which adds
+the tile's cuts to its abstract; the top's setup there is 26.6 ps and its
+hold 5.8 ps. Limits are the specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **not signed off**: FAIL, 27 checks passed, `drc` (4 V4 spacing markers at tile pins) and `levels` open, see Open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **not signed off**: FAIL on `drc` and `levels` in make_signoff_1; with the tile's cuts in its abstract, 28 checks passed and `levels` failed only on the order of the runs, passing alone once the tile's run had ended (top_signoff_4), see Open |
 | Setup slack at SS, func | >= 0 | +14.2 ps | +25.3 ps |
 | Hold slack at SS and FF | >= 0 | +10.0 / +7.2 ps | +19.0 / +5.9 ps |
 | Flat timing across the hierarchy, func | >= 0 | | setup +1.4 ps at SS, hold +21.1 ps at SS and +7.3 ps at FF, no net passed by |
@@ -93,8 +95,12 @@ Open (`signoff/pending` lists each miss of sign-off with its figure):
 - The top is not signed off. Its whole run in make_signoff_1 failed on
   `drc`: 4 V4 cuts of the top 24 nm from a tile's own V4 at a pin's outer
   end, against 33 nm, because the tile's abstract carried no cut layers.
-  It also failed `levels`, because `make signoff` wrote the tile's run
-  outside `build/signoff`; the rule now writes it there, not yet run again.
+  The abstract now carries them, and the next whole run of the top
+  (top_signoff_4) passed `drc` and every other check but `levels`, which
+  failed because the tile's run was started beside it and emptied the
+  tile's sign-off folder; alone, once the tile's run had ended, `levels`
+  passed. `make signoff` now runs the tile whole before the top. A
+  `make signoff` from a clean checkout on this commit has not been run.
 - The hot spots of the power-virus drop are named on both levels
   (make_signoff_1, `doc/ir_hotspots_tile.png`, `doc/ir_hotspots_top.png`)
   but not cleared in these layouts. Straps over the tile's trees, spread
