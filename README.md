@@ -100,7 +100,8 @@ Open (`signoff/pending` lists each miss of sign-off with its figure):
   failed because the tile's run was started beside it and emptied the
   tile's sign-off folder; alone, once the tile's run had ended, `levels`
   passed. `make signoff` now runs the tile whole before the top. A
-  `make signoff` from a clean checkout on this commit has not been run.
+  `make signoff` from a clean checkout on the current commit has not been
+  run.
 - The hot spots of the power-virus drop are named on both levels
   (make_signoff_1, `doc/ir_hotspots_tile.png`, `doc/ir_hotspots_top.png`)
   but not cleared in these layouts. Straps over the tile's trees, spread
