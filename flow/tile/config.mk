@@ -47,6 +47,21 @@ export TILE_M5_STRAP_PITCH = 2.7
 export TILE_M5_STRAP_OFFSET = 0.3
 export TILE_M5_STRAP_WIDTH = 0.12
 export TILE_M5_STRAP_SPACING = 0.072
+
+# Strap the trees' rows more densely
+# The power-virus hot spots lay over the trees, first in the rows from
+# 5.4 to 32.4 um and, once those were strapped, from 32.4 to 54 um
+# (scripts/hot_spots.py, ir_hotspots_1). One more M5 pair stands between
+# every two straps in these rows, and one M6 pair in the free tracks of
+# each period, between the reserved band and the next pin pair.
+# Outside these rows the M5 straps stay every 2.7 um. After the fix the
+# pin row holds the tile's worst drop and the rows above the trees reach
+# 85% of it, and at 5.4 um their drop would nearly double (tile_signoff_1),
+# while M5 routing is a quarter used with no overflow on M5.
+export TILE_TREE_ROWS = 4.32 55.08
+export TILE_TREE_M5_STRAPS = 1
+export TILE_TREE_M6_FIRST = 5.355
+export TILE_TREE_M6_STRAPS = 10
 export POST_PDN_TCL = $(TILE_DIR)/m6_bands.tcl
 export TILE_M6_RESERVED_SHARE = 0.3333
 
@@ -57,13 +72,22 @@ export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] clk:s
 export SCAN_ENABLE = scan_en
 
 # Placement
-export PLACE_DENSITY = 0.62
+# Spread the cells into the empty east and north of the outline, which
+# lowers the power density over the trees. Of 0.58, 0.60 and 0.62 with the
+# straps above, 0.60 kept the most setup slack in sign-off, on the input
+# ports into R1 (ir_hotspots_1).
+export PLACE_DENSITY = 0.60
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(TILE_DIR)/place_repair.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_FLOW_SCRIPTS)/post_cts.tcl
+
+# Pad the clock buffers in the trees' rows two sites a side
+# With three the sign-off setup slack on the input ports read 5.9 ps
+# instead of 12.3 ps (ir_hotspots_1).
+export POST_CTS_TCL = $(TILE_DIR)/clock_spread.tcl
+export TILE_TREE_CLOCK_PAD_SITES = 2
 export LEVEL_SDC = $(SDC_FILE)
 
 # Hold margin in ps
