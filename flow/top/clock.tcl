@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
   set leaf [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $net
-  lappend leaves $leaf
+  lappend leaves [$leaf getName]
   incr moved
 }
 if {$moved != 9} {
@@ -86,10 +86,13 @@ if {$moved != 9} {
 puts "clock: $moved staging clock gates moved up the tree by $::env(TOP_STAGE_CLOCK_LEVELS) buffers"
 
 # Remove the tree buffers that now drive nothing
+# Nets are kept by name, since two gates can leave the same leaf net and
+# a net is gone once its buffer is.
 set removed 0
 while {[llength $leaves]} {
-  set net [lindex $leaves 0]
+  set net [$block findNet [lindex $leaves 0]]
   set leaves [lrange $leaves 1 end]
+  if {$net eq "NULL"} continue
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] || [llength [$net getBTerms]]} continue
   foreach iterm [$net getITerms] {
@@ -97,7 +100,7 @@ while {[llength $leaves]} {
     if {![string match BUF* [[$driver getMaster] getName]]} continue
     set input [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
-    lappend leaves $input
+    lappend leaves [$input getName]
     incr removed
   }
   odb::dbNet_destroy $net
