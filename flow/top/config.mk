@@ -72,7 +72,15 @@ export SCAN_NOT_LAST = *stage1*
 # The scoreboard and the reduction's sum are fenced mid spine after the
 # scan swap, which makes the flops anew.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/middle.tcl
-export PLACE_DENSITY = 0.55
+
+# Spread the spine's logic
+# The spine's rows are about a quarter filled, and the placer packs the
+# staging, reduction and writeback logic mid spine, where the power-virus
+# drop peaks. With the M7 straps at the tiles' pitch, 0.55 left shorts on
+# M7 over a tile row that detailed routing did not clear, 0.45 routed with
+# 52 ps of setup at SS, and 0.40 left 0.3 ps in the layout's own timing
+# (ir_hotspots_2).
+export PLACE_DENSITY = 0.45
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 
 # Clock tree

@@ -41,13 +41,16 @@ add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
   -offset [expr {$spine_low - $core_low + 1.0}] -number_of_straps [expr {2 * int(($spine_high - $spine_low - 2.0) / 5.4)}]
 
 # Lay M7 straps between the tiles
-# Every other VDD and VSS pair of the tiles' pattern, continued across
-# the channels and the spine.
+# The tiles' pattern, continued across the channels and the spine. At
+# every other pair, the spine's M6 straps carried the current of the
+# staging, reduction and writeback logic up to 5 um sideways to the next
+# M7 strap, and the drop peaked over that logic at 2.3 times the median
+# (make_signoff_1).
 set m7_pitch $::env(TOP_M7_PITCH)
 set m7_first $::env(TOP_M7_FIRST_VDD)
 set m7_gap [expr {$m7_pitch / 2 - 0.544}]
-set m7_offset [expr {fmod($column_left + $m7_first - $core_left, 2 * $m7_pitch)}]
-add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing $m7_gap -pitch [expr {2 * $m7_pitch}] \
+set m7_offset [expr {fmod($column_left + $m7_first - $core_left, $m7_pitch)}]
+add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing $m7_gap -pitch $m7_pitch \
   -offset $m7_offset -starts_with POWER -extend_to_boundary
 
 # Cover most of M8 and M9
@@ -70,8 +73,7 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 # A tile's supply enters only where these straps cross its M6 straps, at
 # the same x in tile coordinates in every tile, because the column pitch
 # is a whole number of same-rail pitches and MX copies mirror only in y.
-# Over the tiles, which hold the trees, the M7 pitch is half that of the
-# channels.
+# Over the tiles the M7 straps stand at the same pitch as elsewhere.
 define_pdn_grid -name tiles -macro -cells vmul_tile -voltage_domains CORE
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing $m7_gap -pitch $m7_pitch \
   -offset $m7_first -starts_with POWER
