@@ -40,7 +40,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # Drive the inputs and load the outputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without drivers, because the model would count
+# the driver of the clock port into every arc.
+if {![info exists ::env(SDC_VIEWS)] || !$::env(SDC_VIEWS)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derate for on-chip variation
