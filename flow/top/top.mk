@@ -91,6 +91,22 @@ ir-sum: scripts/ir_sum.py
 	python3 scripts/ir_sum.py --top $$top --tile $(TILE_SIGNOFF)/ir --top-map-mw $$power --top-mw $$power \
 	  --tile-map-mw $(TILE_SIGNOFF_MW) --tile-mw $(TILE_SIGNOFF_MW) --pictures $(IR_PICTURES) --run "$(IR_SUM_RUN)"
 
+# Name the hot spots of both levels' power-virus maps
+# From each level's whole sign-off run, with the instance power that run
+# measured. The pictures go to the build folder, or to doc/ with the
+# run's name given in HOT_SPOTS_RUN.
+HOT_SPOTS_RUN ?=
+HOT_SPOTS_OUT = $(if $(HOT_SPOTS_RUN),doc,$(BUILD)/hot_spots)
+.PHONY: hot-spots
+hot-spots: scripts/hot_spots.py scripts/hot_spot_units.toml
+	@mkdir -p $(HOT_SPOTS_OUT)
+	python3 scripts/hot_spots.py --maps $(TILE_SIGNOFF)/ir --def $(BUILD)/vmul_tile/final/vmul_tile.def \
+	  --power $(TILE_SIGNOFF)/power/instances.tsv --run "$(HOT_SPOTS_RUN)" \
+	  --picture $(HOT_SPOTS_OUT)/ir_hotspots_tile.png
+	python3 scripts/hot_spots.py --maps $(TOP_SIGNOFF)/ir --def $(BUILD)/vmul_top/final/vmul_top.def \
+	  --power $(TOP_SIGNOFF)/power/instances.tsv --lef $(TILE_VIEWS)/vmul_tile.lef --run "$(HOT_SPOTS_RUN)" \
+	  --picture $(HOT_SPOTS_OUT)/ir_hotspots_top.png
+
 # Check the floorplan and scan of both levels
 .PHONY: check-floorplan vt-share
 check-floorplan: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def
