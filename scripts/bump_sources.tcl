@@ -34,15 +34,24 @@ foreach net {VDD VSS} {
 }
 
 # Feed each bump over its pad
-# Bumps stand on the chip's 50 um grid at (7 + 50 i, 7 + 50 j) um from the
-# cluster's lower-left corner, VDD where i + j is even. Each feeds the
-# straps of its net that lie wholly under its 16 um pad, at four heights.
+# Bumps stand on the chip's 50 um grid at (x0 + 50 i, 7 + 50 j) um from the
+# cluster's lower-left corner, VDD where i + j is even. The columns are
+# centred on the cluster's width, so that no spine end lies further from
+# a column than the others do: at x0 = 7 the east end of the spine lay
+# 45 um beyond the last column and held the top's worst drop
+# (make_signoff_2). The rows keep y = 7 and 157 over the trees' halves of
+# the two tile rows. Each bump feeds the straps of its net that lie wholly
+# under its 16 um pad, at four heights.
 set pad 16.0
+set pitch 50.0
+set columns [expr {int(($die_width - $pad) / $pitch) + 1}]
+set x0 [expr {($die_width - $pitch * ($columns - 1)) / 2}]
+puts [format "bump_sources: %d columns from x = %.3f um" $columns $x0]
 set points [dict create VDD {} VSS {}]
 set bumps 0
 for {set j 0} {7 + 50 * $j < $die_height} {incr j} {
-  for {set i 0} {7 + 50 * $i < $die_width} {incr i} {
-    set x [expr {7.0 + 50 * $i}]
+  for {set i 0} {$i < $columns} {incr i} {
+    set x [expr {$x0 + $pitch * $i}]
     set y [expr {7.0 + 50 * $j}]
     set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
     set fed 0
