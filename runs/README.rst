@@ -393,3 +393,11 @@ outlines counted at the top.
      - not read
      - 0 router, 0 deck
      - 62021.2 top, 3990.7 tile
+   * - `make_signoff_2 <make_signoff_2.rst>`_
+     - make signoff from a clean checkout of 0aa0b17: SIGNOFF PASS at both levels, own checks pass; the top's drop now counts the tiles' power (0.97% at 1.0x), IR sum 1.46% VDD, 1.53% VSS at 1.25x
+     - 14.2 tile, 26.6 top
+     - 0.0
+     - 7.2 tile, 5.8 top (FF)
+     - not read
+     - 0 router, 0 deck
+     - 3990.7 tile, 62021.2 top

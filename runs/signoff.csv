@@ -25,7 +25,7 @@ vmul_top,exceptions,6
 vmul_top,hold_slack_ns,0.005807
 vmul_top,max_delays_ns,10.943
 vmul_top,period_ns,0.943
-vmul_top,power_mw,20.7266
+vmul_top,power_mw,188.644
 vmul_top,setup_slack_ns,0.02656
 vmul_top,synth_cells,8102
 vmul_top,timed_endpoints,16851
