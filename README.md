@@ -24,20 +24,20 @@ table in `runs/README.rst`.
 ## Targets and results
 
 Every figure below comes from one `make signoff` from a clean checkout of
-commit d3c5dc8 with an empty build folder (make_signoff_1), unless another
-run is named. The rows in `runs/signoff.csv` come from the whole runs of
-both levels of top_signoff_4, on the flow of commit 3cd59e7, which adds
-the tile's cuts to its abstract; the top's setup there is 26.6 ps and its
-hold 5.8 ps. Limits are the specification's.
+commit 0aa0b17 with an empty build folder (make_signoff_2), in which both
+levels signed off and every own check passed; the rows in
+`runs/signoff.csv` are that run's. Limits are the specification's. The
+power-virus hot spots named in that run are being cleared on the current
+commit, whose layout has not yet had a whole sign-off (see Open).
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **not signed off**: FAIL on `drc` and `levels` in make_signoff_1; with the tile's cuts in its abstract, 28 checks passed and `levels` failed only on the order of the runs, passing alone once the tile's run had ended (top_signoff_4), see Open |
-| Setup slack at SS, func | >= 0 | +14.2 ps | +25.3 ps |
-| Hold slack at SS and FF | >= 0 | +10.0 / +7.2 ps | +19.0 / +5.9 ps |
-| Flat timing across the hierarchy, func | >= 0 | | setup +1.4 ps at SS, hold +21.1 ps at SS and +7.3 ps at FF, no net passed by |
-| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.263% VDD, 0.258% VSS at 1.0x | top 0.47% VDD, 0.48% VSS at 1.0x; both levels at 1.25x: **0.92% VDD, 0.92% VSS** |
-| Power at the power virus, TT | | 20.99 mW | 20.72 mW of its own, 188.6 mW with the eight tiles |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 29 checks |
+| Setup slack at SS, func | >= 0 | +14.2 ps | +26.6 ps |
+| Hold slack at SS and FF | >= 0 | +10.0 / +7.2 ps | +18.6 / +5.8 ps |
+| Flat timing across the hierarchy, func and shift | >= 0 | | setup +2.1 ps at SS, hold +21.1 ps at SS and +7.3 ps at FF, no net passed by |
+| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.263% at 1.0x | top 0.97% at 1.0x with the tiles' power; both levels at 1.25x: **1.46% VDD, 1.53% VSS** |
+| Power at the power virus, TT | | 20.99 mW | 188.64 mW with the eight tiles |
 | Tile utilization at RTL freeze | 52% | 52.7% placed, 55.5% final (tile_place_11) | |
 | Die area | tile 7,430 um2, cluster 79,136 um2 | 7,430 um2 (105.84 x 70.2 um) | 79,135 um2 (452.304 x 174.96 um) |
 | Channels between tiles | <= 10 um | | 8.208 um |
@@ -49,11 +49,8 @@ hold 5.8 ps. Limits are the specification's.
 
 ## Hand-off views
 
-Release 1.0 is not cut yet: the hot spots of the power-virus drop are named
-on both levels but not yet cleared in these layouts, and the top is not
-signed off (see Open).
-The tile passed sign-off's release bars as well (make_signoff_1); the top
-has not been run with them.
+Release 1.0 is not cut yet: the hot spots of the power-virus drop are being
+cleared on the current commit, which needs its own whole run (see Open).
 
 `make` writes the hand-off views of both levels into `build/handoff/`, a
 folder for each level with a `SHA256SUMS` file:
@@ -81,8 +78,10 @@ Closed: the specification and its reference model (`model/`), the full RTL
 (`rtl/`, one module per file), a self-checking testbench per level with the
 power-virus workload and a check of every clock gate (`tb/`), constraints by
 mode (`constraints/`), the flow of both levels to GDS with scan, clock trees
-and hand-off views, the tile's sign-off (SIGNOFF PASS, also under the
-release bars), and the project's own checks on the final layouts: scan
+and hand-off views, the sign-off of both levels (SIGNOFF PASS in one
+`make signoff` from a clean checkout, make_signoff_2; the tile also under
+the release bars in make_signoff_1), and the project's own checks on the
+final layouts: scan
 shift through all 4 tile and 37 cluster chains, the four-state reset check
 of both levels, flat timing across the hierarchy, the IR sum of both
 levels, the floorplan and scan check, and the threshold mix. Since the
@@ -90,26 +89,15 @@ earlier whole runs of the top, its routing markers at the tiles' pins and
 its unconstrained scan outputs are gone (tile_pins_1, top_route_4), and
 its hold buffers fell from 7,407 to 3,552 (top_route_5).
 
-Open (`signoff/pending` lists each miss of sign-off with its figure):
+Open (`signoff/pending` lists each miss of sign-off with its figure, and
+is empty):
 
-- The top is not signed off. Its whole run in make_signoff_1 failed on
-  `drc`: 4 V4 cuts of the top 24 nm from a tile's own V4 at a pin's outer
-  end, against 33 nm, because the tile's abstract carried no cut layers.
-  The abstract now carries them, and the next whole run of the top
-  (top_signoff_4) passed `drc` and every other check but `levels`, which
-  failed because the tile's run was started beside it and emptied the
-  tile's sign-off folder; alone, once the tile's run had ended, `levels`
-  passed. `make signoff` now runs the tile whole before the top. A
-  `make signoff` from a clean checkout on the current commit has not been
-  run.
-- The hot spots of the power-virus drop are named on both levels
-  (make_signoff_1, `doc/ir_hotspots_tile.png`, `doc/ir_hotspots_top.png`)
-  but not cleared in these layouts. Straps over the tile's trees, spread
-  clock buffers and a lower placement density took the tile's drop from
-  0.254% to 0.148% on the tile before its deep pins, with 4.8 ps less setup
-  (ir_hotspots_1); those settings are not yet taken into the cluster.
-- Release 1.0 is not cut: the top has not passed, nor been run under the
-  release bars.
+- The power-virus hot spots named in make_signoff_2 are being cleared on
+  the current commit: straps over the tile's trees, spread clock buffers
+  and a lower placement density in the tile; M7 straps at the tiles' pitch
+  and a lower placement density in the spine; and bump columns centred on
+  the cluster's width. That layout has not yet had a whole sign-off.
+- Release 1.0 is not cut.
 - Mutant survivors: the tile's five clock-gate enable mutants, which change
   no output and which sign-off's own benches cannot see (the clock-gate
   check runs in `make bench-gates`), and at the top `err_count[22]`, which
@@ -133,7 +121,7 @@ outside the checkout if you want results kept between checkouts.
 | --- | --- |
 | `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (about 25 minutes) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | rebuilds every level, runs `signoff run` on both levels side by side (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (about 100 minutes on 15 cores) |
+| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (79 minutes on 15 cores in make_signoff_2) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
