@@ -147,13 +147,17 @@ sign-off.
        M6 signal tracks left after the reserved third, where M6 is short,
        for a tile drop of only 0.1 to 0.2%.
      - medium
-     - Tile M6 straps at the stock 5.4 um pitch. The trees' hot spots are
-       cleared in the top's M7 to M9 straps and vias.
+     - Tile M6 pin straps at the stock 5.4 um pitch. The trees' hot spots
+       were later cleared with one more M6 pair in the free tracks of each
+       period over the trees' rows, between the reserved band and the next
+       pin pair, one more M5 pair between every two, and the clock buffers
+       there spread; the bands keep their tracks.
      - Global routing of the tile with the 13 bands kept, no overflow and
        the tightest area at 85% (tile_route_1). Sign-off's IR check of the
-       tile passes at 0.254% after its M5 straps, not its M6 straps, went
-       to 2.7 um (tile_signoff_1). No congestion map of the trees was
-       drawn.
+       tile passes at 0.254% after its M5 straps went to 2.7 um
+       (tile_signoff_1), and at 0.141% with the trees' straps, with
+       the tile's routing clean (ir_hotspots_2). No congestion map of the
+       trees was drawn.
    * - 11
      - Bypass chose by register number alone, so it replaced a correct
        operand from the port when ``vs_c`` named no register or another

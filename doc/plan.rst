@@ -439,13 +439,26 @@ as before, and routing stayed clean. The rebuilt layout, which also buffers
 the scan outputs, closes setup with 16.6 ps instead of 22.0 ps and has 9.5%
 SLVT cells instead of 6.3%.
 
+The power-virus maps then put the tile's hot spots over the trees, in the
+south rows over the partial products, the high tree and the R2 registers
+(make_signoff_1). Over the trees' rows (y = 4.32 to 55.08 um) one more M5
+pair now stands between every two, and one more M6 pair in the free tracks
+of each period, between the reserved band and the next pin pair; the
+clock buffers in those rows are padded by two sites a side, and the
+placement density is 0.60, which spreads the cells into the empty east and
+north of the outline. The pin row and the rows above the trees keep the
+M5 straps at 2.7 um, so that the pins' wires keep their M5 tracks. The
+tile's drop fell from 0.263% to 0.141% (ir_hotspots_2).
+
 Top
 ~~~
 
 The top draws M7 straps 0.544 um wide over the whole die. Over the tiles
 they stand at a same-rail pitch of 5.184 um and reach down to the tiles' M6
-pins. In the channels and the spine every other pair continues, at a
-same-rail pitch of 10.368 um. M8 and M9 straps of 1.6 um at a pitch of
+pins. The pattern continues over the channels and the spine at the same
+pitch: at every other pair, the spine's M6 straps carried the current of
+the staging, reduction and writeback logic up to 5 um sideways to the next
+M7 strap, and the drop peaked over that logic (ir_hotspots_2). M8 and M9 straps of 1.6 um at a pitch of
 5.2 um cover about 62% of each layer, and the M9 straps are the cluster's
 supply pins. The spine has its own M1 and M2 rails, M5 straps at 2.7 um and
 M6 straps at 5.4 um. The first IR estimate showed that the spine's M5 pitch
@@ -460,20 +473,20 @@ crossings on each M6 strap. The tile's own IR analysis places its sources
 only at those crossings (``signoff/vmul_tile.toml``). The Rockjumper-VMUL
 integration notes give the positions.
 
-Over the tiles, where the trees draw the most current, the M7 pitch is half
-that of the channels. Nothing else was added over the trees, since the
-estimates and the tile's sign-off drop stay within their shares (see IR
-budget).
+The top's placement density is 0.45, below the stock 0.55, to spread the
+spine's logic, whose rows are about a quarter filled (ir_hotspots_2).
 
 Bumps
 ~~~~~
 
 Supply enters from bumps on the chip's 50 um grid, VDD and VSS in a
 checkerboard, each feeding the M9 straps of its net under its 16 um pad at
-four heights. The cluster is placed with grid points at (7 + 50i,
-7 + 50j) um from its lower-left corner, VDD where i + j is even. On the
-452.304 by 174.96 um cluster this gives four rows of nine, 36 bumps, with
-200 VDD and 192 VSS feed points (``signoff/vmul_top.bumps.toml``, written by
+four heights. The cluster is placed with grid points at (26.152 + 50i,
+7 + 50j) um from its lower-left corner, VDD where i + j is even: the nine
+columns are centred on the cluster's width, since with the first at 7 um
+the spine's east end lay 45 um beyond the last one and held the top's worst
+drop (make_signoff_2). On the 452.304 by 174.96 um cluster this gives four
+rows of nine, 36 bumps, with 200 VDD and 200 VSS feed points (``signoff/vmul_top.bumps.toml``, written by
 ``scripts/bump_sources.tcl``). The outer rows (7 and 157 um) lie over the
 tree halves of the two tile rows, and the inner rows (57 and 107 um) over
 their pin halves next to the spine.
@@ -569,7 +582,7 @@ Spine
 
 The top's 14,000 cells at about 0.15 um2 each were planned to take about
 2,100 um2 (an estimate). Spread along the 448 um of spine rows at the top's
-placement density of 0.55, they need about 9 um of rows. The routed top's
+placement density of 0.55 planned then, they need about 9 um of rows. The routed top's
 own cells take 2,652 um2 (62,092.2 um2 with the tiles less eight tile
 outlines of 7,430 um2, top_route_1), 27% of the 80 rows that the spine
 leaves for cells.
