@@ -18,8 +18,9 @@ top_route_1 over the tile of tile_route_1, as the scripts named in each
 table compute them. The scripts derive every position from the tile's LEF,
 so a change of the tile's outline moves them by the same rules.
 
-The cluster is not signed off yet. ``signoff/pending`` lists what is open,
-with its figure, and the README summarizes it.
+Release 1.0 of the cluster is signed off at both levels under the release
+bars, by one ``make signoff`` from a clean checkout (make_signoff_4). The
+README lists what stays open.
 
 Outline and bumps
 -----------------
@@ -64,17 +65,21 @@ row. The spine keeps four rows free next to each tile row, so the top's
 cells lie between y = 76.68 and 98.28.
 
 You place the cluster on the chip's 50 um bump grid so that grid points fall
-at (7 + 50i, 7 + 50j) from the cluster's lower-left corner, i = 0 to 8 and
+at (26.152 + 50i, 7 + 50j) from the cluster's lower-left corner, i = 0 to 8 and
 j = 0 to 3. The point at (7, 7) must be a VDD bump, so that VDD lies where
 i + j is even and VSS where it is odd. The cluster then holds 36 bumps, 18
 VDD and 18 VSS. The rows at y = 7 and 157 lie over the tree halves of the
 two tile rows, where the current is highest, and those at y = 57 and 107
-over the tile halves next to the spine. The pads of the bumps at the west
-and south edges reach 1 um beyond the cluster's outline.
+over the tile halves next to the spine. The columns are centred on the
+cluster's width, 26.152 um from the west and east edges, so that both ends
+of the spine lie as near a column as its middle does; with the columns at
+x = 7 the spine's east end lay 45 um beyond the last column and held the
+top's worst drop (make_signoff_2). The pads of the bumps at the south edge
+reach 1 um beyond the cluster's outline.
 
 Each bump feeds the cluster's M9 straps of its own net that lie wholly under
 its 16 um pad, at four heights (y - 6, y - 2, y + 2 and y + 6 um). These
-are the feed points of the cluster's IR analysis, 200 for VDD and 192 for
+are the feed points of the cluster's IR analysis, 200 for VDD and 200 for
 VSS. ``make vmul_top-bumps`` writes them from the top's floorplan with
 ``scripts/bump_sources.tcl`` into ``signoff/vmul_top.bumps.toml``, which the
 top's sign-off and IR estimate read. If you place the cluster at another
@@ -188,7 +193,11 @@ Power grid and drop
 
 The cluster's supply pins are its M9 straps. The tile's M6 straps are its
 supply pins, in VSS and VDD pairs every 5.4 um over the full width of the
-tile, and it has M5 straps every 2.7 um inside (tile_signoff_1). The top
+tile, and it has M5 straps every 2.7 um inside (tile_signoff_1). Over the
+trees' rows (tile y = 4.32 to 55.08) one more M5 pair stands between every
+two, and one more M6 pair in the free tracks of each 5.4 um period; these
+M6 pairs are supply pins too but stop short of the tile's edges
+(ir_hotspots_2). The top
 lays 0.544 um M7 straps over the whole cluster and joins them to the tiles'
 M6 pins with vias, so a tile's supply enters only where these M7 straps
 cross its M6 straps. The tile's own IR analysis places its sources only at
@@ -203,8 +212,8 @@ VSS           x = 4.536 + 5.184 n     n = 0 to 19, 20 crossings on each strap
 ============  ======================  =========================================
 
 In the cluster, add the left edge of the tile's column (2.16 + 114.048 c).
-In the channels and the spine every other pair of the pattern continues, at
-a same-rail pitch of 10.368 um (``flow/top/pdn.tcl``).
+In the channels and the spine the pattern continues at the same 5.184 um
+same-rail pitch (``flow/top/pdn.tcl``).
 
 The specification allows 3% of static drop per rail from the bump at 1.25
 times the power-virus power, for the whole cluster, tiles included. The
@@ -219,22 +228,22 @@ sum below adds each level's worst pin, wherever it lies, so it errs high.
      - VDD
      - VSS
      - Run
-   * - Top, from the bumps to the tiles' pins and its own cells, at 1.0
-       times
+   * - Top, from the bumps to the tiles' pins and its own cells, with the
+       tiles' power, at 1.0 times
      - 1.9%
-     - 0.47%
-     - 0.48%
-     - make_signoff_1
+     - 0.68%
+     - 0.87%
+     - make_signoff_4
    * - Tile, from the M7 crossings, at 1.0 times
      - 0.5%
-     - 0.263%
-     - 0.258%
-     - make_signoff_1
+     - 0.141%
+     - 0.134%
+     - make_signoff_4
    * - Both levels at 1.25 times
      - 3%
-     - 0.92%
-     - 0.92%
-     - make_signoff_1
+     - 1.03%
+     - 1.25%
+     - make_signoff_4
 
 Nothing of yours may route on M8 or M9 over the cluster, and the drop
 above assumes that every bump of the grid is present.
@@ -256,12 +265,12 @@ Booth select every cycle (Rockjumper-VMUL plan, Power-virus workload).
      - Cluster
      - Runs
    * - Power virus at 1.06 GHz
-     - 20.99 mW
-     - 188.6 mW: the top's own 20.72 mW and 20.99 mW for each tile
-     - make_signoff_1
+     - 21.02 mW
+     - 188.2 mW: the top's own 20.05 mW and 21.02 mW for each tile
+     - make_signoff_4
    * - Random mix of legal operations (the tile testbench's
        ``+test=random +seed=3``)
-     - 8.88 mW
+     - 8.88 mW, on the tile of handoff_1, before its trees were strapped
      - not measured
      - handoff_1
 
@@ -298,20 +307,20 @@ the operand ports' hold with fewer buffers (top_route_5).
      - Value
      - Run
    * - Clock latency from ``clk`` to the top's registers, skew and slew
-     - 467.7 ps, 88.6 ps, 27.4 ps at SS; the registers on port paths within
-       37.2 ps of the mean
-     - make_signoff_1
+     - 499.8 ps, 82.0 ps, 27.9 ps at SS; the registers on port paths within
+       31.5 ps of the mean
+     - make_signoff_4
    * - The tile's mean insertion delay to its registers, in its views
        (SS, TT, FF)
-     - 199.8, 140.4, 107.3 ps
-     - handoff_1
+     - 202.0, 143.2, 110.3 ps
+     - make_signoff_4
    * - At FF, the clock at a staging register, at the tile's clock pin and
        at the tile's input register on the worst staging-to-tile path
      - 224.5, 144.7 and 266.0 ps
      - top_route_1
    * - Hold of the 1,712 staging-to-tile paths at FF and SS, flat
-     - 19.7 ps and 52.9 ps
-     - make_signoff_1
+     - 26.5 ps and 73.2 ps
+     - make_signoff_4
 
 The cluster's Liberty gives its clock latency at each corner as the clock
 tree path of ``clk``, as the tile's does. You balance the register file
@@ -373,8 +382,9 @@ change right at the mean clock arrival at the cluster's registers, and the
 staging registers still capture the value of the cycle before. The top
 clocks its staging registers one tree level ahead of that mean for this,
 as far as the bound on port skew allows. The cost is in the top's hold
-repair: 3,299 of the routed top's 3,552 hold buffers sit at the staging
-registers' inputs from these ports (top_route_5). If the register file can
+repair: 1,895 of the routed top's 3,045 hold buffers sit at the staging
+registers' inputs from these ports (make_signoff_3, the layout of the
+release), and these paths hold the top's least hold slack at FF (3.9 ps). If the register file can
 hold its operands for longer after the clock, you can agree a larger least
 delay and save most of them.
 
@@ -472,24 +482,24 @@ because the kit's scan flop has only an inverted output.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - the top's own
      - ``clk``
-     - 714, 715, 715, 715
-     - scan_sim_1
+     - 716, 717, 717, 717
+     - make_signoff_4
    * - ``scan_in[4]``, ``scan_out[4]``
      - the top's own
      - ``pclk``
      - 59
-     - scan_sim_1
+     - make_signoff_4
    * - ``scan_in[5 + 4k + j]``, ``scan_out[5 + 4k + j]``
      - chain j (0 to 3) of the tile of lane k
      - ``clk``
      - 892, 892, 892, 893 for j = 0 to 3
-     - scan_sim_2, handoff_1
+     - make_signoff_4
 
-The top's chain lengths come from the placed cluster of top_place_3, the
-last one whose chains were simulated. The stitch writes each level's
-chains, with their ports, lengths and flops in order, to
-``scan_chains.txt`` in the level's layout results. The routed cluster's
-chains have not been simulated.
+Every chain was shifted through the final netlists of both levels, the
+top's through its lock-up latches (``vmul_top-scan-sim`` in
+make_signoff_4). The stitch writes each level's chains, with their ports,
+lengths and flops in order, to ``scan_chains.txt`` in the level's layout
+results.
 
 Hand-off views
 --------------
@@ -519,8 +529,9 @@ the files with their checksums. ``make vmul_tile-handoff`` and
    * - Liberty
      - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
      - Each is written in a session of its own corner, from constraints
-       without a driving cell on the clock port. The top's views time the
-       tiles with the tile's view of the same corner.
+       without input drivers, since the model would count the clock port's
+       driver into every arc. The top's views time the tiles with the
+       tile's view of the same corner.
    * - Verilog netlist
      - ``vmul_tile.v``, ``vmul_top.v``
      - Without the physical cells (fill, taps).
@@ -537,8 +548,10 @@ the files with their checksums. ``make vmul_tile-handoff`` and
        constraints (handoff_1).
 
 Both levels' parts were built and checked on their final databases by
-``make`` in make_signoff_1, 9 files and ``SHA256SUMS`` for each level.
+``make`` in make_signoff_4, 9 files and ``SHA256SUMS`` for each level.
 
 The power-virus IR maps of both levels are sign-off's, in the ``ir``
-folder of each level's sign-off report, and are drawn in
-``doc/ir_top.png`` and ``doc/ir_tile.png`` (make_signoff_1).
+folder of each level's sign-off report. ``doc/ir_top.png`` and
+``doc/ir_tile.png`` draw them at 1.25 times power, and
+``doc/ir_hotspots_top.png`` and ``doc/ir_hotspots_tile.png`` at 1.0 times
+with the hot spots named (make_signoff_4).

@@ -401,3 +401,27 @@ outlines counted at the top.
      - not read
      - 0 router, 0 deck
      - 3990.7 tile, 62021.2 top
+   * - `ir_hotspots_2 <ir_hotspots_2.rst>`_
+     - power-virus hot spots of both levels named and cleared: tile trees strapped, clock buffers padded, density 0.60; top M7 at the tiles' pitch, density 0.45, bump columns centred; maps before and after
+     - 10.9 tile, 52.0 top
+     - 0.0
+     - 6.7 tile, 3.9 top (FF)
+     - 1 tile, 107 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4014.9 tile, 2531.7 top cells
+   * - `make_signoff_3 <make_signoff_3.rst>`_
+     - make signoff from a clean checkout of 8b6e407: SIGNOFF PASS at both levels with rows recorded, tile also under --release; check-floorplan failed on the tile's feed points (fixed in 4f5de7f)
+     - 10.9 tile, 52.0 top
+     - 0.0
+     - 6.7 tile, 3.9 top (FF)
+     - 1 tile, 107 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4014.9 tile, 2531.7 top cells
+   * - `make_signoff_4 <make_signoff_4.rst>`_
+     - release 1.0: make signoff --release from a clean checkout of bd8a90d, SIGNOFF PASS at both levels, own checks pass, IR sum 1.03% VDD, 1.25% VSS at 1.25x
+     - 10.9 tile, 52.0 top
+     - 0.0
+     - 6.7 tile, 3.9 top (FF)
+     - 1 tile, 107 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4014.9 tile, 2531.7 top cells

@@ -23,46 +23,62 @@ table in `runs/README.rst`.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` from a clean checkout of
-commit 0aa0b17 with an empty build folder (make_signoff_2), in which both
-levels signed off and every own check passed; the rows in
-`runs/signoff.csv` are that run's. Limits are the specification's. The
-power-virus hot spots named in that run are being cleared on the current
-commit, whose layout has not yet had a whole sign-off (see Open).
+Release 1.0 is commit bd8a90d. Every figure below comes from one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
+with an empty build folder (make_signoff_4), in which both levels passed
+sign-off under the release bars and every own check passed; the rows in
+`runs/signoff.csv` that it was held to were written by make_signoff_3 on
+the same layout. Limits are the specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 29 checks |
-| Setup slack at SS, func | >= 0 | +14.2 ps | +26.6 ps |
-| Hold slack at SS and FF | >= 0 | +10.0 / +7.2 ps | +18.6 / +5.8 ps |
-| Flat timing across the hierarchy, func and shift | >= 0 | | setup +2.1 ps at SS, hold +21.1 ps at SS and +7.3 ps at FF, no net passed by |
-| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.263% at 1.0x | top 0.97% at 1.0x with the tiles' power; both levels at 1.25x: **1.46% VDD, 1.53% VSS** |
-| Power at the power virus, TT | | 20.99 mW | 188.64 mW with the eight tiles |
-| Tile utilization at RTL freeze | 52% | 52.7% placed, 55.5% final (tile_place_11) | |
+| Sign-off (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 30 checks |
+| Setup slack at SS, func | >= 0 | +10.9 ps | +52.0 ps |
+| Hold slack at SS and FF | >= 0 | +6.2 / +6.7 ps | +10.6 / +3.9 ps |
+| Flat timing across the hierarchy, func and shift | >= 0 | | setup +22.2 ps at SS, hold +8.5 ps at SS and +4.1 ps at FF, no net passed by |
+| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.141% VDD, 0.134% VSS at 1.0x | top 0.68% VDD, 0.87% VSS at 1.0x with the tiles' power; both levels at 1.25x: **1.03% VDD, 1.25% VSS** |
+| Power at the power virus, TT | | 21.02 mW | 188.20 mW with the eight tiles |
+| Tile utilization at RTL freeze | 52% | 52.7% placed at freeze (tile_place_11); 53.3% placed now | |
 | Die area | tile 7,430 um2, cluster 79,136 um2 | 7,430 um2 (105.84 x 70.2 um) | 79,135 um2 (452.304 x 174.96 um) |
 | Channels between tiles | <= 10 um | | 8.208 um |
-| SLVT share of cells | <= 35% | 4.1% placed | 2.1% of the top's cells placed |
+| SLVT share of cells | <= 35% | 8.7% placed | 3.8% of the top's cells placed |
 | Dependent accumulates per lane per cycle | 1 | 1.0 (tile bench, workload) | 1.0 (cluster bench, workload) |
 | Lane results per cycle | 1 per lane | 1.0 | 8.0 |
 | Multiply-add latency, port to port | tile <= 6, cluster <= 9 | 6 | 9 |
-| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,302 final | 8,102 synthesized, 19,289 placed with 3,552 hold buffers (top_route_5) |
+| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,696 final | 8,122 synthesized, 18,818 placed with 3,045 hold buffers |
 
-## Hand-off views
+The power-virus hot spots of both levels were named and cleared
+(ir_hotspots_2): straps over the tile's trees, its clock buffers there
+padded and its cells spread; M7 straps at the tiles' pitch over the spine,
+the spine's logic spread, and the bump columns centred on the cluster.
+The tile's peak drop fell from 0.263% to 0.141% on VDD and from 0.258% to
+0.134% on VSS, and the top's from 0.903% to 0.680% on VDD and from 0.969%
+to 0.869% on VSS. Setup slack rose at
+the top (26.6 to 52.0 ps) and fell in the tile (14.2 to 10.9 ps), and hold
+at FF fell in both (7.2 to 6.7 ps, 5.8 to 3.9 ps); every path still meets
+timing. The maps are `doc/ir_hotspots_tile.png` and
+`doc/ir_hotspots_top.png`, and the drop of both levels at 1.25 times power
+`doc/ir_tile.png` and `doc/ir_top.png`.
 
-Release 1.0 is not cut yet: the hot spots of the power-virus drop are being
-cleared on the current commit, which needs its own whole run (see Open).
+## Release 1.0
 
-`make` writes the hand-off views of both levels into `build/handoff/`, a
-folder for each level with a `SHA256SUMS` file:
+Version 1.0 is commit bd8a90d, signed off at both levels by make_signoff_4
+(`make signoff SIGNOFF_ARGS=--release` from a clean checkout). Later commits
+change only the documents and the run records. `make` writes the hand-off
+views of both levels into `build/handoff/`, a folder for each level with a
+`SHA256SUMS` file:
 
 | File | Contents |
 | --- | --- |
 | `LEVEL.gds` | layout, the cluster's with the tiles merged |
 | `LEVEL.lef` | abstract, with the M6 reservation of the tiles as obstructions |
-| `LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | timing views, each written in a session of its own corner |
+| `LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | timing views, each written in a session of its own corner, without input drivers |
 | `LEVEL.v` | routed netlist |
 | `LEVEL.spef` | parasitics (the kit's extraction rules hold one corner) |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, written out as plain commands |
+
+`doc/integration.rst` tells you how to place the cluster: the bump grid's
+offset, pins, M6 reservation, power, clocks, port budgets, scan and reset.
 
 ## RTL freeze
 
@@ -78,35 +94,31 @@ Closed: the specification and its reference model (`model/`), the full RTL
 (`rtl/`, one module per file), a self-checking testbench per level with the
 power-virus workload and a check of every clock gate (`tb/`), constraints by
 mode (`constraints/`), the flow of both levels to GDS with scan, clock trees
-and hand-off views, the sign-off of both levels (SIGNOFF PASS in one
-`make signoff` from a clean checkout, make_signoff_2; the tile also under
-the release bars in make_signoff_1), and the project's own checks on the
-final layouts: scan
-shift through all 4 tile and 37 cluster chains, the four-state reset check
-of both levels, flat timing across the hierarchy, the IR sum of both
-levels, the floorplan and scan check, and the threshold mix. Since the
-earlier whole runs of the top, its routing markers at the tiles' pins and
-its unconstrained scan outputs are gone (tile_pins_1, top_route_4), and
-its hold buffers fell from 7,407 to 3,552 (top_route_5).
+and hand-off views, the sign-off of both levels under the release bars in
+one `make signoff` from a clean checkout (make_signoff_4), and the
+project's own checks on the final layouts: scan shift through all 4 tile
+and 37 cluster chains, the four-state reset check of both levels, flat
+timing across the hierarchy, the IR sum of both levels, the floorplan and
+scan check, and the threshold mix. The power-virus hot spots are named and
+cleared on both levels (ir_hotspots_2).
 
-Open (`signoff/pending` lists each miss of sign-off with its figure, and
-is empty):
+Open (`signoff/pending` is empty):
 
-- The power-virus hot spots named in make_signoff_2 are being cleared on
-  the current commit: straps over the tile's trees, spread clock buffers
-  and a lower placement density in the tile; M7 straps at the tiles' pitch
-  and a lower placement density in the spine; and bump columns centred on
-  the cluster's width. That layout has not yet had a whole sign-off.
-- Release 1.0 is not cut.
+- The top's worst drop lies on VSS at the supply pins of the tiles in the
+  outer columns (0.87% at 1.0 times power, 1.8 times the top's median),
+  fed through the top's M7 straps over the tiles; it was lowered by the
+  centred bumps but not taken further (ir_hotspots_2).
 - Mutant survivors: the tile's five clock-gate enable mutants, which change
   no output and which sign-off's own benches cannot see (the clock-gate
   check runs in `make bench-gates`), and at the top `err_count[22]`, which
   needs 2^22 errors after a reset, and line 130 of the APB registers, which
   only a protocol violation reaches (top_bench_2). The bars are met at both
   levels.
-- The operand ports' least input delay of 0 ps costs 3,299 hold buffers at
-  the staging registers (top_route_5), and decides the top's worst setup
-  paths.
+- The operand ports' least input delay of 0 ps costs 1,888 hold buffers at
+  the staging registers, and with the window it leaves it decides the top's
+  worst hold paths at FF (3.9 ps).
+- No workload traced from a real program has been run; the power at a
+  typical workload is the tile's at a random mix of operations.
 
 ## Build and test
 
@@ -121,9 +133,10 @@ outside the checkout if you want results kept between checkouts.
 | --- | --- |
 | `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (about 25 minutes) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (79 minutes on 15 cores in make_signoff_2) |
+| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (about 80 minutes on 15 cores, make_signoff_4) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
+| `make hot-spots` | names the hot spots of both levels' power-virus maps from their sign-off runs, and draws them into `doc/` with `HOT_SPOTS_RUN` set to the run's name |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
 
 `.ci/run` installs the Python test runner and calls `make ci`.
