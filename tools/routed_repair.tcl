@@ -1,5 +1,7 @@
 # Timing repair on the routed layout
 
+set tools_dir [file dirname [file normalize [info script]]]
+
 # Read the constraints again on extracted wires
 # Port budgets count from the mean register arrival, which the routed tree
 # moves (229 ps at SS, against 238 ps estimated before routing).
@@ -21,6 +23,18 @@ report_worst_slack -min
 # Repair setup and hold, route and extract again
 repair_routed_timing -hold_margin $::env(LEVEL_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Balance setup and hold on the port paths that the level lists
+if {[info exists ::env(LEVEL_BALANCE_ENDS)] && $::env(LEVEL_BALANCE_ENDS) ne ""} {
+  set spef $::env(RESULTS_DIR)/5_2_route_balance.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  source [file join $tools_dir port_balance.tcl]
+  balance::run $::env(LEVEL_BALANCE_ENDS) $::env(RCX_RULES) $spef
+}
 
 # Report on the final extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
