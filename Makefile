@@ -26,7 +26,7 @@ vmul_tile_FLOORPLAN_FILES := flow/tile/pins.tcl flow/tile/taps.tcl flow/tile/pdn
   flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl
 vmul_tile_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/tile/place_repair.tcl
 vmul_tile_CTS_FILES := flow/scripts/post_cts.tcl flow/tile/clock_spread.tcl
-vmul_tile_ROUTE_FILES := tools/routed_repair.tcl
+vmul_tile_ROUTE_FILES := tools/routed_repair.tcl tools/port_balance.tcl
 vmul_tile_RESETS := rst_n
 vmul_tile_KEEP_MODULES :=
 vmul_tile_VIEWS_STAGE := 6_final

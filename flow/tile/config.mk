@@ -107,3 +107,17 @@ export MAX_ROUTING_LAYER = M6
 # Hold that the repair at global routing left at 7.9 ps read 0.9 ps on the
 # extracted routes, under the 6 ps margin.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
+
+# Balance setup and hold on the input ports' paths into R1
+# The window between the port budgets leaves these paths 36 to 45 ps of
+# setup and hold together at SS. The hold repair left the in_ctrl bits
+# with 11 to 14 ps of setup and 30 ps of hold at SS in sign-off, and one
+# bit at 6.2 ps of hold, so the routed layout's buffers on each such path
+# are swapped, or one added, until setup and hold meet the aims below in
+# the layout's own timing, which read setup 2.7 ps better and hold at SS
+# 2.5 ps better than sign-off on these paths (make_signoff_4's layout).
+export LEVEL_BALANCE_ENDS = r1_*/D
+export LEVEL_BALANCE_SETUP = 20
+export LEVEL_BALANCE_HOLD_SLOW = 14
+export LEVEL_BALANCE_HOLD_FAST = 10
+export LEVEL_BALANCE_CELLS = BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_*

@@ -127,6 +127,24 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/effort.tcl
 # routing had left it met.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 
+# Balance setup and hold on the operand ports' paths into the staging registers
+# With the 0 ps least input delay, the operand ports' hold into the staging
+# registers read 3.9 ps at FF and 10.6 ps at SS in sign-off while their
+# setup kept 52 ps or more (make_signoff_4). The routed layout's buffers on
+# each such path are swapped, or one added, until the aims below are met
+# in the layout's own timing, which read these paths' hold at FF 2 to
+# 3 ps better than sign-off, their hold at SS up to 5 ps worse and their
+# setup 7.5 ps better. The hold aims keep flat timing's hold over these
+# paths at or above that of make_signoff_2 (7.3 ps at FF, 21.1 ps at SS).
+# The APB registers' data and scan inputs are held to the same aims: with
+# the staging paths balanced, the APB ports' hold into them (scan_in[4],
+# apb_pwdata) was the least at FF, 6.6 ps in sign-off.
+export LEVEL_BALANCE_ENDS = u_stage.stage_*/D u_apb_regs.*/D u_apb_regs.*/SI
+export LEVEL_BALANCE_SETUP = 40
+export LEVEL_BALANCE_HOLD_SLOW = 22
+export LEVEL_BALANCE_HOLD_FAST = 10.5
+export LEVEL_BALANCE_CELLS = BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_*
+
 # Finish
 # The tiles' layout is merged into the GDS. The stock drop analysis is
 # left out, because the platform gives M8 and M9 no resistance.
