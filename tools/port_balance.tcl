@@ -85,17 +85,14 @@ proc balance::path_buffers {pin} {
   return $found
 }
 
-# Try every single change on one end and keep the best, if it gains
-proc balance::step {pin} {
+# Best swap of one buffer on the end's path to another buffer cell, over
+# the score given, skipping buffers whose names match skip; returns the
+# score and the swap, or the score given and nothing
+proc balance::best_swap {pin best skip} {
   variable cells
-  variable insert_cells
-  variable inserted
-  variable hold_slow_aim
-  variable hold_fast_aim
-  set now [slacks $pin]
-  set best [margin $now]
   set choice {}
   foreach name [path_buffers $pin] {
+    if {[string match $skip $name]} continue
     set was [get_property [get_cells $name] ref_name]
     foreach cell $cells {
       if {$cell eq $was} continue
@@ -103,10 +100,25 @@ proc balance::step {pin} {
       set score [margin [slacks $pin]]
       if {$score > $best + 0.05} {
         set best $score
-        set choice [list swap $name $cell]
+        set choice [list $name $cell]
       }
     }
     replace_cell $name $was
+  }
+  list $best $choice
+}
+
+# Try every single change on one end and keep the best, if it gains
+proc balance::step {pin} {
+  variable insert_cells
+  variable inserted
+  variable hold_slow_aim
+  variable hold_fast_aim
+  set now [slacks $pin]
+  lassign [best_swap $pin [margin $now] balance_try*] best swap
+  set choice {}
+  if {$swap ne {}} {
+    set choice [list swap {*}$swap]
   }
   # One more buffer before the register, where hold is what misses, with
   # the best swap on the lengthened path
@@ -121,19 +133,10 @@ proc balance::step {pin} {
         set best $score
         set choice [list insert $cell]
       }
-      foreach name [path_buffers $pin] {
-        if {[string match balance_try* $name]} continue
-        set was [get_property [get_cells $name] ref_name]
-        foreach other $cells {
-          if {$other eq $was} continue
-          replace_cell $name $other
-          set score [margin [slacks $pin]]
-          if {$score > $best + 0.05} {
-            set best $score
-            set choice [list insert $cell swap $name $other]
-          }
-        }
-        replace_cell $name $was
+      lassign [best_swap $pin $best balance_try*] score swap
+      if {$swap ne {}} {
+        set best $score
+        set choice [list insert $cell swap {*}$swap]
       }
       end_trial -undo
     }
