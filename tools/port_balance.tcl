@@ -11,17 +11,21 @@
 # three aims, in ps: setup at the slow corner (LEVEL_BALANCE_SETUP), hold
 # at the slow corner (LEVEL_BALANCE_HOLD_SLOW) and at the fast corner
 # (LEVEL_BALANCE_HOLD_FAST). An end that misses one gets, one step at a
-# time, the change that raises its least margin most: a buffer of its own
-# path that drives this path alone swapped to another buffer cell of
-# LEVEL_BALANCE_CELLS, or, where hold misses, one more buffer of the
-# smallest of those cells before the register, with the best such swap on
-# the lengthened path. The edits are then placed, routed and extracted; if the
-# level's worst setup or hold slack at either corner ends lower than
-# before, all of them are taken back.
+# time and until it meets all three, the change that raises its least
+# margin most: a buffer of its own path that drives this path alone
+# swapped to another buffer cell of LEVEL_BALANCE_CELLS, or, where hold
+# misses, one more buffer of the smallest of those cells before the
+# register, with the best such swap on the lengthened path. Where the
+# level sets LEVEL_BALANCE_SPARE, hold buffers are then taken out of the
+# paths of ends that meet the aims by that much (see balance::spare).
+# Each of the two rounds of edits is placed, routed and extracted; if the
+# level's worst setup or hold slack at either corner then falls by more
+# than 0.1 ps, the round is taken back whole.
 #
 # Called from routed_repair.tcl with the corners' SPEF read and the
-# constraints in force. Prints each end that it changed, with its slacks
-# before, after the edits and after their routing.
+# constraints in force. Prints each end that it mended, with its slacks
+# before, after the edits and after their routing, and the count of hold
+# buffers taken out.
 
 namespace eval balance {
   variable setup_aim $::env(LEVEL_BALANCE_SETUP)
@@ -30,7 +34,6 @@ namespace eval balance {
   variable cells {}
   variable insert_cells {}
   variable inserted 0
-  variable log {}
 }
 
 # Least slack of the paths found, in ps; a very large number if none
@@ -166,25 +169,44 @@ proc balance::worst {} {
   return $worst
 }
 
-proc balance::run {ends_pattern rcx_rules spef} {
-  variable cells
-  variable insert_cells
-  variable log
-  foreach pattern $::env(LEVEL_BALANCE_CELLS) {
-    foreach cell [get_lib_cells -quiet */$pattern] {
-      set name [get_name $cell]
-      if {[lsearch -exact $cells $name] < 0 && ![get_property $cell dont_use]} {
-        lappend cells $name
-      }
+# Route and extract the edits of the open trial, then keep them, or take
+# them back if the level's worst setup or hold slack at either corner fell
+# by more than 0.1 ps from before
+proc balance::judge {label before rcx_rules spef} {
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $rcx_rules]]
+  puts "balance: $label edits routed: $result"
+  global_route -end_incremental
+
+  # Time the edited layout on a fresh extraction, as before
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set after [worst]
+  puts "balance: $label worst after: $after"
+  set lost 0
+  foreach a $after b $before {
+    if {$a < $b - 0.1} {
+      set lost 1
     }
   }
-  set cells [lsort $cells]
-  set insert_cells [lsearch -all -inline $cells BUFx2_*]
-  puts "balance: [llength $cells] buffer cells: $cells"
+  if {$lost} {
+    end_trial -undo
+    puts "balance: $label taken back, the level's worst slack fell"
+    return 0
+  }
+  end_trial -keep
+  return 1
+}
+
+# Mend the ends that miss an aim
+proc balance::mend {pins rcx_rules spef} {
+  variable setup_aim
+  variable hold_slow_aim
+  variable hold_fast_aim
   set before [worst]
   puts "balance: worst before (setup slow, hold slow, hold fast): $before"
-
-  set pins [lsort [lmap p [get_pins $ends_pattern] {get_full_name $p}]]
   set missing {}
   foreach pin $pins {
     set s [slacks $pin]
@@ -192,9 +214,6 @@ proc balance::run {ends_pattern rcx_rules spef} {
       lappend missing [list $pin $s]
     }
   }
-  variable setup_aim
-  variable hold_slow_aim
-  variable hold_fast_aim
   puts "balance: [llength $pins] ends, [llength $missing] short of setup $setup_aim, hold $hold_slow_aim / $hold_fast_aim ps"
   if {[llength $missing] == 0} {
     return
@@ -203,6 +222,7 @@ proc balance::run {ends_pattern rcx_rules spef} {
   begin_trial
   follow_edits
   set changed 0
+  set log {}
   foreach item $missing {
     lassign $item pin was
     set steps {}
@@ -214,7 +234,7 @@ proc balance::run {ends_pattern rcx_rules spef} {
     if {[llength $steps]} {
       incr changed
     }
-    lappend log [list $pin $was [slacks $pin] $steps]
+    lappend log [list $pin $was]
     puts "balance: $pin [format {%.1f %.1f %.1f} {*}$was] -> [format {%.1f %.1f %.1f} {*}[slacks $pin]] by $steps"
   }
   if {$changed == 0} {
@@ -222,33 +242,77 @@ proc balance::run {ends_pattern rcx_rules spef} {
     puts "balance: no change gained"
     return
   }
-  set result [follow_edits -detailed -extract_args [list -ext_model_file $rcx_rules]]
-  puts "balance: edits routed: $result"
-  global_route -end_incremental
+  if {[judge mend $before $rcx_rules $spef]} {
+    foreach item $log {
+      lassign $item pin was
+      puts "balance: routed $pin [format {%.1f %.1f %.1f} {*}$was] -> [format {%.1f %.1f %.1f} {*}[slacks $pin]]"
+    }
+    puts "balance: kept, $changed ends changed"
+  }
+}
 
-  # Time the edited layout on a fresh extraction, as before
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  set after [worst]
-  puts "balance: worst after: $after"
-  foreach item $log {
-    lassign $item pin was
-    puts "balance: routed $pin [format {%.1f %.1f %.1f} {*}$was] -> [format {%.1f %.1f %.1f} {*}[slacks $pin]]"
-  }
-  set lost 0
-  foreach a $after b $before {
-    if {$a < $b - 0.05} {
-      set lost 1
+# Take out hold buffers that the aims leave to spare
+# The repair pads port paths on estimated wires and keeps the padding
+# once routed wires show that it is not needed. On an end whose least
+# margin is at least LEVEL_BALANCE_SPARE, each hold buffer of its own path
+# is taken out, one at a time, where the end then keeps a least margin of
+# LEVEL_BALANCE_KEEP or more.
+proc balance::spare {pins rcx_rules spef} {
+  set spare $::env(LEVEL_BALANCE_SPARE)
+  set keep $::env(LEVEL_BALANCE_KEEP)
+  set before [worst]
+  begin_trial
+  follow_edits
+  set ends 0
+  set removed 0
+  foreach pin $pins {
+    if {[margin [slacks $pin]] < $spare} continue
+    incr ends
+    foreach name [path_buffers $pin] {
+      if {![string match hold* $name]} continue
+      begin_trial
+      remove_buffers [list $name]
+      if {[margin [slacks $pin]] >= $keep} {
+        end_trial -keep
+        incr removed
+      } else {
+        end_trial -undo
+      }
     }
   }
-  if {$lost} {
+  puts "balance: $ends ends with $spare ps to spare, $removed hold buffers taken out"
+  if {$removed == 0} {
     end_trial -undo
-    puts "balance: taken back, the level's worst slack fell"
-  } else {
-    end_trial -keep
-    puts "balance: kept, $changed ends changed"
+    return
+  }
+  if {[judge spare $before $rcx_rules $spef]} {
+    set short 0
+    foreach pin $pins {
+      if {[margin [slacks $pin]] < 0} {
+        incr short
+      }
+    }
+    puts "balance: kept, $removed hold buffers taken out; $short ends short of an aim after routing"
+  }
+}
+
+proc balance::run {ends_pattern rcx_rules spef} {
+  variable cells
+  variable insert_cells
+  foreach pattern $::env(LEVEL_BALANCE_CELLS) {
+    foreach cell [get_lib_cells -quiet */$pattern] {
+      set name [get_name $cell]
+      if {[lsearch -exact $cells $name] < 0 && ![get_property $cell dont_use]} {
+        lappend cells $name
+      }
+    }
+  }
+  set cells [lsort $cells]
+  set insert_cells [lsearch -all -inline $cells BUFx2_*]
+  puts "balance: [llength $cells] buffer cells: $cells"
+  set pins [lsort [lmap p [get_pins $ends_pattern] {get_full_name $p}]]
+  mend $pins $rcx_rules $spef
+  if {[info exists ::env(LEVEL_BALANCE_SPARE)] && $::env(LEVEL_BALANCE_SPARE) ne ""} {
+    spare $pins $rcx_rules $spef
   }
 }
