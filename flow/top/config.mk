@@ -140,6 +140,15 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 # the staging paths balanced, the APB ports' hold into them (scan_in[4],
 # apb_pwdata) was the least at FF, 6.6 ps in sign-off.
 export LEVEL_BALANCE_ENDS = u_stage.stage_*/D u_apb_regs.*/D u_apb_regs.*/SI
+
+# Take out the padding that the routed staging paths do not need
+# The repair at global routing put 3,411 hold buffers on the staging paths,
+# and once routed many of those paths kept 60 ps of hold at FF. On ends
+# that meet every aim above by 8 ps, each hold buffer is taken out where
+# the end keeps 2 ps over every aim; a trial on this layout took out 1,688
+# with none of the ends short of an aim after routing.
+export LEVEL_BALANCE_SPARE = 8
+export LEVEL_BALANCE_KEEP = 2
 export LEVEL_BALANCE_SETUP = 40
 export LEVEL_BALANCE_HOLD_SLOW = 22
 export LEVEL_BALANCE_HOLD_FAST = 10.5
