@@ -145,8 +145,11 @@ export LEVEL_BALANCE_ENDS = u_stage.stage_*/D u_apb_regs.*/D u_apb_regs.*/SI
 # The repair at global routing put 3,411 hold buffers on the staging paths,
 # and once routed many of those paths kept 60 ps of hold at FF. On ends
 # that meet every aim above by 8 ps, each hold buffer is taken out where
-# the end keeps 2 ps over every aim; a trial on this layout took out 1,688
-# with none of the ends short of an aim after routing.
+# the end keeps 2 ps over every aim. A trial on the layout of 8660e2b took
+# out 1,688 with none of the ends short of an aim after routing; on the
+# layout of the scan order that keeps synchronizers' first stages off every
+# leaf's end, the round took out 1,673 but left the top's least hold at FF
+# at 9.5 ps against 10.5 ps, and its guard took it back whole.
 export LEVEL_BALANCE_SPARE = 8
 export LEVEL_BALANCE_KEEP = 2
 export LEVEL_BALANCE_SETUP = 40

@@ -64,6 +64,27 @@ proc nearest_order {insts start} {
   return $order
 }
 
+# Keep a synchronizer's first stage off the end of a leaf
+# The chain leaves each leaf through a lock-up latch, into another leaf's
+# flop or, at its end, into the scan output, and a first stage may feed
+# nothing but its second stage and scan inputs: the last flop of the leaf
+# that is no first stage moves to the leaf's end.
+proc keep_off_end {members not_last what} {
+  set end_index [expr {[llength $members] - 1}]
+  while {$end_index >= 0 &&
+         1 in [lmap pattern $not_last {string match $pattern [[lindex $members $end_index] getName]}]} {
+    incr end_index -1
+  }
+  if {$end_index < 0} {
+    error "scan_order: $what holds only synchronizers' first stages"
+  }
+  if {$end_index < [llength $members] - 1} {
+    set moved [lindex $members $end_index]
+    set members [concat [lreplace $members $end_index $end_index] [list $moved]]
+  }
+  return $members
+}
+
 set not_last {}
 if {[info exists ::env(SCAN_NOT_LAST)]} {
   set not_last $::env(SCAN_NOT_LAST)
@@ -121,25 +142,11 @@ dict for {key flops} $chains {
     }
     set leaf [lindex $pending $best]
     set pending [lreplace $pending $best $best]
-    set members [nearest_order [dict get $groups $leaf] $start]
+    set members [keep_off_end [nearest_order [dict get $groups $leaf] $start] $not_last \
+      "a leaf of chain $chain_index on $clock"]
     lappend leaf_order $leaf
     lappend order {*}$members
     set start [lindex $members end]
-  }
-
-  # Keep a synchronizer's first stage off the chain's end
-  set last_leaf [dict get $groups [lindex $leaf_order end]]
-  set end_index [expr {[llength $order] - 1}]
-  while {$end_index > [llength $order] - [llength $last_leaf] &&
-         1 in [lmap pattern $not_last {string match $pattern [[lindex $order $end_index] getName]}]} {
-    incr end_index -1
-  }
-  if {1 in [lmap pattern $not_last {string match $pattern [[lindex $order $end_index] getName]}]} {
-    error "scan_order: chain $chain_index on $clock can only end on a synchronizer"
-  }
-  if {$end_index < [llength $order] - 1} {
-    set moved [lindex $order $end_index]
-    set order [concat [lreplace $order $end_index $end_index] [list $moved]]
   }
 
   # Link the flops, with a lock-up latch where the next leaf is not earlier
