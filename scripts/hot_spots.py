@@ -313,7 +313,7 @@ def main():
     parser.add_argument("--run", default="", help="run name written on the pictures")
     parser.add_argument("--json", help="write the hot spots and the trees' region here")
     parser.add_argument("--picture", help="draw both rails' maps with the hot spots and the trees into this PNG")
-    parser.add_argument("--scale-max", type=float, help="top of the pictures' colour scale, % (default: the peak)")
+    parser.add_argument("--scale-max", type=float, help="top of the pictures' colour scale, %% (default: the peak)")
     args = parser.parse_args()
 
     if not 0 < args.hot < 1:

@@ -78,7 +78,7 @@ def main():
     parser.add_argument("--tile-mw", type=float, required=True, help="tile power-virus power")
     parser.add_argument("--supply", type=float, default=0.7, help="supply of the maps, V")
     parser.add_argument("--factor", type=float, default=1.25, help="times the power-virus power")
-    parser.add_argument("--limit-pct", type=float, default=3.0, help="limit per rail, % of supply")
+    parser.add_argument("--limit-pct", type=float, default=3.0, help="limit per rail, %% of supply")
     parser.add_argument("--pictures", help="folder for the PNG maps")
     parser.add_argument("--run", default="", help="run named in the maps' titles")
     args = parser.parse_args()
