@@ -425,3 +425,19 @@ outlines counted at the top.
      - 1 tile, 107 top (tracks, global route)
      - 0 router, 0 deck
      - 4014.9 tile, 2531.7 top cells
+   * - `timing_balance_1 <timing_balance_1.rst>`_
+     - setup and hold balanced on the port paths after the routed repair (tile R1, top staging and APB registers), spare top padding taken out; sign-off slack on the layout of 3f4d380
+     - 17.5 tile, 39.5 top
+     - 0.0
+     - 7.9 tile, 9.0 top (FF)
+     - not read
+     - not run
+     - 4015.7 tile, 2473.5 top cells
+   * - `make_signoff_5 <make_signoff_5.rst>`_
+     - make signoff --record from a clean checkout of fb345a1: tile SIGNOFF PASS; top failed crossings on the scan order (mended in 02c77c9), then failed drc on one M2.S.6 marker inside a tile's pin row; rows of both written
+     - 17.5 tile, 37.7 top
+     - 0.0
+     - 7.9 tile, 8.8 top (FF)
+     - not read
+     - 0 router; deck 0 tile, 1 top
+     - 4015.7 tile, 2610.3 top cells

@@ -28,7 +28,8 @@ Release 1.0 is commit bd8a90d. Every figure below comes from one
 with an empty build folder (make_signoff_4), in which both levels passed
 sign-off under the release bars and every own check passed; the rows in
 `runs/signoff.csv` that it was held to were written by make_signoff_3 on
-the same layout. Limits are the specification's.
+the same layout (the file now holds make_signoff_5's rows of the current
+layouts). Limits are the specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
@@ -47,16 +48,46 @@ the same layout. Limits are the specification's.
 | Multiply-add latency, port to port | tile <= 6, cluster <= 9 | 6 | 9 |
 | Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,696 final | 8,122 synthesized, 18,818 placed with 3,045 hold buffers |
 
+## The current layout (not released)
+
+The figures above are release 1.0's. Since then the flow balances setup
+and hold on the port paths after the routed repair (timing_balance_1): the
+hot-spot layouts of release 1.0 had lost timing against make_signoff_2,
+all of it on port paths whose window between the port budgets the hold
+repair had split badly. The current commit's layouts were judged by
+make_signoff_5, from a clean checkout (the top again after its scan order
+was mended):
+
+| Figure | make_signoff_2 (before the hot spots) | make_signoff_4 (release 1.0) | make_signoff_5 (current) |
+| --- | --- | --- | --- |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | **not signed off**: 28 checks passed, drc failed on 1 marker (M2.S.6), listed in `signoff/pending` |
+| Tile setup at SS; hold at SS / FF | 14.2; 10.0 / 7.2 ps | 10.9; 6.2 / 6.7 ps | 17.5; 14.9 / 7.9 ps |
+| Top setup at SS; hold at SS / FF | 26.6; 18.6 / 5.8 ps | 52.0; 10.6 / 3.9 ps | 37.7; 28.4 / 8.8 ps |
+| Flat timing: setup at SS; hold at SS / FF | 2.1; 21.1 / 7.3 ps | 22.2; 8.5 / 4.1 ps | 22.2; 23.7 / 8.0 ps |
+| IR sum at 1.25x, VDD / VSS | 1.46% / 1.53% | 1.03% / 1.25% | 1.06% / 1.27% |
+| Top power at the power virus; hold buffers | 188.64 mW; 3,552 | 188.20 mW; 3,045 | 189.11 mW; 3,935 |
+
+Every timing figure of the current layouts is at or above make_signoff_2's,
+and the tile is signed off. The top is not: one M2 jog of its router inside
+a tile's pin row stands 18 nm from a corner of the tile's M2 (make_signoff_5).
+The top also keeps more hold buffers than before, because the balance's
+second round, which takes out padding that routed paths do not need, was
+taken back by its own guard on this layout. No release run has been made
+of the current layouts.
+
+## Hot spots
+
 The power-virus hot spots of both levels were named and cleared
 (ir_hotspots_2): straps over the tile's trees, its clock buffers there
 padded and its cells spread; M7 straps at the tiles' pitch over the spine,
 the spine's logic spread, and the bump columns centred on the cluster.
 The tile's peak drop fell from 0.263% to 0.141% on VDD and from 0.258% to
 0.134% on VSS, and the top's from 0.903% to 0.680% on VDD and from 0.969%
-to 0.869% on VSS. Setup slack rose at
+to 0.869% on VSS. In release 1.0 setup slack rose at
 the top (26.6 to 52.0 ps) and fell in the tile (14.2 to 10.9 ps), and hold
-at FF fell in both (7.2 to 6.7 ps, 5.8 to 3.9 ps); every path still meets
-timing. The maps are `doc/ir_hotspots_tile.png` and
+at FF fell in both (7.2 to 6.7 ps, 5.8 to 3.9 ps); every path still met
+timing. The current layouts win that timing back (above). The maps are `doc/ir_hotspots_tile.png` and
 `doc/ir_hotspots_top.png`, and the drop of both levels at 1.25 times power
 `doc/ir_tile.png` and `doc/ir_top.png`.
 
@@ -102,7 +133,20 @@ timing across the hierarchy, the IR sum of both levels, the floorplan and
 scan check, and the threshold mix. The power-virus hot spots are named and
 cleared on both levels (ir_hotspots_2).
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending` lists the top's DRC marker):
+
+- The current layouts are not signed off at the top: one marker of M2's
+  corner-to-corner spacing, where the top's router ran M2 between the
+  shapes that the tile's abstract keeps as drawn within 2 um of its edge
+  (make_signoff_5). Closing M1 to M3 over the tiles removed every top
+  shape there in a trial but cost 4.1 ps of setup, and was not kept. Until
+  the marker is mended the release stays at bd8a90d, whose timing is below
+  make_signoff_2's.
+- The balance's second round, which takes out hold buffers that routed
+  port paths do not need (1,685 of them on the layout of 3f4d380), was
+  taken back by its guard on the current top: the least hold at FF in the
+  layout's own timing fell from 10.5 to 9.5 ps. The top keeps 3,935 hold
+  buffers.
 
 - The top's worst drop lies on VSS at the supply pins of the tiles in the
   outer columns (0.87% at 1.0 times power, 1.8 times the top's median),
@@ -114,9 +158,9 @@ Open (`signoff/pending` is empty):
   needs 2^22 errors after a reset, and line 130 of the APB registers, which
   only a protocol violation reaches (top_bench_2). The bars are met at both
   levels.
-- The operand ports' least input delay of 0 ps costs 1,888 hold buffers at
-  the staging registers, and with the window it leaves it decides the top's
-  worst hold paths at FF (3.9 ps).
+- The operand ports' least input delay of 0 ps costs most of the top's
+  hold buffers, at the staging registers (1,888 in release 1.0, 3,558 on
+  the layout of 8660e2b before the second round of the balance).
 - No workload traced from a real program has been run; the power at a
   typical workload is the tile's at a random mix of operations.
 
@@ -133,7 +177,7 @@ outside the checkout if you want results kept between checkouts.
 | --- | --- |
 | `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (about 25 minutes) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (about 80 minutes on 15 cores, make_signoff_4) |
+| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (about 85 minutes on 15 cores, make_signoff_5) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
 | `make hot-spots` | names the hot spots of both levels' power-virus maps from their sign-off runs, and draws them into `doc/` with `HOT_SPOTS_RUN` set to the run's name |
