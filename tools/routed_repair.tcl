@@ -2,6 +2,11 @@
 
 set tools_dir [file dirname [file normalize [info script]]]
 
+# A level's own edit of the detailed routes, before the repair
+if {[info exists ::env(LEVEL_ROUTE_EDIT)] && $::env(LEVEL_ROUTE_EDIT) ne ""} {
+  source $::env(LEVEL_ROUTE_EDIT)
+}
+
 # Read the constraints again on extracted wires
 # Port budgets count from the mean register arrival, which the routed tree
 # moves (229 ps at SS, against 238 ps estimated before routing).
@@ -34,6 +39,11 @@ if {[info exists ::env(LEVEL_BALANCE_ENDS)] && $::env(LEVEL_BALANCE_ENDS) ne ""}
   }
   source [file join $tools_dir port_balance.tcl]
   balance::run $::env(LEVEL_BALANCE_ENDS) $::env(RCX_RULES) $spef
+}
+
+# End the level's own edit of the routes, if it asks to
+if {[info procs ::route_edit_end] ne ""} {
+  ::route_edit_end
 }
 
 # Report on the final extraction
