@@ -127,6 +127,14 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/effort.tcl
 # routing had left it met.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 
+# Keep the top's M1 to M3 off the tiles
+# An M2 jog of the top's router inside a tile's pin row broke M2.S.6
+# against the tile's own M2 (make_signoff_5). Closing M1 to M3 over the
+# tiles in their abstract cost 4.1 ps of setup in a trial, so the nets
+# with such wires (170 on the layout of 02c77c9) are routed again after
+# detailed routing, with the tiles closed on those layers.
+export LEVEL_ROUTE_EDIT = $(TOP_DIR)/tile_clear.tcl
+
 # Balance setup and hold on the operand ports' paths into the staging registers
 # With the 0 ps least input delay, the operand ports' hold into the staging
 # registers read 3.9 ps at FF and 10.6 ps at SS in sign-off while their

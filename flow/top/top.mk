@@ -22,7 +22,7 @@ vmul_top_BLACKBOXES := vmul_tile
 vmul_top_BLOCK_LIBS := $(TILE_VIEWS)/vmul_tile_SS.lib
 vmul_top_VIEWS_STAGE := 6_final
 vmul_top_VIEWS_INPUTS := $(addprefix $(TILE_VIEWS)/,vmul_tile_SS.lib vmul_tile_TT.lib vmul_tile_FF.lib)
-vmul_top_ROUTE_FILES := tools/routed_repair.tcl tools/port_balance.tcl tools/effort.tcl
+vmul_top_ROUTE_FILES := tools/routed_repair.tcl tools/port_balance.tcl tools/effort.tcl flow/top/tile_clear.tcl
 
 # Copy the tile's views when their content changes
 $(BUILD)/vmul_top/digests/tile_views.sum: FORCE
