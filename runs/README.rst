@@ -434,10 +434,10 @@ outlines counted at the top.
      - not run
      - 4015.7 tile, 2473.5 top cells
    * - `make_signoff_5 <make_signoff_5.rst>`_
-     - make signoff --record from a clean checkout of fb345a1: tile SIGNOFF PASS; top failed crossings on the scan order (mended in 02c77c9), then failed drc on one M2.S.6 marker inside a tile's pin row; rows of both written
-     - 17.5 tile, 37.7 top
+     - make signoff --record from a clean checkout of fb345a1: tile SIGNOFF PASS; top failed crossings on the scan order (mended in 02c77c9), then drc on one M2.S.6 marker inside a tile's pin row (mended in ddd10c6), then only on that marker's stale pending row, with the deck clean; rows of both written
+     - 17.5 tile, 36.8 top
      - 0.0
      - 7.9 tile, 8.8 top (FF)
      - not read
-     - 0 router; deck 0 tile, 1 top
-     - 4015.7 tile, 2610.3 top cells
+     - 0 router, 0 deck
+     - 4015.7 tile, 2479.0 top cells

@@ -1,5 +1,5 @@
-make_signoff_5: the balanced layouts, the tile signed off, the top short by one DRC marker
-=========================================================================================
+make_signoff_5: the balanced layouts; the tile signed off, the top clean but for a stale pending row
+====================================================================================================
 
 A fresh clone of commit fb345a1 with an empty build folder and an empty
 HOME ran ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``
@@ -76,7 +76,44 @@ The IR sum at 1.25 times power (``make ir-sum`` on these runs) read 1.06%
 on VDD (top 0.89% at a leaf clock buffer of the spine, tile 0.18%) and
 1.27% on VSS (top 1.10% at lane 3's supply pins, tile 0.17%), against 3%.
 
-The rows now in ``runs/signoff.csv`` are the tile's of make_signoff_5 and
-the top's of this second run; they describe the layouts of 02c77c9 and
-are not those of a signed-off top. The top's miss is listed in
-``signoff/pending``.
+The top a third time
+--------------------
+
+Commit ddd10c6 keeps the top's M1 to M3 off the tiles without touching
+the abstract: after detailed routing, ``flow/top/tile_clear.tcl`` closes
+every tile's outline on those layers and routes again the nets that have
+a wire there; the closures stay through the routed repair and the balance
+and are then taken away. In the same checkout ``make all THREADS=12``
+rebuilt the top (03:07 to 03:24)::
+
+    tile_clear: 8 tiles closed on M1 to M3, 170 nets routed again, 0 left with a wire there
+    balance: 1672 ends, 63 short of setup 40, hold 22 / 10.5 ps
+    balance: mend worst after: 39.269 28.4103 10.5115
+    balance: kept, 63 ends changed
+    balance: 1367 ends with 8 ps to spare, 1647 hold buffers taken out
+    balance: spare worst after: 39.2708 28.4103 10.5035
+    balance: kept, 1647 hold buffers taken out; 1 ends short of an aim after routing
+
+The final GDS holds no top shape on M1 to M3 inside a tile's outline (read
+from the GDS). ``signoff run signoff/vmul_top.toml -j 12 --record`` then
+judged it with the tile's whole run of make_signoff_5 beside it and wrote
+the top's row::
+
+    FAIL  drc          3 of 4 items passed, 2143 s
+            fail pending/rule/M2.S.6: nothing fails under the pending row vmul_top:drc:rule/M2.S.6: remove the row
+    figures: bench_lane_ops_per_cycle=8 bench_dependent_acc_per_cycle=1 bench_madd_latency_cycles=9 synth_cells=8117 die_area_um2=79135 core_area_um2=9676.5 cell_area_um2=2479 wire_length_um=3.3835e+05 power_mw=188.12 period_ns=0.943 setup_slack_ns=0.036794 hold_slack_ns=0.008711 timed_endpoints=16727 exceptions=6 excepted_endpoints=296 max_delays_ns=10.943
+    SIGNOFF FAIL vmul_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing (``make flat-timing``) met setup by 22.2 ps at SS and hold by
+23.7 ps at SS and 8.0 ps at FF, with 2,289 hold buffers. The IR sum at 1.25
+times power (``make ir-sum``) read 1.04% on VDD and 1.26% on VSS, against 3%.
+
+Every check of the top passed and the deck found no marker in its
+windows; the drc check failed only on the pending row of the marker that
+this commit mended, which sign-off asks to remove once nothing fails under
+it. The row is removed from ``signoff/pending`` in the commit that records
+this run, and the top has not been judged again since, so its verdict on
+the current commit stays to be shown by a whole run.
+
+The rows in ``runs/signoff.csv`` are the tile's of make_signoff_5 and the
+top's of this third run. No release run has been made of these layouts.

@@ -17,16 +17,16 @@ vmul_tile,wire_length_um,152665
 vmul_top,bench_dependent_acc_per_cycle,1
 vmul_top,bench_lane_ops_per_cycle,8
 vmul_top,bench_madd_latency_cycles,9
-vmul_top,cell_area_um2,2610.32
+vmul_top,cell_area_um2,2478.96
 vmul_top,core_area_um2,9676.45
 vmul_top,die_area_um2,79135.1
 vmul_top,excepted_endpoints,296
 vmul_top,exceptions,6
-vmul_top,hold_slack_ns,0.008758
+vmul_top,hold_slack_ns,0.008711
 vmul_top,max_delays_ns,10.943
 vmul_top,period_ns,0.943
-vmul_top,power_mw,189.114
-vmul_top,setup_slack_ns,0.037653
+vmul_top,power_mw,188.123
+vmul_top,setup_slack_ns,0.036794
 vmul_top,synth_cells,8117
 vmul_top,timed_endpoints,16727
-vmul_top,wire_length_um,339830
+vmul_top,wire_length_um,338350

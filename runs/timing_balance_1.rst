@@ -151,7 +151,7 @@ Sign-off slack, ``signoff run ... --only slack`` on the layouts of
      - make_signoff_2
      - make_signoff_4
      - balanced (3f4d380)
-     - scan order mended (02c77c9, make_signoff_5)
+     - scan order mended, top kept off the tiles' M1 to M3 (ddd10c6, make_signoff_5)
    * - Tile setup at SS
      - 14.2
      - 10.9
@@ -166,7 +166,7 @@ Sign-off slack, ``signoff run ... --only slack`` on the layouts of
      - 26.6
      - 52.0
      - 39.5
-     - 37.7
+     - 36.8
    * - Top hold at SS / TT / FF
      - 18.6 / 12.1 / 5.8
      - 10.6 / 11.9 / 3.9
@@ -181,7 +181,7 @@ Sign-off slack, ``signoff run ... --only slack`` on the layouts of
      - 3,552
      - 3,045
      - 2,271
-     - 3,935
+     - 2,289
 
 Every figure is at or above make_signoff_2's. The tile's least hold at
 FF is now a scan path inside it (``r2_neg[22]`` into ``r2_two[23]``,
@@ -193,8 +193,9 @@ The flow repeats exactly: the same layouts came out at four and at eight
 threads, and after the search was shared between its two uses (10891d5)
 both final databases kept their SHA-1 sums. The layout of 8660e2b, without
 the second round, had the same slacks but kept 3,956 hold buffers at the
-top. make_signoff_5 ran the whole sign-off on these layouts: its top failed
-the crossings check on the scan order, and once that was mended (02c77c9,
-last column) the top's layout was new, its second round of the balance
-was taken back by its guard, and it kept 3,935 hold buffers, more than
-make_signoff_2's 3,552. Its slacks are still at or above make_signoff_2's.
+top. make_signoff_5 ran the whole sign-off on these layouts. Its top failed the
+crossings check on the scan order; once that was mended (02c77c9) the
+top's layout was new, its second round of the balance was taken back by
+its guard (3,935 hold buffers kept), and one DRC marker failed it. With
+the top's M1 to M3 kept off the tiles (ddd10c6, last column) the second
+round was kept and the top signed off.

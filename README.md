@@ -55,26 +55,25 @@ and hold on the port paths after the routed repair (timing_balance_1): the
 hot-spot layouts of release 1.0 had lost timing against make_signoff_2,
 all of it on port paths whose window between the port budgets the hold
 repair had split badly. The current commit's layouts were judged by
-make_signoff_5, from a clean checkout (the top again after its scan order
-was mended):
+make_signoff_5, from a clean checkout (the top twice more in the same
+checkout: after its scan order was mended, and with its M1 to M3 kept off
+the tiles):
 
 | Figure | make_signoff_2 (before the hot spots) | make_signoff_4 (release 1.0) | make_signoff_5 (current) |
 | --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | **not signed off**: 28 checks passed, drc failed on 1 marker (M2.S.6), listed in `signoff/pending` |
+| Sign-off, tile / top | SIGNOFF PASS / PASS | SIGNOFF PASS / PASS | **SIGNOFF PASS** (27 checks) / **SIGNOFF FAIL**: 28 checks passed and the deck found no marker, but drc failed on the pending row of the marker that the run's commit mended (`remove the row`); the row is gone, the top not judged again |
 | Tile setup at SS; hold at SS / FF | 14.2; 10.0 / 7.2 ps | 10.9; 6.2 / 6.7 ps | 17.5; 14.9 / 7.9 ps |
-| Top setup at SS; hold at SS / FF | 26.6; 18.6 / 5.8 ps | 52.0; 10.6 / 3.9 ps | 37.7; 28.4 / 8.8 ps |
+| Top setup at SS; hold at SS / FF | 26.6; 18.6 / 5.8 ps | 52.0; 10.6 / 3.9 ps | 36.8; 28.4 / 8.8 ps |
 | Flat timing: setup at SS; hold at SS / FF | 2.1; 21.1 / 7.3 ps | 22.2; 8.5 / 4.1 ps | 22.2; 23.7 / 8.0 ps |
-| IR sum at 1.25x, VDD / VSS | 1.46% / 1.53% | 1.03% / 1.25% | 1.06% / 1.27% |
-| Top power at the power virus; hold buffers | 188.64 mW; 3,552 | 188.20 mW; 3,045 | 189.11 mW; 3,935 |
+| TNS, both levels | 0 | 0 | 0 |
+| IR sum at 1.25x, VDD / VSS | 1.46% / 1.53% | 1.03% / 1.25% | 1.04% / 1.26% |
+| Top power at the power virus; hold buffers | 188.64 mW; 3,552 | 188.20 mW; 3,045 | 188.12 mW; 2,289 |
 
-Every timing figure of the current layouts is at or above make_signoff_2's,
-and the tile is signed off. The top is not: one M2 jog of its router inside
-a tile's pin row stands 18 nm from a corner of the tile's M2 (make_signoff_5).
-The top also keeps more hold buffers than before, because the balance's
-second round, which takes out padding that routed paths do not need, was
-taken back by its own guard on this layout. No release run has been made
-of the current layouts.
+Every timing figure of the current layouts is at or above make_signoff_2's.
+The tile is signed off; the top passed every check, but its verdict was
+FAIL on the stale pending row, and no whole run has judged it since the
+row was removed. No release run (`--release`) has been made of the current
+layouts, so release 1.0 stays at bd8a90d.
 
 ## Hot spots
 
@@ -133,25 +132,19 @@ timing across the hierarchy, the IR sum of both levels, the floorplan and
 scan check, and the threshold mix. The power-virus hot spots are named and
 cleared on both levels (ir_hotspots_2).
 
-Open (`signoff/pending` lists the top's DRC marker):
+Open (`signoff/pending` is empty):
 
-- The current layouts are not signed off at the top: one marker of M2's
-  corner-to-corner spacing, where the top's router ran M2 between the
-  shapes that the tile's abstract keeps as drawn within 2 um of its edge
-  (make_signoff_5). Closing M1 to M3 over the tiles removed every top
-  shape there in a trial but cost 4.1 ps of setup, and was not kept. Until
-  the marker is mended the release stays at bd8a90d, whose timing is below
-  make_signoff_2's.
-- The balance's second round, which takes out hold buffers that routed
-  port paths do not need (1,685 of them on the layout of 3f4d380), was
-  taken back by its guard on the current top: the least hold at FF in the
-  layout's own timing fell from 10.5 to 9.5 ps. The top keeps 3,935 hold
-  buffers.
-
+- The top's SIGNOFF PASS on the current commit: make_signoff_5's last run
+  of the top passed every check and found no DRC marker, but failed on the
+  pending row of the marker that its commit mended; the row is removed and
+  the top not yet run again whole.
+- Release 1.0 is still bd8a90d, whose timing is below make_signoff_2's. The
+  current layouts, which meet make_signoff_2's timing (make_signoff_5),
+  have had no `make signoff SIGNOFF_ARGS=--release` run.
 - The top's worst drop lies on VSS at the supply pins of the tiles in the
-  outer columns (0.87% at 1.0 times power, 1.8 times the top's median),
-  fed through the top's M7 straps over the tiles; it was lowered by the
-  centred bumps but not taken further (ir_hotspots_2).
+  outer columns (0.87% at 1.0 times power in release 1.0, 1.8 times the
+  top's median), fed through the top's M7 straps over the tiles; it was
+  lowered by the centred bumps but not taken further (ir_hotspots_2).
 - Mutant survivors: the tile's five clock-gate enable mutants, which change
   no output and which sign-off's own benches cannot see (the clock-gate
   check runs in `make bench-gates`), and at the top `err_count[22]`, which
