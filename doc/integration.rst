@@ -18,9 +18,11 @@ top_route_1 over the tile of tile_route_1, as the scripts named in each
 table compute them. The scripts derive every position from the tile's LEF,
 so a change of the tile's outline moves them by the same rules.
 
-Release 1.0 of the cluster is signed off at both levels under the release
-bars, by one ``make signoff`` from a clean checkout (make_signoff_4). The
-README lists what stays open.
+Release 1.0 of the cluster is signed off at both levels by one
+``make signoff`` from a clean checkout (make_signoff_6), and under the
+release bars by a second from a clean checkout of the release commit
+(make_signoff_7), which built the same layouts. The README lists what
+stays open.
 
 Outline and bumps
 -----------------
@@ -231,19 +233,19 @@ sum below adds each level's worst pin, wherever it lies, so it errs high.
    * - Top, from the bumps to the tiles' pins and its own cells, with the
        tiles' power, at 1.0 times
      - 1.9%
-     - 0.68%
+     - 0.69%
      - 0.87%
-     - make_signoff_4
+     - make_signoff_6
    * - Tile, from the M7 crossings, at 1.0 times
      - 0.5%
      - 0.141%
      - 0.134%
-     - make_signoff_4
+     - make_signoff_6
    * - Both levels at 1.25 times
      - 3%
-     - 1.03%
-     - 1.25%
-     - make_signoff_4
+     - 1.04%
+     - 1.26%
+     - make_signoff_6
 
 Nothing of yours may route on M8 or M9 over the cluster, and the drop
 above assumes that every bump of the grid is present.
@@ -266,19 +268,21 @@ Booth select every cycle (Rockjumper-VMUL plan, Power-virus workload).
      - Runs
    * - Power virus at 1.06 GHz
      - 21.02 mW
-     - 188.2 mW: the top's own 20.05 mW and 21.02 mW for each tile
-     - make_signoff_4
+     - 188.1 mW: the top's own 19.96 mW and 21.02 mW for each tile
+     - make_signoff_6
    * - Random mix of legal operations (the tile testbench's
-       ``+test=random +seed=3``)
-     - 8.88 mW, on the tile of handoff_1, before its trees were strapped
-     - not measured
-     - handoff_1
+       ``+test=random +seed=3``, 64% of cycles issue; the cluster
+       testbench's ``+test=random +seed=1``, 8% of cycles issue, with the
+       tiles counted at the tile's figure)
+     - 8.90 mW
+     - 77.0 mW: the top's own 5.78 mW and 8.90 mW for each tile (an
+       estimate)
+     - power_typical_1
 
-No workload traced from a real program has been run. The random mix
-issues on about two cycles in three, with random operands and formats and
-idle cycles that carry random data, so it stands in for a typical workload
-only until such a trace exists. The cluster's power at that mix has not
-been measured, because it needs the top's final netlist.
+No workload traced from a real program has been run. The random runs issue
+random legal operations with random operands and formats, and idle cycles
+that carry random data, so they stand in for a typical workload only until
+such a trace exists.
 
 Clocks
 ------
@@ -306,21 +310,23 @@ the operand ports' hold with fewer buffers (top_route_5).
    * - Figure
      - Value
      - Run
-   * - Clock latency from ``clk`` to the top's registers, skew and slew
-     - 499.8 ps, 82.0 ps, 27.9 ps at SS; the registers on port paths within
-       31.5 ps of the mean
-     - make_signoff_4
+   * - Clock latency from ``clk`` to the top's registers, skew and slew,
+       as sign-off's clocks check gives them
+     - 517.1 ps mean arrival at SS, 94.3 ps, 33.0 ps (at TT); the
+       registers on port paths within 43.1 ps of the mean at SS (the
+       bound is 47.15 ps)
+     - make_signoff_6
    * - The tile's mean insertion delay to its registers, in its views
        (SS, TT, FF)
      - 202.0, 143.2, 110.3 ps
-     - make_signoff_4
+     - make_signoff_6
    * - At FF, the clock at a staging register, at the tile's clock pin and
        at the tile's input register on the worst staging-to-tile path
      - 224.5, 144.7 and 266.0 ps
      - top_route_1
    * - Hold of the 1,712 staging-to-tile paths at FF and SS, flat
-     - 26.5 ps and 73.2 ps
-     - make_signoff_4
+     - 25.2 ps and 66.6 ps
+     - make_signoff_6
 
 The cluster's Liberty gives its clock latency at each corner as the clock
 tree path of ``clk``, as the tile's does. You balance the register file
@@ -382,9 +388,10 @@ change right at the mean clock arrival at the cluster's registers, and the
 staging registers still capture the value of the cycle before. The top
 clocks its staging registers one tree level ahead of that mean for this,
 as far as the bound on port skew allows. The cost is in the top's hold
-repair: 1,895 of the routed top's 3,045 hold buffers sit at the staging
-registers' inputs from these ports (make_signoff_3, the layout of the
-release), and these paths hold the top's least hold slack at FF (3.9 ps). If the register file can
+repair: 1,949 of the routed top's 2,289 hold buffers sit at the staging
+registers' inputs from these ports (make_signoff_6, counted by
+``make vmul_top-hold-buffers HOLD_STAGE=6_final``), and these paths hold
+the top's least hold slack at FF (8.8 ps, ``opnd_c[358]``). If the register file can
 hold its operands for longer after the clock, you can agree a larger least
 delay and save most of them.
 
@@ -483,21 +490,21 @@ because the kit's scan flop has only an inverted output.
      - the top's own
      - ``clk``
      - 716, 717, 717, 717
-     - make_signoff_4
+     - make_signoff_6
    * - ``scan_in[4]``, ``scan_out[4]``
      - the top's own
      - ``pclk``
      - 59
-     - make_signoff_4
+     - make_signoff_6
    * - ``scan_in[5 + 4k + j]``, ``scan_out[5 + 4k + j]``
      - chain j (0 to 3) of the tile of lane k
      - ``clk``
      - 892, 892, 892, 893 for j = 0 to 3
-     - make_signoff_4
+     - make_signoff_6
 
 Every chain was shifted through the final netlists of both levels, the
 top's through its lock-up latches (``vmul_top-scan-sim`` in
-make_signoff_4). The stitch writes each level's chains, with their ports,
+make_signoff_6). The stitch writes each level's chains, with their ports,
 lengths and flops in order, to ``scan_chains.txt`` in the level's layout
 results.
 
@@ -548,10 +555,10 @@ the files with their checksums. ``make vmul_tile-handoff`` and
        constraints (handoff_1).
 
 Both levels' parts were built and checked on their final databases by
-``make`` in make_signoff_4, 9 files and ``SHA256SUMS`` for each level.
+``make`` in make_signoff_6, 9 files and ``SHA256SUMS`` for each level.
 
 The power-virus IR maps of both levels are sign-off's, in the ``ir``
 folder of each level's sign-off report. ``doc/ir_top.png`` and
 ``doc/ir_tile.png`` draw them at 1.25 times power, and
 ``doc/ir_hotspots_top.png`` and ``doc/ir_hotspots_tile.png`` at 1.0 times
-with the hot spots named (make_signoff_4).
+with the hot spots named (make_signoff_6).

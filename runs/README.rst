@@ -441,3 +441,19 @@ outlines counted at the top.
      - not read
      - 0 router, 0 deck
      - 4015.7 tile, 2479.0 top cells
+   * - `power_typical_1 <power_typical_1.rst>`_
+     - sign-off's power check at the benches' random runs on the current layouts: tile 8.90 mW, cluster 77.0 mW (estimate, tiles at the tile's figure)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 4015.7 tile, 2479.0 top cells
+   * - `make_signoff_6 <make_signoff_6.rst>`_
+     - make signoff --record from a clean checkout of e1504ef: SIGNOFF PASS at both levels, every own check passes, rows unchanged; the layouts of make_signoff_5's last top run; hot-spot and IR maps redrawn
+     - 17.5 tile, 36.8 top
+     - 0.0
+     - 7.9 tile, 8.7 top (FF)
+     - 1 tile, 77 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4015.7 tile, 2479.0 top cells

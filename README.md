@@ -23,57 +23,28 @@ table in `runs/README.rst`.
 
 ## Targets and results
 
-Release 1.0 is commit bd8a90d. Every figure below comes from one
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
-with an empty build folder (make_signoff_4), in which both levels passed
-sign-off under the release bars and every own check passed; the rows in
-`runs/signoff.csv` that it was held to were written by make_signoff_3 on
-the same layout (the file now holds make_signoff_5's rows of the current
-layouts). Limits are the specification's.
+Every figure below comes from make_signoff_6, one `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of e1504ef with an empty
+build folder, in which both levels signed off and every own check passed.
+Release 1.0 builds the same layouts (see below). Limits are the
+specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
-| Sign-off (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 30 checks |
-| Setup slack at SS, func | >= 0 | +10.9 ps | +52.0 ps |
-| Hold slack at SS and FF | >= 0 | +6.2 / +6.7 ps | +10.6 / +3.9 ps |
-| Flat timing across the hierarchy, func and shift | >= 0 | | setup +22.2 ps at SS, hold +8.5 ps at SS and +4.1 ps at FF, no net passed by |
-| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.141% VDD, 0.134% VSS at 1.0x | top 0.68% VDD, 0.87% VSS at 1.0x with the tiles' power; both levels at 1.25x: **1.03% VDD, 1.25% VSS** |
-| Power at the power virus, TT | | 21.02 mW | 188.20 mW with the eight tiles |
+| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 29 checks |
+| Setup slack at SS, func | >= 0 | +17.5 ps | +36.8 ps |
+| Hold slack at SS and FF | >= 0 | +14.9 / +7.9 ps | +28.4 / +8.7 ps |
+| Flat timing across the hierarchy, func and shift | >= 0 | | setup +22.2 ps at SS, hold +23.7 ps at SS and +8.0 ps at FF, no net passed by |
+| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.141% VDD, 0.134% VSS at 1.0x | top 0.69% VDD, 0.87% VSS at 1.0x with the tiles' power; both levels at 1.25x: **1.04% VDD, 1.26% VSS** |
+| Power at the power virus, TT | | 21.02 mW | 188.12 mW with the eight tiles |
 | Tile utilization at RTL freeze | 52% | 52.7% placed at freeze (tile_place_11); 53.3% placed now | |
 | Die area | tile 7,430 um2, cluster 79,136 um2 | 7,430 um2 (105.84 x 70.2 um) | 79,135 um2 (452.304 x 174.96 um) |
 | Channels between tiles | <= 10 um | | 8.208 um |
-| SLVT share of cells | <= 35% | 8.7% placed | 3.8% of the top's cells placed |
+| SLVT share of cells | <= 35% | 8.7% placed, 7.4% final | 3.7% of the top's cells placed, 10.9% final (hold buffers included) |
 | Dependent accumulates per lane per cycle | 1 | 1.0 (tile bench, workload) | 1.0 (cluster bench, workload) |
 | Lane results per cycle | 1 per lane | 1.0 | 8.0 |
 | Multiply-add latency, port to port | tile <= 6, cluster <= 9 | 6 | 9 |
-| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,696 final | 8,122 synthesized, 18,818 placed with 3,045 hold buffers |
-
-## The current layout (not released)
-
-The figures above are release 1.0's. Since then the flow balances setup
-and hold on the port paths after the routed repair (timing_balance_1): the
-hot-spot layouts of release 1.0 had lost timing against make_signoff_2,
-all of it on port paths whose window between the port budgets the hold
-repair had split badly. The current commit's layouts were judged by
-make_signoff_5, from a clean checkout (the top twice more in the same
-checkout: after its scan order was mended, and with its M1 to M3 kept off
-the tiles):
-
-| Figure | make_signoff_2 (before the hot spots) | make_signoff_4 (release 1.0) | make_signoff_5 (current) |
-| --- | --- | --- | --- |
-| Sign-off, tile / top | SIGNOFF PASS / PASS | SIGNOFF PASS / PASS | **SIGNOFF PASS** (27 checks) / **SIGNOFF FAIL**: 28 checks passed and the deck found no marker, but drc failed on the pending row of the marker that the run's commit mended (`remove the row`); the row is gone, the top not judged again |
-| Tile setup at SS; hold at SS / FF | 14.2; 10.0 / 7.2 ps | 10.9; 6.2 / 6.7 ps | 17.5; 14.9 / 7.9 ps |
-| Top setup at SS; hold at SS / FF | 26.6; 18.6 / 5.8 ps | 52.0; 10.6 / 3.9 ps | 36.8; 28.4 / 8.8 ps |
-| Flat timing: setup at SS; hold at SS / FF | 2.1; 21.1 / 7.3 ps | 22.2; 8.5 / 4.1 ps | 22.2; 23.7 / 8.0 ps |
-| TNS, both levels | 0 | 0 | 0 |
-| IR sum at 1.25x, VDD / VSS | 1.46% / 1.53% | 1.03% / 1.25% | 1.04% / 1.26% |
-| Top power at the power virus; hold buffers | 188.64 mW; 3,552 | 188.20 mW; 3,045 | 188.12 mW; 2,289 |
-
-Every timing figure of the current layouts is at or above make_signoff_2's.
-The tile is signed off; the top passed every check, but its verdict was
-FAIL on the stale pending row, and no whole run has judged it since the
-row was removed. No release run (`--release`) has been made of the current
-layouts, so release 1.0 stays at bd8a90d.
+| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,697 final | 8,117 synthesized, 18,163 final with 2,289 hold buffers |
 
 ## Hot spots
 
@@ -81,21 +52,41 @@ The power-virus hot spots of both levels were named and cleared
 (ir_hotspots_2): straps over the tile's trees, its clock buffers there
 padded and its cells spread; M7 straps at the tiles' pitch over the spine,
 the spine's logic spread, and the bump columns centred on the cluster.
-The tile's peak drop fell from 0.263% to 0.141% on VDD and from 0.258% to
-0.134% on VSS, and the top's from 0.903% to 0.680% on VDD and from 0.969%
-to 0.869% on VSS. In release 1.0 setup slack rose at
-the top (26.6 to 52.0 ps) and fell in the tile (14.2 to 10.9 ps), and hold
-at FF fell in both (7.2 to 6.7 ps, 5.8 to 3.9 ps); every path still met
-timing. The current layouts win that timing back (above). The maps are `doc/ir_hotspots_tile.png` and
-`doc/ir_hotspots_top.png`, and the drop of both levels at 1.25 times power
-`doc/ir_tile.png` and `doc/ir_top.png`.
+The layouts of that work lost some timing on port paths, whose window
+between the port budgets the hold repair had split badly. The flow now
+balances setup and hold on those paths after the routed repair
+(timing_balance_1). Against make_signoff_2, the last layouts before the
+hot spots were cleared:
+
+| Figure | make_signoff_2 (before) | make_signoff_6 (release 1.0) |
+| --- | --- | --- |
+| Sign-off, tile / top | SIGNOFF PASS / PASS | SIGNOFF PASS / PASS |
+| Tile peak drop at 1.0x, VDD / VSS (median) | 0.263% / 0.258% (0.051% / 0.052%) | 0.141% / 0.134% (0.022% / 0.023%) |
+| Top peak drop at 1.0x, VDD / VSS (median) | 0.903% / 0.969% (0.548% / 0.549%) | 0.694% / 0.874% (0.426% / 0.486%) |
+| IR sum at 1.25x, VDD / VSS | 1.46% / 1.53% | 1.04% / 1.26% |
+| Tile setup at SS; hold at SS / FF | 14.2; 10.0 / 7.2 ps | 17.5; 14.9 / 7.9 ps |
+| Top setup at SS; hold at SS / FF | 26.6; 18.6 / 5.8 ps | 36.8; 28.4 / 8.7 ps |
+| Flat timing: setup at SS; hold at SS / FF | 2.1; 21.1 / 7.3 ps | 22.2; 23.7 / 8.0 ps |
+| TNS, both levels | 0 | 0 |
+| Global routing overflow, tile / top (tracks) | 2 / 190 | 1 / 77 |
+| Router violations and DRC deck markers, both levels | 0 | 0 |
+| Top power at the power virus; hold buffers | 188.64 mW; 3,552 | 188.12 mW; 2,289 |
+
+Every timing figure is at or above make_signoff_2's. The maps are
+`doc/ir_hotspots_tile.png` and `doc/ir_hotspots_top.png` (1.0 times power,
+hot spots named), and `doc/ir_tile.png` and `doc/ir_top.png` (1.25 times
+power); `runs/` keeps the maps from before.
 
 ## Release 1.0
 
-Version 1.0 is commit bd8a90d, signed off at both levels by make_signoff_4
-(`make signoff SIGNOFF_ARGS=--release` from a clean checkout). Later commits
-change only the documents and the run records. `make` writes the hand-off
-views of both levels into `build/handoff/`, a folder for each level with a
+Version 1.0 is the commit that brings this README and the integration
+notes to make_signoff_6. It changes no input of the flow or of sign-off
+since e1504ef, so it builds the layouts that make_signoff_6 signed off.
+The run under the release bars (`make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of it) is recorded in `runs/` by the commits that
+follow. An earlier release 1.0 at bd8a90d (make_signoff_4) was withdrawn,
+because its layouts had lost timing against make_signoff_2. `make` writes the hand-off views
+of both levels into `build/handoff/`, a folder for each level with a
 `SHA256SUMS` file:
 
 | File | Contents |
@@ -124,27 +115,23 @@ Closed: the specification and its reference model (`model/`), the full RTL
 (`rtl/`, one module per file), a self-checking testbench per level with the
 power-virus workload and a check of every clock gate (`tb/`), constraints by
 mode (`constraints/`), the flow of both levels to GDS with scan, clock trees
-and hand-off views, the sign-off of both levels under the release bars in
-one `make signoff` from a clean checkout (make_signoff_4), and the
-project's own checks on the final layouts: scan shift through all 4 tile
-and 37 cluster chains, the four-state reset check of both levels, flat
-timing across the hierarchy, the IR sum of both levels, the floorplan and
-scan check, and the threshold mix. The power-virus hot spots are named and
-cleared on both levels (ir_hotspots_2).
+and hand-off views, the sign-off of both levels in one `make signoff` from
+a clean checkout (make_signoff_6), and the project's own checks on the
+final layouts: scan shift through all 4 tile and 37 cluster chains, the
+four-state reset check of both levels, flat timing across the hierarchy,
+the IR sum of both levels, the floorplan and scan check, and the threshold
+mix. The power-virus hot spots are named and cleared on both levels, with
+timing at or above its level before (ir_hotspots_2, make_signoff_6).
 
 Open (`signoff/pending` is empty):
 
-- The top's SIGNOFF PASS on the current commit: make_signoff_5's last run
-  of the top passed every check and found no DRC marker, but failed on the
-  pending row of the marker that its commit mended; the row is removed and
-  the top not yet run again whole.
-- Release 1.0 is still bd8a90d, whose timing is below make_signoff_2's. The
-  current layouts, which meet make_signoff_2's timing (make_signoff_5),
-  have had no `make signoff SIGNOFF_ARGS=--release` run.
+- The release run under the release bars (`make signoff
+  SIGNOFF_ARGS=--release` from a clean checkout of the release commit) has
+  not been made yet.
 - The top's worst drop lies on VSS at the supply pins of the tiles in the
-  outer columns (0.87% at 1.0 times power in release 1.0, 1.8 times the
-  top's median), fed through the top's M7 straps over the tiles; it was
-  lowered by the centred bumps but not taken further (ir_hotspots_2).
+  outer columns (0.87% at 1.0 times power, 1.8 times the top's median),
+  fed through the top's M7 straps over the tiles; it was lowered by the
+  centred bumps but not taken further (ir_hotspots_2).
 - Mutant survivors: the tile's five clock-gate enable mutants, which change
   no output and which sign-off's own benches cannot see (the clock-gate
   check runs in `make bench-gates`), and at the top `err_count[22]`, which
@@ -152,10 +139,10 @@ Open (`signoff/pending` is empty):
   only a protocol violation reaches (top_bench_2). The bars are met at both
   levels.
 - The operand ports' least input delay of 0 ps costs most of the top's
-  hold buffers, at the staging registers (1,888 in release 1.0, 3,558 on
-  the layout of 8660e2b before the second round of the balance).
-- No workload traced from a real program has been run; the power at a
-  typical workload is the tile's at a random mix of operations.
+  hold buffers, at the staging registers (1,949 of 2,289).
+- No workload traced from a real program has been run. The power at a
+  typical workload stands on the benches' random runs (power_typical_1):
+  8.90 mW a tile and an estimated 77.0 mW for the cluster.
 
 ## Build and test
 
@@ -170,7 +157,7 @@ outside the checkout if you want results kept between checkouts.
 | --- | --- |
 | `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (about 25 minutes) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (about 85 minutes on 15 cores, make_signoff_5) |
+| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (about 90 minutes on 15 cores, make_signoff_6) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
 | `make hot-spots` | names the hot spots of both levels' power-virus maps from their sign-off runs, and draws them into `doc/` with `HOT_SPOTS_RUN` set to the run's name |
