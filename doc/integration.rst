@@ -21,7 +21,7 @@ so a change of the tile's outline moves them by the same rules.
 Release 1.0 of the cluster is signed off at both levels by one
 ``make signoff`` from a clean checkout (make_signoff_6), and under the
 release bars by a second from a clean checkout of the release commit
-(make_signoff_7), which built the same layouts. The README lists what
+(make_signoff_7, commit bcc963d), which built the same layouts. The README lists what
 stays open.
 
 Outline and bumps

@@ -457,3 +457,11 @@ outlines counted at the top.
      - 1 tile, 77 top (tracks, global route)
      - 0 router, 0 deck
      - 4015.7 tile, 2479.0 top cells
+   * - `make_signoff_7 <make_signoff_7.rst>`_
+     - release 1.0: make signoff --release from a clean checkout of bcc963d, SIGNOFF PASS at both levels against make_signoff_6's rows, own checks pass, IR sum 1.04% VDD, 1.26% VSS at 1.25x
+     - 17.5 tile, 36.8 top
+     - 0.0
+     - 7.9 tile, 8.7 top (FF)
+     - 1 tile, 77 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4015.7 tile, 2479.0 top cells

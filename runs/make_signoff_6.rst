@@ -42,7 +42,7 @@ Own checks
    * - Flat timing, ``func`` and ``shift``
      - setup 22.2 ps at SS, hold 23.7 ps at SS and 8.0 ps at FF, 1,712
        staging-to-tile paths with hold 66.6 ps at SS and 25.2 ps at FF,
-       2,289 hold buffers, nothing passed by
+       2,289 hold buffers, parasitics on every driver with a load
    * - IR sum at 1.25 times power, both levels added
      - VDD top 0.87%, tile 0.18%, sum 1.04%; VSS top 1.09%, tile 0.17%,
        sum 1.26%; against 3%

@@ -23,15 +23,17 @@ table in `runs/README.rst`.
 
 ## Targets and results
 
-Every figure below comes from make_signoff_6, one `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of e1504ef with an empty
-build folder, in which both levels signed off and every own check passed.
-Release 1.0 builds the same layouts (see below). Limits are the
+Release 1.0 is commit bcc963d. Every figure below comes from one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
+with an empty build folder (make_signoff_7), in which both levels passed
+sign-off under the release bars and every own check passed. The rows in
+`runs/signoff.csv` that it was held to were written by make_signoff_6 on
+the same layouts, and every figure equals that run's. Limits are the
 specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
-| Sign-off (`signoff run`) | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 29 checks |
+| Sign-off (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 30 checks |
 | Setup slack at SS, func | >= 0 | +17.5 ps | +36.8 ps |
 | Hold slack at SS and FF | >= 0 | +14.9 / +7.9 ps | +28.4 / +8.7 ps |
 | Flat timing across the hierarchy, func and shift | >= 0 | | setup +22.2 ps at SS, hold +23.7 ps at SS and +8.0 ps at FF, no net passed by |
@@ -58,7 +60,7 @@ balances setup and hold on those paths after the routed repair
 (timing_balance_1). Against make_signoff_2, the last layouts before the
 hot spots were cleared:
 
-| Figure | make_signoff_2 (before) | make_signoff_6 (release 1.0) |
+| Figure | make_signoff_2 (before) | make_signoff_7 (release 1.0) |
 | --- | --- | --- |
 | Sign-off, tile / top | SIGNOFF PASS / PASS | SIGNOFF PASS / PASS |
 | Tile peak drop at 1.0x, VDD / VSS (median) | 0.263% / 0.258% (0.051% / 0.052%) | 0.141% / 0.134% (0.022% / 0.023%) |
@@ -72,20 +74,22 @@ hot spots were cleared:
 | Router violations and DRC deck markers, both levels | 0 | 0 |
 | Top power at the power virus; hold buffers | 188.64 mW; 3,552 | 188.12 mW; 2,289 |
 
-Every timing figure is at or above make_signoff_2's. The maps are
+Every timing figure is at or above make_signoff_2's. The medians and the
+maps come from make_signoff_6's runs, whose figures make_signoff_7
+repeated on the same layouts. The maps are
 `doc/ir_hotspots_tile.png` and `doc/ir_hotspots_top.png` (1.0 times power,
 hot spots named), and `doc/ir_tile.png` and `doc/ir_top.png` (1.25 times
 power); `runs/` keeps the maps from before.
 
 ## Release 1.0
 
-Version 1.0 is the commit that brings this README and the integration
-notes to make_signoff_6. It changes no input of the flow or of sign-off
-since e1504ef, so it builds the layouts that make_signoff_6 signed off.
-The run under the release bars (`make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of it) is recorded in `runs/` by the commits that
-follow. An earlier release 1.0 at bd8a90d (make_signoff_4) was withdrawn,
-because its layouts had lost timing against make_signoff_2. `make` writes the hand-off views
+Version 1.0 is commit bcc963d, signed off at both levels by make_signoff_7
+(`make signoff SIGNOFF_ARGS=--release` from a clean checkout), after
+make_signoff_6 (`--record`, from a clean checkout of e1504ef, which differs
+from it only in documents and run records) had written its rows. Later
+commits change only the documents and the run records. An earlier release
+1.0 at bd8a90d (make_signoff_4) was withdrawn, because its layouts had
+lost timing against make_signoff_2. `make` writes the hand-off views
 of both levels into `build/handoff/`, a folder for each level with a
 `SHA256SUMS` file:
 
@@ -115,19 +119,17 @@ Closed: the specification and its reference model (`model/`), the full RTL
 (`rtl/`, one module per file), a self-checking testbench per level with the
 power-virus workload and a check of every clock gate (`tb/`), constraints by
 mode (`constraints/`), the flow of both levels to GDS with scan, clock trees
-and hand-off views, the sign-off of both levels in one `make signoff` from
-a clean checkout (make_signoff_6), and the project's own checks on the
+and hand-off views, the sign-off of both levels under the release bars in
+one `make signoff` from a clean checkout (make_signoff_7), and the
+project's own checks on the
 final layouts: scan shift through all 4 tile and 37 cluster chains, the
 four-state reset check of both levels, flat timing across the hierarchy,
 the IR sum of both levels, the floorplan and scan check, and the threshold
 mix. The power-virus hot spots are named and cleared on both levels, with
-timing at or above its level before (ir_hotspots_2, make_signoff_6).
+timing at or above its level before (ir_hotspots_2, make_signoff_7).
 
 Open (`signoff/pending` is empty):
 
-- The release run under the release bars (`make signoff
-  SIGNOFF_ARGS=--release` from a clean checkout of the release commit) has
-  not been made yet.
 - The top's worst drop lies on VSS at the supply pins of the tiles in the
   outer columns (0.87% at 1.0 times power, 1.8 times the top's median),
   fed through the top's M7 straps over the tiles; it was lowered by the
