@@ -271,6 +271,14 @@ all:
 	$(MAKE) vmul_tile-final vmul_tile-views vmul_tile-handoff
 	$(MAKE) vmul_top-views vmul_top-handoff vmul_top-final
 
+# Install the Python packages that the scripts and tests import
+# pip runs without its cache and version check, which want a writable
+# home folder, and without its warning about root, so that it prints
+# nothing when every pin is already met.
+.PHONY: setup
+setup:
+	@PIP_DISABLE_PIP_VERSION_CHECK=1 PIP_ROOT_USER_ACTION=ignore python3 -m pip install --quiet --no-cache-dir --requirement requirements.txt
+
 # Sign-off of every level from a clean checkout, then the own checks
 # A failing step does not stop the others, so that one run lists every
 # miss. The tile runs whole before the top, whose levels check reads the
@@ -282,7 +290,7 @@ OWN_CHECKS := vmul_tile-scan-sim vmul_top-scan-sim vmul_tile-xcheck vmul_top-xch
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: all
+signoff: setup all
 	@status=0; \
 	signoff run signoff/vmul_tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/vmul_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
@@ -294,6 +302,6 @@ signoff: all
 # Continuous integration
 CI_TARGETS ?= model-test function-vmul_tile function-vmul_top ci-vmul_tile ci-cluster
 .PHONY: ci FORCE
-ci: $(CI_TARGETS)
+ci: setup $(CI_TARGETS)
 
 FORCE:

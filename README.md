@@ -155,6 +155,15 @@ with its ASAP7 platform, Verilator, KLayout, Python 3.11, and the `signoff`
 command, which is the project's sign-off. Make `build/` a link to a folder
 outside the checkout if you want results kept between checkouts.
 
+The Python packages that the scripts and tests import (matplotlib for the
+IR and hot-spot maps, pytest for the model tests) are pinned in
+`requirements.txt`. Install them for the `python3` on your path with
+
+    make setup
+
+`make ci` and `make signoff` run it first. The layout pictures use KLayout's
+own Python, which needs nothing from PyPI.
+
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (about 25 minutes) |
@@ -165,4 +174,4 @@ outside the checkout if you want results kept between checkouts.
 | `make hot-spots` | names the hot spots of both levels' power-virus maps from their sign-off runs, and draws them into `doc/` with `HOT_SPOTS_RUN` set to the run's name |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
 
-`.ci/run` installs the Python test runner and calls `make ci`.
+`.ci/run` calls `make ci`.
