@@ -34,22 +34,22 @@ Levels and names
      - ``vmul_tile``
      - 8
      - 26,000
-     - 24,345 synthesized, 26,352 placed (tile_place_11), 28,634 final
-       (tile_route_1)
+     - 24,345 synthesized and 28,697 final (make_signoff_7), 26,352
+       placed at RTL freeze (tile_place_11)
      - ``signoff/vmul_tile.toml``
    * - top
      - ``vmul_top``
      - 1
      - 14,000 of its own
-     - 8,133 synthesized (acc_entries_1), 13,784 placed (top_place_3),
-       19,297 final, of which 3,552 are hold buffers (top_route_5)
+     - 8,117 synthesized, 18,163 final, of which 2,289 are hold buffers
+       (make_signoff_7)
      - ``signoff/vmul_top.toml``
 
 The tile is instantiated as ``g_lane[k].u_tile`` with no parameter override.
 Lane k owns bits 64k+63 to 64k of every bus. The synthesized top is smaller
 than planned because its source compare runs in cycle 0 on the port word
-(see Pipeline), and nothing was added to reach a size. Its placed and final
-counts include the buffers of repair and scan.
+(see Pipeline), and nothing was added to reach a size. Its final count
+includes the buffers of repair and scan.
 
 The sizing parameter is ``ACC_ENTRIES`` in ``rtl/vmul_pkg.sv``, the number of
 accumulator entries in each lane (2 to 6). It is 6. At the first full-size
@@ -148,8 +148,9 @@ budget (top_place_3 and tile_place_6).
 Each stage was planned with about 650 ps of logic at SS after the register
 overhead, the 28 ps uncertainty and the 5% derates (an estimate). On the
 placed tile E2 and E5 are the tightest stages, with 22.1 and 21.6 ps of
-setup slack, and E3 keeps 64.1 ps (tile_place_3). The routed tile closes
-setup with 16.6 ps (tile_signoff_1, the layout with M5 straps every 2.7 um).
+setup slack, and E3 keeps 64.1 ps (tile_place_3). The released tile closes
+setup with 17.5 ps (make_signoff_7), and its worst path runs from ``in_ctrl``
+into R1 (timing_balance_1).
 
 Multiplier
 ----------
@@ -379,12 +380,13 @@ then stopped at its limit of 2,879 buffers (top_route_1).
 
 Without the balance the tile's R1 would be clocked about 85 to 100 ps after
 STG at FF (an estimate from the design review), and the staging-to-tile
-paths would need about 5,000 hold buffers. As built, flat timing at FF
-reaches the worst staging register at 224.5 ps, the tile's clock pin at
-144.7 ps and its R1 register at 266.0 ps. The 1,712 paths from the staging
-registers and the scoreboard into the tiles' registers meet hold by 35.3 ps
-at FF and 99.9 ps at SS, with no hold buffer of the top on them
-(top_route_1).
+paths would need about 5,000 hold buffers. In the first routed cluster,
+flat timing at FF reached the worst staging register at 224.5 ps, the
+tile's clock pin at 144.7 ps and its R1 register at 266.0 ps, and the 1,712
+paths from the staging registers and the scoreboard into the tiles'
+registers met hold by 35.3 ps at FF with no hold buffer of the top on them
+(top_route_1). On the released layouts these paths meet hold by 25.2 ps at
+FF and 66.6 ps at SS (make_signoff_6).
 
 That layout still had 4,487 hold buffers, on other paths: 2,711 on the
 staging registers' inputs from the operand ports (whose least input delay
@@ -395,18 +397,18 @@ gates now hang one tree level higher, so that the staging registers are
 clocked ahead of the mean arrival from which the ports count, as far as
 the bound on port skew allows (two levels broke it). The top's chains are
 then ordered leaf by leaf along the tree, with a lock-up latch where the
-next leaf is not clearly earlier. The final layout has 3,552 hold buffers:
+next leaf is not clearly earlier. That layout had 3,552 hold buffers:
 3,299 at the staging registers, 13 on shift paths, 225 on ``out_res`` and
-15 elsewhere (top_clock_1, top_route_5).
+15 elsewhere (top_clock_1, top_route_5). The balance of the port paths
+after the routed repair then takes out the padding that the routed paths
+do not need (timing_balance_1). The released top has 2,289 hold buffers,
+1,949 of them at the staging registers (make_signoff_7).
 
-Inside the tile the tree has 168 buffers (tile_route_1) and reaches all
-3,569 registers with 227.7 ps of mean latency at SS and 14.3 ps of skew,
-the port registers within 6.9 ps of the mean (tile_signoff_1). Written
-without a driver on ``clk``, the tile's views give a mean register arrival
-of 200.0 ps at SS, 141.9 ps at TT and 109.4 ps at FF (tile_route_1). Every
-hold repair in the tile keeps 6 ps in hand for flat timing at the top
-(tile_route_1), which reads hold at 2.7 ps at FF across both levels
-(top_route_1).
+Inside the tile the tree reaches all 3,569 registers. The tile's views are
+written without a driver on ``clk`` and give the mean register arrival at
+SS, TT and FF that the top's tree builder reads. Every hold repair in the
+tile keeps 6 ps in hand for flat timing at the top (tile_route_1), which
+reads hold at 8.0 ps at FF across both levels (make_signoff_7).
 
 After each level's tree the constraints are read again
 (``flow/scripts/post_cts.tcl`` in the tile, ``flow/top/clock.tcl`` in the
@@ -435,9 +437,9 @@ on the M1 and M2 rails midway between two M5 straps, and read 0.472% on VDD
 and 0.501% on VSS against the tile's 0.5%. At 2.7 um the rails carry
 current half as far, and the drop fell to 0.254% and 0.250%
 (tile_signoff_1). The pins keep clear of the denser straps by the same rule
-as before, and routing stayed clean. The rebuilt layout, which also buffers
-the scan outputs, closes setup with 16.6 ps instead of 22.0 ps and has 9.5%
-SLVT cells instead of 6.3%.
+as before, and routing stayed clean. That rebuilt layout, which also
+buffered the scan outputs, closed setup with 16.6 ps instead of 22.0 ps and
+had 9.5% SLVT cells instead of 6.3% (tile_signoff_1).
 
 The power-virus maps then put the tile's hot spots over the trees, in the
 south rows over the partial products, the high tree and the R2 registers
@@ -521,20 +523,24 @@ built 5.184 um the term is 0.2 mV (0.03%).
      - VSS
      - Share
    * - tile
-     - make_signoff_1, sign-off's IR check of the final tile
-     - 0.263%
-     - 0.258%
+     - make_signoff_7, sign-off's IR check of the final tile, as in
+       make_signoff_6
+     - 0.141%
+     - 0.134%
      - 0.5%
    * - top
-     - make_signoff_1, sign-off's IR check of the routed top
-     - 0.47%
-     - 0.48%
+     - make_signoff_7, sign-off's IR check of the routed top with the
+       tiles' power at their supply pins, as in make_signoff_6
+     - 0.694%
+     - 0.874%
      - 1.9%
 
-Scaled to 1.25 times the power-virus power and added at each level's
-worst pin, the two levels give 0.92% on each rail against the 3%
-(make_signoff_1). The top's worst drop lies in the middle of the spine,
-over the staging, reduction and writeback logic.
+Scaled to 1.25 times the power-virus power, the top reads 0.87% on VDD and
+1.09% on VSS, and the tile 0.18% and 0.17%. Added at each level's worst
+pin, they give 1.04% on VDD and 1.26% on VSS against the 3%
+(make_signoff_7). The top's worst VSS drop lies at the supply pins of the
+tiles in the outer columns, and its worst VDD drop at a leaf clock buffer
+over the east staging registers (make_signoff_6).
 
 Main sizes and margins
 ----------------------
@@ -556,9 +562,9 @@ outline that keeps about 3:2, an even number of rows, whole periods of the
 ratio is 1.51. An outline of 99.36 by 75.6 um would have kept the trial
 column pitch at 52%, but at 1.31:1 (tile_place_7).
 
-The layout rebuilt with M5 straps every 2.7 um places at 52.7% for the
-cells alone and 53.2% with the taps (tile_signoff_1). The routed tile, with
-its clock tree and hold buffers, fills 55.7% of the core (tile_route_1).
+The released tile places at 53.3%, and its final cells, with the clock
+tree and hold buffers, take 4,015.7 um2 of the 7,241 um2 core
+(make_signoff_7).
 
 Channels and cluster
 ~~~~~~~~~~~~~~~~~~~~
@@ -582,10 +588,9 @@ Spine
 
 The top's 14,000 cells at about 0.15 um2 each were planned to take about
 2,100 um2 (an estimate). Spread along the 448 um of spine rows at the top's
-placement density of 0.55 planned then, they need about 9 um of rows. The routed top's
-own cells take 2,652 um2 (62,092.2 um2 with the tiles less eight tile
-outlines of 7,430 um2, top_route_1), 27% of the 80 rows that the spine
-leaves for cells.
+placement density of 0.55 planned then, they need about 9 um of rows. The
+released top's own cells take 2,479 um2 of its 9,676.5 um2 core, about a
+quarter of the 80 rows that the spine leaves for cells (make_signoff_7).
 
 The spine's height is set by its horizontal wires, which run over those
 rows. The 1,536 operand wires need no horizontal track, because each
@@ -600,7 +605,8 @@ half of them, 320 wires need about 18 um. The control broadcast to the
 eight tiles, the clock trunk and the four keep-out rows on each side bring
 this to about 24 um, and the floorplan uses 88 rows (23.76 um). Global
 routing of the top left 214 tracks over the adjusted capacity on 212 edges,
-all with free tracks (top_route_1).
+all with free tracks (top_route_1), and 77 tracks on the released top
+(make_signoff_7).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -621,8 +627,8 @@ Ports                            Budget                     Time left inside the
 ===============================  =========================  ============================================
 
 Flat timing of the routed cluster over the tiles' netlists and parasitics
-meets setup in ``func`` with 25.6 ps at SS and hold with 19.3 ps at SS and
-2.7 ps at FF (top_route_1).
+meets setup in ``func`` with 22.2 ps at SS and hold with 23.7 ps at SS and
+8.0 ps at FF (make_signoff_7).
 
 The tile's budgets are derived by the project and are not locked. The
 first ones were estimates made before the top was placed. They were then
@@ -676,9 +682,9 @@ figures with their reasons, and ``signoff/vmul_tile.toml`` the same.
      - 10% of the period
      - Held by case analysis in both sign-off modes.
 
-In flat timing the 1,712 paths from the top's staging registers and
-scoreboard into the tiles' registers meet setup by 108.6 ps at SS
-(top_route_1).
+In the flat timing of the first routed cluster, the 1,712 paths from the
+top's staging registers and scoreboard into the tiles' registers met setup
+by 108.6 ps at SS (top_route_1).
 
 Power-virus workload
 --------------------
@@ -717,8 +723,9 @@ from them. It pairs A the other way round (0xAAAA... with 0x6666... and
 0x5555... with 0xCCCC...CD), so that 2A and A also differ in bit 0, and
 2,048 of the 2,144 bits change every cycle. Both runs flip all 96 selects.
 The workload's activity gives the power of both levels, and therefore the
-IR drop that sign-off checks. On the final tile it draws 20.55 mW at TT
-(tile_signoff_1).
+IR drop that sign-off checks. On the released layouts it draws 21.02 mW
+in a tile and 188.12 mW in the cluster with its eight tiles, at TT
+(make_signoff_7).
 
 Design for test
 ---------------
@@ -792,24 +799,27 @@ goals, counting only results that it checked. The run lists stand in
 =================================  ====  =======  ================================
 Figure                             Tile  Cluster  Result
 =================================  ====  =======  ================================
-``lane_ops_per_cycle``             1.0   8.0      tile 1.0 (tile_signoff_1)
-``dependent_acc_per_cycle``        1.0   1.0      tile 1.0 (tile_signoff_1)
-``madd_latency_cycles``            6     9        tile 6 (tile_signoff_1)
+``lane_ops_per_cycle``             1.0   8.0      1.0 and 8.0 (make_signoff_7)
+``dependent_acc_per_cycle``        1.0   1.0      1.0 and 1.0 (make_signoff_7)
+``madd_latency_cycles``            6     9        6 and 9 (make_signoff_7)
 =================================  ====  =======  ================================
 
-Every tile run passes on the RTL and on both netlists, with 100% line and
-branch coverage, and the mutants pass. Five mutants in control logic
-survive around the registered override (``gate_force`` stuck at 0 and the
-enables of the first two stages stuck at 1), which the bench does not yet
-tell apart (tile_signoff_1). The cluster's runs have no recorded sign-off
-result yet, and its goals are open.
+Every run of both testbenches passes on the RTL and on both netlists, and
+both levels meet the coverage and mutant bars and their goals
+(make_signoff_7). Five tile mutants in control logic survive sign-off's
+mutant check around the registered override (``gate_force`` stuck at 0
+twice, the enables of the first two stages stuck at 1, and ``r2_valid``
+stuck at 1 in the third stage's enable), because no port shows them.
+``make bench-gates-fault`` catches each of them in a copy of the tile
+(top_bench_2). The Rockjumper-VMUL design review lists them with the
+cluster's two survivors.
 
 Smoke tests of single units build with the same simulator as sign-off's
 bench and end with a PASS line or a failure. ``tests/unit/run_tile_smoke.sh``
 drives random legal operations through the tile against its own reference.
 ``tests/unit/top_smoke_run.py`` runs four benches: the scoreboard and
 staging, the reduction and writeback, the APB registers with the status
-crossing, and the whole cluster. No run record keeps their results.
+crossing, and the whole cluster. Both passed in top_bench_2.
 
 The project's own scripts cover what sign-off does not measure.
 
@@ -824,44 +834,48 @@ The project's own scripts cover what sign-off does not measure.
        length and inversions
      - ``vmul_tile-scan-sim`` and ``vmul_top-scan-sim`` in
        ``tools/checks.mk``, ``tests/scan/``
-     - All 4 chains of the final tile (scan_sim_2) and all 37 of the placed
-       cluster (scan_sim_1) pass. The routed cluster is not yet checked.
+     - All 4 chains of the final tile and all 37 of the final cluster pass
+       (make_signoff_7).
    * - Four-state simulation in which no control output is unknown after
        reset
      - ``vmul_tile-xcheck`` and ``vmul_top-xcheck``, ``tests/xcheck/``
-     - Pass on the synthesized and final tile (scan_sim_2) and on the
-       synthesized and placed cluster (xcheck_1).
+     - Pass on two netlists of each level (make_signoff_7).
    * - Flat timing of the cluster over the tiles' netlists and parasitics,
        setup at SS and hold at SS and FF
      - ``flat-timing``, ``scripts/flat_timing.tcl``
-     - Pass in ``func`` and ``shift`` (top_route_1). The tiles' scan
-       outputs have no timing arc in their views and are not timed.
+     - Pass in ``func`` and ``shift`` (make_signoff_7). The tiles' views
+       carry arcs to the scan outputs (tile_pins_1), and the least hold at
+       FF is a tile's scan path (timing_balance_1).
    * - Floorplan and scan targets (utilization, keep-outs, pin sides,
        channel widths, M6 reservation, M7 crossings, chains, routing
        layers)
      - ``check-floorplan``, ``scripts/check_floorplan``
-     - 23 of 24 items on top_place_3 (top_checks_1). Not run on the
-       105.84 by 70.2 um tile and the cluster over it.
+     - All 24 items pass (make_signoff_7).
    * - SLVT share (at most 35%) and utilization of each level
      - ``vt-share``, ``scripts/vt_share``
-     - 9.5% in the tile (tile_signoff_1), 11.3% in the top (top_route_1).
+     - Pass (make_signoff_7). SLVT is 8.7% of the tile's and 3.7% of the
+       top's placed cells, and 7.4% and 10.9% of the final cells with the
+       hold buffers (make_signoff_6).
    * - Static IR estimate of the top from the real bump sources
      - ``vmul_top-ir``, ``scripts/ir_estimate.tcl``
      - 1.28% on VDD, 1.06% on VSS on the placed top (top_place_3).
    * - Both levels' drops added per rail at 1.25 times power
-     - none in the repository yet
-     - Open. The sum above is made by hand from two runs.
+     - ``ir-sum``, ``scripts/ir_sum.py``
+     - Pass against 3% (make_signoff_7), with the figures in IR budget.
    * - Column heights of the trees
      - ``scripts/column_heights.py``
      - The table in Multiplier.
 
 Each check that the project writes was seen to fail on a bad input
-(tile_checks_1, top_checks_1, scan_sim_1, scan_sim_2, xcheck_1).
+(tile_checks_1, top_checks_1, scan_sim_1, scan_sim_2, xcheck_1,
+top_ir_3).
 
-The tile's whole sign-off failed on IR, the port buffers of the scan
-outputs and the missing record row. The first two pass on the rebuilt
-layout, and the record stands in ``signoff/pending`` (tile_signoff_1). No
-whole sign-off of the top is recorded yet.
+Both levels pass their whole sign-off under the release bars in one
+``make signoff`` from a clean checkout of the release commit, and so do the
+scan shift, four-state, flat timing, floorplan, threshold and IR sum checks
+above, which it runs after sign-off (make_signoff_7). It was held to the
+rows that make_signoff_6 wrote on the same layouts, and ``signoff/pending``
+is empty.
 
 Hand-off
 --------
@@ -871,5 +885,5 @@ FF, the final netlist, SPEF and the SDC of each mode, and the power-virus IR
 maps of both levels. The tile's LEF carries the reserved M6 bands as
 obstructions. Each timing view is written in a session of its own corner
 from constraints without a driving cell on the clock port. The
-Rockjumper-VMUL integration notes list the views, the make targets that
-write them and what is still open.
+Rockjumper-VMUL integration notes list the views and the make targets that
+write them, and the README lists what is still open.
