@@ -10,11 +10,10 @@ relaxed a requirement.
 The last column names what covers each fault: a testbench run by its
 arguments, a model test by its name, a run record in ``runs/``, or a script
 with its make target. A row that says open names what is still missing.
-The tile testbench's runs pass in sign-off on the RTL and on the
-synthesized and final netlists (tile_signoff_1). The cluster testbench's
-runs pass in sign-off on the RTL with 100% line and branch coverage
-(top_bench_1, top_bench_2); their gate-level runs wait for the top's whole
-sign-off.
+The runs of both testbenches pass in sign-off on the RTL and on the
+synthesized and final netlists of their level, in the release run
+(make_signoff_7). The cluster testbench keeps 100% line and branch coverage
+on the RTL (top_bench_1, top_bench_2).
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +88,8 @@ sign-off.
      - Model test ``test_known_answer[reset_mid_traffic]``, tile run
        ``+test=reset`` on the RTL and, from three random starts and all
        ones, on both netlists (tile_signoff_1), cluster run
-       ``+test=core_reset`` on the RTL (top_bench_1). Open: its gate-level
-       runs in the top's whole sign-off.
+       ``+test=core_reset`` on the RTL (top_bench_1) and on both netlists
+       in the top's whole sign-off (make_signoff_7).
    * - 6
      - A core reset of 1 to 4 ``clk`` cycles during a waiting APB read
        could fall between ``pclk`` edges, so the read completed OKAY with
@@ -117,7 +116,8 @@ sign-off.
        cells at 52.7% of the fixed outline (tile_place_11), tile run
        ``+test=workload`` with its goals met (tile_signoff_1), cluster run
        ``+test=workload`` at 8.0 lane results and 1.0 dependent
-       accumulates per cycle (top_bench_1).
+       accumulates per cycle (top_bench_1), and the goals check of both
+       levels in the release run (make_signoff_7).
    * - 8
      - With bumps from (25, 25) um only three rows (27 bumps) covered the
        cluster, which scaled a measured 1.3% to about 2.7% for the top at
@@ -129,8 +129,10 @@ sign-off.
        pad, and the 2.4% is shared as 1.9% top and 0.5% tile.
      - IR estimates of the placed top with the real bump sources,
        ``make vmul_top-ir`` (top_ir_1, 1.40% on VDD, and top_place_3,
-       1.28%), sign-off's IR check of the tile at 0.254% (tile_signoff_1).
-       Open: sign-off's IR check of the routed top.
+       1.28%). Sign-off's IR check of the routed top with the tiles' power
+       at 0.69% on VDD and 0.87% on VSS, of the tile at 0.141% and
+       0.134%, and both levels added at 1.25 times power at 1.04% and
+       1.26% (make_signoff_7).
    * - 9
      - A trunk balanced to the tiles' clock pins clocked R1 about 85 to
        100 ps after STG at FF, so about 1,700 staging-to-tile paths missed
@@ -140,8 +142,11 @@ sign-off.
        tile pin reached earlier by the tile's insertion delay at each
        corner.
      - ``make flat-timing`` with ``scripts/flat_timing.tcl`` on the routed
-       cluster (top_route_1). The 1,712 staging-to-tile paths meet hold by
-       35.3 ps at FF with no hold buffer of the top on them.
+       cluster. The 1,712 staging-to-tile paths met hold by 35.3 ps at FF
+       with no hold buffer of the top on them (top_route_1). On the
+       released layouts they meet it by 25.2 ps at FF (make_signoff_6),
+       and the top has 2,289 hold buffers, 1,949 of them at the staging
+       registers' inputs from the ports (make_signoff_7).
    * - 10
      - Doubling the tile's M6 straps over the trees took about 27% of the
        M6 signal tracks left after the reserved third, where M6 is short,
@@ -156,8 +161,8 @@ sign-off.
        the tightest area at 85% (tile_route_1). Sign-off's IR check of the
        tile passes at 0.254% after its M5 straps went to 2.7 um
        (tile_signoff_1), and at 0.141% with the trees' straps, with
-       the tile's routing clean (ir_hotspots_2). No congestion map of the
-       trees was drawn.
+       the tile's routing clean (ir_hotspots_2, and the same in
+       make_signoff_7). No congestion map of the trees was drawn.
    * - 11
      - Bypass chose by register number alone, so it replaced a correct
        operand from the port when ``vs_c`` named no register or another
@@ -179,12 +184,13 @@ sign-off.
      - The tile's IR sources lie only at the M7 crossings, which the
        floorplan fixes at the same x in every copy, and the tile keeps its
        0.5%. The 5.184 um same-rail pitch makes the term 0.2 mV.
-     - Sign-off's IR check of the tile with its sources at the 20 crossings
-       of each M6 strap, 0.254% on VDD and 0.250% on VSS (tile_signoff_1).
-       ``make check-floorplan`` (items ``tile.m7_crossings`` and
-       ``tile.ir_sources``), seen to fail on sources at the wrong pitch
-       (top_checks_1), and ``tile.ir_sources`` passing on the fixed outline
-       (floorplan_check_1).
+     - Sign-off's IR check of the tile with its sources only at the M7
+       crossings, those of the M6 pairs over the trees included, 0.141% on
+       VDD and 0.134% on VSS (make_signoff_7). ``make check-floorplan``
+       (items ``tile.m7_crossings`` and ``tile.ir_sources``), seen to fail
+       on sources at the wrong pitch (top_checks_1) and on the tree pairs'
+       crossings left without a source (make_signoff_3), and passing in
+       make_signoff_7.
    * - 13
      - A single sticky reset flag could not tell a reset before an APB
        transfer from one during it. Power-up set the flag, so the first
@@ -209,7 +215,9 @@ sign-off.
 Changes made during implementation have not had such a review: the source
 compare moved into cycle 0, a valid register for each lane, the override
 registered in the tile, the outline of 105.84 by 70.2 um with the wider
-cluster, and the tile's M5 straps every 2.7 um.
+cluster, the tile's M5 straps every 2.7 um, and the straps added over the
+trees and the spine with the bump columns centred on the cluster
+(ir_hotspots_2).
 
 Mutant survivors
 ----------------
