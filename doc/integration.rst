@@ -219,8 +219,9 @@ same-rail pitch (``flow/top/pdn.tcl``).
 
 The specification allows 3% of static drop per rail from the bump at 1.25
 times the power-virus power, for the whole cluster, tiles included. The
-cluster takes about half of it. The top's and the tile's drops add, and the
-sum below adds each level's worst pin, wherever it lies, so it errs high.
+released cluster uses less than half of it. The top's and the tile's drops
+add, and the sum below adds each level's worst pin, wherever it lies, so it
+errs high.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +269,7 @@ Booth select every cycle (Rockjumper-VMUL plan, Power-virus workload).
      - Runs
    * - Power virus at 1.06 GHz
      - 21.02 mW
-     - 188.1 mW: the top's own 19.96 mW and 21.02 mW for each tile
+     - 188.12 mW, with the eight tiles at 21.02 mW each
      - make_signoff_6
    * - Random mix of legal operations (the tile testbench's
        ``+test=random +seed=3``, 64% of cycles issue; the cluster
@@ -310,16 +311,6 @@ the operand ports' hold with fewer buffers (top_route_5).
    * - Figure
      - Value
      - Run
-   * - Clock latency from ``clk`` to the top's registers, skew and slew,
-       as sign-off's clocks check gives them
-     - 517.1 ps mean arrival at SS, 94.3 ps, 33.0 ps (at TT); the
-       registers on port paths within 43.1 ps of the mean at SS (the
-       bound is 47.15 ps)
-     - make_signoff_6
-   * - The tile's mean insertion delay to its registers, in its views
-       (SS, TT, FF)
-     - 202.0, 143.2, 110.3 ps
-     - make_signoff_6
    * - At FF, the clock at a staging register, at the tile's clock pin and
        at the tile's input register on the worst staging-to-tile path
      - 224.5, 144.7 and 266.0 ps
@@ -390,10 +381,9 @@ clocks its staging registers one tree level ahead of that mean for this,
 as far as the bound on port skew allows. The cost is in the top's hold
 repair: 1,949 of the routed top's 2,289 hold buffers sit at the staging
 registers' inputs from these ports (make_signoff_6, counted by
-``make vmul_top-hold-buffers HOLD_STAGE=6_final``), and these paths hold
-the top's least hold slack at FF (8.8 ps, ``opnd_c[358]``). If the register file can
-hold its operands for longer after the clock, you can agree a larger least
-delay and save most of them.
+``make vmul_top-hold-buffers HOLD_STAGE=6_final``). If the register file
+can hold its operands for longer after the clock, you can agree a larger
+least delay and save most of them.
 
 Resets
 ------
@@ -490,23 +480,24 @@ because the kit's scan flop has only an inverted output.
      - the top's own
      - ``clk``
      - 716, 717, 717, 717
-     - make_signoff_6
+     - floorplan_check_1
    * - ``scan_in[4]``, ``scan_out[4]``
      - the top's own
      - ``pclk``
      - 59
-     - make_signoff_6
+     - floorplan_check_1
    * - ``scan_in[5 + 4k + j]``, ``scan_out[5 + 4k + j]``
      - chain j (0 to 3) of the tile of lane k
      - ``clk``
      - 892, 892, 892, 893 for j = 0 to 3
-     - make_signoff_6
+     - scan_sim_2
 
-Every chain was shifted through the final netlists of both levels, the
-top's through its lock-up latches (``vmul_top-scan-sim`` in
-make_signoff_6). The stitch writes each level's chains, with their ports,
-lengths and flops in order, to ``scan_chains.txt`` in the level's layout
-results.
+The top's chains were later ordered along its clock tree, which keeps the
+flops of each chain (top_clock_1). Every chain was shifted through the
+final netlists of both levels, the top's through its lock-up latches
+(``vmul_top-scan-sim`` in make_signoff_6 and make_signoff_7). The stitch
+writes each level's chains, with their ports, lengths and flops in order,
+to ``scan_chains.txt`` in the level's layout results.
 
 Hand-off views
 --------------
@@ -555,7 +546,8 @@ the files with their checksums. ``make vmul_tile-handoff`` and
        constraints (handoff_1).
 
 Both levels' parts were built and checked on their final databases by
-``make`` in make_signoff_6, 9 files and ``SHA256SUMS`` for each level.
+``make`` in make_signoff_6 and again in make_signoff_7, 9 files and
+``SHA256SUMS`` for each level.
 
 The power-virus IR maps of both levels are sign-off's, in the ``ir``
 folder of each level's sign-off report. ``doc/ir_top.png`` and
