@@ -64,6 +64,8 @@ class Layout:
     blockages: list = field(default_factory=list)
     special: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)
+    regions: dict = field(default_factory=dict)
+    groups: dict = field(default_factory=dict)
 
 
 def _open(path):
@@ -167,7 +169,7 @@ def unescape(name):
 
 
 def read_def(path):
-    """Die, rows, components, pins, blockages, special wires and nets of a DEF file."""
+    """Die, rows, components, pins, blockages, special wires, nets, regions and groups of a DEF file."""
     layout = Layout()
     with _open(path) as text:
         for section, words in _statements(text):
@@ -240,6 +242,14 @@ def read_def(path):
                     members.append((unescape(words[index + 1]), unescape(words[index + 2])))
                     index += 4
                 layout.nets[name] = members
+            elif section == "REGIONS":
+                points, _ = _points(words, 2)
+                layout.regions[unescape(words[1])] = [
+                    Rect("REGION", a[0] / u, a[1] / u, b[0] / u, b[1] / u) for a, b in zip(points[::2], points[1::2])]
+            elif section == "GROUPS":
+                end = words.index("+") if "+" in words else len(words)
+                region = words[words.index("REGION") + 1] if "REGION" in words else ""
+                layout.groups[unescape(words[1])] = (region, [unescape(word) for word in words[2:end]])
     return layout
 
 
@@ -279,7 +289,7 @@ def read_settings(path):
     """Variables set in a make include: 'export NAME = VALUE' or 'NAME := VALUE'."""
     settings = {}
     with open(path) as text:
-        for line in text:
+        for line in re.sub(r"\\\n", " ", text.read()).splitlines():
             match = re.match(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
