@@ -108,10 +108,22 @@ hot-spots: scripts/hot_spots.py scripts/hot_spot_units.toml
 	  --picture $(HOT_SPOTS_OUT)/ir_hotspots_top.png
 
 # Check the floorplan and scan of both levels
-.PHONY: check-floorplan vt-share
-check-floorplan: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def
+# The spare cells are checked on the final layouts, whose clock pins are
+# on the clock trees.
+.PHONY: check-floorplan check-floorplan-fault vt-share
+check-floorplan: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def \
+  $(BUILD)/vmul_tile/final/vmul_tile.def $(BUILD)/vmul_top/final/vmul_top.def
 	scripts/check_floorplan --tile-def $(BUILD)/vmul_tile/place/vmul_tile.def \
-	  --top-def $(BUILD)/vmul_top/place/vmul_top.def --tile-lef $(TILE_VIEWS)/vmul_tile.lef
+	  --top-def $(BUILD)/vmul_top/place/vmul_top.def --tile-lef $(TILE_VIEWS)/vmul_tile.lef \
+	  --tile-final-def $(BUILD)/vmul_tile/final/vmul_tile.def --top-final-def $(BUILD)/vmul_top/final/vmul_top.def
+
+# Connect a spare cell in a copy of the final tile, which must fail
+# One spare output joins a functional net and one spare input moves off
+# its tie onto another, and the check must name both pins.
+check-floorplan-fault: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_tile/final/vmul_tile.def
+	python3 tests/floorplan/spare_fault.py --final-def $(BUILD)/vmul_tile/final/vmul_tile.def \
+	  --placed-def $(BUILD)/vmul_tile/place/vmul_tile.def --tile-lef $(TILE_VIEWS)/vmul_tile.lef \
+	  --out $(BUILD)/checks/vmul_tile/spare_fault
 
 # Report the threshold mix and utilization of both levels
 vt-share: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def
