@@ -24,7 +24,8 @@ vmul_tile_CONFIG := flow/tile/config.mk
 vmul_tile_SIGNOFF := signoff/vmul_tile.toml
 vmul_tile_FLOORPLAN_FILES := flow/tile/pins.tcl flow/tile/taps.tcl flow/tile/pdn.tcl flow/tile/m6_bands.tcl \
   flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl
-vmul_tile_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/tile/place_repair.tcl
+vmul_tile_PLACE_FILES := flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/spares.mk \
+  flow/tile/global_place.tcl flow/tile/place_repair.tcl
 vmul_tile_CTS_FILES := flow/scripts/post_cts.tcl flow/tile/clock_spread.tcl
 vmul_tile_ROUTE_FILES := tools/routed_repair.tcl tools/port_balance.tcl
 vmul_tile_RESETS := rst_n

@@ -1,5 +1,13 @@
 # Repair after the clock tree
 
+# Hold the spare flops and clock gates
+# The tree builder must hang their clock pins, so they are held only now.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Read the constraints again against the built tree
 # Port budgets count from the mean clock arrival at the registers, which
 # the constraints can find only once the tree exists. The stock flow keeps

@@ -67,9 +67,23 @@ export TILE_M6_RESERVED_SHARE = 0.3333
 
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_DIR)/global_place.tcl
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] clk:scan_in[2]:scan_out[2] clk:scan_in[3]:scan_out[3]
 export SCAN_ENABLE = scan_en
+
+# Spare cells
+# Clusters lie on a lattice of 27 um, where a wire to and from the nearest
+# cluster still fits the tile's setup margin at SS, and on one of half that
+# pitch over the control registers and their fan-in. They stay out of the
+# bins that the trees' cells fill to a fifth or more, which are the rows
+# that the hot-spot work strapped, over the columns that hold the trees.
+include $(PROJECT_DIR)/flow/spares.mk
+export SPARE_PITCH = 27
+export SPARE_CONTROL = r1_ctrl* r2_ctrl* r3_ctrl* r2_mode* r1_valid* r2_valid* r3_valid* r4_valid* \
+  r4_read* r4_write* r4_hi* r5_hi* r4_layout* r5_layout* reset_n* gate_force*
+export SPARE_TREES = g_r3_row*
+export SPARE_TREE_SHARE = 0.2
+export SPARE_CONTROL_CELLS = 8
 
 # Placement
 # Spread the cells into the empty east and north of the outline, which

@@ -39,6 +39,14 @@ proc report_group_arrivals {label} {
   }
 }
 
+# Hold the spare flops and clock gates
+# The tree builder must hang their clock pins, so they are held only now.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Read the constraints against the built tree
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree does.

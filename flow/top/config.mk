@@ -63,10 +63,26 @@ export POST_PDN_TCL = $(TOP_DIR)/m6_keepout.tcl
 # Four chains on clk and one on pclk; each tile chain passes to its own
 # port pair after the top's chains are stitched.
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] clk:scan_in[2]:scan_out[2] clk:scan_in[3]:scan_out[3] pclk:scan_in[4]:scan_out[4]
 export SCAN_ENABLE = scan_en
 export SCAN_NOT_LAST = *stage1*
+
+# Spare cells
+# Clusters lie on a lattice of 48 um, where a wire to and from the nearest
+# cluster still fits the top's setup margin at SS, and on one of half that
+# pitch over the control registers and their fan-in, out of the bins that
+# the reduction's cells fill to a fifth or more. A cluster in the fence
+# joins its group, and the fence grows by their area at its own fill.
+include $(PROJECT_DIR)/flow/spares.mk
+export SPARE_PITCH = 48
+export SPARE_CONTROL = u_scoreboard.* u_apb_regs.* u_stage.stage_word* u_stage.lane_valid* \
+  u_stage.stage_valid* u_stage.stage_illegal* u_writeback.wb_tag* u_writeback.wb_valid* u_writeback.wb_err*
+export SPARE_TREES = u_reduce.reduce_lanes*
+export SPARE_TREE_SHARE = 0.2
+export SPARE_CONTROL_CELLS = 8
+export SPARE_FENCE = middle
+export SPARE_FENCE_FILL = 0.4
 
 # Placement
 # The scoreboard and the reduction's sum are fenced mid spine after the
