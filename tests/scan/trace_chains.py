@@ -10,6 +10,7 @@ from netlist import CellLibrary, net_key, plain, read_netlist
 
 SCAN_IN = re.compile(r"scan_in\[(\d+)\]$")
 SCAN_OUT = re.compile(r"scan_out\[(\d+)\]$")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def read_record(path):
@@ -203,8 +204,10 @@ class Tracer:
         self.segments[key] = result
         return result
 
-    def scan_flops(self, module_name):
-        return [i.name for i in self.modules[module_name].instances if self.is_scan_flop(i.master)]
+    def scan_flops(self, module_name, spare=False):
+        """Scan flops of a module, the stitched ones or the spares that no chain takes."""
+        return [i.name for i in self.modules[module_name].instances
+                if self.is_scan_flop(i.master) and bool(SPARE.match(plain(i.name))) == spare]
 
 
 def compare_order(traced, recorded):
@@ -267,7 +270,7 @@ def main():
                 mismatch = compare_order(trace["flops"], record["flops"])
                 if mismatch:
                     problems.append(mismatch)
-            covered += len(trace["flops"])
+            covered += len([name for name in trace["flops"] if not SPARE.match(plain(name))])
         else:
             lane, chain = divmod(index - args.block_first, block_chains)
             instance = lanes.get(lane)
@@ -284,6 +287,10 @@ def main():
                 mismatch = compare_order(trace["blocks"][0][2]["flops"], record["flops"])
                 if mismatch:
                     problems.append(mismatch)
+        spares = [name for name in trace["flops"] + [flop for _, _, inner in trace["blocks"] for flop in inner["flops"]]
+                  if SPARE.match(plain(name))]
+        if spares:
+            problems.append(f"{len(spares)} spare flops on the chain, such as {plain(spares[0])}")
         if trace["error"]:
             problems.append(trace["error"])
         elif trace["end"] != net_key("scan_out", index):
@@ -301,14 +308,16 @@ def main():
 
     # Check that every scan flop of the level lies on a chain
     total = len(tracer.scan_flops(args.top))
-    print(f"scan-trace: {covered} of {total} scan flops of {args.top} on its own chains")
+    print(f"scan-trace: {covered} of {total} scan flops of {args.top} on its own chains, "
+          f"{len(tracer.scan_flops(args.top, spare=True))} spare flops counted apart")
     if covered != total:
         failures += 1
         print(f"scan-trace: FAIL, {total - covered} scan flops of {args.top} on no chain")
     for name in blocks:
         block_total = len(tracer.scan_flops(name))
         block_covered = sum(tracer.segment(name, port)["flop_count"] for port in blocks[name])
-        print(f"scan-trace: {block_covered} of {block_total} scan flops of {name} on its chains")
+        print(f"scan-trace: {block_covered} of {block_total} scan flops of {name} on its chains, "
+              f"{len(tracer.scan_flops(name, spare=True))} spare flops counted apart")
         if block_covered != block_total:
             failures += 1
             print(f"scan-trace: FAIL, {block_total - block_covered} scan flops of {name} on no chain")
