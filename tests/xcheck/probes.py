@@ -7,7 +7,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scan"))
-from netlist import CellLibrary, read_netlist  # noqa: E402
+from netlist import CellLibrary, plain, read_netlist  # noqa: E402
+
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def reference(name):
@@ -39,18 +41,28 @@ def main():
                 lines.append(f'check("{name}", dut.{reference(instance.name)}.{output});')
                 found[name] += 1
 
-    # Probe every clock gate's output
-    gates = 0
+    # Probe every clock gate's output and every spare flop's
+    # Spare gates and flops are probed, not skipped, because their inputs are
+    # tied low and their clock pins run with clk, so their outputs must be
+    # known from the first clock, and an unknown one shows a spare off its tie.
+    gates = spare_gates = spare_flops = 0
     for instance in sorted(module.instances, key=lambda instance: instance.name):
-        if library.base(instance.master).startswith("ICG"):
+        base = library.base(instance.master)
+        spare = SPARE.match(plain(instance.name)) is not None
+        if base.startswith("ICG"):
             lines.append(f'check("{instance.name}", dut.{reference(instance.name)}.GCLK);')
             gates += 1
+            spare_gates += spare
+        elif spare and library.directions.get(base, {}).get("QN") == "output":
+            lines.append(f'check("{instance.name}", dut.{reference(instance.name)}.QN);')
+            spare_flops += 1
 
     missing = [name for name, count in found.items() if count == 0]
     if missing:
         sys.exit(f"xcheck: FAIL, no register {', '.join(missing)} in {args.netlist}")
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"xcheck: {sum(found.values())} registers and {gates} clock gates probed in {args.netlist}")
+    print(f"xcheck: {sum(found.values())} registers, {gates} clock gates ({spare_gates} of them spare) "
+          f"and {spare_flops} spare flops probed in {args.netlist}")
 
 
 if __name__ == "__main__":
