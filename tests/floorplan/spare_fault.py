@@ -26,7 +26,7 @@ def statement(text, net):
 
 
 def add_member(text, net, inst, pin):
-    start, end = statement(text, net)
+    start, _ = statement(text, net)
     head = re.compile(r"- " + re.escape(net) + r"\s").search(text, start)
     return text[:head.end()] + f"( {inst} {pin} ) " + text[head.end():]
 
