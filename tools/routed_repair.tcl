@@ -26,7 +26,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup and hold, route and extract again
-repair_routed_timing -hold_margin $::env(LEVEL_HOLD_MARGIN) \
+set setup_margin 0
+if {[info exists ::env(LEVEL_SETUP_MARGIN)] && $::env(LEVEL_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(LEVEL_SETUP_MARGIN)
+}
+repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(LEVEL_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Balance setup and hold on the port paths that the level lists
