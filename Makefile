@@ -176,9 +176,10 @@ $(1)-views: $$($(1)_VIEW_FILES)
 # sign-off helper that the committed constraints read. The kit's
 # extraction rules hold one corner, so one SPEF serves every Liberty corner.
 $(1)_HANDOFF := $(HANDOFF)/$(1)
-$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_TOP),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc)
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_TOP),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _func.sdc _shift.sdc) \
+  spare_cells.txt
 $(1)_HANDOFF_SOURCES := $$($(1)_VIEW_FILES) $$($(1)_VIEWS)/$$($(1)_TOP).gds \
-  $$($(1)_VIEWS)/$$($(1)_TOP)_SS.spef $$($(1)_RESULTS)/6_final.v
+  $$($(1)_VIEWS)/$$($(1)_TOP)_SS.spef $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/spare_cells.txt
 
 $(BUILD)/$(1)/digests/handoff.sum: $$($(1)_VIEW_FILES) $$($(1)_RESULTS)/6_final.odb FORCE
 	$$(call digest,$$(wildcard $$($(1)_HANDOFF_SOURCES)) $$($(1)_SDC) scripts/mode_sdc.tcl,$$($(1)_VIEWS_STAGE))
@@ -262,7 +263,7 @@ ci-cluster:
 	$(MAKE) vmul_tile-views
 	$(MAKE) vmul_top-place
 	signoff run signoff/vmul_top.toml --early $(BUILD)/vmul_top/place/vmul_top.def --out $(BUILD)/signoff-ci/vmul_top-early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-placed
 
 # Every level to GDS with its hand-off views
 # The top's hand-off comes before its final export, so that a check of
@@ -287,7 +288,7 @@ setup:
 # SIGNOFF_ARGS passes --record or --release to both runs (sign-off takes
 # one or the other), and the IR sum reads both runs' maps.
 OWN_CHECKS := vmul_tile-scan-sim vmul_top-scan-sim vmul_tile-xcheck vmul_top-xcheck \
-  flat-timing ir-sum check-floorplan vt-share
+  flat-timing ir-sum check-floorplan check-floorplan-fault vt-share
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 .PHONY: signoff

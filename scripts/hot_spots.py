@@ -167,6 +167,8 @@ def assign_units(netlist, rules, level, settings):
     for name, component in layout.components.items():
         if PHYSICAL.match(component.master):
             units[name] = "physical"
+        elif name.startswith("spare_"):
+            units[name] = "spare cells"
         elif netlist.block(name):
             units[name] = name
         elif netlist.sequential(name):

@@ -474,5 +474,18 @@ foreach entry $placed_clusters centre $centres {
   lassign $entry cluster row places fence
   puts "spares: cluster $cluster at [um [lindex $centre 0]] [um [lindex $centre 1]] um[expr {$fence ? " in the fence" : ""}]"
 }
+# Write the clusters for the hand-off
+set channel [open $::env(RESULTS_DIR)/spare_cells.txt w]
+puts $channel "# cluster x_um y_um, then its cells; every input is on the cluster's spare_K_lo or spare_K_hi, every output open"
+foreach entry $placed_clusters centre $centres {
+  set cluster [lindex $entry 0]
+  puts $channel "$cluster [um [lindex $centre 0]] [um [lindex $centre 1]]"
+  foreach inst [$block getInsts] {
+    if {[string match spare_${cluster}_* [$inst getName]]} {
+      puts $channel "  [$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+}
+close $channel
 puts "spares: [llength $placed_clusters] clusters of $cluster_cells cells, [expr {[llength $placed_clusters] * $cluster_cells}] cells, $fence_cells in the fence"
 puts "spares: farthest register [um $farthest] um from a cluster ($farthest_name)"

@@ -122,6 +122,14 @@ export MAX_ROUTING_LAYER = M6
 # extracted routes, under the 6 ps margin.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 
+# Keep setup in hand on the tile's own paths
+# Flat timing at the top reads the tile's paths from R5 into out_res 5.8 to
+# 7.5 ps worse than the tile alone, where they are the cluster's worst
+# setup. With the spare cells in, they held 26.9 ps alone and 21.1 ps flat,
+# under release 1.0's 22.2 ps (spares_1), so the routed repair aims at
+# 30 ps of setup.
+export LEVEL_SETUP_MARGIN = 30
+
 # Balance setup and hold on the input ports' paths into R1
 # The window between the port budgets leaves these paths 36 to 45 ps of
 # setup and hold together at SS. The hold repair left the in_ctrl bits
@@ -130,8 +138,11 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_repair.tcl
 # are swapped, or one added, until setup and hold meet the aims below in
 # the layout's own timing, which read setup 2.7 ps better and hold at SS
 # 2.5 ps better than sign-off on these paths (make_signoff_4's layout).
+# With the spare cells in, an aim of 14 ps at SS left in_ctrl[9] at
+# 14.92 ps in sign-off and 12.3 ps at TT, under release 1.0's 14.92 and
+# 13.2 ps (spares_1), so the aim at SS is 16 ps.
 export LEVEL_BALANCE_ENDS = r1_*/D
 export LEVEL_BALANCE_SETUP = 20
-export LEVEL_BALANCE_HOLD_SLOW = 14
+export LEVEL_BALANCE_HOLD_SLOW = 16
 export LEVEL_BALANCE_HOLD_FAST = 10
 export LEVEL_BALANCE_CELLS = BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_*

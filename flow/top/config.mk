@@ -163,7 +163,10 @@ export LEVEL_ROUTE_EDIT = $(TOP_DIR)/tile_clear.tcl
 # The APB registers' data and scan inputs are held to the same aims: with
 # the staging paths balanced, the APB ports' hold into them (scan_in[4],
 # apb_pwdata) was the least at FF, 6.6 ps in sign-off.
-export LEVEL_BALANCE_ENDS = u_stage.stage_*/D u_apb_regs.*/D u_apb_regs.*/SI
+# With the spare cells in, the tree put an SLVT staging flop beside its
+# chain successor on one leaf, and that shift path held 8.1 ps at FF,
+# the top's least (spares_1), so every scan input is held to the aims too.
+export LEVEL_BALANCE_ENDS = u_stage.stage_*/D u_apb_regs.*/D */SI
 
 # Take out the padding that the routed staging paths do not need
 # The repair at global routing put 3,411 hold buffers on the staging paths,
@@ -176,8 +179,12 @@ export LEVEL_BALANCE_ENDS = u_stage.stage_*/D u_apb_regs.*/D u_apb_regs.*/SI
 # at 9.5 ps against 10.5 ps, and its guard took it back whole.
 export LEVEL_BALANCE_SPARE = 8
 export LEVEL_BALANCE_KEEP = 2
+# At 22 ps at SS the mended operand paths read 24.3 ps in sign-off, under
+# release 1.0's least of 28.4 ps (spares_1). Release 1.0's layout read its
+# least hold at SS as 28.41 ps and sign-off as 28.43 ps (make_signoff_7),
+# so the aim at SS is 28.5 ps.
 export LEVEL_BALANCE_SETUP = 40
-export LEVEL_BALANCE_HOLD_SLOW = 22
+export LEVEL_BALANCE_HOLD_SLOW = 28.5
 export LEVEL_BALANCE_HOLD_FAST = 10.5
 export LEVEL_BALANCE_CELLS = BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_*
 

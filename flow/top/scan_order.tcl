@@ -69,14 +69,14 @@ proc nearest_order {insts start} {
 # flop or, at its end, into the scan output, and a first stage may feed
 # nothing but its second stage and scan inputs: the last flop of the leaf
 # that is no first stage moves to the leaf's end.
-proc keep_off_end {members not_last what} {
+proc keep_off_end {members not_last} {
   set end_index [expr {[llength $members] - 1}]
   while {$end_index >= 0 &&
          1 in [lmap pattern $not_last {string match $pattern [[lindex $members $end_index] getName]}]} {
     incr end_index -1
   }
   if {$end_index < 0} {
-    error "scan_order: $what holds only synchronizers' first stages"
+    return $members
   }
   if {$end_index < [llength $members] - 1} {
     set moved [lindex $members $end_index]
@@ -85,7 +85,28 @@ proc keep_off_end {members not_last what} {
   return $members
 }
 
+# Tell whether every flop of a group is a synchronizer's first stage
+proc all_first_stages {members not_last} {
+  foreach inst $members {
+    if {1 ni [lmap pattern $not_last {string match $pattern [$inst getName]}]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Tell whether the tree reaches a flop at most the guard after another
+proc within_guard {before after} {
+  foreach early $before late $after {
+    if {$late > $early + $::env(TOP_SCAN_LOCKUP_GUARD)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set not_last {}
+set first_stage_leaves 0
 if {[info exists ::env(SCAN_NOT_LAST)]} {
   set not_last $::env(SCAN_NOT_LAST)
 }
@@ -128,22 +149,55 @@ dict for {key flops} $chains {
   set order {}
   set leaf_order {}
   set pending [dict keys $groups]
+  set first_stage_end 0
   while {[llength $pending]} {
-    set best 0
+
+    # Visit the leaves of first stages while enough others remain to follow
+    set first_stage_only [lmap leaf $pending {
+      expr {[all_first_stages [dict get $groups $leaf] $not_last] ? $leaf : [continue]}
+    }]
+    set choices $pending
+    if {!$first_stage_end && [llength $first_stage_only] &&
+        [llength $pending] - [llength $first_stage_only] <= [llength $first_stage_only]} {
+      set choices $first_stage_only
+    }
+    set best -1
     set best_distance inf
     for {set index 0} {$index < [llength $pending]} {incr index} {
+      if {[lindex $pending $index] ni $choices} continue
       foreach inst [dict get $groups [lindex $pending $index]] {
         set step [distance $start $inst]
-        if {$step < $best_distance} {
-          set best $index
-          set best_distance $step
-        }
+        if {$step >= $best_distance} continue
+
+        # Follow a leaf that ends on a first stage with one that the tree
+        # reaches at most the guard later, since no lock-up latch may hang
+        # on a first stage's output
+        if {$first_stage_end && ![within_guard [dict get $arrivals [$start getName]] [dict get $arrivals [$inst getName]]]} continue
+        set best $index
+        set best_inst $inst
+        set best_distance $step
       }
+    }
+    if {$best < 0} {
+      puts "scan_order: [$start getName] ends a leaf at [dict get $arrivals [$start getName]] ps"
+      foreach other $pending {
+        set inst [lindex [dict get $groups $other] 0]
+        puts "scan_order:   leaf $other from [$inst getName] at [dict get $arrivals [$inst getName]] ps"
+      }
+      error "scan_order: chain $chain_index on $clock has a leaf of synchronizers' first stages and no leaf within the guard to follow it"
     }
     set leaf [lindex $pending $best]
     set pending [lreplace $pending $best $best]
-    set members [keep_off_end [nearest_order [dict get $groups $leaf] $start] $not_last \
-      "a leaf of chain $chain_index on $clock"]
+    if {$first_stage_end} {
+      set rest [lsearch -all -inline -not -exact [dict get $groups $leaf] $best_inst]
+      set members [concat [list $best_inst] [keep_off_end [nearest_order $rest $best_inst] $not_last]]
+    } else {
+      set members [keep_off_end [nearest_order [dict get $groups $leaf] $start] $not_last]
+    }
+    set first_stage_end [expr {1 in [lmap pattern $not_last {string match $pattern [[lindex $members end] getName]}]}]
+    if {$first_stage_end} {
+      incr first_stage_leaves
+    }
     lappend leaf_order $leaf
     lappend order {*}$members
     set start [lindex $members end]
@@ -166,7 +220,13 @@ dict for {key flops} $chains {
           set later 1
         }
       }
-      if {$later} {
+      set first_stage 0
+      foreach pattern $not_last {
+        if {[string match $pattern [$previous getName]]} {
+          set first_stage 1
+        }
+      }
+      if {$later && !$first_stage} {
         set name "scan_lockup_${clock}_${chain_index}_$lockups"
         set latch [odb::dbInst_create $block $lockup_master $name]
         [$latch findITerm D] connect $net
@@ -187,6 +247,9 @@ dict for {key flops} $chains {
     set previous $inst
     set previous_arrivals $inst_arrivals
   }
+  if {$first_stage_end} {
+    error "scan_order: chain $chain_index on $clock ends on a synchronizer's first stage"
+  }
   [$gate findITerm A] disconnect
   [$gate findITerm A] connect $net
 
@@ -194,7 +257,7 @@ dict for {key flops} $chains {
   puts "scan_order: chain $chain_index on $clock, [llength $order] flops on [llength $leaf_order] leaves"
 }
 global_connect
-puts "scan_order: $crossings crossings between leaves, $lockups of them through a lock-up latch"
+puts "scan_order: $crossings crossings between leaves, $lockups of them through a lock-up latch, $first_stage_leaves leaves of first stages followed by a leaf within the guard"
 
 # Write the chains again for the shift test
 set channel [open $record_path w]

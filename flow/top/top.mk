@@ -117,6 +117,13 @@ check-floorplan: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/
 	  --top-def $(BUILD)/vmul_top/place/vmul_top.def --tile-lef $(TILE_VIEWS)/vmul_tile.lef \
 	  --tile-final-def $(BUILD)/vmul_tile/final/vmul_tile.def --top-final-def $(BUILD)/vmul_top/final/vmul_top.def
 
+# Check the placed levels alone, as continuous integration does
+# The spare cells' clock pins are then on the clock ports' nets.
+.PHONY: check-floorplan-placed
+check-floorplan-placed: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def
+	scripts/check_floorplan --tile-def $(BUILD)/vmul_tile/place/vmul_tile.def \
+	  --top-def $(BUILD)/vmul_top/place/vmul_top.def --tile-lef $(TILE_VIEWS)/vmul_tile.lef
+
 # Connect a spare cell in a copy of the final tile, which must fail
 # One spare output joins a functional net and one spare input moves off
 # its tie onto another, and the check must name both pins.
