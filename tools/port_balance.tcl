@@ -16,6 +16,9 @@
 # swapped to another buffer cell of LEVEL_BALANCE_CELLS, or, where hold
 # misses, one more buffer of the smallest of those cells before the
 # register, with the best such swap on the lengthened path. Where the
+# level sets LEVEL_BALANCE_SETUP_PATHS to 1 and setup is what misses, the
+# buffers of the end's late path at the slow corner are tried as well,
+# since its setup may be lost on another path than its hold. Where the
 # level sets LEVEL_BALANCE_SPARE, hold buffers are then taken out of the
 # paths of ends that meet the aims by that much (see balance::spare).
 # Each of the two rounds of edits is placed, routed and extracted; if the
@@ -65,19 +68,25 @@ proc balance::margin {slacks} {
 }
 
 # Buffers on the end's early path at the fast corner that drive that
-# path alone and may be changed
-proc balance::path_buffers {pin} {
-  set ends [find_timing_paths -to $pin -path_delay min -corner fast]
-  set found {}
-  if {[llength $ends] == 0} {
-    return $found
+# path alone and may be changed; with setup set, those of its late path
+# at the slow corner too, which may be another path through other cells
+proc balance::path_buffers {pin {setup 0}} {
+  set paths [find_timing_paths -to $pin -path_delay min -corner fast]
+  if {$setup} {
+    lappend paths {*}[find_timing_paths -to $pin -path_delay max -corner slow]
   }
-  foreach path_pin [[[lindex $ends 0] path] pins] {
+  set found {}
+  set path_pins {}
+  foreach end $paths {
+    lappend path_pins {*}[[$end path] pins]
+  }
+  foreach path_pin $path_pins {
     if {[sta::pin_direction $path_pin] ne "output" || [$path_pin is_top_level_port]} continue
     set inst [$path_pin instance]
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     if {![string match BUF* $master]} continue
+    if {[lsearch -exact $found $name] >= 0} continue
     set db_inst [[ord::get_db_block] findInst $name]
     if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} continue
     set net [get_nets -of_objects $path_pin]
@@ -90,11 +99,12 @@ proc balance::path_buffers {pin} {
 
 # Best swap of one buffer on the end's path to another buffer cell, over
 # the score given, skipping buffers whose names match skip; returns the
-# score and the swap, or the score given and nothing
-proc balance::best_swap {pin best skip} {
+# score and the swap, or the score given and nothing. With setup set, the
+# buffers of the end's late path are tried too.
+proc balance::best_swap {pin best skip {setup 0}} {
   variable cells
   set choice {}
-  foreach name [path_buffers $pin] {
+  foreach name [path_buffers $pin $setup] {
     if {[string match $skip $name]} continue
     set was [get_property [get_cells $name] ref_name]
     foreach cell $cells {
@@ -117,8 +127,16 @@ proc balance::step {pin} {
   variable inserted
   variable hold_slow_aim
   variable hold_fast_aim
+  variable setup_aim
   set now [slacks $pin]
-  lassign [best_swap $pin [margin $now] balance_try*] best swap
+  # Where setup is what misses and the level asks for it, the buffers of
+  # the end's late path are tried as well as those of its early path
+  set setup_paths 0
+  if {[info exists ::env(LEVEL_BALANCE_SETUP_PATHS)] && $::env(LEVEL_BALANCE_SETUP_PATHS) ne ""
+      && $::env(LEVEL_BALANCE_SETUP_PATHS) && [lindex $now 0] - $setup_aim < 0} {
+    set setup_paths 1
+  }
+  lassign [best_swap $pin [margin $now] balance_try* $setup_paths] best swap
   set choice {}
   if {$swap ne {}} {
     set choice [list swap {*}$swap]
