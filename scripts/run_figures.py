@@ -128,7 +128,81 @@ def power_of(build, level, pattern):
     return total, leakage
 
 
+def table(before_path, after_path):
+    with open(before_path) as text:
+        before = json.load(text)
+    with open(after_path) as text:
+        after = json.load(text)
+    rows = []
+
+    def value(figures, get):
+        # A figure that the run did not record reads as such, never as a zero
+        try:
+            return get(figures)
+        except (KeyError, TypeError):
+            return None
+
+    def text(figure, unit, digits):
+        if figure is None:
+            return "not recorded"
+        if isinstance(figure, float):
+            return f"{figure:.{digits}f}{unit}"
+        return f"{figure}{unit}"
+
+    def row(label, get, unit="", digits=1, higher=None):
+        old, new = value(before, get), value(after, get)
+        if new is None:
+            fail(f"{after['run']} has no figure for {label}")
+        mark = ""
+        if higher is not None and isinstance(old, (int, float)):
+            if (new < old) if higher else (new > old):
+                mark = " (lower)" if higher else " (higher)"
+        rows.append((label, text(old, unit, digits), text(new, unit, digits) + mark))
+
+    for level, name in (("vmul_tile", "Tile"), ("vmul_top", "Top")):
+        row(f"{name} sign-off", lambda f: f[level]["verdict"])
+        row(f"{name} setup at SS", lambda f: f[level]["setup_ss_ps"], " ps", digits=2, higher=True)
+        row(f"{name} hold at SS", lambda f: f[level]["hold_ss_ps"], " ps", digits=2, higher=True)
+        row(f"{name} hold at TT", lambda f: f[level]["hold_tt_ps"], " ps", digits=2, higher=True)
+        row(f"{name} hold at FF", lambda f: f[level]["hold_ff_ps"], " ps", digits=2, higher=True)
+        row(f"{name} TNS at SS", lambda f: f[level]["tns_ps"], " ps")
+    row("Flat setup at SS", lambda f: f["flat"]["setup slow"], " ps", digits=2, higher=True)
+    row("Flat hold at SS", lambda f: f["flat"]["hold slow"], " ps", digits=2, higher=True)
+    row("Flat hold at FF", lambda f: f["flat"]["hold fast"], " ps", digits=2, higher=True)
+    for level, name in (("vmul_tile", "Tile"), ("vmul_top", "Top")):
+        row(f"{name} global routing overflow", lambda f: f[level]["overflow"], " tracks")
+        row(f"{name} router violations, deck markers",
+            lambda f: f"{f[level]['router_violations']}, {f[level]['deck_markers']}")
+        row(f"{name} peak drop VDD, VSS at 1.0x",
+            lambda f: f"{f[level]['VDD']:.3f}%, {f[level]['VSS']:.3f}%")
+        row(f"{name} median drop VDD, VSS at 1.0x",
+            lambda f: f"{f[level]['VDD_median']:.3f}%, {f[level]['VSS_median']:.3f}%")
+        row(f"{name} power at the power virus", lambda f: f[level]["power_mw"], " mW", digits=2)
+        row(f"{name} placed cells (spares among them)",
+            lambda f: f"{f[level]['cells']:,} ({f[level]['spares']})")
+        row(f"{name} final cells", lambda f: f"{int(f[level]['final_cells']):,}")
+        row(f"{name} utilization of the rows, functional / with spares",
+            lambda f: f"{f[level]['functional_pct']:.1f}% / {f[level]['total_pct']:.1f}%")
+    row("IR sum at 1.25x, VDD / VSS", lambda f: f"{f['ir_sum_pct']['VDD']}% / {f['ir_sum_pct']['VSS']}%")
+
+    print(f".. Written by scripts/run_figures.py --table from {before['run']} and {after['run']}.")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print("   * - Figure")
+    print(f"     - {before['run']}")
+    print(f"     - {after['run']}")
+    for label, old, new in rows:
+        print(f"   * - {label}")
+        print(f"     - {old}")
+        print(f"     - {new}")
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--table":
+        table(sys.argv[2], sys.argv[3])
+        return
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True, help="build folder of the run")
     parser.add_argument("--log", required=True, help="the run's make log")
