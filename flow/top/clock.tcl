@@ -148,8 +148,11 @@ foreach corner [sta::corners] {
   report_clock_latency -clocks clk -scenes [$corner name] -include_internal_latency
 }
 
-# Repair setup
-repair_timing -setup -repair_tns 100
+# Repair setup, with the margin in ps that the level keeps in hand
+# The hold repair that follows and the port buffers that routing adds
+# take setup from the issue port's paths into the scoreboard, which a
+# repair to zero slack leaves with none to give.
+repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -repair_tns 100
 
 # Repair hold at both corners and count the buffers it adds
 set before [llength [[ord::get_db_block] getInsts]]

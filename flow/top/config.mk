@@ -104,6 +104,15 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 # in their timing views, so their registers line up with the top's. Its
 # skew bound is set with the tools.
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair setup after the tree with a margin
+# With the spare cells in, the issue port's paths into the scoreboard
+# (iss_fwd_en, iss_op into source_select) read 23.9 ps of setup at SS on
+# the routed layout, carrying the port buffers, a hold buffer that the
+# repair put on a path shared with other ends, and the wire to the
+# fence. A repair after the tree that keeps 45 ps in hand lifted every
+# such end to 37.5 ps or more but one, at 27.7 ps (spares_2).
+export TOP_CTS_SETUP_MARGIN = 45
 export PRE_CTS_TCL = $(PROJECT_DIR)/tools/effort.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export LEVEL_SDC = $(SDC_FILE)
@@ -166,7 +175,13 @@ export LEVEL_ROUTE_EDIT = $(TOP_DIR)/tile_clear.tcl
 # With the spare cells in, the tree put an SLVT staging flop beside its
 # chain successor on one leaf, and that shift path held 8.1 ps at FF,
 # the top's least (spares_1), so every scan input is held to the aims too.
-export LEVEL_BALANCE_ENDS = u_stage.stage_*/D u_apb_regs.*/D */SI
+# The scoreboard's data inputs are held to them as well, and where setup
+# is what an end misses, the buffers of its late path are tried too: the
+# last end at 27.7 ps lost its setup through a hold buffer on the issue
+# port's path that its early path never passes, and a faster buffer there
+# gave it 47.4 ps with its hold at FF still 42.5 ps (spares_2).
+export LEVEL_BALANCE_ENDS = u_stage.stage_*/D u_apb_regs.*/D */SI u_scoreboard.*/D
+export LEVEL_BALANCE_SETUP_PATHS = 1
 
 # Take out the padding that the routed staging paths do not need
 # The repair at global routing put 3,411 hold buffers on the staging paths,
@@ -180,12 +195,17 @@ export LEVEL_BALANCE_ENDS = u_stage.stage_*/D u_apb_regs.*/D */SI
 export LEVEL_BALANCE_SPARE = 8
 export LEVEL_BALANCE_KEEP = 2
 # At 22 ps at SS the mended operand paths read 24.3 ps in sign-off, under
-# release 1.0's least of 28.4 ps (spares_1). Release 1.0's layout read its
-# least hold at SS as 28.41 ps and sign-off as 28.43 ps (make_signoff_7),
-# so the aim at SS is 28.5 ps.
-export LEVEL_BALANCE_SETUP = 40
-export LEVEL_BALANCE_HOLD_SLOW = 28.5
-export LEVEL_BALANCE_HOLD_FAST = 10.5
+# release 1.0's least of 28.4 ps (spares_1). At 28.5 ps, the layout's
+# 28.53 ps read 28.4 ps in sign-off, so the aim at SS is 29 ps. Sign-off
+# reads the operand paths' setup about 4.5 ps under the layout's own
+# timing: at an aim of 40 ps the layout's least of 39.6 ps read 35.5 ps,
+# under release 1.0's 36.8 ps, and at 43 ps its 42.6 ps read 39.4 ps. At
+# 10.5 ps at FF the APB write data into pending_clear[0] held 10.8 ps at
+# FF and 16.6 ps at TT, under release 1.0's least at TT of 17.5 ps, and
+# at 11.5 ps the least at TT read 19.7 ps (spares_2).
+export LEVEL_BALANCE_SETUP = 43
+export LEVEL_BALANCE_HOLD_SLOW = 29
+export LEVEL_BALANCE_HOLD_FAST = 11.5
 export LEVEL_BALANCE_CELLS = BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_*
 
 # Finish
