@@ -465,3 +465,19 @@ outlines counted at the top.
      - 1 tile, 77 top (tracks, global route)
      - 0 router, 0 deck
      - 4015.7 tile, 2479.0 top cells
+   * - `spares_1 <spares_1.rst>`_
+     - spare cells tried on both levels over release 1.0's build: placed tile through structure, equiv, constrained and gatesim (pass, no allow entry); tile SIGNOFF PASS; top hold at SS and FF and flat setup under release 1.0
+     - 19.0 tile, 49.1 top
+     - 0.0
+     - 8.4 tile, 8.1 top (FF)
+     - not read
+     - not read
+     - 26,475 tile cells placed
+   * - `spares_2 <spares_2.rst>`_
+     - the top's setup with the spare cells (4633b63 read 23.9 ps in layout): four trials of the setup repair's margin and the balance's ends and aims, trial D taken (7667c14); release 1.0 built again for the before figures
+     - 39.4 top (trial D, sign-off slack)
+     - 0.0
+     - 10.9 top (FF)
+     - not read
+     - not run
+     - 20,040 top cells (trial D)
