@@ -166,11 +166,11 @@ def table(before_path, after_path):
         row(f"{name} hold at TT", lambda f: f[level]["hold_tt_ps"], " ps", digits=2, higher=True)
         row(f"{name} hold at FF", lambda f: f[level]["hold_ff_ps"], " ps", digits=2, higher=True)
         row(f"{name} TNS at SS", lambda f: f[level]["tns_ps"], " ps")
-    row("Flat setup at SS", lambda f: f["flat"]["setup slow"], " ps", digits=2, higher=True)
-    row("Flat hold at SS", lambda f: f["flat"]["hold slow"], " ps", digits=2, higher=True)
-    row("Flat hold at FF", lambda f: f["flat"]["hold fast"], " ps", digits=2, higher=True)
+    row("Flat setup at SS", lambda f: f["flat"]["setup slow"], " ps", digits=1, higher=True)
+    row("Flat hold at SS", lambda f: f["flat"]["hold slow"], " ps", digits=1, higher=True)
+    row("Flat hold at FF", lambda f: f["flat"]["hold fast"], " ps", digits=1, higher=True)
     for level, name in (("vmul_tile", "Tile"), ("vmul_top", "Top")):
-        row(f"{name} global routing overflow", lambda f: f[level]["overflow"], " tracks")
+        row(f"{name} global routing overflow (tracks)", lambda f: f[level]["overflow"])
         row(f"{name} router violations, deck markers",
             lambda f: f"{f[level]['router_violations']}, {f[level]['deck_markers']}")
         row(f"{name} peak drop VDD, VSS at 1.0x",
