@@ -481,3 +481,19 @@ outlines counted at the top.
      - not read
      - not run
      - 20,040 top cells (trial D)
+   * - `make_signoff_8 <make_signoff_8.rst>`_
+     - release 1.1's record run: make signoff --record from a clean checkout of 7667c14 with an empty HOME, SIGNOFF PASS at both levels with the spare cells, own checks pass, rows written; hot-spot and IR maps and layout pictures redrawn
+     - 21.4 tile, 39.4 top
+     - 0.0
+     - 8.4 tile, 10.9 top (FF)
+     - 3 tile, 112 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4005.5 tile, 2628.3 top cells
+   * - `no_loss_1_1 <no_loss_1_1.rst>`_
+     - release 1.1 (make_signoff_8) against release 1.0 (make_signoff_7): no timing figure fell; overflow, peak drop, the top's power and hold buffers rose
+     - 21.4 tile, 39.4 top
+     - 0.0
+     - 8.4 tile, 10.9 top (FF)
+     - 3 tile, 112 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4005.5 tile, 2628.3 top cells
