@@ -497,3 +497,19 @@ outlines counted at the top.
      - 3 tile, 112 top (tracks, global route)
      - 0 router, 0 deck
      - 4005.5 tile, 2628.3 top cells
+   * - `make_signoff_9 <make_signoff_9.rst>`_
+     - release 1.1: make signoff --release from a clean checkout of f2f7585 with an empty HOME, SIGNOFF PASS at both levels against make_signoff_8's rows (record 17 and 18 items), the same layouts, own checks pass, IR sum 1.09% VDD, 1.32% VSS at 1.25x
+     - 21.4 tile, 39.4 top
+     - 0.0
+     - 8.4 tile, 10.9 top (FF)
+     - 3 tile, 112 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4005.5 tile, 2628.3 top cells
+   * - `xcheck_2 <xcheck_2.rst>`_
+     - the tile's reset check on its final netlist with one spare clock gate's enable and one spare flop's data left open: FAIL on both, as it must
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read

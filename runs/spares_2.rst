@@ -55,16 +55,16 @@ E
 The layout's own timing at the end of routing, and sign-off's ``slack``
 (hold at SS, TT and FF from its items):
 
-=====  =========  ==========  =====================  ==============================
-Trial  Cells      Layout      Sign-off setup         Sign-off hold SS / TT / FF
-                  setup/hold
-=====  =========  ==========  =====================  ==============================
-1.0    18,171     --          36.79 ps               28.42 / 17.47 / 8.71 ps
-B      20,032     27.5 / 10.8 31.52 ps               28.4 / 16.6 / 9.75 ps
-C      18,700     39.6 / 10.8 35.51 ps               29.1 / 16.6 / 9.73 ps
-D      20,040     42.5 / 11.5 39.41 ps               29.12 / 19.74 / 10.89 ps
-E      20,036     42.0 / 10.8 37.79 ps               28.4 / 16.6 / 9.80 ps
-=====  =========  ==========  =====================  ==============================
+=====  =========  ============  ==============  ==============================
+Trial  Cells      Layout        Sign-off setup  Sign-off hold SS / TT / FF
+                  setup / hold
+=====  =========  ============  ==============  ==============================
+1.0    18,171     --            36.79 ps        28.42 / 17.47 / 8.71 ps
+B      20,032     27.5 / 10.8   31.52 ps        28.4 / 16.6 / 9.75 ps
+C      18,700     39.6 / 10.8   35.51 ps        29.1 / 16.6 / 9.73 ps
+D      20,040     42.5 / 11.5   39.41 ps        29.12 / 19.74 / 10.89 ps
+E      20,036     42.0 / 10.8   37.79 ps        28.4 / 16.6 / 9.80 ps
+=====  =========  ============  ==============  ==============================
 
 In B only ``source_select[0][2]`` stayed short (27.7 ps), the next end at
 37.5 ps. In C sign-off read the operand paths (``opnd_c[432]`` into
