@@ -18,11 +18,12 @@ top_route_1 over the tile of tile_route_1, as the scripts named in each
 table compute them. The scripts derive every position from the tile's LEF,
 so a change of the tile's outline moves them by the same rules.
 
-Release 1.0 of the cluster is signed off at both levels by one
-``make signoff`` from a clean checkout (make_signoff_6), and under the
-release bars by a second from a clean checkout of the release commit
-(make_signoff_7, commit bcc963d), which built the same layouts. The README lists what
-stays open.
+Release 1.1 of the cluster, with the spare cells, is signed off at both
+levels by one ``make signoff`` from a clean checkout (make_signoff_8), and
+under the release bars by a second from a clean checkout of the release
+commit (make_signoff_9), which built the same layouts. Release 1.0 (commit
+bcc963d, make_signoff_7) had no spare cells. The README lists what stays
+open.
 
 Outline and bumps
 -----------------
@@ -234,19 +235,19 @@ errs high.
    * - Top, from the bumps to the tiles' pins and its own cells, with the
        tiles' power, at 1.0 times
      - 1.9%
-     - 0.69%
-     - 0.87%
-     - make_signoff_6
+     - 0.71%
+     - 0.88%
+     - make_signoff_9
    * - Tile, from the M7 crossings, at 1.0 times
      - 0.5%
-     - 0.141%
-     - 0.134%
-     - make_signoff_6
+     - 0.163%
+     - 0.174%
+     - make_signoff_9
    * - Both levels at 1.25 times
      - 3%
-     - 1.04%
-     - 1.26%
-     - make_signoff_6
+     - 1.09%
+     - 1.32%
+     - make_signoff_9
 
 Nothing of yours may route on M8 or M9 over the cluster, and the drop
 above assumes that every bump of the grid is present.
@@ -268,9 +269,9 @@ Booth select every cycle (Rockjumper-VMUL plan, Power-virus workload).
      - Cluster
      - Runs
    * - Power virus at 1.06 GHz
-     - 21.02 mW
-     - 188.12 mW, with the eight tiles at 21.02 mW each
-     - make_signoff_6
+     - 21.01 mW
+     - 189.16 mW, with the eight tiles at 21.01 mW each
+     - make_signoff_9
    * - Random mix of legal operations (the tile testbench's
        ``+test=random +seed=3``, 64% of cycles issue; the cluster
        testbench's ``+test=random +seed=1``, 8% of cycles issue, with the
@@ -316,8 +317,8 @@ the operand ports' hold with fewer buffers (top_route_5).
      - 224.5, 144.7 and 266.0 ps
      - top_route_1
    * - Hold of the 1,712 staging-to-tile paths at FF and SS, flat
-     - 25.2 ps and 66.6 ps
-     - make_signoff_6
+     - 21.0 ps and 82.5 ps
+     - make_signoff_9
 
 The cluster's Liberty gives its clock latency at each corner as the clock
 tree path of ``clk``, as the tile's does. You balance the register file
@@ -379,9 +380,10 @@ change right at the mean clock arrival at the cluster's registers, and the
 staging registers still capture the value of the cycle before. The top
 clocks its staging registers one tree level ahead of that mean for this,
 as far as the bound on port skew allows. The cost is in the top's hold
-repair: 1,949 of the routed top's 2,289 hold buffers sit at the staging
-registers' inputs from these ports (make_signoff_6, counted by
-``make vmul_top-hold-buffers HOLD_STAGE=6_final``). If the register file
+repair: 3,491 of the routed top's 3,774 hold buffers sit at the staging
+registers' inputs from these ports (make_signoff_8, counted by
+``make vmul_top-hold-buffers HOLD_STAGE=6_final``), and they draw about
+2.5 mW of the top's power at the power virus. If the register file
 can hold its operands for longer after the clock, you can agree a larger
 least delay and save most of them.
 
@@ -495,9 +497,91 @@ because the kit's scan flop has only an inverted output.
 The top's chains were later ordered along its clock tree, which keeps the
 flops of each chain (top_clock_1). Every chain was shifted through the
 final netlists of both levels, the top's through its lock-up latches
-(``vmul_top-scan-sim`` in make_signoff_6 and make_signoff_7). The stitch
+(``vmul_top-scan-sim`` in make_signoff_8 and make_signoff_9). The stitch
 writes each level's chains, with their ports, lengths and flops in order,
 to ``scan_chains.txt`` in the level's layout results.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells, so that a logic fix found after
+the base layers are fixed can be made in the metal and via layers alone.
+They are in the hand-off netlists, layouts and SPEF of each level, and
+``spare_cells.txt`` in each hand-off folder lists every cluster with its
+centre and cells. The tile's LEF and Liberty views do not show them, since
+none reaches a port.
+
+Each cluster K holds the cells below, named ``spare_K_CELL_N`` after the
+cell's name in lower case (``spare_3_nand2x1_1``, for example), and its
+two ties ``spare_K_tielo`` and ``spare_K_tiehi`` on the nets
+``spare_K_lo`` and ``spare_K_hi``. Every input of a spare cell is on one
+of these nets and every output is open. The clock pins of ``spare_K_sdfhx1_0``
+and ``spare_K_icgx1_0`` are on the level's ``clk`` tree, and the spares
+are in no scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Per cluster
+     - Use
+   * - ``SDFHx1``
+     - 1
+     - a register bit (D, SE and SI tied low)
+   * - ``ICGx1``
+     - 1
+     - a clock enable (ENA and SE tied low)
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a select between hold and load
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating terms, the merge of a compare
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare bit
+   * - ``INVx1``
+     - 2
+     - either polarity
+   * - ``BUFx2``, ``BUFx4f``
+     - 1 each
+     - the wires to and from the cluster
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the cluster's ties
+
+All are RVT cells (``_ASAP7_75t_R``).
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Choose the cells of the cluster nearest the fix from
+   ``spare_cells.txt``. A cluster serves one added register bit with its
+   next-state logic and one changed compare.
+2. On the released final database (``6_final.odb`` of the level), cut each
+   input that the change uses from ``spare_K_lo`` or ``spare_K_hi`` and
+   join it to its new net, join each output that it uses, and cut and join
+   the functional nets that the fix changes. Add, remove, move or resize
+   no cell, fill included, so that only the metal and via layers change.
+3. Route the touched nets again incrementally from the released routes:
+   start global routing incrementally, remove the wires of every net whose
+   pins changed, end the incremental global routing and route in detail.
+   Extract, time and write the database as a new flow variant.
+4. Synthesize the changed RTL, whose netlist becomes sign-off's
+   ``files.synth``, so that equivalence proves the change.
+5. Add a ``[frozen]`` table to the level's sign-off configuration and run
+   the whole sign-off with ``--release``::
+
+       [frozen]
+       start = "release/vmul_tile.def"
+       keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+       except = ["spare_3_*"]
+       reason = "the fix takes its cells from cluster 3"
+
+   ``start`` is the released final DEF, copied out of its build folder.
+   ``base_layers`` holds every cell of it in its place, fill too, which is
+   a metal-only change. ``except`` names the spare cells that the change
+   connects, by the pattern of their cluster.
 
 Hand-off views
 --------------
@@ -537,6 +621,10 @@ the files with their checksums. ``make vmul_tile-handoff`` and
      - ``vmul_tile.spef``, ``vmul_top.spef``
      - The kit's extraction rules hold one corner, so one SPEF serves SS,
        TT and FF.
+   * - Spare cells
+     - ``spare_cells.txt``
+     - Every cluster with its centre in um and its cells by name and cell,
+       for a metal-only change (see Spare cells and metal-only changes).
    * - SDC, by mode
      - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - Written by the layout tool from the committed constraints with
@@ -546,11 +634,11 @@ the files with their checksums. ``make vmul_tile-handoff`` and
        constraints (handoff_1).
 
 Both levels' parts were built and checked on their final databases by
-``make`` in make_signoff_6 and again in make_signoff_7, 9 files and
+``make`` in make_signoff_8 and again in make_signoff_9, 10 files and
 ``SHA256SUMS`` for each level.
 
 The power-virus IR maps of both levels are sign-off's, in the ``ir``
 folder of each level's sign-off report. ``doc/ir_top.png`` and
 ``doc/ir_tile.png`` draw them at 1.25 times power, and
 ``doc/ir_hotspots_top.png`` and ``doc/ir_hotspots_tile.png`` at 1.0 times
-with the hot spots named (make_signoff_6).
+with the hot spots named (make_signoff_8).
