@@ -23,30 +23,71 @@ table in `runs/README.rst`.
 
 ## Targets and results
 
-Release 1.0 is commit bcc963d. Every figure below comes from one
+Release 1.1 is commit f2f7585. Every figure below comes from one
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
-with an empty build folder (make_signoff_7), in which both levels passed
-sign-off under the release bars and every own check passed. The rows in
-`runs/signoff.csv` that it was held to were written by make_signoff_6 on
-the same layouts, and every figure equals that run's. Limits are the
+with an empty build folder and an empty HOME (make_signoff_9), in which both
+levels passed sign-off under the release bars and every own check passed.
+The rows in `runs/signoff.csv` that it was held to were written by
+make_signoff_8 (`--record`, from a clean checkout of 7667c14) on the same
+layouts, and every figure equals that run's. Limits are the
 specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
 | Sign-off (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 30 checks |
-| Setup slack at SS, func | >= 0 | +17.5 ps | +36.8 ps |
-| Hold slack at SS and FF | >= 0 | +14.9 / +7.9 ps | +28.4 / +8.7 ps |
-| Flat timing across the hierarchy, func and shift | >= 0 | | setup +22.2 ps at SS, hold +23.7 ps at SS and +8.0 ps at FF, no net passed by |
-| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.141% VDD, 0.134% VSS at 1.0x | top 0.69% VDD, 0.87% VSS at 1.0x with the tiles' power; both levels at 1.25x: **1.04% VDD, 1.26% VSS** |
-| Power at the power virus, TT | | 21.02 mW | 188.12 mW with the eight tiles |
-| Tile utilization at RTL freeze | 52% | 52.7% placed at freeze (tile_place_11); 53.3% placed now | |
+| Setup slack at SS, func | >= 0 | +21.4 ps | +39.4 ps |
+| Hold slack at SS and FF | >= 0 | +18.3 / +8.4 ps | +29.1 / +10.9 ps |
+| Flat timing across the hierarchy, func and shift | >= 0 | | setup +30.1 ps at SS, hold +26.1 ps at SS and +8.8 ps at FF, no net passed by |
+| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.163% VDD, 0.174% VSS at 1.0x | top 0.71% VDD, 0.88% VSS at 1.0x with the tiles' power; both levels at 1.25x: **1.09% VDD, 1.32% VSS** |
+| Power at the power virus, TT | | 21.01 mW | 189.16 mW with the eight tiles |
+| Tile utilization at RTL freeze | 52% | 52.7% placed at freeze (tile_place_11); now 52.7% functional, 53.2% with the spare cells | |
 | Die area | tile 7,430 um2, cluster 79,136 um2 | 7,430 um2 (105.84 x 70.2 um) | 79,135 um2 (452.304 x 174.96 um) |
 | Channels between tiles | <= 10 um | | 8.208 um |
-| SLVT share of cells | <= 35% | 8.7% placed, 7.4% final | 3.7% of the top's cells placed, 10.9% final (hold buffers included) |
+| SLVT share of cells | <= 35% | 7.4% placed, 6.2% final | 3.7% of the top's cells placed, 9.5% final (hold buffers included) |
 | Dependent accumulates per lane per cycle | 1 | 1.0 (tile bench, workload) | 1.0 (cluster bench, workload) |
 | Lane results per cycle | 1 per lane | 1.0 | 8.0 |
 | Multiply-add latency, port to port | tile <= 6, cluster <= 9 | 6 | 9 |
-| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,697 final | 8,117 synthesized, 18,163 final with 2,289 hold buffers |
+| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,577 final | 8,125 synthesized, 20,040 final with 3,774 hold buffers |
+| Spare cells for metal-only changes | | 240 in 15 clusters of 16; farthest register 34.2 um from a cluster | 192 in 12 clusters of 16; farthest register 42.1 um |
+
+## Spare cells
+
+Both levels carry clusters of spare cells, so that a logic fix found after
+the base layers are fixed can be made in metal and vias alone: a scan flop,
+a clock gate, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2, inverters and two
+buffers in each cluster, enough for one added register bit with its
+next-state logic and one changed compare, with the cluster's own tie cells.
+They are placed fixed after the scan stitch, on a lattice whose pitch
+follows from the setup margin (27 um in the tile, 48 um at the top),
+denser over the control logic and kept off the multiplier trees' hot spots.
+Their clock pins are sinks of `clk`, every input is on a tie and every
+output is open. They take 0.91% of the tile's placed cells and 1.49% of the
+top's, and add 45 uW and 36 uW of clock power (make_signoff_8).
+`doc/plan.rst` (Spare cells) gives the mix, count and places, and
+`doc/integration.rst` (Spare cells and metal-only changes) how a change is
+made and judged by sign-off's `frozen` check.
+
+Against release 1.0 no timing figure fell (runs/no_loss_1_1.rst):
+
+| Figure | make_signoff_7 (release 1.0) | make_signoff_9 (release 1.1) |
+| --- | --- | --- |
+| Tile setup at SS; hold at SS / TT / FF | 17.5; 14.9 / 13.2 / 7.9 ps | 21.4; 18.3 / 13.7 / 8.4 ps |
+| Top setup at SS; hold at SS / TT / FF | 36.8; 28.4 / 17.5 / 8.7 ps | 39.4; 29.1 / 19.7 / 10.9 ps |
+| Flat timing: setup at SS; hold at SS / FF | 22.2; 23.7 / 8.0 ps | 30.1; 26.1 / 8.8 ps |
+| TNS, both levels | 0 | 0 |
+| Global routing overflow, tile / top (tracks) | 1 / 77 | 3 / 112 |
+| Router violations and DRC deck markers, both levels | 0 | 0 |
+| Tile peak drop at 1.0x, VDD / VSS (median) | 0.141% / 0.134% (0.022% / 0.023%) | 0.163% / 0.174% (0.022% / 0.022%) |
+| Top peak drop at 1.0x, VDD / VSS (median) | 0.694% / 0.874% (0.426% / 0.486%) | 0.709% / 0.881% (0.436% / 0.494%) |
+| IR sum at 1.25x, VDD / VSS | 1.04% / 1.26% | 1.09% / 1.32% |
+| Power at the power virus, tile / cluster | 21.02 / 188.12 mW | 21.01 / 189.16 mW |
+| Placed cells, tile / top (spares among them) | 26,462 / 12,601 | 26,475 (240) / 12,895 (192) |
+| Utilization of the rows, tile / top, functional and with spares | 53.3% / 20.6% | 52.7%, 53.2% / 20.6%, 20.9% |
+
+The maps of both levels are `doc/ir_hotspots_tile.png` and
+`doc/ir_hotspots_top.png` (1.0 times power, hot spots named) and
+`doc/ir_tile.png` and `doc/ir_top.png` (1.25 times power), drawn from
+make_signoff_8, whose layouts make_signoff_9 rebuilt.
 
 ## Hot spots
 
@@ -58,52 +99,49 @@ The layouts of that work lost some timing on port paths, whose window
 between the port budgets the hold repair had split badly. The flow now
 balances setup and hold on those paths after the routed repair
 (timing_balance_1). Against make_signoff_2, the last layouts before the
-hot spots were cleared:
+hot spots were cleared, release 1.0 (make_signoff_7) lowered the tile's
+peak drop from 0.263% / 0.258% to 0.141% / 0.134%, the top's from 0.903% /
+0.969% to 0.694% / 0.874% and the IR sum from 1.46% / 1.53% to 1.04% /
+1.26%, with every timing figure at or above make_signoff_2's;
+`runs/` keeps the maps from before.
 
-| Figure | make_signoff_2 (before) | make_signoff_7 (release 1.0) |
-| --- | --- | --- |
-| Sign-off, tile / top | SIGNOFF PASS / PASS | SIGNOFF PASS / PASS |
-| Tile peak drop at 1.0x, VDD / VSS (median) | 0.263% / 0.258% (0.051% / 0.052%) | 0.141% / 0.134% (0.022% / 0.023%) |
-| Top peak drop at 1.0x, VDD / VSS (median) | 0.903% / 0.969% (0.548% / 0.549%) | 0.694% / 0.874% (0.426% / 0.486%) |
-| IR sum at 1.25x, VDD / VSS | 1.46% / 1.53% | 1.04% / 1.26% |
-| Tile setup at SS; hold at SS / FF | 14.2; 10.0 / 7.2 ps | 17.5; 14.9 / 7.9 ps |
-| Top setup at SS; hold at SS / FF | 26.6; 18.6 / 5.8 ps | 36.8; 28.4 / 8.7 ps |
-| Flat timing: setup at SS; hold at SS / FF | 2.1; 21.1 / 7.3 ps | 22.2; 23.7 / 8.0 ps |
-| TNS, both levels | 0 | 0 |
-| Global routing overflow, tile / top (tracks) | 2 / 190 | 1 / 77 |
-| Router violations and DRC deck markers, both levels | 0 | 0 |
-| Top power at the power virus; hold buffers | 188.64 mW; 3,552 | 188.12 mW; 2,289 |
+## Releases
 
-Every timing figure is at or above make_signoff_2's. The medians and the
-maps come from make_signoff_6's runs, whose figures make_signoff_7
-repeated on the same layouts. The maps are
-`doc/ir_hotspots_tile.png` and `doc/ir_hotspots_top.png` (1.0 times power,
-hot spots named), and `doc/ir_tile.png` and `doc/ir_top.png` (1.25 times
-power); `runs/` keeps the maps from before.
-
-## Release 1.0
+Version 1.1 is commit f2f7585, signed off at both levels by make_signoff_9
+(`make signoff SIGNOFF_ARGS=--release` from a clean checkout), after
+make_signoff_8 (`--record`, from a clean checkout of 7667c14) had written
+its rows. The two commits differ in run records, the figures script and a
+reset-check fault target, none of which `make signoff` runs, and later
+commits change only documents and run records. Against 1.0, version 1.1
+adds the spare cells of both levels with their checks (the floorplan and
+scan check's spare items and its fault, the reset check's spare probes and
+its fault, the scan scripts and chain trace counting spares apart), hands
+off `spare_cells.txt`, keeps 45 ps of setup in the top's repair after the
+tree and sets new aims for the balance of both levels' port paths, keeps
+30 ps of setup in the tile's routed repair, and installs the pinned Python
+packages in `make setup`. The RTL and the testbenches are unchanged.
 
 Version 1.0 is commit bcc963d, signed off at both levels by make_signoff_7
-(`make signoff SIGNOFF_ARGS=--release` from a clean checkout), after
-make_signoff_6 (`--record`, from a clean checkout of e1504ef, which differs
-from it only in documents and run records) had written its rows. Later
-commits change only the documents and the run records. An earlier release
-1.0 at bd8a90d (make_signoff_4) was withdrawn, because its layouts had
-lost timing against make_signoff_2. `make` writes the hand-off views
-of both levels into `build/handoff/`, a folder for each level with a
-`SHA256SUMS` file:
+after make_signoff_6 had written its rows; it has no spare cells and stays
+buildable at its commit. An earlier release 1.0 at bd8a90d (make_signoff_4)
+was withdrawn, because its layouts had lost timing against make_signoff_2.
+
+`make` writes the hand-off views of both levels into `build/handoff/`, a
+folder for each level with a `SHA256SUMS` file:
 
 | File | Contents |
 | --- | --- |
 | `LEVEL.gds` | layout, the cluster's with the tiles merged |
 | `LEVEL.lef` | abstract, with the M6 reservation of the tiles as obstructions |
 | `LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | timing views, each written in a session of its own corner, without input drivers |
-| `LEVEL.v` | routed netlist |
+| `LEVEL.v` | routed netlist, with the spare cells |
 | `LEVEL.spef` | parasitics (the kit's extraction rules hold one corner) |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode, written out as plain commands |
+| `spare_cells.txt` | every spare cluster with its centre and cells |
 
 `doc/integration.rst` tells you how to place the cluster: the bump grid's
-offset, pins, M6 reservation, power, clocks, port budgets, scan and reset.
+offset, pins, M6 reservation, power, clocks, port budgets, scan, reset and
+the spare cells.
 
 ## RTL freeze
 
@@ -118,22 +156,27 @@ tile (tile_place_11). The cluster's die is 452.304 x 174.96 um.
 Closed: the specification and its reference model (`model/`), the full RTL
 (`rtl/`, one module per file), a self-checking testbench per level with the
 power-virus workload and a check of every clock gate (`tb/`), constraints by
-mode (`constraints/`), the flow of both levels to GDS with scan, clock trees
-and hand-off views, the sign-off of both levels under the release bars in
-one `make signoff` from a clean checkout (make_signoff_7), and the
-project's own checks on the
-final layouts: scan shift through all 4 tile and 37 cluster chains, the
-four-state reset check of both levels, flat timing across the hierarchy,
-the IR sum of both levels, the floorplan and scan check, and the threshold
-mix. The power-virus hot spots are named and cleared on both levels, with
-timing at or above its level before (ir_hotspots_2, make_signoff_7).
+mode (`constraints/`), the flow of both levels to GDS with scan, clock
+trees, spare cells and hand-off views, the sign-off of both levels under
+the release bars in one `make signoff` from a clean checkout with an empty
+HOME (make_signoff_9), and the project's own checks on the final layouts:
+scan shift through all 4 tile and 37 cluster chains, the four-state reset
+check of both levels, flat timing across the hierarchy, the IR sum of both
+levels, the floorplan and scan check with its spare-cell items and their
+fault, and the threshold mix. The power-virus hot spots are named and
+cleared on both levels (ir_hotspots_2), and release 1.1 keeps every timing
+figure at or above release 1.0's (no_loss_1_1).
 
 Open (`signoff/pending` is empty):
 
 - The top's worst drop lies on VSS at the supply pins of the tiles in the
-  outer columns (0.87% at 1.0 times power, 1.8 times the top's median),
+  outer columns (0.88% at 1.0 times power, 1.8 times the top's median),
   fed through the top's M7 straps over the tiles; it was lowered by the
-  centred bumps but not taken further (ir_hotspots_2).
+  centred bumps but not taken further (ir_hotspots_2, make_signoff_8).
+- With the spare cells the tile's peak drop rose from 0.141% to 0.163% on
+  VDD and from 0.134% to 0.174% on VSS, at the R1 registers' leaf clock
+  buffers in the first row, where no spare cell lies; the cause was not
+  traced (make_signoff_8).
 - Mutant survivors: the tile's five clock-gate enable mutants, which change
   no output and which sign-off's own benches cannot see (the clock-gate
   check runs in `make bench-gates`), and at the top `err_count[22]`, which
@@ -141,10 +184,23 @@ Open (`signoff/pending` is empty):
   only a protocol violation reaches (top_bench_2). The bars are met at both
   levels.
 - The operand ports' least input delay of 0 ps costs most of the top's
-  hold buffers, at the staging registers (1,949 of 2,289).
+  hold buffers, at the staging registers (3,491 of 3,774, make_signoff_8).
+  The top's balance finds 1,328 of them with 8 ps to spare but keeps them,
+  because taking them out cost 0.14 ps of the top's worst setup; the
+  top's hold buffers draw 2.52 mW at the power virus.
+- In the tile the farthest register lies 34.2 um from a spare cluster,
+  beyond the 27 um pitch, because the clusters stay out of the trees'
+  rows; a change there needs a longer wire than the pitch allows for.
+- No metal-only change has been made on this design: the procedure in
+  `doc/integration.rst` and the `[frozen]` sign-off that judges it are
+  written but not exercised.
+- The top's four-state reset check judges the top's outputs only and
+  probes no clock gate, the spare ones included; the tile's probes every
+  clock gate and spare flop.
 - No workload traced from a real program has been run. The power at a
   typical workload stands on the benches' random runs (power_typical_1):
-  8.90 mW a tile and an estimated 77.0 mW for the cluster.
+  8.90 mW a tile and an estimated 77.0 mW for the cluster, measured before
+  the spare cells went in.
 
 ## Build and test
 
@@ -168,8 +224,9 @@ own Python, which needs nothing from PyPI.
 | --- | --- |
 | `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (about 25 minutes) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan and threshold mix (about 90 minutes on 15 cores, make_signoff_6) |
+| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan with its spare-cell fault and threshold mix (41 minutes with 8 layout threads and 12 sign-off jobs on 15 cores, make_signoff_8) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
+| `make vmul_tile-xcheck-spare-fault` | the tile's reset check on its final netlist with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_2) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
 | `make hot-spots` | names the hot spots of both levels' power-virus maps from their sign-off runs, and draws them into `doc/` with `HOT_SPOTS_RUN` set to the run's name |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
