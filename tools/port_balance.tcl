@@ -189,8 +189,8 @@ proc balance::worst {} {
 
 # Route and extract the edits of the open trial, then keep them, or take
 # them back if the level's worst setup or hold slack at either corner fell
-# by more than 0.1 ps from before
-proc balance::judge {label before rcx_rules spef} {
+# by more than the loss allowed (0.1 ps unless given) from before
+proc balance::judge {label before rcx_rules spef {loss 0.1}} {
   set result [follow_edits -detailed -extract_args [list -ext_model_file $rcx_rules]]
   puts "balance: $label edits routed: $result"
   global_route -end_incremental
@@ -205,7 +205,7 @@ proc balance::judge {label before rcx_rules spef} {
   puts "balance: $label worst after: $after"
   set lost 0
   foreach a $after b $before {
-    if {$a < $b - 0.1} {
+    if {$a < $b - $loss} {
       set lost 1
     }
   }
@@ -274,10 +274,15 @@ proc balance::mend {pins rcx_rules spef} {
 # once routed wires show that it is not needed. On an end whose least
 # margin is at least LEVEL_BALANCE_SPARE, each hold buffer of its own path
 # is taken out, one at a time, where the end then keeps a least margin of
-# LEVEL_BALANCE_KEEP or more.
+# LEVEL_BALANCE_KEEP or more. The round may cost the level's worst slack
+# LEVEL_BALANCE_SPARE_LOSS ps where the level sets it, 0.1 ps otherwise.
 proc balance::spare {pins rcx_rules spef} {
   set spare $::env(LEVEL_BALANCE_SPARE)
   set keep $::env(LEVEL_BALANCE_KEEP)
+  set loss 0.1
+  if {[info exists ::env(LEVEL_BALANCE_SPARE_LOSS)] && $::env(LEVEL_BALANCE_SPARE_LOSS) ne ""} {
+    set loss $::env(LEVEL_BALANCE_SPARE_LOSS)
+  }
   set before [worst]
   begin_trial
   follow_edits
@@ -303,7 +308,7 @@ proc balance::spare {pins rcx_rules spef} {
     end_trial -undo
     return
   }
-  if {[judge spare $before $rcx_rules $spef]} {
+  if {[judge spare $before $rcx_rules $spef $loss]} {
     set short 0
     foreach pin $pins {
       if {[margin [slacks $pin]] < 0} {
