@@ -194,6 +194,13 @@ export LEVEL_BALANCE_SETUP_PATHS = 1
 # at 9.5 ps against 10.5 ps, and its guard took it back whole.
 export LEVEL_BALANCE_SPARE = 8
 export LEVEL_BALANCE_KEEP = 2
+# Taking out the 1,328 hold buffers that keep 8 ps to spare cost the top's
+# worst setup 0.14 ps in the layout (42.75 to 42.61 ps), so at the round's
+# bound of 0.1 ps they stayed in (make_signoff_8). At 0.5 ps they come
+# out: the top's own power at the power virus fell from 21.07 to 20.20 mW,
+# and sign-off read setup 39.0 ps and hold 29.1 / 19.7 / 10.9 ps at SS /
+# TT / FF (spares_3).
+export LEVEL_BALANCE_SPARE_LOSS = 0.5
 # At 22 ps at SS the mended operand paths read 24.3 ps in sign-off, under
 # release 1.0's least of 28.4 ps (spares_1). At 28.5 ps, the layout's
 # 28.53 ps read 28.4 ps in sign-off, so the aim at SS is 29 ps. Sign-off
