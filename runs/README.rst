@@ -513,3 +513,11 @@ outlines counted at the top.
      - not run
      - not run
      - not read
+   * - `spares_3 <spares_3.rst>`_
+     - the top's balance may spend 0.5 ps of worst setup on taking out the 1,328 hold buffers with 8 ps to spare, which a bound of 0.1 ps kept in: the top's own power 21.07 to 20.20 mW, 18,712 cells; taken into the flow (6ffaab3)
+     - 39.0 top (sign-off slack)
+     - 0.0
+     - 10.9 top (FF)
+     - not read
+     - not run
+     - 18,712 top cells
