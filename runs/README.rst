@@ -482,7 +482,7 @@ outlines counted at the top.
      - not run
      - 20,040 top cells (trial D)
    * - `make_signoff_8 <make_signoff_8.rst>`_
-     - release 1.1's record run: make signoff --record from a clean checkout of 7667c14 with an empty HOME, SIGNOFF PASS at both levels with the spare cells, own checks pass, rows written; hot-spot and IR maps and layout pictures redrawn
+     - the first release 1.1 candidate's record run: make signoff --record from a clean checkout of 7667c14 with an empty HOME, SIGNOFF PASS at both levels with the spare cells, own checks pass, rows written; hot-spot and IR maps and layout pictures redrawn
      - 21.4 tile, 39.4 top
      - 0.0
      - 8.4 tile, 10.9 top (FF)
@@ -490,15 +490,15 @@ outlines counted at the top.
      - 0 router, 0 deck
      - 4005.5 tile, 2628.3 top cells
    * - `no_loss_1_1 <no_loss_1_1.rst>`_
-     - release 1.1 (make_signoff_8) against release 1.0 (make_signoff_7): no timing figure fell; overflow, peak drop, the top's power and hold buffers rose
-     - 21.4 tile, 39.4 top
+     - release 1.1 (make_signoff_10) against release 1.0 (make_signoff_7): no timing figure fell; overflow, the tile's peak drop and the top's power rose
+     - 21.4 tile, 39.0 top
      - 0.0
      - 8.4 tile, 10.9 top (FF)
      - 3 tile, 112 top (tracks, global route)
      - 0 router, 0 deck
-     - 4005.5 tile, 2628.3 top cells
+     - 4005.5 tile, 2518.5 top cells
    * - `make_signoff_9 <make_signoff_9.rst>`_
-     - release 1.1: make signoff --release from a clean checkout of f2f7585 with an empty HOME, SIGNOFF PASS at both levels against make_signoff_8's rows (record 17 and 18 items), the same layouts, own checks pass, IR sum 1.09% VDD, 1.32% VSS at 1.25x
+     - first release 1.1 candidate, not released (spares_3): make signoff --release from a clean checkout of f2f7585 with an empty HOME, SIGNOFF PASS at both levels against make_signoff_8's rows (record 17 and 18 items), the same layouts, own checks pass, IR sum 1.09% VDD, 1.32% VSS at 1.25x
      - 21.4 tile, 39.4 top
      - 0.0
      - 8.4 tile, 10.9 top (FF)
@@ -521,3 +521,19 @@ outlines counted at the top.
      - not read
      - not run
      - 18,712 top cells
+   * - `make_signoff_10 <make_signoff_10.rst>`_
+     - release 1.1's record run: make signoff --record from a clean checkout of 6ffaab3 with an empty HOME, SIGNOFF PASS at both levels with the spare cells and the top's spare hold buffers taken out, own checks pass, rows written; maps and layout pictures redrawn
+     - 21.4 tile, 39.0 top
+     - 0.0
+     - 8.4 tile, 10.9 top (FF)
+     - 3 tile, 112 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4005.5 tile, 2518.5 top cells
+   * - `make_signoff_11 <make_signoff_11.rst>`_
+     - release 1.1: make signoff --release from a clean checkout of 18c6358 with an empty HOME, SIGNOFF PASS at both levels against make_signoff_10's rows (record 17 and 18 items), the same layouts, own checks pass, IR sum 1.07% VDD, 1.31% VSS at 1.25x
+     - 21.4 tile, 39.0 top
+     - 0.0
+     - 8.4 tile, 10.9 top (FF)
+     - 3 tile, 112 top (tracks, global route)
+     - 0 router, 0 deck
+     - 4005.5 tile, 2518.5 top cells

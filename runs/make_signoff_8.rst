@@ -1,5 +1,10 @@
-make_signoff_8: release 1.1's record run, with the spare cells
-===============================================================
+make_signoff_8: the first release 1.1 candidate's record run
+=============================================================
+
+This run and make_signoff_9 signed off a first candidate of release 1.1,
+which kept 1,328 hold buffers that the top's balance had found to spare.
+The flow then took them out (spares_3), and release 1.1 was recorded by
+make_signoff_10 and signed off by make_signoff_11.
 
 A fresh clone of commit 7667c14 with an empty build folder and an empty
 HOME ran ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record``

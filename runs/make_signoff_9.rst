@@ -1,5 +1,9 @@
-make_signoff_9: release 1.1
-===========================
+make_signoff_9: the first release 1.1 candidate under the release bars
+======================================================================
+
+This candidate (commit f2f7585) passed, but was not released: the flow then
+took out the top's 1,328 spare hold buffers that it kept (spares_3), and
+release 1.1 was signed off by make_signoff_11.
 
 A fresh clone of commit f2f7585 with an empty build folder and an empty
 HOME ran ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release``
