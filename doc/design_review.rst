@@ -12,7 +12,7 @@ arguments, a model test by its name, a run record in ``runs/``, or a script
 with its make target. A row that says open names what is still missing.
 The runs of both testbenches pass in sign-off on the RTL and on the
 synthesized and final netlists of their level, in the release run
-(make_signoff_9). The cluster testbench keeps 100% line and branch coverage
+(make_signoff_11). The cluster testbench keeps 100% line and branch coverage
 on the RTL (top_bench_1, top_bench_2).
 
 .. list-table::
@@ -89,7 +89,7 @@ on the RTL (top_bench_1, top_bench_2).
        ``+test=reset`` on the RTL and, from three random starts and all
        ones, on both netlists (tile_signoff_1), cluster run
        ``+test=core_reset`` on the RTL (top_bench_1) and on both netlists
-       in the top's whole sign-off (make_signoff_9).
+       in the top's whole sign-off (make_signoff_11).
    * - 6
      - A core reset of 1 to 4 ``clk`` cycles during a waiting APB read
        could fall between ``pclk`` edges, so the read completed OKAY with
@@ -117,7 +117,7 @@ on the RTL (top_bench_1, top_bench_2).
        ``+test=workload`` with its goals met (tile_signoff_1), cluster run
        ``+test=workload`` at 8.0 lane results and 1.0 dependent
        accumulates per cycle (top_bench_1), and the goals check of both
-       levels in the release run (make_signoff_9).
+       levels in the release run (make_signoff_11).
    * - 8
      - With bumps from (25, 25) um only three rows (27 bumps) covered the
        cluster, which scaled a measured 1.3% to about 2.7% for the top at
@@ -130,9 +130,9 @@ on the RTL (top_bench_1, top_bench_2).
      - IR estimates of the placed top with the real bump sources,
        ``make vmul_top-ir`` (top_ir_1, 1.40% on VDD, and top_place_3,
        1.28%). Sign-off's IR check of the routed top with the tiles' power
-       at 0.71% on VDD and 0.88% on VSS, of the tile at 0.163% and
-       0.174%, and both levels added at 1.25 times power at 1.09% and
-       1.32% (make_signoff_9).
+       at 0.69% on VDD and 0.88% on VSS, of the tile at 0.163% and
+       0.174%, and both levels added at 1.25 times power at 1.07% and
+       1.31% (make_signoff_11).
    * - 9
      - A trunk balanced to the tiles' clock pins clocked R1 about 85 to
        100 ps after STG at FF, so about 1,700 staging-to-tile paths missed
@@ -144,9 +144,9 @@ on the RTL (top_bench_1, top_bench_2).
      - ``make flat-timing`` with ``scripts/flat_timing.tcl`` on the routed
        cluster. The 1,712 staging-to-tile paths met hold by 35.3 ps at FF
        with no hold buffer of the top on them (top_route_1). On the
-       released layouts they meet it by 21.0 ps at FF (make_signoff_9),
-       and the top has 3,774 hold buffers, 3,491 of them at the staging
-       registers' inputs from the ports (make_signoff_8).
+       released layouts they meet it by 21.0 ps at FF (make_signoff_11),
+       and the top has 2,446 hold buffers, 2,167 of them at the staging
+       registers' inputs from the ports (make_signoff_10).
    * - 10
      - Doubling the tile's M6 straps over the trees took about 27% of the
        M6 signal tracks left after the reserved third, where M6 is short,
@@ -162,7 +162,7 @@ on the RTL (top_bench_1, top_bench_2).
        tile passes at 0.254% after its M5 straps went to 2.7 um
        (tile_signoff_1), at 0.141% with the trees' straps, with the
        tile's routing clean (ir_hotspots_2, make_signoff_7), and at 0.163%
-       with the spare cells (make_signoff_9). No congestion map of the
+       with the spare cells (make_signoff_11). No congestion map of the
        trees was drawn.
    * - 11
      - Bypass chose by register number alone, so it replaced a correct
@@ -187,11 +187,11 @@ on the RTL (top_bench_1, top_bench_2).
        0.5%. The 5.184 um same-rail pitch makes the term 0.2 mV.
      - Sign-off's IR check of the tile with its sources only at the M7
        crossings, those of the M6 pairs over the trees included, 0.163% on
-       VDD and 0.174% on VSS (make_signoff_9). ``make check-floorplan``
+       VDD and 0.174% on VSS (make_signoff_11). ``make check-floorplan``
        (items ``tile.m7_crossings`` and ``tile.ir_sources``), seen to fail
        on sources at the wrong pitch (top_checks_1) and on the tree pairs'
        crossings left without a source (make_signoff_3), and passing in
-       make_signoff_9.
+       make_signoff_11.
    * - 13
      - A single sticky reset flag could not tell a reset before an APB
        transfer from one during it. Power-up set the flag, so the first
@@ -242,7 +242,7 @@ in the plan before the cells went in.
        reported.
      - The placed tile's export check with no unconstrained endpoint and
        sign-off's early ``constrained`` on it (spares_1); ``constrained``
-       and the whole sign-off at both levels (make_signoff_8); the clock
+       and the whole sign-off at both levels (make_signoff_10); the clock
        pins traced to ``clk`` by ``check-floorplan``.
    * - 16
      - The scan swap and stitch take every flop. A spare flop with a tied
@@ -256,7 +256,7 @@ in the plan before the cells went in.
        spares apart.
      - Scan shift through every chain of both final netlists
        (``vmul_tile-scan-sim``, ``vmul_top-scan-sim``) and
-       ``check-floorplan`` with its spare items (make_signoff_8).
+       ``check-floorplan`` with its spare items (make_signoff_10).
    * - 17
      - The clock gate asked for is barred by ``ICG*`` in both levels'
        don't-use lists, and the four-state reset check probes every clock
@@ -269,7 +269,7 @@ in the plan before the cells went in.
        top's outputs only and probes no clock gate, spare or not.
      - ``vmul_tile-xcheck`` on the synthesized and final tile netlists,
        and ``vmul_top-xcheck`` on the placed top, which carries the
-       spares (make_signoff_8); ``vmul_tile-xcheck-spare-fault``, whose
+       spares (make_signoff_10); ``vmul_tile-xcheck-spare-fault``, whose
        final tile netlist has one spare gate's enable and one spare
        flop's data left open, fails on both cells (xcheck_2).
    * - 18
@@ -286,7 +286,7 @@ in the plan before the cells went in.
        fence grows by the clusters' area.
      - The top's placement with its cluster in the fence (``top.middle``
        in ``check-floorplan``), and sign-off's ``ir`` at both levels with
-       the hot spots named again (make_signoff_8).
+       the hot spots named again (make_signoff_10).
    * - 19
      - A count of "1 to 2% of placed cells" sizes logic to a quota, and at
        2% the tile's utilization item (52% +-2, 53.2% placed) would fail.
@@ -301,7 +301,7 @@ in the plan before the cells went in.
      - ``check-floorplan`` (``tile.utilization``, ``tile.spares``,
        ``tile.spare_nets`` and the top's), and ``check-floorplan-fault``,
        which connects a spare cell in a copy of the final tile and must
-       see the check fail (make_signoff_8).
+       see the check fail (make_signoff_10).
 
 Changes made during implementation have not had such a review: the source
 compare moved into cycle 0, a valid register for each lane, the override

@@ -19,9 +19,9 @@ table compute them. The scripts derive every position from the tile's LEF,
 so a change of the tile's outline moves them by the same rules.
 
 Release 1.1 of the cluster, with the spare cells, is signed off at both
-levels by one ``make signoff`` from a clean checkout (make_signoff_8), and
+levels by one ``make signoff`` from a clean checkout (make_signoff_10), and
 under the release bars by a second from a clean checkout of the release
-commit (make_signoff_9), which built the same layouts. Release 1.0 (commit
+commit (make_signoff_11), which built the same layouts. Release 1.0 (commit
 bcc963d, make_signoff_7) had no spare cells. The README lists what stays
 open.
 
@@ -235,19 +235,19 @@ errs high.
    * - Top, from the bumps to the tiles' pins and its own cells, with the
        tiles' power, at 1.0 times
      - 1.9%
-     - 0.71%
+     - 0.69%
      - 0.88%
-     - make_signoff_9
+     - make_signoff_11
    * - Tile, from the M7 crossings, at 1.0 times
      - 0.5%
      - 0.163%
      - 0.174%
-     - make_signoff_9
+     - make_signoff_11
    * - Both levels at 1.25 times
      - 3%
-     - 1.09%
-     - 1.32%
-     - make_signoff_9
+     - 1.07%
+     - 1.31%
+     - make_signoff_11
 
 Nothing of yours may route on M8 or M9 over the cluster, and the drop
 above assumes that every bump of the grid is present.
@@ -270,8 +270,8 @@ Booth select every cycle (Rockjumper-VMUL plan, Power-virus workload).
      - Runs
    * - Power virus at 1.06 GHz
      - 21.01 mW
-     - 189.16 mW, with the eight tiles at 21.01 mW each
-     - make_signoff_9
+     - 188.30 mW, with the eight tiles at 21.01 mW each
+     - make_signoff_11
    * - Random mix of legal operations (the tile testbench's
        ``+test=random +seed=3``, 64% of cycles issue; the cluster
        testbench's ``+test=random +seed=1``, 8% of cycles issue, with the
@@ -318,7 +318,7 @@ the operand ports' hold with fewer buffers (top_route_5).
      - top_route_1
    * - Hold of the 1,712 staging-to-tile paths at FF and SS, flat
      - 21.0 ps and 82.5 ps
-     - make_signoff_9
+     - make_signoff_11
 
 The cluster's Liberty gives its clock latency at each corner as the clock
 tree path of ``clk``, as the tile's does. You balance the register file
@@ -380,10 +380,10 @@ change right at the mean clock arrival at the cluster's registers, and the
 staging registers still capture the value of the cycle before. The top
 clocks its staging registers one tree level ahead of that mean for this,
 as far as the bound on port skew allows. The cost is in the top's hold
-repair: 3,491 of the routed top's 3,774 hold buffers sit at the staging
-registers' inputs from these ports (make_signoff_8, counted by
+repair: 2,167 of the routed top's 2,446 hold buffers sit at the staging
+registers' inputs from these ports (make_signoff_10, counted by
 ``make vmul_top-hold-buffers HOLD_STAGE=6_final``), and they draw about
-2.5 mW of the top's power at the power virus. If the register file
+1.7 mW of the top's power at the power virus. If the register file
 can hold its operands for longer after the clock, you can agree a larger
 least delay and save most of them.
 
@@ -497,7 +497,7 @@ because the kit's scan flop has only an inverted output.
 The top's chains were later ordered along its clock tree, which keeps the
 flops of each chain (top_clock_1). Every chain was shifted through the
 final netlists of both levels, the top's through its lock-up latches
-(``vmul_top-scan-sim`` in make_signoff_8 and make_signoff_9). The stitch
+(``vmul_top-scan-sim`` in make_signoff_10 and make_signoff_11). The stitch
 writes each level's chains, with their ports, lengths and flops in order,
 to ``scan_chains.txt`` in the level's layout results.
 
@@ -634,11 +634,11 @@ the files with their checksums. ``make vmul_tile-handoff`` and
        constraints (handoff_1).
 
 Both levels' parts were built and checked on their final databases by
-``make`` in make_signoff_8 and again in make_signoff_9, 10 files and
+``make`` in make_signoff_10 and again in make_signoff_11, 10 files and
 ``SHA256SUMS`` for each level.
 
 The power-virus IR maps of both levels are sign-off's, in the ``ir``
 folder of each level's sign-off report. ``doc/ir_top.png`` and
 ``doc/ir_tile.png`` draw them at 1.25 times power, and
 ``doc/ir_hotspots_top.png`` and ``doc/ir_hotspots_tile.png`` at 1.0 times
-with the hot spots named (make_signoff_8).
+with the hot spots named (make_signoff_10).

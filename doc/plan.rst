@@ -35,14 +35,14 @@ Levels and names
      - 8
      - 26,000
      - 24,345 synthesized and 28,577 final with 240 spare cells
-       (make_signoff_9), 26,352 placed at RTL freeze (tile_place_11)
+       (make_signoff_11), 26,352 placed at RTL freeze (tile_place_11)
      - ``signoff/vmul_tile.toml``
    * - top
      - ``vmul_top``
      - 1
      - 14,000 of its own
-     - 8,125 synthesized, 20,040 final, of which 3,774 are hold buffers
-       and 192 spare cells (make_signoff_9)
+     - 8,125 synthesized, 18,712 final, of which 2,446 are hold buffers
+       and 192 spare cells (make_signoff_11)
      - ``signoff/vmul_top.toml``
 
 The tile is instantiated as ``g_lane[k].u_tile`` with no parameter override.
@@ -149,8 +149,8 @@ Each stage was planned with about 650 ps of logic at SS after the register
 overhead, the 28 ps uncertainty and the 5% derates (an estimate). On the
 placed tile E2 and E5 are the tightest stages, with 22.1 and 21.6 ps of
 setup slack, and E3 keeps 64.1 ps (tile_place_3). The released tile closes
-setup with 21.4 ps (make_signoff_9), and its worst path runs from ``in_ctrl``
-into R1 (timing_balance_1, make_signoff_9).
+setup with 21.4 ps (make_signoff_11), and its worst path runs from ``in_ctrl``
+into R1 (timing_balance_1, make_signoff_11).
 
 Multiplier
 ----------
@@ -386,7 +386,7 @@ tile's clock pin at 144.7 ps and its R1 register at 266.0 ps, and the 1,712
 paths from the staging registers and the scoreboard into the tiles'
 registers met hold by 35.3 ps at FF with no hold buffer of the top on them
 (top_route_1). On the released layouts these paths meet hold by 21.0 ps at
-FF and 82.5 ps at SS (make_signoff_9).
+FF and 82.5 ps at SS (make_signoff_11).
 
 That layout still had 4,487 hold buffers, on other paths: 2,711 on the
 staging registers' inputs from the operand ports (whose least input delay
@@ -403,15 +403,16 @@ next leaf is not clearly earlier. That layout had 3,552 hold buffers:
 after the routed repair then takes out the padding that the routed paths
 do not need (timing_balance_1). Release 1.0's top had 2,289 hold buffers,
 1,949 of them at the staging registers (make_signoff_7). Release 1.1's has
-3,774, 3,491 of them at the staging registers (make_signoff_8), because the
-balance keeps the padding whose removal cost the top's worst setup 0.14 ps
-(spares_2); they draw 2.52 mW at the power virus.
+2,446, 2,167 of them at the staging registers (make_signoff_10), which draw
+1.66 mW at the power virus; with the spare cells the balance's removal of
+padding costs the top's worst setup 0.14 ps, which its bound now allows
+(spares_3).
 
 Inside the tile the tree reaches all 3,569 registers. The tile's views are
 written without a driver on ``clk`` and give the mean register arrival at
 SS, TT and FF that the top's tree builder reads. Every hold repair in the
 tile keeps 6 ps in hand for flat timing at the top (tile_route_1), which
-reads hold at 8.8 ps at FF across both levels (make_signoff_9).
+reads hold at 8.8 ps at FF across both levels (make_signoff_11).
 
 After each level's tree the constraints are read again
 (``flow/scripts/post_cts.tcl`` in the tile, ``flow/top/clock.tcl`` in the
@@ -526,25 +527,25 @@ built 5.184 um the term is 0.2 mV (0.03%).
      - VSS
      - Share
    * - tile
-     - make_signoff_9, sign-off's IR check of the final tile
+     - make_signoff_11, sign-off's IR check of the final tile
      - 0.163%
      - 0.174%
      - 0.5%
    * - top
-     - make_signoff_9, sign-off's IR check of the routed top with the
+     - make_signoff_11, sign-off's IR check of the routed top with the
        tiles' power at their supply pins
-     - 0.709%
-     - 0.881%
+     - 0.690%
+     - 0.876%
      - 1.9%
 
-Scaled to 1.25 times the power-virus power, the top reads 0.89% on VDD and
+Scaled to 1.25 times the power-virus power, the top reads 0.86% on VDD and
 1.10% on VSS, and the tile 0.20% and 0.22%. Added at each level's worst
-pin, they give 1.09% on VDD and 1.32% on VSS against the 3%
-(make_signoff_9). The top's worst VSS drop lies at the supply pins of the
+pin, they give 1.07% on VDD and 1.31% on VSS against the 3%
+(make_signoff_11). The top's worst VSS drop lies at the supply pins of the
 tiles in the outer columns, and its worst VDD drop at a repair buffer over
 the east staging registers. The tile's worst drop on both rails lies at the
 leaf clock buffers of the R1 registers' gated clock in the first row
-(make_signoff_8).
+(make_signoff_10).
 
 Main sizes and margins
 ----------------------
@@ -568,7 +569,7 @@ column pitch at 52%, but at 1.31:1 (tile_place_7).
 
 The released tile places its functional cells at 52.7%, and at 53.2% with
 its 240 spare cells, and its final cells, with the clock tree, hold buffers
-and spares, take 4,005.5 um2 of the 7,241 um2 core (make_signoff_9).
+and spares, take 4,005.5 um2 of the 7,241 um2 core (make_signoff_11).
 
 Channels and cluster
 ~~~~~~~~~~~~~~~~~~~~
@@ -593,8 +594,8 @@ Spine
 The top's 14,000 cells at about 0.15 um2 each were planned to take about
 2,100 um2 (an estimate). Spread along the 448 um of spine rows at the top's
 placement density of 0.55 planned then, they need about 9 um of rows. The
-released top's own cells take 2,628 um2 of its 9,676.5 um2 core, about a
-quarter of the 80 rows that the spine leaves for cells (make_signoff_9).
+released top's own cells take 2,519 um2 of its 9,676.5 um2 core, about a
+quarter of the 80 rows that the spine leaves for cells (make_signoff_11).
 
 The spine's height is set by its horizontal wires, which run over those
 rows. The 1,536 operand wires need no horizontal track, because each
@@ -610,7 +611,7 @@ eight tiles, the clock trunk and the four keep-out rows on each side bring
 this to about 24 um, and the floorplan uses 88 rows (23.76 um). Global
 routing of the top left 214 tracks over the adjusted capacity on 212 edges,
 all with free tracks (top_route_1), 77 tracks in release 1.0
-(make_signoff_7) and 112 in release 1.1 (make_signoff_9), each cleared by
+(make_signoff_7) and 112 in release 1.1 (make_signoff_11), each cleared by
 the router.
 
 Port budgets
@@ -633,7 +634,7 @@ Ports                            Budget                     Time left inside the
 
 Flat timing of the routed cluster over the tiles' netlists and parasitics
 meets setup in ``func`` with 30.1 ps at SS and hold with 26.1 ps at SS and
-8.8 ps at FF (make_signoff_9).
+8.8 ps at FF (make_signoff_11).
 
 The tile's budgets are derived by the project and are not locked. The
 first ones were estimates made before the top was placed. They were then
@@ -729,8 +730,8 @@ from them. It pairs A the other way round (0xAAAA... with 0x6666... and
 2,048 of the 2,144 bits change every cycle. Both runs flip all 96 selects.
 The workload's activity gives the power of both levels, and therefore the
 IR drop that sign-off checks. On the released layouts it draws 21.01 mW
-in a tile and 189.16 mW in the cluster with its eight tiles, at TT
-(make_signoff_9).
+in a tile and 188.30 mW in the cluster with its eight tiles, at TT
+(make_signoff_11).
 
 Design for test
 ---------------
@@ -868,36 +869,37 @@ Count
 ~~~~~
 
 The count follows from the fix that a cluster serves and from the
-clusters that the lattice gives, with no quota. In make_signoff_8 the
+clusters that the lattice gives, with no quota. In make_signoff_10 the
 tile's lattices gave 17 points, 10 of them over its control logic; two
 landed beside another cluster and were dropped, which leaves 15 clusters,
 9 of them over the control logic. The top has 12, 6 of them over its
 control logic and one in the fence.
 
 ============================================  ===============  ===============
-Result (make_signoff_8)                       Tile             Top
+Result (make_signoff_10)                      Tile             Top
 ============================================  ===============  ===============
 Clusters, cells in each                       15, 16           12, 16
 Spare cells                                   240              192
 Share of placed cells                         0.91%            1.49%
 Share of placed cell area                     0.77%            1.18%
-Share of leakage at TT                        0.11%            0.07%
-Clock power that they add                     45.4 uW (0.22%)  36.3 uW (0.17%)
+Share of leakage at TT                        0.11%            0.08%
+Clock power that they add                     45.4 uW (0.22%)  36.3 uW (0.18%)
 Farthest functional register from a cluster   34.2 um          42.1 um
 ============================================  ===============  ===============
 
-The shares count the spares against the level's placed cells and their
-area (26,475 and 3,849 um2 in the tile, 12,895 and 2,019 um2 at the top,
-spares included), and against the leakage of the level's own cells in
-sign-off's power check at TT (29.6 uW in the tile, and 33.9 uW over the
-top's own cells, which is all that its instance list holds). The clock power is sign-off's power of the
-spare flops and clock gates at the power virus (24.6 uW in the tile,
-19.7 uW at the top) and the switching of their clock pins' capacitance
-(0.48 fF a flop and 2.19 fF a clock gate at TT) at 0.7 V and 1.06 GHz,
-1.39 uW a cluster; its share is of the tile's 21.01 mW and of the top's
-own 21.07 mW without the tiles. In the tile the farthest register (``r2_neg[3]``) lies 34.2 um from a cluster,
-beyond the pitch, because the clusters stay out of the trees' rows. At the
-top every register lies within the pitch.
+The shares count the spares against the level's placed cells and their area
+(26,475 and 3,849 um2 in the tile, 12,895 and 2,019 um2 at the top, spares
+included), and against the leakage of the level's own cells in sign-off's
+power check at TT (29.6 uW in the tile, and 33.2 uW over the top's own
+cells, which is all that its instance list holds). The clock power is
+sign-off's power of the spare flops and clock gates at the power virus
+(24.6 uW in the tile, 19.7 uW at the top) and the switching of their clock
+pins' capacitance (0.48 fF a flop and 2.19 fF a clock gate at TT) at 0.7 V
+and 1.06 GHz, 1.39 uW a cluster; its share is of the tile's 21.01 mW and of
+the top's own 20.20 mW without the tiles. In the tile the farthest register
+(``r2_neg[3]``) lies 34.2 um from a cluster, beyond the pitch, because the
+clusters stay out of the trees' rows. At the top every register lies within
+the pitch.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -960,14 +962,14 @@ goals, counting only results that it checked. The run lists stand in
 =================================  ====  =======  ================================
 Figure                             Tile  Cluster  Result
 =================================  ====  =======  ================================
-``lane_ops_per_cycle``             1.0   8.0      1.0 and 8.0 (make_signoff_9)
-``dependent_acc_per_cycle``        1.0   1.0      1.0 and 1.0 (make_signoff_9)
-``madd_latency_cycles``            6     9        6 and 9 (make_signoff_9)
+``lane_ops_per_cycle``             1.0   8.0      1.0 and 8.0 (make_signoff_11)
+``dependent_acc_per_cycle``        1.0   1.0      1.0 and 1.0 (make_signoff_11)
+``madd_latency_cycles``            6     9        6 and 9 (make_signoff_11)
 =================================  ====  =======  ================================
 
 Every run of both testbenches passes on the RTL and on both netlists, and
 both levels meet the coverage and mutant bars and their goals
-(make_signoff_9). Five tile mutants in control logic survive sign-off's
+(make_signoff_11). Five tile mutants in control logic survive sign-off's
 mutant check around the registered override (``gate_force`` stuck at 0
 twice, the enables of the first two stages stuck at 1, and ``r2_valid``
 stuck at 1 in the third stage's enable), because no port shows them.
@@ -996,17 +998,17 @@ The project's own scripts cover what sign-off does not measure.
      - ``vmul_tile-scan-sim`` and ``vmul_top-scan-sim`` in
        ``tools/checks.mk``, ``tests/scan/``
      - All 4 chains of the final tile and all 37 of the final cluster pass,
-       with the spare flops counted apart (make_signoff_9).
+       with the spare flops counted apart (make_signoff_11).
    * - Four-state simulation in which no control output is unknown after
        reset
      - ``vmul_tile-xcheck`` and ``vmul_top-xcheck``, ``tests/xcheck/``
      - Pass on two netlists of each level, the final tile's probes
        including its 15 spare clock gates and 15 spare flops
-       (make_signoff_9).
+       (make_signoff_11).
    * - Flat timing of the cluster over the tiles' netlists and parasitics,
        setup at SS and hold at SS and FF
      - ``flat-timing``, ``scripts/flat_timing.tcl``
-     - Pass in ``func`` and ``shift`` (make_signoff_9). The tiles' views
+     - Pass in ``func`` and ``shift`` (make_signoff_11). The tiles' views
        carry arcs to the scan outputs (tile_pins_1), and the least hold at
        FF is a tile's scan path (timing_balance_1).
    * - Floorplan and scan targets (utilization, keep-outs, pin sides,
@@ -1015,18 +1017,18 @@ The project's own scripts cover what sign-off does not measure.
      - ``check-floorplan``, ``scripts/check_floorplan``, and
        ``check-floorplan-fault``, ``tests/floorplan/spare_fault.py``
      - All 28 items pass, and the fault with one spare cell connected
-       fails ``tile.spare_nets`` (make_signoff_9).
+       fails ``tile.spare_nets`` (make_signoff_11).
    * - SLVT share (at most 35%) and utilization of each level
      - ``vt-share``, ``scripts/vt_share``
-     - Pass (make_signoff_9). SLVT is 7.4% of the tile's and 3.7% of the
-       top's placed cells, spares left out, and 6.2% and 9.5% of the final
+     - Pass (make_signoff_11). SLVT is 7.4% of the tile's and 3.7% of the
+       top's placed cells, spares left out, and 6.2% and 9.9% of the final
        cells with the hold buffers.
    * - Static IR estimate of the top from the real bump sources
      - ``vmul_top-ir``, ``scripts/ir_estimate.tcl``
      - 1.28% on VDD, 1.06% on VSS on the placed top (top_place_3).
    * - Both levels' drops added per rail at 1.25 times power
      - ``ir-sum``, ``scripts/ir_sum.py``
-     - Pass against 3% (make_signoff_9), with the figures in IR budget.
+     - Pass against 3% (make_signoff_11), with the figures in IR budget.
    * - Column heights of the trees
      - ``scripts/column_heights.py``
      - The table in Multiplier.
@@ -1034,13 +1036,13 @@ The project's own scripts cover what sign-off does not measure.
 Each check that the project writes was seen to fail on a bad input
 (tile_checks_1, top_checks_1, scan_sim_1, scan_sim_2, xcheck_1,
 xcheck_2, top_ir_3), and every ``make signoff`` runs
-``check-floorplan-fault`` (make_signoff_9).
+``check-floorplan-fault`` (make_signoff_11).
 
 Both levels pass their whole sign-off under the release bars in one
 ``make signoff`` from a clean checkout of the release commit, and so do the
 scan shift, four-state, flat timing, floorplan, threshold and IR sum checks
-above, which it runs after sign-off (make_signoff_9, release 1.1). It
-was held to the rows that make_signoff_8 wrote on the same layouts, and
+above, which it runs after sign-off (make_signoff_11, release 1.1). It
+was held to the rows that make_signoff_10 wrote on the same layouts, and
 ``signoff/pending`` is empty.
 
 Hand-off
