@@ -23,31 +23,31 @@ table in `runs/README.rst`.
 
 ## Targets and results
 
-Release 1.1 is commit f2f7585. Every figure below comes from one
+Release 1.1 is commit 18c6358. Every figure below comes from one
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit
-with an empty build folder and an empty HOME (make_signoff_9), in which both
+with an empty build folder and an empty HOME (make_signoff_11), in which both
 levels passed sign-off under the release bars and every own check passed.
 The rows in `runs/signoff.csv` that it was held to were written by
-make_signoff_8 (`--record`, from a clean checkout of 7667c14) on the same
+make_signoff_10 (`--record`, from a clean checkout of 6ffaab3) on the same
 layouts, and every figure equals that run's. Limits are the
 specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
 | Sign-off (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 30 checks |
-| Setup slack at SS, func | >= 0 | +21.4 ps | +39.4 ps |
+| Setup slack at SS, func | >= 0 | +21.4 ps | +39.0 ps |
 | Hold slack at SS and FF | >= 0 | +18.3 / +8.4 ps | +29.1 / +10.9 ps |
 | Flat timing across the hierarchy, func and shift | >= 0 | | setup +30.1 ps at SS, hold +26.1 ps at SS and +8.8 ps at FF, no net passed by |
-| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.163% VDD, 0.174% VSS at 1.0x | top 0.71% VDD, 0.88% VSS at 1.0x with the tiles' power; both levels at 1.25x: **1.09% VDD, 1.32% VSS** |
-| Power at the power virus, TT | | 21.01 mW | 189.16 mW with the eight tiles |
+| Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.163% VDD, 0.174% VSS at 1.0x | top 0.69% VDD, 0.88% VSS at 1.0x with the tiles' power; both levels at 1.25x: **1.07% VDD, 1.31% VSS** |
+| Power at the power virus, TT | | 21.01 mW | 188.30 mW with the eight tiles |
 | Tile utilization at RTL freeze | 52% | 52.7% placed at freeze (tile_place_11); now 52.7% functional, 53.2% with the spare cells | |
 | Die area | tile 7,430 um2, cluster 79,136 um2 | 7,430 um2 (105.84 x 70.2 um) | 79,135 um2 (452.304 x 174.96 um) |
 | Channels between tiles | <= 10 um | | 8.208 um |
-| SLVT share of cells | <= 35% | 7.4% placed, 6.2% final | 3.7% of the top's cells placed, 9.5% final (hold buffers included) |
+| SLVT share of cells | <= 35% | 7.4% placed, 6.2% final | 3.7% of the top's cells placed, 9.9% final (hold buffers included) |
 | Dependent accumulates per lane per cycle | 1 | 1.0 (tile bench, workload) | 1.0 (cluster bench, workload) |
 | Lane results per cycle | 1 per lane | 1.0 | 8.0 |
 | Multiply-add latency, port to port | tile <= 6, cluster <= 9 | 6 | 9 |
-| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,577 final | 8,125 synthesized, 20,040 final with 3,774 hold buffers |
+| Cells | planned 26,000 tile, 14,000 top | 24,345 synthesized, 28,577 final | 8,125 synthesized, 18,712 final with 2,446 hold buffers |
 | Spare cells for metal-only changes | | 240 in 15 clusters of 16; farthest register 34.2 um from a cluster | 192 in 12 clusters of 16; farthest register 42.1 um |
 
 ## Spare cells
@@ -62,32 +62,32 @@ follows from the setup margin (27 um in the tile, 48 um at the top),
 denser over the control logic and kept off the multiplier trees' hot spots.
 Their clock pins are sinks of `clk`, every input is on a tie and every
 output is open. They take 0.91% of the tile's placed cells and 1.49% of the
-top's, and add 45 uW and 36 uW of clock power (make_signoff_8).
+top's, and add 45 uW and 36 uW of clock power (make_signoff_10).
 `doc/plan.rst` (Spare cells) gives the mix, count and places, and
 `doc/integration.rst` (Spare cells and metal-only changes) how a change is
 made and judged by sign-off's `frozen` check.
 
 Against release 1.0 no timing figure fell (runs/no_loss_1_1.rst):
 
-| Figure | make_signoff_7 (release 1.0) | make_signoff_9 (release 1.1) |
+| Figure | make_signoff_7 (release 1.0) | make_signoff_11 (release 1.1) |
 | --- | --- | --- |
 | Tile setup at SS; hold at SS / TT / FF | 17.5; 14.9 / 13.2 / 7.9 ps | 21.4; 18.3 / 13.7 / 8.4 ps |
-| Top setup at SS; hold at SS / TT / FF | 36.8; 28.4 / 17.5 / 8.7 ps | 39.4; 29.1 / 19.7 / 10.9 ps |
+| Top setup at SS; hold at SS / TT / FF | 36.8; 28.4 / 17.5 / 8.7 ps | 39.0; 29.1 / 19.7 / 10.9 ps |
 | Flat timing: setup at SS; hold at SS / FF | 22.2; 23.7 / 8.0 ps | 30.1; 26.1 / 8.8 ps |
 | TNS, both levels | 0 | 0 |
 | Global routing overflow, tile / top (tracks) | 1 / 77 | 3 / 112 |
 | Router violations and DRC deck markers, both levels | 0 | 0 |
 | Tile peak drop at 1.0x, VDD / VSS (median) | 0.141% / 0.134% (0.022% / 0.023%) | 0.163% / 0.174% (0.022% / 0.022%) |
-| Top peak drop at 1.0x, VDD / VSS (median) | 0.694% / 0.874% (0.426% / 0.486%) | 0.709% / 0.881% (0.436% / 0.494%) |
-| IR sum at 1.25x, VDD / VSS | 1.04% / 1.26% | 1.09% / 1.32% |
-| Power at the power virus, tile / cluster | 21.02 / 188.12 mW | 21.01 / 189.16 mW |
+| Top peak drop at 1.0x, VDD / VSS (median) | 0.694% / 0.874% (0.426% / 0.486%) | 0.690% / 0.876% (0.429% / 0.488%) |
+| IR sum at 1.25x, VDD / VSS | 1.04% / 1.26% | 1.07% / 1.31% |
+| Power at the power virus, tile / cluster | 21.02 / 188.12 mW | 21.01 / 188.30 mW |
 | Placed cells, tile / top (spares among them) | 26,462 / 12,601 | 26,475 (240) / 12,895 (192) |
 | Utilization of the rows, tile / top, functional and with spares | 53.3% / 20.6% | 52.7%, 53.2% / 20.6%, 20.9% |
 
 The maps of both levels are `doc/ir_hotspots_tile.png` and
 `doc/ir_hotspots_top.png` (1.0 times power, hot spots named) and
 `doc/ir_tile.png` and `doc/ir_top.png` (1.25 times power), drawn from
-make_signoff_8, whose layouts make_signoff_9 rebuilt.
+make_signoff_10, whose layouts make_signoff_11 rebuilt.
 
 ## Hot spots
 
@@ -107,19 +107,23 @@ peak drop from 0.263% / 0.258% to 0.141% / 0.134%, the top's from 0.903% /
 
 ## Releases
 
-Version 1.1 is commit f2f7585, signed off at both levels by make_signoff_9
+Version 1.1 is commit 18c6358, signed off at both levels by make_signoff_11
 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout), after
-make_signoff_8 (`--record`, from a clean checkout of 7667c14) had written
-its rows. The two commits differ in run records, the figures script and a
-reset-check fault target, none of which `make signoff` runs, and later
-commits change only documents and run records. Against 1.0, version 1.1
-adds the spare cells of both levels with their checks (the floorplan and
-scan check's spare items and its fault, the reset check's spare probes and
-its fault, the scan scripts and chain trace counting spares apart), hands
-off `spare_cells.txt`, keeps 45 ps of setup in the top's repair after the
-tree and sets new aims for the balance of both levels' port paths, keeps
-30 ps of setup in the tile's routed repair, and installs the pinned Python
-packages in `make setup`. The RTL and the testbenches are unchanged.
+make_signoff_10 (`--record`, from a clean checkout of 6ffaab3) had written
+its rows. The two commits differ only in run records, and later commits
+change only documents and run records. Against 1.0, version 1.1 adds the
+spare cells of both levels with their checks (the floorplan and scan
+check's spare items and its fault, the reset check's spare probes and its
+fault, the scan scripts and chain trace counting spares apart), hands off
+`spare_cells.txt`, keeps 45 ps of setup in the top's repair after the tree
+and sets new aims for the balance of both levels' port paths, lets the
+top's balance take out the hold buffers that keep 8 ps to spare at a cost
+of up to 0.5 ps of worst setup, keeps 30 ps of setup in the tile's routed
+repair, and installs the pinned Python packages in `make setup`. The RTL
+and the testbenches are unchanged. A first candidate at f2f7585 also
+passed sign-off under the release bars (make_signoff_9), but kept 1,328
+hold buffers that its balance had found to spare (spares_3); it was not
+released.
 
 Version 1.0 is commit bcc963d, signed off at both levels by make_signoff_7
 after make_signoff_6 had written its rows; it has no spare cells and stays
@@ -159,7 +163,7 @@ power-virus workload and a check of every clock gate (`tb/`), constraints by
 mode (`constraints/`), the flow of both levels to GDS with scan, clock
 trees, spare cells and hand-off views, the sign-off of both levels under
 the release bars in one `make signoff` from a clean checkout with an empty
-HOME (make_signoff_9), and the project's own checks on the final layouts:
+HOME (make_signoff_11), and the project's own checks on the final layouts:
 scan shift through all 4 tile and 37 cluster chains, the four-state reset
 check of both levels, flat timing across the hierarchy, the IR sum of both
 levels, the floorplan and scan check with its spare-cell items and their
@@ -172,11 +176,11 @@ Open (`signoff/pending` is empty):
 - The top's worst drop lies on VSS at the supply pins of the tiles in the
   outer columns (0.88% at 1.0 times power, 1.8 times the top's median),
   fed through the top's M7 straps over the tiles; it was lowered by the
-  centred bumps but not taken further (ir_hotspots_2, make_signoff_8).
+  centred bumps but not taken further (ir_hotspots_2, make_signoff_10).
 - With the spare cells the tile's peak drop rose from 0.141% to 0.163% on
   VDD and from 0.134% to 0.174% on VSS, at the R1 registers' leaf clock
   buffers in the first row, where no spare cell lies; the cause was not
-  traced (make_signoff_8).
+  traced (make_signoff_10).
 - Mutant survivors: the tile's five clock-gate enable mutants, which change
   no output and which sign-off's own benches cannot see (the clock-gate
   check runs in `make bench-gates`), and at the top `err_count[22]`, which
@@ -184,10 +188,8 @@ Open (`signoff/pending` is empty):
   only a protocol violation reaches (top_bench_2). The bars are met at both
   levels.
 - The operand ports' least input delay of 0 ps costs most of the top's
-  hold buffers, at the staging registers (3,491 of 3,774, make_signoff_8).
-  The top's balance finds 1,328 of them with 8 ps to spare but keeps them,
-  because taking them out cost 0.14 ps of the top's worst setup; the
-  top's hold buffers draw 2.52 mW at the power virus.
+  hold buffers, at the staging registers (2,167 of 2,446, make_signoff_10),
+  which draw 1.66 mW at the power virus.
 - In the tile the farthest register lies 34.2 um from a spare cluster,
   beyond the 27 um pitch, because the clusters stay out of the trees'
   rows; a change there needs a longer wire than the pitch allows for.
@@ -224,7 +226,7 @@ own Python, which needs nothing from PyPI.
 | --- | --- |
 | `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (about 25 minutes) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan with its spare-cell fault and threshold mix (41 minutes with 8 layout threads and 12 sign-off jobs on 15 cores, make_signoff_8) |
+| `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan with its spare-cell fault and threshold mix (about 40 minutes with 8 layout threads and 12 sign-off jobs on 15 cores, make_signoff_8 and make_signoff_10) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make vmul_tile-xcheck-spare-fault` | the tile's reset check on its final netlist with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_2) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
