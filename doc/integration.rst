@@ -382,8 +382,8 @@ clocks its staging registers one tree level ahead of that mean for this,
 as far as the bound on port skew allows. The cost is in the top's hold
 repair: 2,167 of the routed top's 2,446 hold buffers sit at the staging
 registers' inputs from these ports (make_signoff_10, counted by
-``make vmul_top-hold-buffers HOLD_STAGE=6_final``), and they draw about
-1.7 mW of the top's power at the power virus. If the register file
+``make vmul_top-hold-buffers HOLD_STAGE=6_final``), and all 2,446 draw
+1.66 mW of the top's power at the power virus. If the register file
 can hold its operands for longer after the clock, you can agree a larger
 least delay and save most of them.
 

@@ -403,8 +403,8 @@ next leaf is not clearly earlier. That layout had 3,552 hold buffers:
 after the routed repair then takes out the padding that the routed paths
 do not need (timing_balance_1). Release 1.0's top had 2,289 hold buffers,
 1,949 of them at the staging registers (make_signoff_7). Release 1.1's has
-2,446, 2,167 of them at the staging registers (make_signoff_10), which draw
-1.66 mW at the power virus; with the spare cells the balance's removal of
+2,446, 2,167 of them at the staging registers (make_signoff_10), and all of
+them draw 1.66 mW at the power virus; with the spare cells the balance's removal of
 padding costs the top's worst setup 0.14 ps, which its bound now allows
 (spares_3).
 
