@@ -231,6 +231,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+include flow/metal.mk
+
 # Reference model tests
 .PHONY: model-test
 model-test:
