@@ -6,10 +6,15 @@ design = "designs/vmul_tile.json"
 # then ran past its 15 minutes while the top's checks shared the cores.
 patience = 2
 
+# Folder of the final layout
+# The sign-off of a metal-only change names its own with -D layout=.
+[vars]
+layout = "build/vmul_tile/final"
+
 [files]
 synth = "build/vmul_tile/synth/vmul_tile.v"
-def = "build/vmul_tile/final/vmul_tile.def"
-gds = "build/vmul_tile/final/vmul_tile.gds"
+def = "$layout/vmul_tile.def"
+gds = "$layout/vmul_tile.gds"
 
 # Functional mode and scan shift, from one constraints file
 [[mode]]
