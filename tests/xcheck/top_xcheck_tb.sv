@@ -84,6 +84,9 @@ module top_xcheck_tb;
     check("apb_pslverr", apb_pslverr);
     check("apb_prdata", apb_prdata);
     scan_unknown += $isunknown(scan_out);
+`ifdef PROBES
+    `include "probes.svh"
+`endif
   endtask
 
   initial begin
