@@ -85,7 +85,7 @@ define xcheck
 	@mkdir -p $(3) && rm -f $(3)/sim.log $(3)/verdict
 	@echo "xcheck: $(1), $(strip $(firstword $(2)) $(5))"
 	@sim=0; $(SIM_EXE) sim $(SIM_OPTIONS) -f $(SIM_CELLS) $(2) tests/xcheck/$(4)_xcheck_tb.sv --top $(4)_xcheck_tb \
-	  $(if $(filter tile,$(4)),+incdir+$(3) +define+PROBES) $(5) 2>&1 | tee $(3)/sim.log | grep --line-buffered "^xcheck:" || sim=$$?; \
+	  +incdir+$(3) +define+PROBES $(5) 2>&1 | tee $(3)/sim.log | grep --line-buffered "^xcheck:" || sim=$$?; \
 	if [ $$sim -eq 0 ] && grep -q "^xcheck: $(1) PASS" $(3)/sim.log; then echo PASS > $(3)/verdict; \
 	else grep -q "^xcheck: $(1) FAIL" $(3)/sim.log || tail -20 $(3)/sim.log; \
 	  echo "xcheck: $(1) FAIL on $(firstword $(2)) (simulation exit $$sim)"; echo FAIL > $(3)/verdict; fi
@@ -98,14 +98,26 @@ define xcheck_verdict
 	echo "xcheck: $(1) PASS on $(words $(2)) netlists"
 endef
 
+# Write the probes of level $(1), registers $(2), from netlist $(3) into folder $(4)
+xcheck_probes = python3 tests/xcheck/probes.py --models $(KIT_MODELS) --netlist $(3) --top $(1) \
+  $(foreach name,$(2),--register $(name)) --out $(4)/probes.svh \
+  || { echo "xcheck: $(1) FAIL, no probes from $(3)"; exit 1; }
+
 # Probe the tile's reset-defined registers and clock gates
 # out_res carries data, which is undefined after reset, so the tile's only
 # control output is scan_out. The probes add the registers that rst_n
 # defines and the clock gates' outputs.
 TILE_PROBES := reset_n gate_force r1_valid r2_valid r3_valid r4_valid
-tile_probes = python3 tests/xcheck/probes.py --models $(KIT_MODELS) --netlist $(1) --top vmul_tile \
-  $(foreach name,$(TILE_PROBES),--register $(name)) --out $(2)/probes.svh \
-  || { echo "xcheck: vmul_tile FAIL, no probes from $(1)"; exit 1; }
+tile_probes = $(call xcheck_probes,vmul_tile,$(TILE_PROBES),$(1),$(2))
+
+# Probe the top's clock gates, spares included, and its control registers
+# Reset sets these and a user expects them known: valid bits, override, STATUS, APB handshake.
+# reset_flag is left out, because its clear follows the request from pclk,
+# which stays unknown until presetn acts.
+TOP_PROBES := u_stage.stage_valid u_stage.lane_valid u_scoreboard.history_valid u_scoreboard.meta_valid \
+  u_scoreboard.table_valid u_status_sync.cg_force u_status_sync.status_flags u_apb_regs.ctrl_cg_force \
+  u_apb_regs.state u_apb_regs.request u_apb_regs.waiting
+top_probes = $(call xcheck_probes,vmul_top,$(TOP_PROBES),$(1),$(2))
 
 vmul_tile-xcheck: $(SIM_CELLS) $(TILE_NETLIST) $(TILE_FINAL).def
 	@mkdir -p $(CHECKS)/vmul_tile/xcheck_synth $(CHECKS)/vmul_tile/xcheck_final
@@ -116,6 +128,9 @@ vmul_tile-xcheck: $(SIM_CELLS) $(TILE_NETLIST) $(TILE_FINAL).def
 	$(call xcheck_verdict,vmul_tile,$(CHECKS)/vmul_tile/xcheck_synth $(CHECKS)/vmul_tile/xcheck_final)
 
 vmul_top-xcheck: $(SIM_CELLS) $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_PLACED).def $(TILE_PLACED).def
+	@mkdir -p $(CHECKS)/vmul_top/xcheck_synth $(CHECKS)/vmul_top/xcheck_place
+	@$(call top_probes,$(TOP_NETLIST),$(CHECKS)/vmul_top/xcheck_synth)
+	@$(call top_probes,$(TOP_PLACED).v,$(CHECKS)/vmul_top/xcheck_place)
 	$(call xcheck,vmul_top,$(TOP_NETLIST) $(TILE_NETLIST),$(CHECKS)/vmul_top/xcheck_synth,top,)
 	$(call xcheck,vmul_top,$(TOP_PLACED).v $(TILE_PLACED).v,$(CHECKS)/vmul_top/xcheck_place,top,)
 	$(call xcheck_verdict,vmul_top,$(CHECKS)/vmul_top/xcheck_synth $(CHECKS)/vmul_top/xcheck_place)
@@ -130,6 +145,8 @@ vmul_tile-xcheck-fault: $(SIM_CELLS) $(TILE_NETLIST)
 	$(call xcheck_verdict,vmul_tile,$(CHECKS)/vmul_tile/xcheck_fault)
 
 vmul_top-xcheck-fault: $(SIM_CELLS) $(TOP_NETLIST) $(TILE_NETLIST)
+	@mkdir -p $(CHECKS)/vmul_top/xcheck_fault
+	@$(call top_probes,$(TOP_NETLIST),$(CHECKS)/vmul_top/xcheck_fault)
 	$(call xcheck,vmul_top,$(TOP_NETLIST) $(TILE_NETLIST),$(CHECKS)/vmul_top/xcheck_fault,top,+hold_off=$(XCHECK_HOLD_OFF))
 	$(call xcheck_verdict,vmul_top,$(CHECKS)/vmul_top/xcheck_fault)
 
