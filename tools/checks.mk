@@ -127,13 +127,18 @@ vmul_tile-xcheck: $(SIM_CELLS) $(TILE_NETLIST) $(TILE_FINAL).def
 	$(call xcheck,vmul_tile,$(TILE_FINAL).v,$(CHECKS)/vmul_tile/xcheck_final,tile,)
 	$(call xcheck_verdict,vmul_tile,$(CHECKS)/vmul_tile/xcheck_synth $(CHECKS)/vmul_tile/xcheck_final)
 
-vmul_top-xcheck: $(SIM_CELLS) $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_PLACED).def $(TILE_PLACED).def
-	@mkdir -p $(CHECKS)/vmul_top/xcheck_synth $(CHECKS)/vmul_top/xcheck_place
+# The final top runs over the final tile, the pair that is handed off
+TOP_XCHECK_RUNS := $(addprefix $(CHECKS)/vmul_top/xcheck_,synth place final)
+vmul_top-xcheck: $(SIM_CELLS) $(TOP_NETLIST) $(TILE_NETLIST) $(TOP_PLACED).def $(TILE_PLACED).def \
+  $(TOP_FINAL).odb $(TILE_FINAL).def
+	@mkdir -p $(TOP_XCHECK_RUNS)
 	@$(call top_probes,$(TOP_NETLIST),$(CHECKS)/vmul_top/xcheck_synth)
 	@$(call top_probes,$(TOP_PLACED).v,$(CHECKS)/vmul_top/xcheck_place)
+	@$(call top_probes,$(TOP_FINAL).v,$(CHECKS)/vmul_top/xcheck_final)
 	$(call xcheck,vmul_top,$(TOP_NETLIST) $(TILE_NETLIST),$(CHECKS)/vmul_top/xcheck_synth,top,)
 	$(call xcheck,vmul_top,$(TOP_PLACED).v $(TILE_PLACED).v,$(CHECKS)/vmul_top/xcheck_place,top,)
-	$(call xcheck_verdict,vmul_top,$(CHECKS)/vmul_top/xcheck_synth $(CHECKS)/vmul_top/xcheck_place)
+	$(call xcheck,vmul_top,$(TOP_FINAL).v $(TILE_FINAL).v,$(CHECKS)/vmul_top/xcheck_final,top,)
+	$(call xcheck_verdict,vmul_top,$(TOP_XCHECK_RUNS))
 
 # Run the reset check with a reset held off, which must fail
 XCHECK_HOLD_OFF ?= rst_n
