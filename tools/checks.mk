@@ -15,7 +15,7 @@ TOP_FINAL := $(call pnr_results,vmul_top)/6_final
 
 .PHONY: vmul_tile-scan-sim vmul_tile-scan-sim-fault vmul_top-scan-sim vmul_top-scan-sim-fault
 .PHONY: vmul_tile-xcheck vmul_tile-xcheck-fault vmul_top-xcheck vmul_top-xcheck-fault
-.PHONY: vmul_tile-xcheck-spare-fault
+.PHONY: vmul_tile-xcheck-spare-fault vmul_top-xcheck-spare-fault
 
 # Name the kit's cell models for every threshold
 # The kit models only its RVT cells. The LVT and SLVT cells have the same
@@ -155,12 +155,20 @@ vmul_top-xcheck-fault: $(SIM_CELLS) $(TOP_NETLIST) $(TILE_NETLIST)
 	$(call xcheck,vmul_top,$(TOP_NETLIST) $(TILE_NETLIST),$(CHECKS)/vmul_top/xcheck_fault,top,+hold_off=$(XCHECK_HOLD_OFF))
 	$(call xcheck_verdict,vmul_top,$(CHECKS)/vmul_top/xcheck_fault)
 
-# Run the tile's reset check on its final netlist with one spare clock
+# Run each level's reset check on its final netlist with one spare clock
 # gate's enable and one spare flop's data left open, which must fail
-SPARE_FAULT := $(CHECKS)/vmul_tile/xcheck_spare_fault
+TILE_SPARE_FAULT := $(CHECKS)/vmul_tile/xcheck_spare_fault
 vmul_tile-xcheck-spare-fault: $(SIM_CELLS) $(TILE_FINAL).def
-	@mkdir -p $(SPARE_FAULT)
-	@python3 tests/xcheck/open_spare.py --netlist $(TILE_FINAL).v --out $(SPARE_FAULT)/vmul_tile.v
-	@$(call tile_probes,$(SPARE_FAULT)/vmul_tile.v,$(SPARE_FAULT))
-	$(call xcheck,vmul_tile,$(SPARE_FAULT)/vmul_tile.v,$(SPARE_FAULT),tile,)
-	$(call xcheck_verdict,vmul_tile,$(SPARE_FAULT))
+	@mkdir -p $(TILE_SPARE_FAULT)
+	@python3 tests/xcheck/open_spare.py --netlist $(TILE_FINAL).v --out $(TILE_SPARE_FAULT)/vmul_tile.v
+	@$(call tile_probes,$(TILE_SPARE_FAULT)/vmul_tile.v,$(TILE_SPARE_FAULT))
+	$(call xcheck,vmul_tile,$(TILE_SPARE_FAULT)/vmul_tile.v,$(TILE_SPARE_FAULT),tile,)
+	$(call xcheck_verdict,vmul_tile,$(TILE_SPARE_FAULT))
+
+TOP_SPARE_FAULT := $(CHECKS)/vmul_top/xcheck_spare_fault
+vmul_top-xcheck-spare-fault: $(SIM_CELLS) $(TOP_FINAL).odb $(TILE_FINAL).def
+	@mkdir -p $(TOP_SPARE_FAULT)
+	@python3 tests/xcheck/open_spare.py --netlist $(TOP_FINAL).v --out $(TOP_SPARE_FAULT)/vmul_top.v
+	@$(call top_probes,$(TOP_SPARE_FAULT)/vmul_top.v,$(TOP_SPARE_FAULT))
+	$(call xcheck,vmul_top,$(TOP_SPARE_FAULT)/vmul_top.v $(TILE_FINAL).v,$(TOP_SPARE_FAULT),top,)
+	$(call xcheck_verdict,vmul_top,$(TOP_SPARE_FAULT))
