@@ -537,3 +537,11 @@ outlines counted at the top.
      - 3 tile, 112 top (tracks, global route)
      - 0 router, 0 deck
      - 4005.5 tile, 2518.5 top cells
+   * - `xcheck_3 <xcheck_3.rst>`_
+     - the top's reset check probes its 37 clock gates (12 spare), 12 spare flops and 39 control register bits and runs on the final netlist too: PASS on the synthesized, placed and final top; FAIL with one spare clock gate's enable and one spare flop's data left open, as it must
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
