@@ -263,15 +263,15 @@ in the plan before the cells went in.
        gate's output.
      - medium
      - The spare script places ``ICGx1`` itself, since the list binds only
-       the optimizer. The tile's four-state check probes the spare clock
-       gates and flops and finds them known after reset, because their
-       inputs are tied and their clocks run. The top's check judges the
-       top's outputs only and probes no clock gate, spare or not.
-     - ``vmul_tile-xcheck`` on the synthesized and final tile netlists,
-       and ``vmul_top-xcheck`` on the placed top, which carries the
-       spares (make_signoff_10); ``vmul_tile-xcheck-spare-fault``, whose
-       final tile netlist has one spare gate's enable and one spare
-       flop's data left open, fails on both cells (xcheck_2).
+       the optimizer. The four-state check of each level probes the
+       spare clock gates and flops and finds them known after reset,
+       because their inputs are tied and their clocks run.
+     - ``vmul_tile-xcheck`` on the synthesized and final tile netlists
+       (make_signoff_10), and ``vmul_top-xcheck`` on the synthesized,
+       placed and final top (xcheck_3); ``vmul_tile-xcheck-spare-fault``
+       and ``vmul_top-xcheck-spare-fault``, whose final netlists have one
+       spare gate's enable and one spare flop's data left open, fail on
+       both cells (xcheck_2, xcheck_3).
    * - 18
      - At the top the scoreboard sits in an exclusive fence in the middle
        of the spine, where the power-virus drop also peaks, so "denser

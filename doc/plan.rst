@@ -853,11 +853,10 @@ open. A change frees an input by cutting its wire to the tie. The clock
 pins of the spare flop and clock gate are sinks of the level's ``clk``
 tree, balanced with the others, so a change needs no clock wire and no
 endpoint is left without a clock. Only these clock pins toggle. The spares
-are in no scan chain. The tile's four-state reset check probes the spare
-clock gates and flops rather than skipping them, and finds them known after
-reset; a final netlist with one gate's enable and one flop's data left off
-its tie fails it (xcheck_2). The top's check judges only the top's outputs
-and probes no clock gate.
+are in no scan chain. The four-state reset check of each level probes the
+spare clock gates and flops rather than skipping them, and finds them known
+after reset; a final netlist with one gate's enable and one flop's data
+left off its tie fails it (xcheck_2 for the tile, xcheck_3 for the top).
 
 The cells are placed fixed after the scan stitch and before the clock
 tree, so no repair, resizing or filler moves them. The logic cells and
@@ -1002,9 +1001,11 @@ The project's own scripts cover what sign-off does not measure.
    * - Four-state simulation in which no control output is unknown after
        reset
      - ``vmul_tile-xcheck`` and ``vmul_top-xcheck``, ``tests/xcheck/``
-     - Pass on two netlists of each level, the final tile's probes
-       including its 15 spare clock gates and 15 spare flops
-       (make_signoff_11).
+     - Pass on the synthesized and final tile, whose probes include its
+       15 spare clock gates and 15 spare flops (make_signoff_11). The
+       top's check, which also probes its 37 clock gates (12 of them
+       spare), 12 spare flops and 39 control register bits, passes on the
+       synthesized, placed and final top (xcheck_3).
    * - Flat timing of the cluster over the tiles' netlists and parasitics,
        setup at SS and hold at SS and FF
      - ``flat-timing``, ``scripts/flat_timing.tcl``
@@ -1035,7 +1036,7 @@ The project's own scripts cover what sign-off does not measure.
 
 Each check that the project writes was seen to fail on a bad input
 (tile_checks_1, top_checks_1, scan_sim_1, scan_sim_2, xcheck_1,
-xcheck_2, top_ir_3), and every ``make signoff`` runs
+xcheck_2, xcheck_3, top_ir_3), and every ``make signoff`` runs
 ``check-floorplan-fault`` (make_signoff_11).
 
 Both levels pass their whole sign-off under the release bars in one

@@ -110,9 +110,11 @@ peak drop from 0.263% / 0.258% to 0.141% / 0.134%, the top's from 0.903% /
 Version 1.1 is commit 18c6358, signed off at both levels by make_signoff_11
 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout), after
 make_signoff_10 (`--record`, from a clean checkout of 6ffaab3) had written
-its rows. The two commits differ only in run records, and later commits
-change only documents and run records. Against 1.0, version 1.1 adds the
-spare cells of both levels with their checks (the floorplan and scan
+its rows. The two commits differ only in run records. Later commits change
+only documents, run records and the four-state reset checks, where the
+top's check now probes its clock gates, spare cells and control registers
+and runs on its final netlist too (xcheck_3). Against 1.0, version 1.1 adds
+the spare cells of both levels with their checks (the floorplan and scan
 check's spare items and its fault, the reset check's spare probes and its
 fault, the scan scripts and chain trace counting spares apart), hands off
 `spare_cells.txt`, keeps 45 ps of setup in the top's repair after the tree
@@ -120,9 +122,9 @@ and sets new aims for the balance of both levels' port paths, lets the
 top's balance take out the hold buffers that keep 8 ps to spare at a cost
 of up to 0.5 ps of worst setup, keeps 30 ps of setup in the tile's routed
 repair, and installs the pinned Python packages in `make setup`. The RTL
-and the testbenches are unchanged. A first candidate at f2f7585 also
-passed sign-off under the release bars (make_signoff_9), but kept 1,328
-hold buffers that its balance had found to spare (spares_3); it was not
+and the testbenches are unchanged. A first candidate at f2f7585 also passed
+sign-off under the release bars (make_signoff_9), but kept 1,328 hold
+buffers that its balance had found to spare (spares_3); it was not
 released.
 
 Version 1.0 is commit bcc963d, signed off at both levels by make_signoff_7
@@ -196,9 +198,11 @@ Open (`signoff/pending` is empty):
 - No metal-only change has been made on this design: the procedure in
   `doc/integration.rst` and the `[frozen]` sign-off that judges it are
   written but not exercised.
-- The top's four-state reset check judges the top's outputs only and
-  probes no clock gate, the spare ones included; the tile's probes every
-  clock gate and spare flop.
+- The top's four-state reset check leaves out `reset_flag` of the status
+  crossing, which stays unknown after a core reset that ends before
+  `presetn` has cleared the request from `pclk`. By the RTL every
+  handshake clears the flag before it reads it, but no four-state run
+  makes a transfer after such a reset (xcheck_3).
 - No workload traced from a real program has been run. The power at a
   typical workload stands on the benches' random runs (power_typical_1):
   8.90 mW a tile and an estimated 77.0 mW for the cluster, measured before
@@ -229,6 +233,7 @@ own Python, which needs nothing from PyPI.
 | `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan with its spare-cell fault and threshold mix (about 40 minutes with 8 layout threads and 12 sign-off jobs on 15 cores, make_signoff_8 and make_signoff_10) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make vmul_tile-xcheck-spare-fault` | the tile's reset check on its final netlist with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_2) |
+| `make vmul_top-xcheck-spare-fault` | the top's reset check on its final netlist, over the final tile, with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_3) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
 | `make hot-spots` | names the hot spots of both levels' power-virus maps from their sign-off runs, and draws them into `doc/` with `HOT_SPOTS_RUN` set to the run's name |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
