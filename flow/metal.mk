@@ -31,4 +31,4 @@ vmul_tile-metal-trial: $(METAL_LAYOUT)/vmul_tile.def
 
 # Whole sign-off of the changed tile
 vmul_tile-metal-trial-signoff: $(METAL_LAYOUT)/vmul_tile.def
-	signoff run signoff/vmul_tile_metal_trial.toml -D layout=$(METAL_LAYOUT) -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF)
+	signoff run signoff/vmul_tile_metal_trial.toml -D layout=$(METAL_LAYOUT) -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS)
