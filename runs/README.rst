@@ -545,3 +545,19 @@ outlines counted at the top.
      - not run
      - not run
      - not read
+   * - `metal_trial_1 <metal_trial_1.rst>`_
+     - a metal-only change on the released tile: two spare inverters of cluster 3 before r3_ctrl[10]'s data pin, 4 nets routed again, no cell moved; whole sign-off under the release bars with ``[frozen]`` against the released DEF: SIGNOFF PASS, 29 checks
+     - 21.4
+     - 0.0
+     - 8.4 (FF)
+     - not run
+     - 0 router, 0 deck
+     - 4005.5
+   * - `tile_drop_1 <tile_drop_1.rst>`_
+     - cause of the tile's peak drop rise with the spare cells: the R1 stage's leaf clock buffers in the pin row went from seven BUFx10 to six BUFx12f, 18 to 20% more current each, with the row's power unchanged
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
