@@ -555,33 +555,53 @@ All are RVT cells (``_ASAP7_75t_R``).
 Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The steps below were tried on the released tile with a change that keeps
+the function (metal_trial_1). ``make vmul_tile-metal-trial`` and
+``make vmul_tile-metal-trial-signoff`` run that trial, and serve as the
+pattern for a real change.
+
 1. Choose the cells of the cluster nearest the fix from
    ``spare_cells.txt``. A cluster serves one added register bit with its
    next-state logic and one changed compare.
-2. On the released final database (``6_final.odb`` of the level), cut each
-   input that the change uses from ``spare_K_lo`` or ``spare_K_hi`` and
-   join it to its new net, join each output that it uses, and cut and join
-   the functional nets that the fix changes. Add, remove, move or resize
-   no cell, fill included, so that only the metal and via layers change.
-3. Route the touched nets again incrementally from the released routes:
-   start global routing incrementally, remove the wires of every net whose
-   pins changed, end the incremental global routing and route in detail.
-   Extract, time and write the database as a new flow variant.
-4. Synthesize the changed RTL, whose netlist becomes sign-off's
-   ``files.synth``, so that equivalence proves the change.
-5. Add a ``[frozen]`` table to the level's sign-off configuration and run
-   the whole sign-off with ``--release``::
+2. Write the edits as a list like ``flow/tile/metal_trial.txt``. A line
+   ``net NAME`` makes a new net, and ``connect CELL/PIN NET`` cuts the pin
+   from its net and joins it to ``NET``, where ``@CELL/PIN`` names the net
+   on that pin before any edit. Cutting a spare input from ``spare_K_lo``
+   or ``spare_K_hi`` and joining a spare output are such lines.
+3. ``flow/scripts/metal_change.tcl`` applies the list to a copy of the
+   released final database (``6_final.odb`` of the level) as a flow variant
+   of its own. The spare cells and their tie nets are ``dont_touch``, so the
+   script lifts the attribute for each edit and sets it again. It removes
+   the wires of every net whose pins changed, routes them again between an
+   incremental start and end of global routing and in detail, and writes
+   the database, DEF and netlist. It stops if a cell was added, removed,
+   moved or resized, fill included, if a net has no wires, or on a router
+   marker or antenna violation, so only the metal and via layers change.
+   The flow then writes the GDS, extracts and times the layout as for a
+   release, and reports setup and hold at both corners of every
+   functional pin that the list rewires, before and after the change.
+4. For a change of the function, synthesize the changed RTL, whose netlist
+   becomes sign-off's ``files.synth``, so that equivalence proves the
+   change.
+5. Run the whole sign-off with ``--release`` on a configuration that
+   includes the level's own, names the changed layout's folder with
+   ``-D layout=``, and adds a ``[frozen]`` table against the released
+   final DEF, copied out of its build folder::
 
        [frozen]
        start = "release/vmul_tile.def"
-       keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-       except = ["spare_3_*"]
-       reason = "the fix takes its cells from cluster 3"
+       keep = ["netlist", "clock_tree", "base_layers", "ports", "pins", "pin_order", "outline"]
+       except = ["spare_3_invx1_0", "spare_3_invx1_1", "r3_ctrl[10]$_DFF_P_"]
+       reason = "the fix joins two spare inverters of cluster 3 before this register"
 
-   ``start`` is the released final DEF, copied out of its build folder.
-   ``base_layers`` holds every cell of it in its place, fill too, which is
-   a metal-only change. ``except`` names the spare cells that the change
-   connects, by the pattern of their cluster.
+   ``base_layers`` holds every cell of the released layout in its place,
+   fill too, which is a metal-only change. ``netlist`` holds every
+   connection of the released netlist, and ``except`` names each cell
+   whose pins the change rewires, the spare cells and the functional
+   cells alike, by the names that the failure prints. A name that matches
+   no change fails the table, and so does an ``except`` without a reason
+   of three words or more. For a change that keeps the function, add
+   ``logic`` to ``keep``, as the trial does.
 
 Hand-off views
 --------------

@@ -65,7 +65,9 @@ output is open. They take 0.91% of the tile's placed cells and 1.49% of the
 top's, and add 45 uW and 36 uW of clock power (make_signoff_10).
 `doc/plan.rst` (Spare cells) gives the mix, count and places, and
 `doc/integration.rst` (Spare cells and metal-only changes) how a change is
-made and judged by sign-off's `frozen` check.
+made and judged by sign-off's `frozen` check. One such change, which keeps the
+function, was made on the released tile and passed its sign-off under the
+release bars (metal_trial_1).
 
 Against release 1.0 no timing figure fell (runs/no_loss_1_1.rst):
 
@@ -110,10 +112,13 @@ peak drop from 0.263% / 0.258% to 0.141% / 0.134%, the top's from 0.903% /
 Version 1.1 is commit 18c6358, signed off at both levels by make_signoff_11
 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout), after
 make_signoff_10 (`--record`, from a clean checkout of 6ffaab3) had written
-its rows. The two commits differ only in run records. Later commits change
-only documents, run records and the four-state reset checks, where the
-top's check now probes its clock gates, spare cells and control registers
-and runs on its final netlist too (xcheck_3). Against 1.0, version 1.1 adds
+its rows. The two commits differ only in run records. Later commits leave
+the released layouts as they are. They change documents and run records,
+the four-state reset checks, where the top's check now probes its clock
+gates, spare cells and control registers and runs on its final netlist too
+(xcheck_3), and add a trial metal-only change of the tile with its
+sign-off, for which the tile's sign-off configuration takes its layout
+folder as a variable (metal_trial_1). Against 1.0, version 1.1 adds
 the spare cells of both levels with their checks (the floorplan and scan
 check's spare items and its fault, the reset check's spare probes and its
 fault, the scan scripts and chain trace counting spares apart), hands off
@@ -169,7 +174,10 @@ HOME (make_signoff_11), and the project's own checks on the final layouts:
 scan shift through all 4 tile and 37 cluster chains, the four-state reset
 check of both levels, flat timing across the hierarchy, the IR sum of both
 levels, the floorplan and scan check with its spare-cell items and their
-fault, and the threshold mix. The power-virus hot spots are named and
+fault, and the threshold mix. A metal-only change was made on the released
+tile with two of its spare cells and signed off under the release bars
+with sign-off's `frozen` check against the released layout
+(metal_trial_1). The power-virus hot spots are named and
 cleared on both levels (ir_hotspots_2), and release 1.1 keeps every timing
 figure at or above release 1.0's (no_loss_1_1).
 
@@ -181,8 +189,11 @@ Open (`signoff/pending` is empty):
   centred bumps but not taken further (ir_hotspots_2, make_signoff_10).
 - With the spare cells the tile's peak drop rose from 0.141% to 0.163% on
   VDD and from 0.134% to 0.174% on VSS, at the R1 registers' leaf clock
-  buffers in the first row, where no spare cell lies; the cause was not
-  traced (make_signoff_10).
+  buffers in the pin row. The row draws the same power as before, but the
+  clock tree, built over the changed placement, drives R1 through six
+  BUFx12f there instead of seven BUFx10, each drawing 18 to 20% more
+  current (tile_drop_1). The leaf buffers were not bounded, which would
+  change the released clock tree; the peak is 35% of the tile's budget.
 - Mutant survivors: the tile's five clock-gate enable mutants, which change
   no output and which sign-off's own benches cannot see (the clock-gate
   check runs in `make bench-gates`), and at the top `err_count[22]`, which
@@ -195,9 +206,9 @@ Open (`signoff/pending` is empty):
 - In the tile the farthest register lies 34.2 um from a spare cluster,
   beyond the 27 um pitch, because the clusters stay out of the trees'
   rows; a change there needs a longer wire than the pitch allows for.
-- No metal-only change has been made on this design: the procedure in
-  `doc/integration.rst` and the `[frozen]` sign-off that judges it are
-  written but not exercised.
+- The metal-only change that was tried keeps the function and was made
+  on the tile only; no change of the function and no change at the top,
+  whose GDS would merge the changed tile, has been made (metal_trial_1).
 - The top's four-state reset check leaves out `reset_flag` of the status
   crossing, which stays unknown after a core reset that ends before
   `presetn` has cleared the request from `pclk`. By the RTL every
@@ -234,6 +245,8 @@ own Python, which needs nothing from PyPI.
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make vmul_tile-xcheck-spare-fault` | the tile's reset check on its final netlist with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_2) |
 | `make vmul_top-xcheck-spare-fault` | the top's reset check on its final netlist, over the final tile, with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_3) |
+| `make vmul_tile-metal-trial` | the trial metal-only change on a copy of the tile's final database, routed and written for sign-off in `build/vmul_tile/metal_trial` (under a minute) |
+| `make vmul_tile-metal-trial-signoff` | the whole sign-off of that change with `[frozen]` against the released tile (`SIGNOFF_ARGS=--release` for the release bars, about 10 minutes, metal_trial_1) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
 | `make hot-spots` | names the hot spots of both levels' power-virus maps from their sign-off runs, and draws them into `doc/` with `HOT_SPOTS_RUN` set to the run's name |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
