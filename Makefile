@@ -231,7 +231,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-include flow/metal.mk
+include flow/metal/metal.mk
 
 # Reference model tests
 .PHONY: model-test
