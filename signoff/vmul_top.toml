@@ -8,10 +8,14 @@ patience = 2
 
 # The final layout and its GDS, with the tiles merged, as the layout flow
 # leaves them
+# The sign-off of a metal-only change names its own folder with -D layout=.
+[vars]
+layout = "build/vmul_top/pnr/results/asap7/vmul_top/base"
+
 [files]
 synth = "build/vmul_top/synth/vmul_top.v"
-def = "build/vmul_top/pnr/results/asap7/vmul_top/base/6_final.def"
-gds = "build/vmul_top/pnr/results/asap7/vmul_top/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Functional mode and scan shift, from one constraints file
 [[mode]]
