@@ -556,19 +556,20 @@ Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The steps below were tried on the released tile with a change that keeps
-the function (metal_trial_1). ``make vmul_tile-metal-trial`` and
-``make vmul_tile-metal-trial-signoff`` run that trial, and serve as the
-pattern for a real change.
+the function, first on the tile (metal_trial_1) and then at the top
+(metal_trial_2). ``make LEVEL-metal-trial`` and ``make
+LEVEL-metal-trial-signoff`` run the trial of a level (``vmul_tile`` or
+``vmul_top``), and serve as the pattern for a real change.
 
 1. Choose the cells of the cluster nearest the fix from
    ``spare_cells.txt``. A cluster serves one added register bit with its
    next-state logic and one changed compare.
-2. Write the edits as a list like ``flow/tile/metal_trial.txt``. A line
+2. Write the edits as a list like ``flow/metal/vmul_tile.txt``. A line
    ``net NAME`` makes a new net, and ``connect CELL/PIN NET`` cuts the pin
    from its net and joins it to ``NET``, where ``@CELL/PIN`` names the net
    on that pin before any edit. Cutting a spare input from ``spare_K_lo``
    or ``spare_K_hi`` and joining a spare output are such lines.
-3. ``flow/scripts/metal_change.tcl`` applies the list to a copy of the
+3. ``flow/metal/change.tcl`` applies the list to a copy of the
    released final database (``6_final.odb`` of the level) as a flow variant
    of its own. The spare cells and their tie nets are ``dont_touch``, so the
    script lifts the attribute for each edit and sets it again. It removes

@@ -923,6 +923,9 @@ again and no cell moved, and the changed tile passed its whole sign-off
 under the release bars, ``frozen`` included, with every timing figure of
 the release unchanged. The path's setup at SS fell from 749.6 to 710.3 ps,
 39 ps for two cells and their wires within one cluster.
+The same change at the top, with two inverters of the scoreboard's cluster
+5 before ``u_scoreboard.meta_vd[4][0]``, passed the top's whole sign-off
+the same way, its path losing 33 ps (metal_trial_2).
 
 Verification
 ------------

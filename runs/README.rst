@@ -561,3 +561,11 @@ outlines counted at the top.
      - not run
      - not run
      - not read
+   * - `metal_trial_2 <metal_trial_2.rst>`_
+     - a metal-only change on the released top: two spare inverters of cluster 5 before u_scoreboard.meta_vd[4][0]'s data pin, 4 nets routed again, no cell moved; whole sign-off under the release bars with ``[frozen]`` against the released DEF: SIGNOFF PASS, 31 checks
+     - 39.0
+     - 0.0
+     - 10.9 (FF)
+     - not run
+     - 0 router, 0 deck
+     - 2518.5 top cells

@@ -106,3 +106,8 @@ synthesis as sign-off's ``files.synth``; the top, whose GDS would merge the
 changed tile; the project's own floorplan and scan check on the changed
 layout, whose spare-cell items fail by design on a spare that drives a
 functional net.
+
+The trial's scripts and edit list later moved to ``flow/metal/`` (600d7ba),
+out of the files whose content the top's layout stages follow, with no
+change to what they do; the tile's change made there has the same DEF byte
+for byte as the one signed off here.

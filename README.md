@@ -65,9 +65,9 @@ output is open. They take 0.91% of the tile's placed cells and 1.49% of the
 top's, and add 45 uW and 36 uW of clock power (make_signoff_10).
 `doc/plan.rst` (Spare cells) gives the mix, count and places, and
 `doc/integration.rst` (Spare cells and metal-only changes) how a change is
-made and judged by sign-off's `frozen` check. One such change, which keeps the
-function, was made on the released tile and passed its sign-off under the
-release bars (metal_trial_1).
+made and judged by sign-off's `frozen` check. One such change at each level, which keeps
+the function, passed the level's sign-off under the release bars
+(metal_trial_1, metal_trial_2).
 
 Against release 1.0 no timing figure fell (runs/no_loss_1_1.rst):
 
@@ -116,9 +116,9 @@ its rows. The two commits differ only in run records. Later commits leave
 the released layouts as they are. They change documents and run records,
 the four-state reset checks, where the top's check now probes its clock
 gates, spare cells and control registers and runs on its final netlist too
-(xcheck_3), and add a trial metal-only change of the tile with its
-sign-off, for which the tile's sign-off configuration takes its layout
-folder as a variable (metal_trial_1). Against 1.0, version 1.1 adds
+(xcheck_3), and add a trial metal-only change of each level with its
+sign-off, for which each level's sign-off configuration takes its layout
+folder as a variable (metal_trial_1, metal_trial_2). Against 1.0, version 1.1 adds
 the spare cells of both levels with their checks (the floorplan and scan
 check's spare items and its fault, the reset check's spare probes and its
 fault, the scan scripts and chain trace counting spares apart), hands off
@@ -174,10 +174,10 @@ HOME (make_signoff_11), and the project's own checks on the final layouts:
 scan shift through all 4 tile and 37 cluster chains, the four-state reset
 check of both levels, flat timing across the hierarchy, the IR sum of both
 levels, the floorplan and scan check with its spare-cell items and their
-fault, and the threshold mix. A metal-only change was made on the released
-tile with two of its spare cells and signed off under the release bars
+fault, and the threshold mix. A metal-only change was made on each released
+level with two of its spare cells and signed off under the release bars
 with sign-off's `frozen` check against the released layout
-(metal_trial_1). The power-virus hot spots are named and
+(metal_trial_1, metal_trial_2). The power-virus hot spots are named and
 cleared on both levels (ir_hotspots_2), and release 1.1 keeps every timing
 figure at or above release 1.0's (no_loss_1_1).
 
@@ -206,9 +206,10 @@ Open (`signoff/pending` is empty):
 - In the tile the farthest register lies 34.2 um from a spare cluster,
   beyond the 27 um pitch, because the clusters stay out of the trees'
   rows; a change there needs a longer wire than the pitch allows for.
-- The metal-only change that was tried keeps the function and was made
-  on the tile only; no change of the function and no change at the top,
-  whose GDS would merge the changed tile, has been made (metal_trial_1).
+- The metal-only changes that were tried keep the function, so no
+  change of the function has been made with the spare cells, and the
+  cluster's own checks were not run on the changed top (metal_trial_1,
+  metal_trial_2).
 - The top's four-state reset check leaves out `reset_flag` of the status
   crossing, which stays unknown after a core reset that ends before
   `presetn` has cleared the request from `pclk`. By the RTL every
@@ -239,14 +240,14 @@ own Python, which needs nothing from PyPI.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (12 minutes from a clean clone of 24ed7dd with an empty HOME) |
+| `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (13 minutes from a clean clone of bf57f88 with an empty HOME) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
 | `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan with its spare-cell fault and threshold mix (about 40 minutes with 8 layout threads and 12 sign-off jobs on 15 cores, make_signoff_8 and make_signoff_10) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make vmul_tile-xcheck-spare-fault` | the tile's reset check on its final netlist with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_2) |
 | `make vmul_top-xcheck-spare-fault` | the top's reset check on its final netlist, over the final tile, with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_3) |
-| `make vmul_tile-metal-trial` | the trial metal-only change on a copy of the tile's final database, routed and written for sign-off in `build/vmul_tile/metal_trial` (under a minute) |
-| `make vmul_tile-metal-trial-signoff` | the whole sign-off of that change with `[frozen]` against the released tile (`SIGNOFF_ARGS=--release` for the release bars, about 10 minutes, metal_trial_1) |
+| `make vmul_tile-metal-trial`, `vmul_top-metal-trial` | the level's trial metal-only change on a copy of its final database, routed, timed and written for sign-off (under a minute) |
+| `make vmul_tile-metal-trial-signoff`, `vmul_top-metal-trial-signoff` | the whole sign-off of that change with `[frozen]` against the released level (`SIGNOFF_ARGS=--release` for the release bars; 9 and 20 minutes, metal_trial_1 and metal_trial_2) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
 | `make hot-spots` | names the hot spots of both levels' power-virus maps from their sign-off runs, and draws them into `doc/` with `HOT_SPOTS_RUN` set to the run's name |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
