@@ -58,16 +58,16 @@ a clock gate, NAND2, NOR2, AOI22, OAI22, XOR2, XNOR2, inverters and two
 buffers in each cluster, enough for one added register bit with its
 next-state logic and one changed compare, with the cluster's own tie cells.
 They are placed fixed after the scan stitch, on a lattice whose pitch
-follows from the setup margin (27 um in the tile, 48 um at the top),
-denser over the control logic and kept off the multiplier trees' hot spots.
-Their clock pins are sinks of `clk`, every input is on a tie and every
-output is open. They take 0.91% of the tile's placed cells and 1.49% of the
-top's, and add 45 uW and 36 uW of clock power (make_signoff_10).
-`doc/plan.rst` (Spare cells) gives the mix, count and places, and
-`doc/integration.rst` (Spare cells and metal-only changes) how a change is
-made and judged by sign-off's `frozen` check. One such change at each level, which keeps
-the function, passed the level's sign-off under the release bars
-(metal_trial_1, metal_trial_2).
+follows from the setup margin (27 um in the tile, 48 um at the top), denser
+over the control logic and kept off the multiplier trees' hot spots. Their
+clock pins are sinks of `clk`, every input is on a tie and every output is
+open. They take 0.91% of the tile's placed cells and 1.49% of the top's, and
+add 45 uW and 36 uW of clock power (make_signoff_10). `doc/plan.rst` (Spare
+cells) gives the mix, count and places, and `doc/integration.rst` (Spare
+cells and metal-only changes) how a change is made and judged by sign-off's
+`frozen` check. One such change at each level, which keeps the function,
+passed the level's sign-off under the release bars (metal_trial_1,
+metal_trial_2).
 
 Against release 1.0 no timing figure fell (runs/no_loss_1_1.rst):
 
@@ -113,24 +113,23 @@ Version 1.1 is commit 18c6358, signed off at both levels by make_signoff_11
 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout), after
 make_signoff_10 (`--record`, from a clean checkout of 6ffaab3) had written
 its rows. The two commits differ only in run records. Later commits leave
-the released layouts as they are. They change documents and run records,
-the four-state reset checks, where the top's check now probes its clock
-gates, spare cells and control registers and runs on its final netlist too
+the released layouts as they are. They change documents and run records, the
+four-state reset checks, where the top's check now probes its clock gates,
+spare cells and control registers and runs on its final netlist too
 (xcheck_3), and add a trial metal-only change of each level with its
 sign-off, for which each level's sign-off configuration takes its layout
-folder as a variable (metal_trial_1, metal_trial_2). Against 1.0, version 1.1 adds
-the spare cells of both levels with their checks (the floorplan and scan
-check's spare items and its fault, the reset check's spare probes and its
-fault, the scan scripts and chain trace counting spares apart), hands off
-`spare_cells.txt`, keeps 45 ps of setup in the top's repair after the tree
-and sets new aims for the balance of both levels' port paths, lets the
-top's balance take out the hold buffers that keep 8 ps to spare at a cost
-of up to 0.5 ps of worst setup, keeps 30 ps of setup in the tile's routed
-repair, and installs the pinned Python packages in `make setup`. The RTL
-and the testbenches are unchanged. A first candidate at f2f7585 also passed
+folder as a variable (metal_trial_1, metal_trial_2). Against 1.0, version
+1.1 adds the spare cells of both levels with their checks (the floorplan and
+scan check's spare items and its fault, the reset check's spare probes and
+its fault, the scan scripts and chain trace counting spares apart), hands
+off `spare_cells.txt`, keeps 45 ps of setup in the top's repair after the
+tree and sets new aims for the balance of both levels' port paths, lets the
+top's balance take out the hold buffers that keep 8 ps to spare at a cost of
+up to 0.5 ps of worst setup, keeps 30 ps of setup in the tile's routed
+repair, and installs the pinned Python packages in `make setup`. The RTL and
+the testbenches are unchanged. A first candidate at f2f7585 also passed
 sign-off under the release bars (make_signoff_9), but kept 1,328 hold
-buffers that its balance had found to spare (spares_3); it was not
-released.
+buffers that its balance had found to spare (spares_3); it was not released.
 
 Version 1.0 is commit bcc963d, signed off at both levels by make_signoff_7
 after make_signoff_6 had written its rows; it has no spare cells and stays
