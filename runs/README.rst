@@ -569,3 +569,11 @@ outlines counted at the top.
      - not run
      - 0 router, 0 deck
      - 2518.5 top cells
+   * - `make_signoff_12 <make_signoff_12.rst>`_
+     - make signoff --release from a clean checkout of dc38bf6 (after release 1.1) with an empty HOME: the same layouts as make_signoff_11, SIGNOFF PASS at both levels, own checks pass, the top's reset check with its new probes included
+     - 21.4 tile, 39.0 top
+     - 0.0
+     - 8.4 tile, 10.9 top (FF)
+     - not read
+     - 0 router, 0 deck
+     - 4005.5 tile, 2518.5 top cells

@@ -113,9 +113,11 @@ Version 1.1 is commit 18c6358, signed off at both levels by make_signoff_11
 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout), after
 make_signoff_10 (`--record`, from a clean checkout of 6ffaab3) had written
 its rows. The two commits differ only in run records. Later commits leave
-the released layouts as they are. They change documents and run records, the
-four-state reset checks, where the top's check now probes its clock gates,
-spare cells and control registers and runs on its final netlist too
+the released layouts as they are: make_signoff_12 rebuilt them unchanged
+from a clean checkout of dc38bf6 and signed them off again under the release
+bars, with every own check passing. They change documents and run records,
+the four-state reset checks, where the top's check now probes its clock
+gates, spare cells and control registers and runs on its final netlist too
 (xcheck_3), and add a trial metal-only change of each level with its
 sign-off, for which each level's sign-off configuration takes its layout
 folder as a variable (metal_trial_1, metal_trial_2). Against 1.0, version
