@@ -1017,7 +1017,7 @@ The project's own scripts cover what sign-off does not measure.
        15 spare clock gates and 15 spare flops (make_signoff_11). The
        top's check, which also probes its 37 clock gates (12 of them
        spare), 12 spare flops and 39 control register bits, passes on the
-       synthesized, placed and final top (xcheck_3).
+       synthesized, placed and final top (xcheck_3, make_signoff_12).
    * - Flat timing of the cluster over the tiles' netlists and parasitics,
        setup at SS and hold at SS and FF
      - ``flat-timing``, ``scripts/flat_timing.tcl``

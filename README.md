@@ -241,7 +241,7 @@ own Python, which needs nothing from PyPI.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (13 minutes from a clean clone of bf57f88 with an empty HOME) |
+| `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (14 minutes from a clean clone of dc38bf6 with an empty HOME) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
 | `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan with its spare-cell fault and threshold mix (about 40 minutes with 8 layout threads and 12 sign-off jobs on 15 cores, make_signoff_8 and make_signoff_10) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
