@@ -30,6 +30,7 @@ proc pin_of {block spec} {
 # Read the edits
 # A net given as @CELL/PIN is the net on that pin before any edit.
 set edits {}
+set splices {}
 set fh [open $edits_file]
 while {[gets $fh line] >= 0} {
   set line [string trim $line]
@@ -49,6 +50,12 @@ while {[gets $fh line] >= 0} {
       }
       lappend edits [list connect [lindex $line 1] $target]
     }
+    scan {
+      if {[llength $line] != 4 || [lindex $line 2] ne "after"} {
+        error "metal: unread line in $edits_file: $line"
+      }
+      lappend splices [list [lindex $line 1] [lindex $line 3]]
+    }
     default {
       error "metal: unread line in $edits_file: $line"
     }
@@ -64,15 +71,18 @@ global_route -start_incremental
 set touched {}
 set used {}
 foreach edit $edits {
-  lassign $edit kind name target
+  lassign $edit kind name
   if {$kind eq "net"} {
     if {[$block findNet $name] ne "NULL"} {
       error "metal: net $name exists"
     }
     odb::dbNet_create $block $name
     puts "metal: new net $name"
-    continue
   }
+}
+foreach edit $edits {
+  lassign $edit kind name target
+  if {$kind eq "net"} continue
   set iterm [pin_of $block $name]
   set inst [$iterm getInst]
   set net [$block findNet $target]
@@ -137,6 +147,81 @@ puts "metal: $unrouted nets without wires, $markers router markers, $antennas an
 if {$unrouted || $markers || $antennas} {
   error "metal: the change is not routed clean"
 }
+
+# Record the chains with each spliced flop in place
+# A flop joins after a chain flop whose output now drives its scan input,
+# and its own output drives the scan input that the chain flop drove.
+if {[llength $splices]} {
+  set fh [open $::env(METAL_RECORD)]
+  set record [split [read -nonewline $fh] \n]
+  close $fh
+  foreach splice $splices {
+    lassign $splice spare after
+    set spare_inst [$block findInst $spare]
+    set after_inst [$block findInst $after]
+    if {$spare_inst eq "NULL" || $after_inst eq "NULL"} {
+      error "metal: no cell for the splice of $spare after $after"
+    }
+    set chain_net [[$after_inst findITerm QN] getNet]
+    if {[[$spare_inst findITerm SI] getNet] ne $chain_net} {
+      error "metal: $spare/SI is not on $after/QN"
+    }
+    set next_pins {}
+    foreach iterm [[[$spare_inst findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend next_pins [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $next_pins] != 1} {
+      error "metal: $spare/QN drives [llength $next_pins] scan inputs"
+    }
+    set escaped [string map {[ \\[ ] \\]} $after]
+    set position [lsearch -exact $record "  $escaped"]
+    if {$position < 0} {
+      error "metal: $after is on no recorded chain"
+    }
+    set record [linsert $record [expr {$position + 1}] "  $spare"]
+    for {set header $position} {[string index [lindex $record $header] 0] eq " "} {incr header -1} {}
+    set fields [lindex $record $header]
+    lset fields 4 [expr {[lindex $fields 4] + 1}]
+    lset record $header [join $fields " "]
+    puts "metal: $spare spliced after $after, before [lindex $next_pins 0], on chain [lrange $fields 0 2]"
+  }
+  set fh [open $::env(RESULTS_DIR)/scan_chains.txt w]
+  puts $fh [join $record \n]
+  close $fh
+}
+
+# Mark the spare cells that the change takes
+if {[info exists ::env(METAL_SPARES)]} {
+  set fh [open $::env(METAL_SPARES)]
+  set lines [split [read -nonewline $fh] \n]
+  close $fh
+  set fh [open $::env(RESULTS_DIR)/spare_cells.txt w]
+  foreach line $lines {
+    if {[string index $line 0] eq "#"} {
+      append line "; a cell taken by a metal-only change is marked taken"
+    } elseif {[lindex $line 0] in $used} {
+      append line " taken"
+    }
+    puts $fh $line
+  }
+  close $fh
+}
+
+# List the edits with every net named
+set fh [open $::env(RESULTS_DIR)/metal_edits.txt w]
+puts $fh "# pin, then its net after the change; spliced flops follow"
+foreach edit $edits {
+  lassign $edit kind name target
+  if {$kind eq "connect"} {
+    puts $fh "$name $target"
+  }
+}
+foreach splice $splices {
+  puts $fh "scan [lindex $splice 0] after [lindex $splice 1]"
+}
+close $fh
 
 # Write the changed layout
 write_db $::env(RESULTS_DIR)/6_final.odb

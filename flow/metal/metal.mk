@@ -1,52 +1,87 @@
-# Trial metal-only changes
+# Metal-only changes
 
-# Each level's change runs on a copy of its released final database, as a
+# Each change runs on a copy of its level's released final database, as a
 # flow variant of its own, and sign-off judges it against the released
-# DEF with the [frozen] table of the level's trial configuration.
-METAL_VARIANT := metal_trial
-METAL_LEVELS := vmul_tile vmul_top
-vmul_tile_METAL_EDITS := flow/metal/vmul_tile.txt
-vmul_top_METAL_EDITS := flow/metal/vmul_top.txt
+# DEF with the [frozen] table of the change's configuration. The trials
+# keep the function; eco is release 1.2 of the top.
+METAL_CHANGES := vmul_tile:metal_trial vmul_top:metal_trial vmul_top:eco
+vmul_tile_metal_trial_EDITS := flow/metal/vmul_tile.txt
+vmul_top_metal_trial_EDITS := flow/metal/vmul_top.txt
+vmul_top_eco_EDITS := flow/metal/vmul_top_eco.txt
+vmul_tile_metal_trial_SIGNOFF := signoff/vmul_tile_metal_trial.toml
+vmul_top_metal_trial_SIGNOFF := signoff/vmul_top_metal_trial.toml
+vmul_top_eco_SIGNOFF := signoff/vmul_top_eco.toml
+vmul_tile_metal_trial_TARGET := vmul_tile-metal-trial
+vmul_top_metal_trial_TARGET := vmul_top-metal-trial
+vmul_top_eco_TARGET := vmul_top-eco
 
 # Folder of the changed layout that sign-off reads
 # The tile signs off its exported layout and the top the flow's own final
 # files, which hold the tiles' layout merged.
-vmul_tile_METAL_SIGNED = $(BUILD)/vmul_tile/$(METAL_VARIANT)
-vmul_top_METAL_SIGNED = $(BUILD)/vmul_top/pnr/results/asap7/vmul_top/$(METAL_VARIANT)
+metal_signed = $(if $(filter vmul_tile,$(1)),$(BUILD)/$(1)/$(2),$(call pnr_results,$(1))/../$(2))
 
+# Change $(2) of level $(1)
 define metal_rules
-$(1)_METAL_RESULTS := $$(abspath $$($(1)_RESULTS)/../$(METAL_VARIANT))
-$(1)_METAL_LAYOUT := $(BUILD)/$(1)/$(METAL_VARIANT)/$$($(1)_TOP)
+$(1)_$(2)_RESULTS := $$(abspath $$($(1)_RESULTS)/../$(2))
+$(1)_$(2)_LAYOUT := $(BUILD)/$(1)/$(2)/$$($(1)_TOP)
+$(1)_$(2)_ARGS := FLOW_VARIANT=$(2) METAL_EDITS=$$(abspath $$($(1)_$(2)_EDITS))
+$(1)_$(2)_SLACK = METAL_EDITS=$$(abspath $$($(1)_$(2)_EDITS)) SDC_MODE=$$(1)
 
-.PHONY: $(1)-metal-trial $(1)-metal-trial-signoff
+.PHONY: $$($(1)_$(2)_TARGET) $$($(1)_$(2)_TARGET)-signoff
 
-$(BUILD)/$(1)/digests/metal_trial.sum: $(BUILD)/$(1)/digests/finish.sum FORCE
-	$$(call digest,$(BUILD)/$(1)/digests/finish.sum $$($(1)_METAL_EDITS) flow/metal/change.tcl \
+$(BUILD)/$(1)/digests/$(2).sum: $(BUILD)/$(1)/digests/finish.sum FORCE
+	$$(call digest,$(BUILD)/$(1)/digests/finish.sum $$($(1)_$(2)_EDITS) flow/metal/change.tcl \
 	  flow/metal/slack.tcl flow/scripts/export_stage.tcl)
 
 # Apply the edits, write the GDS and the layout for sign-off, and time the
-# rewired pins before and after
-$$($(1)_METAL_LAYOUT).def: $(BUILD)/$(1)/digests/metal_trial.sum $$($(1)_FINAL).def
-	@mkdir -p $$(@D) $$($(1)_METAL_RESULTS)
-	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_METAL_RESULTS)/6_release.odb
-	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_METAL_RESULTS)/6_release.sdc
-	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_METAL_RESULTS)/6_final.sdc
-	$$(call pnr_script,$(1),flow/metal/change.tcl,metal_change,FLOW_VARIANT=$(METAL_VARIANT) METAL_EDITS=$$(abspath $$($(1)_METAL_EDITS)))
-	@grep -h "^metal:" $(BUILD)/$(1)/logs/metal_change.log
-	$$(call pnr_recipe,$(1),FLOW_VARIANT=$(METAL_VARIANT) do-gds,metal_gds)
-	$$(call pnr_script,$(1),flow/scripts/export_stage.tcl,metal_export,FLOW_VARIANT=$(METAL_VARIANT) EXPORT_ODB=6_final.odb EXPORT_SDC=6_final.sdc EXPORT_ROUTED=1 EXPORT_BASE=$$(abspath $$($(1)_METAL_LAYOUT)))
-	cp $$($(1)_METAL_RESULTS)/6_final.gds $$($(1)_METAL_LAYOUT).gds
-	@cat $$($(1)_METAL_LAYOUT).summary
-	$$(call pnr_script,$(1),flow/metal/slack.tcl,metal_slack_before,METAL_EDITS=$$(abspath $$($(1)_METAL_EDITS)) METAL_SPEF=$$(abspath $$($(1)_FINAL).spef))
-	$$(call pnr_script,$(1),flow/metal/slack.tcl,metal_slack_after,FLOW_VARIANT=$(METAL_VARIANT) METAL_EDITS=$$(abspath $$($(1)_METAL_EDITS)) METAL_SPEF=$$(abspath $$($(1)_METAL_LAYOUT)).spef)
-	@grep -h "^metal:" $(BUILD)/$(1)/logs/metal_slack_before.log $(BUILD)/$(1)/logs/metal_slack_after.log
+# rewired pins before and after in both modes
+$$($(1)_$(2)_LAYOUT).def: $(BUILD)/$(1)/digests/$(2).sum $$($(1)_FINAL).def
+	@mkdir -p $$(@D) $$($(1)_$(2)_RESULTS)
+	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_$(2)_RESULTS)/6_release.odb
+	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_$(2)_RESULTS)/6_release.sdc
+	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_$(2)_RESULTS)/6_final.sdc
+	$$(call pnr_script,$(1),flow/metal/change.tcl,$(2)_change,$$($(1)_$(2)_ARGS) \
+	  METAL_RECORD=$$($(1)_RESULTS)/scan_chains.txt METAL_SPARES=$$($(1)_RESULTS)/spare_cells.txt)
+	@grep -h "^metal:" $(BUILD)/$(1)/logs/$(2)_change.log
+	$$(call pnr_recipe,$(1),FLOW_VARIANT=$(2) do-gds,$(2)_gds)
+	$$(call pnr_script,$(1),flow/scripts/export_stage.tcl,$(2)_export,FLOW_VARIANT=$(2) EXPORT_ODB=6_final.odb EXPORT_SDC=6_final.sdc EXPORT_ROUTED=1 EXPORT_BASE=$$(abspath $$($(1)_$(2)_LAYOUT)))
+	cp $$($(1)_$(2)_RESULTS)/6_final.gds $$($(1)_$(2)_LAYOUT).gds
+	cp $$($(1)_$(2)_LAYOUT).spef $$($(1)_$(2)_RESULTS)/6_final.spef
+	@cat $$($(1)_$(2)_LAYOUT).summary
+	$$(call pnr_script,$(1),flow/metal/slack.tcl,$(2)_slack_before_func,$$(call $(1)_$(2)_SLACK,func) METAL_SPEF=$$(abspath $$($(1)_FINAL).spef))
+	$$(call pnr_script,$(1),flow/metal/slack.tcl,$(2)_slack_before_shift,$$(call $(1)_$(2)_SLACK,shift) METAL_SPEF=$$(abspath $$($(1)_FINAL).spef))
+	$$(call pnr_script,$(1),flow/metal/slack.tcl,$(2)_slack_after_func,$$(call $(1)_$(2)_SLACK,func) FLOW_VARIANT=$(2) METAL_SPEF=$$(abspath $$($(1)_$(2)_LAYOUT)).spef)
+	$$(call pnr_script,$(1),flow/metal/slack.tcl,$(2)_slack_after_shift,$$(call $(1)_$(2)_SLACK,shift) FLOW_VARIANT=$(2) METAL_SPEF=$$(abspath $$($(1)_$(2)_LAYOUT)).spef)
+	@grep -h "^metal:" $(BUILD)/$(1)/logs/$(2)_slack_*.log
 
-$(1)-metal-trial: $$($(1)_METAL_LAYOUT).def
+$$($(1)_$(2)_TARGET): $$($(1)_$(2)_LAYOUT).def
 
 # Whole sign-off of the changed level
-$(1)-metal-trial-signoff: $$($(1)_METAL_LAYOUT).def
-	signoff run signoff/$(1)_metal_trial.toml -D layout=$$($(1)_METAL_SIGNED) -j $$(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/$(1)_$(METAL_VARIANT) $$(SIGNOFF_ARGS)
+$$($(1)_$(2)_TARGET)-signoff: $$($(1)_$(2)_LAYOUT).def
+	signoff run $$($(1)_$(2)_SIGNOFF) -D layout=$$(call metal_signed,$(1),$(2)) -j $$(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(1)_$(2) $$(SIGNOFF_ARGS)
 endef
 
-$(foreach level,$(METAL_LEVELS),$(eval $(call metal_rules,$(level))))
+$(foreach change,$(METAL_CHANGES),$(eval $(call metal_rules,$(word 1,$(subst :, ,$(change))),$(word 2,$(subst :, ,$(change))))))
+
+# Patched RTL of release 1.2, synthesized as the released top was
+# Sign-off proves the changed layout equal to this netlist and to the
+# patched RTL itself.
+ECO_RTL := $(patsubst rtl/%,$(BUILD)/eco/rtl/%,$(vmul_top_RTL))
+vmul_top_eco_TOP := vmul_top
+vmul_top_eco_SDC := $(vmul_top_SDC)
+vmul_top_eco_RTL := $(ECO_RTL)
+vmul_top_eco_RESETS := $(vmul_top_RESETS)
+vmul_top_eco_KEEP_MODULES := $(vmul_top_KEEP_MODULES)
+vmul_top_eco_BLACKBOXES := $(vmul_top_BLACKBOXES)
+vmul_top_eco_BLOCK_LIBS := $(vmul_top_BLOCK_LIBS)
+vmul_top_eco_NETLIST := $(BUILD)/vmul_top_eco/synth/vmul_top.v
+
+.PHONY: vmul_top_eco-synth
+$(BUILD)/vmul_top_eco/digests/synth.sum: $(ECO_RTL) $(TILE_VIEW_FILES) FORCE
+	$(call digest,$(ECO_RTL) $(vmul_top_SDC) $(vmul_top_BLOCK_LIBS) tools/synth.tcl tools/flow.mk,$(vmul_top_RESETS) $(vmul_top_BLACKBOXES) $(SLVT_MAX_PCT))
+
+$(vmul_top_eco_NETLIST): $(BUILD)/vmul_top_eco/digests/synth.sum
+	$(call synth_recipe,vmul_top_eco)
+
+vmul_top_eco-synth: $(vmul_top_eco_NETLIST)
