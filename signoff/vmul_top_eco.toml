@@ -26,8 +26,24 @@ gds = "$layout/6_final.gds"
 [frozen]
 start = "build/vmul_top/pnr/results/asap7/vmul_top/base/6_final.def"
 keep = ["netlist", "base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = []
-reason = "the metal-only change of release 1.2 joins these spare cells to the status and ID logic and the scan chain"
+except = [
+  "spare_0_sdfhx1_0",
+  "spare_0_aoi22x1_0",
+  "spare_0_nor2x1_0",
+  "spare_0_nor2x1_1",
+  "spare_0_nand2x1_0",
+  "spare_0_nand2x1_1",
+  "spare_0_invx1_0",
+  "spare_0_invx1_1",
+  "spare_0_oai22x1_0",
+  "spare_0_xnor2x1_0",
+  "spare_0_xor2x1_0",
+  "_10911_",
+  "u_apb_regs.apb_prdata[8]$_SDFFE_PP0P_",
+  "u_apb_regs.apb_prdata[9]$_SDFFE_PP0P_",
+  "u_status_sync.return_data[16]$_DFFE_PP_",
+]
+reason = "release 1.2 joins eleven spare cells of cluster 0 to the STATUS and ID read logic and to scan chain 0, which rewires the STATUS read value into return_data[3] (_10911_), the next state of APB read data bits 8 and 9, and the scan input of return_data[16]"
 
 # Functional mode and scan shift, from one constraints file
 [[mode]]

@@ -85,3 +85,39 @@ $(vmul_top_eco_NETLIST): $(BUILD)/vmul_top_eco/digests/synth.sum
 	$(call synth_recipe,vmul_top_eco)
 
 vmul_top_eco-synth: $(vmul_top_eco_NETLIST)
+
+# Hand-off views of release 1.2
+# The changed top's own views, one corner a session as for the released
+# levels, with its netlist, parasitics, constraints of each mode and the
+# spare list marking the taken cells. The tile's hand-off stays 1.1's.
+ECO_VIEWS := $(BUILD)/vmul_top/eco_views
+ECO_HANDOFF := $(HANDOFF)/vmul_top-1.2
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/vmul_top,.lef _SS.lib _TT.lib _FF.lib)
+eco_views_args = $(subst $(abspath $(vmul_top_VIEWS)),$(abspath $(ECO_VIEWS)),$(call views_args,vmul_top,$(1),$(2),$(3))) FLOW_VARIANT=eco
+eco_sdc_args = $(subst $(abspath $(BUILD)/vmul_top/views),$(abspath $(ECO_VIEWS)),$(subst $(abspath $(HANDOFF)/vmul_top),$(abspath $(ECO_HANDOFF)),$(call mode_sdc_args,vmul_top,$(1)))) FLOW_VARIANT=eco
+ECO_HANDOFF_SOURCES := $(ECO_VIEW_FILES) $(ECO_VIEWS)/vmul_top_SS.spef $(vmul_top_eco_RESULTS)/6_final.gds \
+  $(vmul_top_eco_RESULTS)/6_final.v $(vmul_top_eco_RESULTS)/spare_cells.txt $(vmul_top_eco_RESULTS)/scan_chains.txt
+
+.PHONY: vmul_top-eco-views vmul_top-eco-handoff
+$(ECO_VIEW_FILES) &: $(vmul_top_eco_LAYOUT).def flow/scripts/write_views.tcl $(vmul_top_VIEWS_INPUTS)
+	@mkdir -p $(ECO_VIEWS)
+	$(call pnr_script,vmul_top,flow/scripts/write_views.tcl,eco_views_SS,$(call eco_views_args,SS,1,WC))
+	$(call pnr_script,vmul_top,flow/scripts/write_views.tcl,eco_views_TT,$(call eco_views_args,TT,0,TC))
+	$(call pnr_script,vmul_top,flow/scripts/write_views.tcl,eco_views_FF,$(call eco_views_args,FF,0,BC))
+	@grep -h "^views:" $(BUILD)/vmul_top/logs/eco_views_SS.log $(BUILD)/vmul_top/logs/eco_views_TT.log $(BUILD)/vmul_top/logs/eco_views_FF.log
+
+vmul_top-eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_HANDOFF)/SHA256SUMS: $(ECO_VIEW_FILES) $(vmul_top_eco_LAYOUT).def
+	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)
+	@for source in $(ECO_HANDOFF_SOURCES); do \
+	  name=$$(basename $$source); \
+	  case $$name in 6_final.v) name=vmul_top.v ;; 6_final.gds) name=vmul_top.gds ;; *_SS.spef) name=vmul_top.spef ;; esac; \
+	  cp $$source $(ECO_HANDOFF)/$$name; \
+	done
+	$(call pnr_script,vmul_top,scripts/mode_sdc.tcl,eco_handoff_sdc_func,$(call eco_sdc_args,func))
+	$(call pnr_script,vmul_top,scripts/mode_sdc.tcl,eco_handoff_sdc_shift,$(call eco_sdc_args,shift))
+	@cd $(ECO_HANDOFF) && sha256sum $(vmul_top_HANDOFF_FILES) scan_chains.txt > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@echo "handoff: vmul_top release 1.2, $$(($(words $(vmul_top_HANDOFF_FILES)) + 1)) files in $(ECO_HANDOFF)"
+
+vmul_top-eco-handoff: $(ECO_HANDOFF)/SHA256SUMS
