@@ -121,3 +121,18 @@ $(ECO_HANDOFF)/SHA256SUMS: $(ECO_VIEW_FILES) $(vmul_top_eco_LAYOUT).def
 	@echo "handoff: vmul_top release 1.2, $$(($(words $(vmul_top_HANDOFF_FILES)) + 1)) files in $(ECO_HANDOFF)"
 
 vmul_top-eco-handoff: $(ECO_HANDOFF)/SHA256SUMS
+
+# Own checks of the changed top that the released top's targets make
+# Flat timing over the final tile, the IR sum from the changed top's
+# sign-off run and the threshold mix of its final layout.
+ECO_SIGNOFF := $(BUILD)/signoff/vmul_top
+.PHONY: vmul_top-eco-flat-timing vmul_top-eco-ir-sum vmul_top-eco-vt-share
+vmul_top-eco-flat-timing: $(vmul_top_eco_LAYOUT).def
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(vmul_top_eco_RESULTS)/6_final.v FLAT_TOP_SPEF=$(vmul_top_eco_RESULTS)/6_final.spef \
+	  FLAT_OUT=$(BUILD)/vmul_top/eco_flat
+
+vmul_top-eco-ir-sum:
+	$(MAKE) ir-sum TOP_SIGNOFF=$(ECO_SIGNOFF)
+
+vmul_top-eco-vt-share: $(BUILD)/vmul_tile/place/vmul_tile.def $(vmul_top_eco_LAYOUT).def
+	scripts/vt_share $^ --lef $(TILE_VIEWS)/vmul_tile.lef
