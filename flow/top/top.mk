@@ -174,3 +174,19 @@ vmul_top-hold-buffers:
 	$(call pnr_script,vmul_top,scripts/hold_buffers.tcl,hold_buffers_$(HOLD_STAGE),HOLD_DB=$(TOP_RESULTS)/$(HOLD_STAGE).odb \
 	  HOLD_OUT=$(abspath $(BUILD)/vmul_top/hold_buffers_$(HOLD_STAGE).tsv))
 	@grep -h "^hold_buffers:" $(BUILD)/vmul_top/logs/hold_buffers_$(HOLD_STAGE).log
+
+# Release 1.2: floorplan and scan check of the changed top
+# The change moves no cell, so the floorplan items read the released
+# placed DEF. The chains, the spare cells and the edit list's pins are
+# judged on the changed final DEF, with the spares that the list uses
+# held to the list.
+TOP_ECO_LAYOUT := $(BUILD)/vmul_top/eco/vmul_top.def
+TOP_ECO_EDITS := $(abspath $(call pnr_results,vmul_top)/../eco)/metal_edits.txt
+.PHONY: check-floorplan-eco
+check-floorplan-eco: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def \
+  $(BUILD)/vmul_tile/final/vmul_tile.def $(TOP_ECO_LAYOUT)
+	scripts/check_floorplan --tile-def $(BUILD)/vmul_tile/place/vmul_tile.def \
+	  --top-def $(BUILD)/vmul_top/place/vmul_top.def --tile-lef $(TILE_VIEWS)/vmul_tile.lef \
+	  --tile-final-def $(BUILD)/vmul_tile/final/vmul_tile.def --top-final-def $(TOP_ECO_LAYOUT) \
+	  --top-scan-def $(TOP_ECO_LAYOUT) --top-metal-edits $(TOP_ECO_EDITS)
+
