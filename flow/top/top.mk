@@ -182,7 +182,7 @@ vmul_top-hold-buffers:
 # held to the list.
 TOP_ECO_LAYOUT := $(BUILD)/vmul_top/eco/vmul_top.def
 TOP_ECO_EDITS := $(abspath $(call pnr_results,vmul_top)/../eco)/metal_edits.txt
-.PHONY: check-floorplan-eco
+.PHONY: check-floorplan-eco check-floorplan-eco-fault
 check-floorplan-eco: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def \
   $(BUILD)/vmul_tile/final/vmul_tile.def $(TOP_ECO_LAYOUT)
 	scripts/check_floorplan --tile-def $(BUILD)/vmul_tile/place/vmul_tile.def \
@@ -190,3 +190,12 @@ check-floorplan-eco: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/pl
 	  --tile-final-def $(BUILD)/vmul_tile/final/vmul_tile.def --top-final-def $(TOP_ECO_LAYOUT) \
 	  --top-scan-def $(TOP_ECO_LAYOUT) --top-metal-edits $(TOP_ECO_EDITS)
 
+# Change a copy of the changed top against its edit list, which must fail
+# One listed spare input goes back to its tie and an unused spare flop is
+# spliced into a chain, and the check must name the pin and the flop.
+check-floorplan-eco-fault: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_top.def \
+  $(BUILD)/vmul_tile/final/vmul_tile.def $(TOP_ECO_LAYOUT)
+	python3 tests/floorplan/eco_fault.py --final-def $(TOP_ECO_LAYOUT) --edits $(TOP_ECO_EDITS) \
+	  --out $(BUILD)/checks/vmul_top/eco_floorplan_fault \
+	  --check-args --tile-def $(BUILD)/vmul_tile/place/vmul_tile.def --top-def $(BUILD)/vmul_top/place/vmul_top.def \
+	  --tile-lef $(TILE_VIEWS)/vmul_tile.lef --tile-final-def $(BUILD)/vmul_tile/final/vmul_tile.def
