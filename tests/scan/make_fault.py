@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--cut", type=int, action="append", default=[], help="chain whose middle link is cut")
     parser.add_argument("--swap", type=int, action="append", default=[], help="chain in which two links are swapped")
     parser.add_argument("--swap-pins", nargs=2, metavar="INSTANCE:PIN[BIT]", help="two block pins whose nets are swapped")
+    parser.add_argument("--splice", nargs=2, action="append", default=[], metavar=("SPARE", "CHAIN:INDEX"),
+                        help="spare flop moved or spliced after a recorded flop, with that flop's scan enable")
     args = parser.parse_args()
 
     # Find the instances by name
@@ -88,6 +90,33 @@ def main():
         edits.append((*spans[0], text[spans[1][0]:spans[1][1]]))
         edits.append((*spans[1], text[spans[0][0]:spans[0][1]]))
         print(f"scan-fault: swapped the nets on {args.swap_pins[0]} and {args.swap_pins[1]}")
+
+    # Splice spare flops after recorded flops, taking each off its old place first
+    for number, (spare_name, place) in enumerate(args.splice):
+        chain, index = (int(word) for word in place.split(":"))
+        flops = chains[f"scan_in[{chain}]"]["flops"]
+        spare = instances[spare_name]
+        before = instances[flops[index]]
+        after = instances[flops[index + 1]]
+        output = pin_span(text, spare, "QN") if "QN" in spare.pins else None
+        output_net = text[output[0]:output[1]] if output else f"fault_spare_link_{number}"
+        old_next = [instance for instance in module.instances if output and instance.pins.get("SI")
+                    and text[slice(*pin_span(text, instance, "SI"))].strip() == output_net.strip()]
+        touched = [spare.name, before.name, after.name] + [instance.name for instance in old_next]
+        if len(set(touched)) != len(touched):
+            sys.exit(f"scan-fault: {spare_name} is already next to flop {index} of chain {chain}")
+        spare_input = pin_span(text, spare, "SI")
+        for instance in old_next:
+            edits.append((*pin_span(text, instance, "SI"), text[spare_input[0]:spare_input[1]]))
+            print(f"scan-fault: took {spare_name} off its chain, {instance.name} follows its old predecessor")
+        after_input = pin_span(text, after, "SI")
+        edits.append((*spare_input, text[after_input[0]:after_input[1]]))
+        edits.append((*after_input, output_net))
+        edits.append((*pin_span(text, spare, "SE"), text[slice(*pin_span(text, before, "SE"))]))
+        if output is None:
+            closing = text.rindex(")", spare.start, spare.end)
+            edits.append((closing, closing, f",\n    .QN({output_net})"))
+        print(f"scan-fault: chain {chain}, spliced {spare_name} after flop {index} of {len(flops)} ({before.name})")
 
     if not edits:
         sys.exit("scan-fault: no fault asked for")

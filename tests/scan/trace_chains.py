@@ -210,6 +210,20 @@ class Tracer:
                 if self.is_scan_flop(i.master) and bool(SPARE.match(plain(i.name))) == spare]
 
 
+def read_spliced(path):
+    """Spare flops that a metal-only change splices into chains, each with the flop it follows."""
+    spliced = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) == 4 and words[0] == "scan" and words[2] == "after":
+            spliced[plain(words[1])] = plain(words[3])
+        elif len(words) != 2 or "/" not in words[0]:
+            raise ValueError(f"{path} line {number} is neither 'CELL/PIN NET' nor 'scan SPARE after FLOP': {line}")
+    return spliced
+
+
 def compare_order(traced, recorded):
     for position, (a, b) in enumerate(zip(traced, recorded)):
         if plain(a) != b:
@@ -229,6 +243,7 @@ def main():
     parser.add_argument("--block-first", type=int, default=0, help="first scan port bit of the blocks' chains")
     parser.add_argument("--table", required=True, help="chain table for the testbench")
     parser.add_argument("--scan-enable", default="scan_en", help="scan enable port, 1 in shift")
+    parser.add_argument("--edits", help="edit list of a metal-only change, whose 'scan' lines name the spliced spares")
     args = parser.parse_args()
 
     # Read the netlists and the kit's pin directions
@@ -241,6 +256,17 @@ def main():
         sys.exit(f"scan-trace: FAIL, no module {args.top}")
     tracer = Tracer(modules, library, args.scan_enable)
     own = read_record(args.record)
+    spliced = {}
+    if args.edits:
+        try:
+            spliced = read_spliced(args.edits)
+        except (OSError, ValueError) as fault:
+            sys.exit(f"scan-trace: FAIL, {fault}")
+        if not spliced:
+            sys.exit(f"scan-trace: FAIL, {args.edits} splices no spare flop")
+        for spare, before in spliced.items():
+            print(f"scan-trace: {args.edits} splices {spare} after {before}")
+    placed = {}
     blocks = {}
     for entry in args.block:
         name, path = entry.split("=", 1)
@@ -287,10 +313,23 @@ def main():
                 mismatch = compare_order(trace["blocks"][0][2]["flops"], record["flops"])
                 if mismatch:
                     problems.append(mismatch)
-        spares = [name for name in trace["flops"] + [flop for _, _, inner in trace["blocks"] for flop in inner["flops"]]
-                  if SPARE.match(plain(name))]
-        if spares:
-            problems.append(f"{len(spares)} spare flops on the chain, such as {plain(spares[0])}")
+        block_flops = [flop for _, _, inner in trace["blocks"] for flop in inner["flops"]]
+        spares = [plain(name) for name in trace["flops"] + block_flops if SPARE.match(plain(name))]
+        own_flops = [plain(name) for name in trace["flops"]]
+
+        # Accept a spliced spare on the level's own chain, right after the flop that the change names
+        for spare in [name for name in spares if name in spliced and name in own_flops]:
+            position = own_flops.index(spare)
+            previous = own_flops[position - 1] if position else port
+            placed[spare] = previous == spliced[spare]
+            if not placed[spare]:
+                problems.append(f"spliced spare {spare} follows {previous}, listed after {spliced[spare]}")
+        unlisted = [name for name in spares if name not in spliced or name not in own_flops]
+        if unlisted and spliced:
+            problems.append(f"{len(unlisted)} spare flops on the chain that the change does not list: "
+                            f"{', '.join(unlisted)}")
+        elif unlisted:
+            problems.append(f"{len(unlisted)} spare flops on the chain, such as {unlisted[0]}")
         if trace["error"]:
             problems.append(trace["error"])
         elif trace["end"] != net_key("scan_out", index):
@@ -306,10 +345,19 @@ def main():
               + (f" ({'; '.join(problems)})" if problems else ""))
         rows.append(f"{index} {expected if expected is not None else 0} {parity} {label}")
 
+    # Find every spliced spare on a chain
+    for spare, before in spliced.items():
+        if spare not in placed:
+            failures += 1
+            print(f"scan-trace: FAIL, spliced spare {spare} on no chain of {args.top}, listed after {before}")
+    if spliced and all(placed.get(spare) for spare in spliced):
+        print(f"scan-trace: {', '.join(spliced)} right after the flop that {args.edits} names")
+
     # Check that every scan flop of the level lies on a chain
     total = len(tracer.scan_flops(args.top))
     print(f"scan-trace: {covered} of {total} scan flops of {args.top} on its own chains, "
-          f"{len(tracer.scan_flops(args.top, spare=True))} spare flops counted apart")
+          f"{len(tracer.scan_flops(args.top, spare=True))} spare flops counted apart"
+          + (f", {len(placed)} of them spliced by the change" if spliced else ""))
     if covered != total:
         failures += 1
         print(f"scan-trace: FAIL, {total - covered} scan flops of {args.top} on no chain")
