@@ -172,3 +172,40 @@ vmul_top-xcheck-spare-fault: $(SIM_CELLS) $(TOP_FINAL).odb $(TILE_FINAL).def
 	@$(call top_probes,$(TOP_SPARE_FAULT)/vmul_top.v,$(TOP_SPARE_FAULT))
 	$(call xcheck,vmul_top,$(TOP_SPARE_FAULT)/vmul_top.v $(TILE_FINAL).v,$(TOP_SPARE_FAULT),top,)
 	$(call xcheck_verdict,vmul_top,$(TOP_SPARE_FAULT))
+
+# Release 1.2: chains of the changed top
+# The trace reads the change's chain record and accepts on a chain only
+# the spare flops that the edit list splices, each right after the flop
+# that the list names.
+TOP_ECO_RESULTS := $(abspath $(call pnr_results,vmul_top)/../eco)
+TOP_ECO_SCAN_TRACE := --record $(TOP_ECO_RESULTS)/scan_chains.txt --block vmul_tile=$(TILE_CHAINS) --block-first 5 \
+  --edits $(TOP_ECO_RESULTS)/metal_edits.txt
+ECO_SCAN_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
+ECO_SCAN_RUN ?= $(CHECKS)/vmul_top/eco_scan
+.PHONY: vmul_top-eco-scan-sim vmul_top-eco-scan-sim-fault
+
+vmul_top-eco-scan-sim: $(SIM_CELLS) $(BUILD)/vmul_top/eco/vmul_top.def $(TILE_PLACED).def
+	$(call scan_sim,vmul_top,$(ECO_SCAN_NETLIST) $(TILE_PLACED).v,$(TOP_ECO_SCAN_TRACE),$(ECO_SCAN_RUN),top)
+
+# Move the spliced spare and splice an unlisted one, which must fail
+# The listed spare leaves its place in chain 0 for the link after flop
+# 600, and cluster 3's spare flop joins chain 1 after flop 358. The target
+# passes only when the check fails and its trace names both spares.
+ECO_SCAN_FAULT := $(CHECKS)/vmul_top/eco_scan_fault
+ECO_FAULT_SPARES := spare_0_sdfhx1_0 spare_3_sdfhx1_0
+vmul_top-eco-scan-sim-fault: $(SIM_CELLS) $(BUILD)/vmul_top/eco/vmul_top.def $(TILE_PLACED).def
+	@mkdir -p $(ECO_SCAN_FAULT)
+	@python3 tests/scan/make_fault.py --netlist $(TOP_ECO_RESULTS)/6_final.v --record $(TOP_ECO_RESULTS)/scan_chains.txt \
+	  --out $(ECO_SCAN_FAULT)/vmul_top.v --splice $(word 1,$(ECO_FAULT_SPARES)) 0:600 --splice $(word 2,$(ECO_FAULT_SPARES)) 1:358
+	@echo "scan-sim: vmul_top, checking the faulty copy, log in $(ECO_SCAN_FAULT)/check.log"
+	@check=0; $(MAKE) --no-print-directory vmul_top-eco-scan-sim ECO_SCAN_NETLIST=$(ECO_SCAN_FAULT)/vmul_top.v \
+	  ECO_SCAN_RUN=$(ECO_SCAN_FAULT)/run > $(ECO_SCAN_FAULT)/check.log 2>&1 || check=$$?; \
+	grep "^scan-trace: .*FAIL\|^scan-sim: .*FAIL" $(ECO_SCAN_FAULT)/check.log || true; \
+	missed=; for spare in $(ECO_FAULT_SPARES); do \
+	  grep -q "^scan-trace: .*FAIL.*$$spare" $(ECO_SCAN_FAULT)/check.log || missed="$$missed $$spare"; \
+	done; \
+	if [ $$check -eq 0 ] || [ -n "$$missed" ]; then \
+	  echo "scan-sim: vmul_top fault run FAIL, the check exited $$check and its trace did not name$${missed:- a failure}"; \
+	  exit 1; \
+	fi; \
+	echo "scan-sim: vmul_top fault run PASS, the check failed (exit $$check) and its trace named $(ECO_FAULT_SPARES)"
