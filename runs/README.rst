@@ -577,3 +577,11 @@ outlines counted at the top.
      - not read
      - 0 router, 0 deck
      - 4005.5 tile, 2518.5 top cells
+   * - `eco_scan_1 <eco_scan_1.rst>`_
+     - chain trace, scan shift and floorplan and scan check of release 1.2's changed top, accepting only the spare flop that the edit list splices: chain 0 717 flops and inverting, all 37 chains shift, 29 floorplan items pass; in both fault targets the checks fail and name the planted spares; the release 1.1 checks pass as before
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
