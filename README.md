@@ -249,6 +249,9 @@ own Python, which needs nothing from PyPI.
 | `make vmul_top-xcheck-spare-fault` | the top's reset check on its final netlist, over the final tile, with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_3) |
 | `make vmul_tile-metal-trial`, `vmul_top-metal-trial` | the level's trial metal-only change on a copy of its final database, routed, timed and written for sign-off (under a minute) |
 | `make vmul_tile-metal-trial-signoff`, `vmul_top-metal-trial-signoff` | the whole sign-off of that change with `[frozen]` against the released level (`SIGNOFF_ARGS=--release` for the release bars; 9 and 20 minutes, metal_trial_1 and metal_trial_2) |
+| `make vmul_top-eco-scan-sim` | the top's chain trace and scan shift on release 1.2's changed top, with its chain record and edit list, accepting only the spare flop that the list splices (eco_scan_1) |
+| `make vmul_top-eco-scan-sim-fault` | the same check on a copy with the spliced spare moved and another spare spliced, which passes only when the check fails and names both (eco_scan_1) |
+| `make check-floorplan-eco`, `check-floorplan-eco-fault` | the floorplan and scan check with the changed top's chains and spare cells judged on its final DEF against the edit list, and its fault run with one listed spare pin moved and an unlisted spare flop on a chain (eco_scan_1) |
 | `make pictures` | the layout pictures in `doc/` from the built GDS |
 | `make hot-spots` | names the hot spots of both levels' power-virus maps from their sign-off runs, and draws them into `doc/` with `HOT_SPOTS_RUN` set to the run's name |
 | `make vmul_tile-place`, `vmul_tile-route`, `vmul_top-finish` ... | one stage of one level; each stage saves its database and is redone only when the content of its inputs changes |
