@@ -274,6 +274,7 @@ ci-cluster:
 all:
 	$(MAKE) vmul_tile-final vmul_tile-views vmul_tile-handoff
 	$(MAKE) vmul_top-views vmul_top-handoff vmul_top-final
+	$(MAKE) vmul_top_eco-synth vmul_top-eco vmul_top-eco-handoff
 
 # Install the Python packages that the scripts and tests import
 # pip runs without its cache and version check, which want a writable
@@ -283,25 +284,31 @@ all:
 setup:
 	@PIP_DISABLE_PIP_VERSION_CHECK=1 PIP_ROOT_USER_ACTION=ignore python3 -m pip install --quiet --no-cache-dir --requirement requirements.txt
 
-# Sign-off of every level from a clean checkout, then the own checks
+# Sign-off of the tile and release 1.2's top from a clean checkout, then
+# the own checks
 # A failing step does not stop the others, so that one run lists every
 # miss. The tile runs whole before the top, whose levels check reads the
 # tile's run, and a tile run started during the top's empties its folder.
 # SIGNOFF_ARGS passes --record or --release to both runs (sign-off takes
-# one or the other), and the IR sum reads both runs' maps.
-OWN_CHECKS := vmul_tile-scan-sim vmul_top-scan-sim vmul_tile-xcheck vmul_top-xcheck \
-  flat-timing ir-sum check-floorplan check-floorplan-fault vt-share
+# one or the other), and the IR sum reads both runs' maps. The released
+# top of 1.1 keeps its own configuration, which vmul_top-1.1-signoff runs.
+OWN_CHECKS := vmul_tile-scan-sim vmul_top-eco-scan-sim vmul_top-eco-scan-sim-fault vmul_tile-xcheck \
+  vmul_top-eco-xcheck vmul_top-eco-flat-timing ir-sum check-floorplan-eco check-floorplan-eco-fault \
+  check-floorplan-fault vmul_top-eco-vt-share
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+.PHONY: signoff vmul_top-1.1-signoff
 signoff: setup all
 	@status=0; \
 	signoff run signoff/vmul_tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/vmul_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/vmul_top_eco.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+vmul_top-1.1-signoff: all
+	signoff run signoff/vmul_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vmul_top-1.1 $(SIGNOFF_ARGS)
 
 # Continuous integration
 CI_TARGETS ?= model-test function-vmul_tile function-vmul_top ci-vmul_tile ci-cluster

@@ -78,7 +78,7 @@ vmul_top_eco_BLOCK_LIBS := $(vmul_top_BLOCK_LIBS)
 vmul_top_eco_NETLIST := $(BUILD)/vmul_top_eco/synth/vmul_top.v
 
 .PHONY: vmul_top_eco-synth
-$(BUILD)/vmul_top_eco/digests/synth.sum: $(ECO_RTL) $(TILE_VIEW_FILES) FORCE
+$(BUILD)/vmul_top_eco/digests/synth.sum: $(BUILD)/eco/SHA256SUMS $(TILE_VIEW_FILES) FORCE
 	$(call digest,$(ECO_RTL) $(vmul_top_SDC) $(vmul_top_BLOCK_LIBS) tools/synth.tcl tools/flow.mk,$(vmul_top_RESETS) $(vmul_top_BLACKBOXES) $(SLVT_MAX_PCT))
 
 $(vmul_top_eco_NETLIST): $(BUILD)/vmul_top_eco/digests/synth.sum
@@ -123,16 +123,13 @@ $(ECO_HANDOFF)/SHA256SUMS: $(ECO_VIEW_FILES) $(vmul_top_eco_LAYOUT).def
 vmul_top-eco-handoff: $(ECO_HANDOFF)/SHA256SUMS
 
 # Own checks of the changed top that the released top's targets make
-# Flat timing over the final tile, the IR sum from the changed top's
-# sign-off run and the threshold mix of its final layout.
-ECO_SIGNOFF := $(BUILD)/signoff/vmul_top
-.PHONY: vmul_top-eco-flat-timing vmul_top-eco-ir-sum vmul_top-eco-vt-share
+# Flat timing over the final tile and the threshold mix of its final
+# layout. The IR sum reads the top's sign-off folder, where make signoff
+# runs the changed top.
+.PHONY: vmul_top-eco-flat-timing vmul_top-eco-vt-share
 vmul_top-eco-flat-timing: $(vmul_top_eco_LAYOUT).def
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(vmul_top_eco_RESULTS)/6_final.v FLAT_TOP_SPEF=$(vmul_top_eco_RESULTS)/6_final.spef \
 	  FLAT_OUT=$(BUILD)/vmul_top/eco_flat
-
-vmul_top-eco-ir-sum:
-	$(MAKE) ir-sum TOP_SIGNOFF=$(ECO_SIGNOFF)
 
 vmul_top-eco-vt-share: $(BUILD)/vmul_tile/place/vmul_tile.def $(vmul_top_eco_LAYOUT).def
 	scripts/vt_share $^ --lef $(TILE_VIEWS)/vmul_tile.lef
