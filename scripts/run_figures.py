@@ -90,10 +90,10 @@ def placed(build, level, lefs):
             "spare_area_um2": area(spares)}
 
 
-def flat(build):
+def flat(folder):
     found = {}
     for mode in ("func", "shift"):
-        path = f"{build}/vmul_top/flat/{mode}.summary.txt"
+        path = f"{folder}/{mode}.summary.txt"
         if not os.path.exists(path):
             fail(f"no {path}")
         with open(path) as text:
@@ -102,9 +102,50 @@ def flat(build):
                 if match:
                     key = match.group(1)
                     found[key] = min(found.get(key, 1e9), float(match.group(2)))
-    if len(found) != 3:
-        fail("flat timing summaries are incomplete")
+                    found[f"{mode} {key}"] = float(match.group(2))
+    if len(found) != 9:
+        fail(f"flat timing summaries in {folder} are incomplete")
     return found
+
+
+def slacks(figures):
+    """Setup and hold of each mode and corner, in ps."""
+    found = {}
+    for mode in ("func", "shift"):
+        for check, corners in (("setup", ("SS",)), ("hold", ("SS", "TT", "FF"))):
+            for corner in corners:
+                key = f"{check}_slack_{mode}_{corner}_ns"
+                if key not in figures:
+                    fail(f"no {key}")
+                found[f"{check}_{mode}_{corner.lower()}_ps"] = 1000 * figures[key]
+    return found
+
+
+def frozen(report):
+    """What the frozen check counted, for a change judged against a release."""
+    check = report["checks"].get("frozen")
+    if not check or "figures" not in check:
+        return None
+    return {name: figure["value"] for name, figure in check["figures"].items()}
+
+
+def spare_use(path):
+    """Spare cells of each cluster, taken by a change and left."""
+    if not os.path.exists(path):
+        fail(f"no {path}")
+    clusters = {}
+    cluster = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words or line.startswith("#"):
+                continue
+            if not line.startswith(" "):
+                cluster = words[0]
+                clusters[cluster] = {"taken": 0, "left": 0}
+            elif not words[1].startswith(("TIEHI", "TIELO")):
+                clusters[cluster]["taken" if words[-1] == "taken" else "left"] += 1
+    return clusters
 
 
 def ir_sum(log):
@@ -159,16 +200,25 @@ def table(before_path, after_path):
                 mark = " (lower)" if higher else " (higher)"
         rows.append((label, text(old, unit, digits), text(new, unit, digits) + mark))
 
+    modes = ("func", "shift") if "setup_func_ss_ps" in after["vmul_top"] else ()
     for level, name in (("vmul_tile", "Tile"), ("vmul_top", "Top")):
         row(f"{name} sign-off", lambda f: f[level]["verdict"])
         row(f"{name} setup at SS", lambda f: f[level]["setup_ss_ps"], " ps", digits=2, higher=True)
         row(f"{name} hold at SS", lambda f: f[level]["hold_ss_ps"], " ps", digits=2, higher=True)
         row(f"{name} hold at TT", lambda f: f[level]["hold_tt_ps"], " ps", digits=2, higher=True)
         row(f"{name} hold at FF", lambda f: f[level]["hold_ff_ps"], " ps", digits=2, higher=True)
+        for mode in modes:
+            row(f"{name} {mode} setup at SS", lambda f: f[level][f"setup_{mode}_ss_ps"], " ps", digits=2, higher=True)
+            for corner in ("ss", "tt", "ff"):
+                row(f"{name} {mode} hold at {corner.upper()}", lambda f: f[level][f"hold_{mode}_{corner}_ps"], " ps",
+                    digits=2, higher=True)
         row(f"{name} TNS at SS", lambda f: f[level]["tns_ps"], " ps")
     row("Flat setup at SS", lambda f: f["flat"]["setup slow"], " ps", digits=1, higher=True)
     row("Flat hold at SS", lambda f: f["flat"]["hold slow"], " ps", digits=1, higher=True)
     row("Flat hold at FF", lambda f: f["flat"]["hold fast"], " ps", digits=1, higher=True)
+    for mode in modes:
+        for key, label in (("setup slow", "setup at SS"), ("hold slow", "hold at SS"), ("hold fast", "hold at FF")):
+            row(f"Flat {mode} {label}", lambda f: f["flat"][f"{mode} {key}"], " ps", digits=1, higher=True)
     for level, name in (("vmul_tile", "Tile"), ("vmul_top", "Top")):
         row(f"{name} global routing overflow (tracks)", lambda f: f[level]["overflow"])
         row(f"{name} router violations, deck markers",
@@ -184,6 +234,25 @@ def table(before_path, after_path):
         row(f"{name} utilization of the rows, functional / with spares",
             lambda f: f"{f[level]['functional_pct']:.1f}% / {f[level]['total_pct']:.1f}%")
     row("IR sum at 1.25x, VDD / VSS", lambda f: f"{f['ir_sum_pct']['VDD']}% / {f['ir_sum_pct']['VSS']}%")
+
+    # Judge a change against its release and count the spares it took
+    if after["vmul_top"].get("frozen"):
+        row("Top frozen: cells added, removed, resized, moved; nets rerouted",
+            lambda f: "{cells_added}, {cells_removed}, {cells_resized}, {cells_moved}; {nets_rerouted}".format(
+                **f["vmul_top"]["frozen"]) if f["vmul_top"].get("frozen") else None)
+    for level, name in (("vmul_tile", "Tile"), ("vmul_top", "Top")):
+        if "spare_use" not in after[level]:
+            continue
+        clusters = after[level]["spare_use"]
+        for cluster in sorted(clusters, key=int):
+            if clusters[cluster]["taken"]:
+                row(f"{name} spare cluster {cluster}: logic cells taken, left",
+                    lambda f: "{taken}, {left}".format(**f[level]["spare_use"][cluster]))
+        row(f"{name} spare clusters untouched", lambda f: sum(
+            1 for use in f[level]["spare_use"].values() if not use["taken"]))
+        row(f"{name} spare logic cells taken, left", lambda f: "{}, {}".format(
+            sum(use["taken"] for use in f[level]["spare_use"].values()),
+            sum(use["left"] for use in f[level]["spare_use"].values())))
 
     print(f".. Written by scripts/run_figures.py --table from {before['run']} and {after['run']}.")
     print()
@@ -207,7 +276,9 @@ def main():
     parser.add_argument("--build", required=True, help="build folder of the run")
     parser.add_argument("--log", required=True, help="the run's make log")
     parser.add_argument("--name", required=True)
+    parser.add_argument("--top-change", help="flow variant of a metal-only change that the run signed off at the top")
     args = parser.parse_args()
+    change = args.top_change
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = [f"{flow_home}/platforms/asap7/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
     lefs.append(f"{args.build}/vmul_top/tile_views/vmul_tile.lef")
@@ -216,23 +287,31 @@ def main():
     for level in LEVELS:
         report = read_report(args.build, level)
         numbers = report["figures"]
+        final = f"{args.build}/{level}/final/{level}.summary"
+        results = f"{args.build}/{level}/pnr/results/asap7/{level}/base"
+        if change and level == "vmul_top":
+            final = f"{args.build}/{level}/{change}/{level}.summary"
+            results = f"{args.build}/{level}/pnr/results/asap7/{level}/{change}"
         level_figures = {
             "verdict": report.get("verdict", "?"),
             "setup_ss_ps": 1000 * numbers["setup_slack_func_SS_ns"],
             "hold_ss_ps": hold(numbers, "SS"), "hold_tt_ps": hold(numbers, "TT"), "hold_ff_ps": hold(numbers, "FF"),
-            "tns_ps": summary(f"{args.build}/{level}/final/{level}.summary", "setup_tns_ps"),
+            "tns_ps": summary(final, "setup_tns_ps"),
             "overflow": overflow(args.build, level),
             "router_violations": numbers["router_violations"], "deck_markers": numbers["drc_violations"],
             "power_mw": numbers["power_mw"], "leakage_mw": numbers["leakage_power_mw"],
-            "final_cells": summary(f"{args.build}/{level}/final/{level}.summary", "cells"),
+            "final_cells": summary(final, "cells"),
+            "frozen": frozen(report),
+            "spare_use": spare_use(f"{results}/spare_cells.txt"),
         }
+        level_figures.update(slacks(numbers))
         level_figures.update(drops(report, args.build, level))
         level_figures.update(placed(args.build, level, lefs))
         spare_power, spare_leakage = power_of(args.build, level, SPARE)
         level_figures["spare_power_uw"] = 1e6 * spare_power
         level_figures["spare_leakage_uw"] = 1e6 * spare_leakage
         figures[level] = level_figures
-    figures["flat"] = flat(args.build)
+    figures["flat"] = flat(f"{args.build}/vmul_top/{change + '_flat' if change else 'flat'}")
     figures["ir_sum_pct"] = ir_sum(args.log)
     print(json.dumps(figures, indent=1, default=str))
 
