@@ -7,6 +7,7 @@ module top_xcheck_tb;
   localparam int CORE_RESET_STAGES = 3;
   localparam int APB_RESET_STAGES = 1;
   localparam int CHECK_CYCLES = 128;
+  localparam int CROSSING_CYCLES = 6;
 
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
@@ -26,6 +27,7 @@ module top_xcheck_tb;
   string        first_unknown[$];
   bit           reported[string];
   string        hold_off;
+  bit           hold_rst_n;
   string        phase;
 
   // Run pclk apart from clk, as the two are asynchronous
@@ -94,12 +96,23 @@ module top_xcheck_tb;
     rst_n = hold_off == "rst_n" ? 1'b1 : 1'b0;
     presetn = hold_off == "presetn" ? 1'b1 : 1'b0;
     if (hold_off != "") $display("xcheck: vmul_top, %s held off", hold_off);
+    hold_rst_n = $test$plusargs("hold_rst_n");
 
     // Apply each reset for its stages, from unknown state
+    // With +hold_rst_n the core reset lasts until the first request from
+    // pclk has crossed. The request is low from the first pclk edge under
+    // presetn and reaches ack after the two synchronizer flops and ack
+    // itself, so rst_n is held twice those three clk edges past presetn.
     fork
       begin
-        if (hold_off != "rst_n") $display("xcheck: vmul_top, rst_n low for %0d cycles", CORE_RESET_STAGES);
-        repeat (CORE_RESET_STAGES) @(posedge clk);
+        if (hold_rst_n) begin
+          $display("xcheck: vmul_top, rst_n low until %0d clk cycles after presetn", CROSSING_CYCLES);
+          wait (presetn === 1'b1);
+          repeat (CROSSING_CYCLES) @(posedge clk);
+        end else begin
+          if (hold_off != "rst_n") $display("xcheck: vmul_top, rst_n low for %0d cycles", CORE_RESET_STAGES);
+          repeat (CORE_RESET_STAGES) @(posedge clk);
+        end
         #0.2 rst_n = 1'b1;
         repeat (CORE_RESET_STAGES) @(posedge clk);
       end
