@@ -99,8 +99,9 @@ define xcheck_verdict
 endef
 
 # Write the probes of level $(1), registers $(2), from netlist $(3) into folder $(4)
+# $(5) further options of the probe script.
 xcheck_probes = python3 tests/xcheck/probes.py --models $(KIT_MODELS) --netlist $(3) --top $(1) \
-  $(foreach name,$(2),--register $(name)) --out $(4)/probes.svh \
+  $(foreach name,$(2),--register $(name)) $(5) --out $(4)/probes.svh \
   || { echo "xcheck: $(1) FAIL, no probes from $(3)"; exit 1; }
 
 # Probe the tile's reset-defined registers and clock gates
@@ -209,3 +210,44 @@ vmul_top-eco-scan-sim-fault: $(SIM_CELLS) $(BUILD)/vmul_top/eco/vmul_top.def $(T
 	  exit 1; \
 	fi; \
 	echo "scan-sim: vmul_top fault run PASS, the check failed (exit $$check) and its trace named $(ECO_FAULT_SPARES)"
+
+# Release 1.2: reset check of the changed top, usual and held runs
+# The patched RTL's synthesized top runs over the synthesized tile, where
+# the new register has its RTL name, u_status_sync.reset_seen.
+TOP_ECO_FINAL := $(TOP_ECO_RESULTS)/6_final
+TOP_ECO_EDITS := $(TOP_ECO_RESULTS)/metal_edits.txt
+TOP_ECO_LAYOUT := $(BUILD)/vmul_top/eco/vmul_top.def
+TOP_ECO_NETLIST := $(BUILD)/vmul_top_eco/synth/vmul_top.v
+TOP_ECO_CHECKS := $(CHECKS)/vmul_top_eco
+TOP_ECO_HELD_PROBES := $(TOP_PROBES) u_status_sync.reset_flag
+TOP_ECO_RUNS := final final_held synth synth_held
+
+.PHONY: vmul_top-eco-xcheck vmul_top-eco-xcheck-fault
+
+# Judge level $(1) on runs $(2), each a folder $(3)RUN
+define xcheck_runs_verdict
+	@failed=""; for run in $(2); do grep -qx PASS $(3)$$run/verdict 2>/dev/null || failed="$$failed $$run"; done; \
+	if [ -n "$$failed" ]; then echo "xcheck: $(1) FAIL in$$failed, $$(echo $$failed | wc -w) of $(words $(2)) runs"; exit 1; fi; \
+	echo "xcheck: $(1) PASS in $(words $(2)) runs ($(2))"
+endef
+
+vmul_top-eco-xcheck: $(SIM_CELLS) $(TOP_ECO_LAYOUT) $(TILE_FINAL).def $(TOP_ECO_NETLIST) $(TILE_NETLIST)
+	@mkdir -p $(addprefix $(TOP_ECO_CHECKS)/xcheck_,$(TOP_ECO_RUNS))
+	@echo "xcheck: vmul_top, the usual runs leave out u_status_sync.reset_flag and the spare flops that the change takes, because their clear follows the request from pclk, which is unknown until presetn acts"
+	@echo "xcheck: vmul_top, the held runs keep rst_n low until that request has crossed and probe them"
+	@$(call xcheck_probes,vmul_top,$(TOP_PROBES),$(TOP_ECO_FINAL).v,$(TOP_ECO_CHECKS)/xcheck_final,--edits $(TOP_ECO_EDITS))
+	@$(call xcheck_probes,vmul_top,$(TOP_ECO_HELD_PROBES),$(TOP_ECO_FINAL).v,$(TOP_ECO_CHECKS)/xcheck_final_held,--edits $(TOP_ECO_EDITS) --probe-taken)
+	@$(call xcheck_probes,vmul_top,$(TOP_PROBES),$(TOP_ECO_NETLIST),$(TOP_ECO_CHECKS)/xcheck_synth)
+	@$(call xcheck_probes,vmul_top,$(TOP_ECO_HELD_PROBES) u_status_sync.reset_seen,$(TOP_ECO_NETLIST),$(TOP_ECO_CHECKS)/xcheck_synth_held)
+	$(call xcheck,vmul_top,$(TOP_ECO_FINAL).v $(TILE_FINAL).v,$(TOP_ECO_CHECKS)/xcheck_final,top,)
+	$(call xcheck,vmul_top,$(TOP_ECO_FINAL).v $(TILE_FINAL).v,$(TOP_ECO_CHECKS)/xcheck_final_held,top,+hold_rst_n)
+	$(call xcheck,vmul_top,$(TOP_ECO_NETLIST) $(TILE_NETLIST),$(TOP_ECO_CHECKS)/xcheck_synth,top,)
+	$(call xcheck,vmul_top,$(TOP_ECO_NETLIST) $(TILE_NETLIST),$(TOP_ECO_CHECKS)/xcheck_synth_held,top,+hold_rst_n)
+	$(call xcheck_runs_verdict,vmul_top,$(TOP_ECO_RUNS),$(TOP_ECO_CHECKS)/xcheck_)
+
+# Run the held run's probes after the usual short reset, which must fail
+vmul_top-eco-xcheck-fault: $(SIM_CELLS) $(TOP_ECO_LAYOUT) $(TILE_FINAL).def
+	@mkdir -p $(TOP_ECO_CHECKS)/xcheck_fault
+	@$(call xcheck_probes,vmul_top,$(TOP_ECO_HELD_PROBES),$(TOP_ECO_FINAL).v,$(TOP_ECO_CHECKS)/xcheck_fault,--edits $(TOP_ECO_EDITS) --probe-taken)
+	$(call xcheck,vmul_top,$(TOP_ECO_FINAL).v $(TILE_FINAL).v,$(TOP_ECO_CHECKS)/xcheck_fault,top,)
+	$(call xcheck_runs_verdict,vmul_top,fault,$(TOP_ECO_CHECKS)/xcheck_)
