@@ -585,3 +585,11 @@ outlines counted at the top.
      - not run
      - not run
      - not read
+   * - `xcheck_4 <xcheck_4.rst>`_
+     - the top's reset check on release 1.2's changed final top and the patched RTL's synthesized top: PASS in the usual runs, with reset_flag and the taken spare flop left out, and in the held runs that probe both after the first request has crossed; FAIL with those probes after the usual short reset, as it must; release 1.1's reset targets unchanged
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read

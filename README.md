@@ -247,6 +247,8 @@ own Python, which needs nothing from PyPI.
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make vmul_tile-xcheck-spare-fault` | the tile's reset check on its final netlist with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_2) |
 | `make vmul_top-xcheck-spare-fault` | the top's reset check on its final netlist, over the final tile, with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_3) |
+| `make vmul_top-eco-xcheck` | the top's reset check on release 1.2's changed final top over the final tile and on the patched RTL's synthesized top, each in a usual run that leaves out `reset_flag` and the spare flop that the change takes, and a held run that keeps `rst_n` low until the first request from `pclk` has crossed and probes both (xcheck_4) |
+| `make vmul_top-eco-xcheck-fault` | the held run's probes on the changed final top after the usual short reset, which must fail (xcheck_4) |
 | `make vmul_tile-metal-trial`, `vmul_top-metal-trial` | the level's trial metal-only change on a copy of its final database, routed, timed and written for sign-off (under a minute) |
 | `make vmul_tile-metal-trial-signoff`, `vmul_top-metal-trial-signoff` | the whole sign-off of that change with `[frozen]` against the released level (`SIGNOFF_ARGS=--release` for the release bars; 9 and 20 minutes, metal_trial_1 and metal_trial_2) |
 | `make vmul_top-eco-scan-sim` | the top's chain trace and scan shift on release 1.2's changed top, with its chain record and edit list, accepting only the spare flop that the list splices (eco_scan_1) |
