@@ -232,6 +232,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include flow/metal/metal.mk
+include eco/eco.mk
 
 # Reference model tests
 .PHONY: model-test
