@@ -312,7 +312,8 @@ vmul_top-1.1-signoff: all
 	signoff run signoff/vmul_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/vmul_top-1.1 $(SIGNOFF_ARGS)
 
 # Continuous integration
-CI_TARGETS ?= model-test function-vmul_tile function-vmul_top ci-vmul_top-eco ci-vmul_tile ci-cluster
+CI_TARGETS ?= model-test model-test-eco function-vmul_tile function-vmul_top ci-vmul_top-eco ci-vmul_tile \
+  ci-cluster
 .PHONY: ci FORCE
 ci: setup $(CI_TARGETS)
 

@@ -5,14 +5,14 @@
 # them with the patches of eco/ applied, and the changed top's sign-off
 # configuration reads those copies through eco/design.json.
 ECO := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.py))
 ECO_STAMP := $(ECO)/SHA256SUMS
 ECO_FUNCTION := $(BUILD)/signoff-ci/vmul_top-eco-function
 ECO_BENCH := $(BUILD)/signoff-ci/vmul_top-eco-bench
 ECO_JOBS ?= 4
 
-.PHONY: eco-sources function-vmul_top-eco ci-vmul_top-eco
+.PHONY: eco-sources function-vmul_top-eco ci-vmul_top-eco model-test-eco
 
 $(ECO)/digests/sources.sum: FORCE
 	$(call digest,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk)
@@ -39,6 +39,10 @@ $(ECO_STAMP): $(ECO)/digests/sources.sum
 	  cmp -s $$file $(ECO)/$$file || echo $$file; done)
 
 eco-sources: $(ECO_STAMP)
+
+# Reference model tests of release 1.2, on the patched model
+model-test-eco: $(ECO_STAMP)
+	python3 -m pytest -q tests/eco
 
 # Testbench, coverage and mutants of the changed top
 function-vmul_top-eco: $(ECO_STAMP)
