@@ -12,7 +12,7 @@ ECO_FUNCTION := $(BUILD)/signoff-ci/vmul_top-eco-function
 ECO_BENCH := $(BUILD)/signoff-ci/vmul_top-eco-bench
 ECO_JOBS ?= 4
 
-.PHONY: eco-sources function-vmul_top-eco ci-vmul_top-eco model-test-eco
+.PHONY: eco-sources function-vmul_top-eco ci-vmul_top-eco model-test-eco eco-bench-faults
 
 $(ECO)/digests/sources.sum: FORCE
 	$(call digest,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk)
@@ -51,3 +51,7 @@ function-vmul_top-eco: $(ECO_STAMP)
 # Continuous integration subset of the changed top
 ci-vmul_top-eco: $(ECO_STAMP)
 	signoff run signoff/vmul_top_eco.toml --only lock,design,bench -j $(ECO_JOBS) --out $(ECO_BENCH)
+
+# Release 1.2's testbench on faulty sources, each of which it must fail
+eco-bench-faults: $(ECO_STAMP)
+	python3 tests/eco/bench_fault.py --eco $(ECO) --jobs $(ECO_JOBS) --out $(BUILD)/eco-faults
