@@ -8,6 +8,10 @@ the ports of the cluster (``vmul_top``) and of the lane tile (``vmul_tile``),
 with every rule that a testbench needs. The numbers in ``rtl/vmul_pkg.sv`` are
 the ones used here.
 
+The page describes release 1.2. It differs from releases 1.0 and 1.1 only in
+STATUS bit 3 (``RESET_SEEN``) and in the revision field of ID. The ports, the
+other registers and every operation are as in release 1.1.
+
 Cluster ports
 -------------
 
@@ -367,8 +371,9 @@ core register is reset at the end of cycle r + 3.
 * Operations accepted in cycles r - 5 to r - 1 are discarded without a
   writeback. Those accepted in cycle r - 6 or earlier are written back.
 * After the reset the entry table is empty, the bypass history holds no valid
-  producer, the STATUS flags and both counters are zero, and the clock-gate
-  override in the core domain is off until CTRL is copied in again.
+  producer, the STATUS flags and both counters are zero, ``RESET_SEEN`` is set,
+  and the clock-gate override in the core domain is off until CTRL is copied in
+  again.
 
 The registers of the datapath and the accumulator entries are not reset. Only
 the valid bits and control state are. The core side of the APB handshake
@@ -399,8 +404,8 @@ access cycle in which ``apb_pready`` is 1.
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x564D, [15:8] revision 0x01, [7:0] ``ACC_ENTRIES``
-     - 0x564D0106
+     - [31:16] 0x564D, [15:8] revision 0x02, [7:0] ``ACC_ENTRIES``
+     - 0x564D0206
    * - 0x004
      - CTRL
      - RW
@@ -408,10 +413,12 @@ access cycle in which ``apb_pready`` is 1.
      - 0
    * - 0x008
      - STATUS
-     - RW1C, RO
+     - RW1C, RC, RO
      - [0] ``HAZARD``, [1] ``LAYOUT``, [2] ``ILLEGAL`` (sticky, write 1 to
-       clear); [8] ``CORE_RESET`` (read-only, the core domain is in reset)
-     - 0
+       clear); [3] ``RESET_SEEN`` (read-only, cleared on read, a core reset
+       occurred since the last read that returned it); [8] ``CORE_RESET``
+       (read-only, the core domain is in reset)
+     - 0x8
    * - 0x00C
      - OP_COUNT
      - RO
@@ -436,6 +443,9 @@ Register bits that the table does not name read zero, and writes to them are
 ignored. ``apb_pready`` is 1 only in the access cycle in which a transfer
 completes.
 
+Releases 1.0 and 1.1 read ID as 0x564D0106 (revision 0x01) and have no
+``RESET_SEEN``: their STATUS bit 3 reads zero.
+
 Transfers to ID and CTRL, writes to ID, OP_COUNT and ERR_COUNT (which are
 ignored), and transfers to other offsets complete in the first access cycle.
 Other offsets complete with ``apb_pslverr``, read zero and change nothing.
@@ -456,16 +466,69 @@ new request.
 * When the returned flag is set, a core reset occurred between the clear edge
   and the access edge: the transfer completes with ``apb_pslverr`` and read
   data zero, and a write has no effect. A reset that ends before the clear
-  edge, too short for the ``pclk`` side to see, comes before the access and is
-  not reported; the access then returns the values after the reset.
+  edge, too short for the ``pclk`` side to see, comes before the access and
+  does not fail it. The access then returns the values after the reset, and a
+  STATUS read returns ``RESET_SEEN`` set.
 
 While the core domain is in reset, as seen through a two-stage synchronizer
 in the ``pclk`` domain (within three ``pclk`` cycles of the core registers
-entering or leaving reset), STATUS reads complete without wait states and without error,
-with ``CORE_RESET`` set and the sticky flags zero. Other transfers that need the
-core domain complete with ``apb_pslverr`` and zero, without wait states, and a
-transfer that is waiting on a handshake when the reset is seen completes so as
-well. ``CORE_RESET`` can read 1 only through such a read.
+entering or leaving reset), STATUS reads complete without wait states and
+without error, with ``CORE_RESET`` set and the sticky flags and ``RESET_SEEN``
+zero. Other transfers that need the core domain complete with ``apb_pslverr``
+and zero, without wait states, and a transfer that is waiting on a handshake
+when the reset is seen completes so as well. ``CORE_RESET`` can read 1 only
+through such a read.
+
+Core resets seen by software
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RESET_SEEN`` tells you that the core domain was reset since you last saw
+the bit set, even when the reset was too short for any transfer to meet it.
+Every core reset sets it in the ``clk`` domain, on the edge that clears the
+flags and counters, however short the reset (one cycle of ``rst_n`` low is
+enough). A STATUS read returns it and clears it at the access edge of its
+second handshake, provided the reset flag returned at that edge is clear. The
+power-up reset sets it too, so the first STATUS read after power-up returns
+it.
+
+Read STATUS before OP_COUNT and ERR_COUNT. When ``RESET_SEEN`` is 1, the
+counters and the sticky flags restarted from zero after the last STATUS read
+that returned it, so take the counters as counts since a reset and not as
+differences from the values you read before. Without the bit, a reset between
+two reads makes a restarted OP_COUNT look like a wrap of about 4.3e9
+operations.
+
+The bit behaves as follows where a read meets a core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - The read returns
+     - ``RESET_SEEN`` afterwards
+   * - Reset ends before the clear edge
+     - OKAY, the values after the reset, bit 3 set
+     - 0
+   * - Reset between the clear and access edges
+     - ``apb_pslverr``, data zero
+     - 1
+   * - Reset on the access edge of a STATUS read that would clear it
+     - OKAY, the value before the reset
+     - 1, because the reset wins
+   * - Reset after the access edge
+     - OKAY, the value before the reset
+     - 1
+   * - STATUS read answered while the core domain is in reset
+     - OKAY, ``CORE_RESET`` alone (0x100), bit 3 zero
+     - 1
+
+Writes to STATUS neither clear nor set bit 3, whatever the reset flag. Reads
+of the other registers and ``presetn`` leave it unchanged.
+
+The bit is cleared on read and not written one to clear. The write handshake
+carries three clear bits (``request_clear``) to the core domain, and a fourth
+would need a new ``pclk`` register, whereas release 1.2 is made in the metal
+layers alone with spare flip-flops that are all clocked by ``clk``.
 
 A write to CTRL reaches the core domain through a two-stage synchronizer and a
 register in the top, then a register in each tile, so every clock gate follows
@@ -583,6 +646,8 @@ Where requests meet
 * Entry table: updated in issue order, one operation a cycle.
 * STATUS: a set and a write-one-to-clear of the same flag in one cycle leave it
   set.
+* STATUS read and ``rst_n``: a core reset on the access edge of a read that
+  clears ``RESET_SEEN`` leaves it set for the next read.
 * Counters and a read: the read returns the value at the edge on which the core
   domain takes the second request; operations counted after that edge are not
   included.
