@@ -4,7 +4,9 @@ Rockjumper-VMUL design review
 The plan went through two reviews against the Rockjumper-VMUL block
 implementation specification, each working concrete cases through it. The
 first gave faults 1 to 10 and the second, after the fixes, faults 11 to 14.
-Every fault was fixed in the plan or the interface, and none of the fixes
+The plan of the spare cells gave faults 15 to 19, and the plan of release
+1.2, a change of function made in metal only, gave faults 20 to 23. Every
+fault was fixed in the plan or the interface, and none of the fixes
 relaxed a requirement.
 
 The last column names what covers each fault: a testbench run by its
@@ -302,6 +304,65 @@ in the plan before the cells went in.
        ``tile.spare_nets`` and the top's), and ``check-floorplan-fault``,
        which connects a spare cell in a copy of the final tile and must
        see the check fail (make_signoff_10).
+   * - 20
+     - A ``[frozen]`` table that keeps ``base_layers``, ``placement``,
+       ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``
+       and names the rewired cells in ``except`` fails, because a rewire
+       in metal changes none of these, so every ``except`` name matches no
+       change. Without ``netlist`` a change passes with no ``except`` at
+       all (metal_trial_1).
+     - high
+     - The changed top's table keeps ``netlist`` too and leaves out only
+       ``logic``, which a change of function cannot meet. ``except`` names
+       the fifteen rewired cells (eleven spares, ``_10911_``, APB read data
+       bits 8 and 9, ``return_data[16]``) as the failure printed them.
+     - ``signoff run --only frozen`` on the changed top, first failing on
+       the fifteen cells and then passing with them listed (eco_1), and
+       the whole sign-off under the release bars (make_signoff_14).
+   * - 21
+     - After a short core reset in the four-state run, ``reset_flag`` and
+       the handshake registers without reset are unknown until
+       ``presetn`` has cleared the request (xcheck_3), so the new
+       register's next state is unknown and holds itself unknown, and the
+       probe script, which takes every ``spare_*`` flop, fails the changed
+       top.
+     - high
+     - The new register inherits ``reset_flag``'s unknown state. The usual
+       run leaves it out with that reason, and a second run that holds
+       ``rst_n`` until the first request has crossed probes both.
+     - ``make vmul_top-eco-xcheck`` on the changed top's final netlist,
+       both runs, and its fault run with the hold cut short (xcheck_4).
+   * - 22
+     - Splicing the spare flop into a chain fails the chain trace (a spare
+       on a chain, order and length against the chain record that only
+       the placement flow writes) and the floorplan and scan check. The
+       flop has only QN, and the top's chains cross clock leaves through
+       lock-up latches, of which there is no spare, with 10.9 ps of hold
+       at FF.
+     - high
+     - The flop is spliced between ``return_data[15]`` and
+       ``return_data[16]``, both on its own leaf and away from every
+       lock-up latch. The change writes the 1.2 chain record, and both
+       chain checks accept exactly the spare flop that the edit list
+       names. The logic is written for the inverted output, and the hold
+       of both SI pins at FF in ``shift`` is reported: 27.5 and 31.0 ps.
+     - ``make vmul_top-eco-scan-sim`` and ``check-floorplan-eco`` on the
+       changed top, each with its fault target (eco_scan_1), the slack
+       report of the change stage (eco_1) and shift hold at FF in
+       sign-off (make_signoff_14).
+   * - 23
+     - The revision is a constant of ``vmul_pkg.sv``, the tile's first
+       source file, so patching it changes the tile's RTL, and ``levels``
+       needs the tile's run on the same RTL. The top's testbench builds
+       its expected ID from the same constant, so it cannot catch a wrong
+       revision.
+     - medium
+     - The 1.2 ID value is written in the patch of ``vmul_apb_regs.sv``,
+       every tile source stays byte-identical, and the patched testbench
+       states 0x564D0206 itself.
+     - ``levels`` in the changed top's sign-off (make_signoff_14), the
+       patched testbench's ID reads and a mutant on the revision bits
+       (eco_bench_1).
 
 Changes made during implementation have not had such a review: the source
 compare moved into cycle 0, a valid register for each lane, the override

@@ -430,8 +430,9 @@ states.
    * - 0x000
      - ID
      - RO
-     - 0x564D0106
-     - Code 0x564D, revision 0x01, ``ACC_ENTRIES`` (6)
+     - 0x564D0206
+     - Code 0x564D, revision 0x02, ``ACC_ENTRIES`` (6); releases 1.0
+       and 1.1 read 0x564D0106
    * - 0x004
      - CTRL
      - RW
@@ -441,8 +442,9 @@ states.
      - STATUS
      - RW1C, RO
      - 0
-     - Sticky ``HAZARD`` (0), ``LAYOUT`` (1), ``ILLEGAL`` (2), and
-       ``CORE_RESET`` (8), read-only
+     - Sticky ``HAZARD`` (0), ``LAYOUT`` (1), ``ILLEGAL`` (2),
+       ``RESET_SEEN`` (3), read-only and cleared on read (release 1.2;
+       zero in 1.0 and 1.1), and ``CORE_RESET`` (8), read-only
    * - 0x00C
      - OP_COUNT
      - RO
@@ -460,6 +462,17 @@ fewer than 32 ``pclk`` cycles of wait states while ``clk`` runs. While the
 core domain is in reset, a STATUS read returns ``CORE_RESET`` set without
 wait states, and the other transfers to these registers complete with
 ``apb_pslverr``.
+
+From release 1.2, ``RESET_SEEN`` tells you that the core domain was reset
+since the last STATUS read that returned it, however short the reset was.
+Every core reset sets it, and the first STATUS read that completes without
+``apb_pslverr`` returns it and clears it. A read that ends with
+``apb_pslverr``, or a read answered during the reset, leaves it set for the
+next one, and a reset in the same cycle as the clearing read sets it
+again. Read STATUS before you take OP_COUNT or ERR_COUNT differences, and
+when ``RESET_SEEN`` is one, start the counts again from zero and treat the
+sticky flags as cleared by the reset. ID's revision (0x02) tells 1.2 from
+1.0 and 1.1, which have no ``RESET_SEEN`` and read bit 3 as zero.
 
 
 Scan
@@ -568,7 +581,12 @@ LEVEL-metal-trial-signoff`` run the trial of a level (``vmul_tile`` or
    ``net NAME`` makes a new net, and ``connect CELL/PIN NET`` cuts the pin
    from its net and joins it to ``NET``, where ``@CELL/PIN`` names the net
    on that pin before any edit. Cutting a spare input from ``spare_K_lo``
-   or ``spare_K_hi`` and joining a spare output are such lines.
+   or ``spare_K_hi`` and joining a spare output are such lines. A spare
+   flop that joins a scan chain is connected by such lines too (its SI to
+   the chain flop's output net, its SE to that flop's scan enable, the
+   next flop's SI to its QN), and a line ``scan CELL after FLOP`` then
+   writes the changed chain record, once the script has checked that the
+   connections make exactly that splice.
 3. ``flow/metal/change.tcl`` applies the list to a copy of the
    released final database (``6_final.odb`` of the level) as a flow variant
    of its own. The spare cells and their tie nets are ``dont_touch``, so the
@@ -579,8 +597,12 @@ LEVEL-metal-trial-signoff`` run the trial of a level (``vmul_tile`` or
    moved or resized, fill included, if a net has no wires, or on a router
    marker or antenna violation, so only the metal and via layers change.
    The flow then writes the GDS, extracts and times the layout as for a
-   release, and reports setup and hold at both corners of every
-   functional pin that the list rewires, before and after the change.
+   release, and reports setup and hold at both corners, in ``func`` and
+   ``shift``, of every pin that the list rewires, before and after the
+   change. It also writes ``spare_cells.txt`` with the taken cells marked
+   and ``metal_edits.txt`` with every rewired pin and its net, which the
+   floorplan and scan check reads to judge the cells that the change
+   uses.
 4. For a change of the function, synthesize the changed RTL, whose netlist
    becomes sign-off's ``files.synth``, so that equivalence proves the
    change.
@@ -602,7 +624,42 @@ LEVEL-metal-trial-signoff`` run the trial of a level (``vmul_tile`` or
    cells alike, by the names that the failure prints. A name that matches
    no change fails the table, and so does an ``except`` without a reason
    of three words or more. For a change that keeps the function, add
-   ``logic`` to ``keep``, as the trial does.
+   ``logic`` to ``keep``, as the trial does. A change of the function
+   leaves ``logic`` out and keeps ``placement`` as well, as
+   ``signoff/vmul_top_eco.toml`` does for release 1.2.
+
+Release 1.2's change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the first change of function made this way, on the top
+alone (``flow/metal/vmul_top_eco.txt``, ``make vmul_top-eco``, record
+eco_1). It takes eleven cells of cluster 0, which lies between
+``u_status_sync`` and ``u_apb_regs``, for ``RESET_SEEN`` and the ID
+revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Taken
+     - ``spare_0_sdfhx1_0``, ``spare_0_aoi22x1_0``, ``spare_0_oai22x1_0``,
+       ``spare_0_nor2x1_0``, ``spare_0_nor2x1_1``, ``spare_0_nand2x1_0``,
+       ``spare_0_nand2x1_1``, ``spare_0_invx1_0``, ``spare_0_invx1_1``,
+       ``spare_0_xor2x1_0``, ``spare_0_xnor2x1_0``
+   * - Left on their ties in cluster 0
+     - ``spare_0_icgx1_0``, ``spare_0_bufx2_0``, ``spare_0_bufx4f_0``
+   * - Functional cells rewired
+     - ``_10911_`` (``return_data[3]``'s capture), the data pins of
+       ``u_apb_regs.apb_prdata[8]`` and ``[9]``, and the scan input of
+       ``u_status_sync.return_data[16]``
+   * - Scan
+     - ``spare_0_sdfhx1_0`` in chain 0 (``scan_in[0]``) after
+       ``u_status_sync.return_data[15]``, 717 flops, inverting
+
+The change writes its own ``spare_cells.txt``, in which every taken cell
+is marked ``taken``, and its own ``scan_chains.txt``. Both are in the 1.2
+hand-off folder, and a later change must start from them. The other
+eleven clusters of the top and every cluster of the tile are untouched.
 
 Hand-off views
 --------------
@@ -657,6 +714,12 @@ the files with their checksums. ``make vmul_tile-handoff`` and
 Both levels' parts were built and checked on their final databases by
 ``make`` in make_signoff_10 and again in make_signoff_11, 10 files and
 ``SHA256SUMS`` for each level.
+
+Release 1.2 is handed off as the tile's folder above and the changed top's
+own folder, ``build/handoff/vmul_top-1.2`` (``make vmul_top-eco-handoff``).
+It holds the same files as the top's, written from the changed database,
+and the 1.2 ``scan_chains.txt``. The top's LEF is the same as 1.1's, since
+the change keeps the pins and the outline.
 
 The power-virus IR maps of both levels are sign-off's, in the ``ir``
 folder of each level's sign-off report. ``doc/ir_top.png`` and

@@ -927,6 +927,59 @@ The same change at the top, with two inverters of the scoreboard's cluster
 5 before ``u_scoreboard.meta_vd[4][0]``, passed the top's whole sign-off
 the same way, its path losing 33 ps (metal_trial_2).
 
+Release 1.2
+~~~~~~~~~~~
+
+A core reset clears the sticky flags, OP_COUNT and ERR_COUNT, but in 1.0
+and 1.1 software learns of it only from a STATUS read during the reset or
+from a transfer that the reset ends with ``apb_pslverr``. A reset that falls
+between two reads and ends before the second is never reported, so a reader
+that takes OP_COUNT differences modulo 2^32 sees the restarted count as a
+wrap of about 4.3e9 operations and loses the flags it had not read. Release
+1.2 adds STATUS bit 3 ``RESET_SEEN``, which every core reset sets and the
+first returning STATUS read clears, and moves ID's revision to 0x02
+(``doc/interface.rst``, Registers). The bit is cleared on read rather than
+written one to clear, because ``request_clear`` carries three bits across
+the handshake and a fourth would need a ``pclk`` register, while every
+spare flop is clocked by ``clk``.
+
+The change is made in the metal and via layers of release 1.1's top, so
+that the masks of the base layers are kept. The tile does not change. The
+RTL of release 1.1 stays in ``rtl/``, so that make rebuilds the released
+databases unchanged, and the change stands in ``eco/``: a patch of
+``vmul_status_sync.sv`` and ``vmul_apb_regs.sv`` (the 1.2 ID value is
+written there, not in the package that the tile shares), patches of the
+testbench and model, and ``eco/design.json``, which names the patched
+copies that make writes under ``build/eco``. The layout change is the edit
+list ``flow/metal/vmul_top_eco.txt``, applied to a copy of the released
+final database by the metal-only change stage (``make vmul_top-eco``).
+
+The new register is cluster 0's spare ``SDFHx1`` on the status registers'
+clock leaf. It has only an inverted output, so its next state is written
+for QN as ~(reset_n & (QN | status_read)) in one AOI22, where status_read
+(a STATUS read with a clear reset flag) takes two NOR2, an inverter and a
+NAND2. An inverter and an OAI22 add STATUS decode & ``RESET_SEEN`` to bit
+3 of the captured read value. In the ``pclk`` domain one XOR and one XNOR
+with the immediate ID read term move ID's one from bit 8 to bit 9, because
+under that term bit 8's next state was one and bit 9's zero. Eleven cells
+of cluster 0 are used and three stay on their ties. The flop joins scan
+chain 0 between ``return_data[15]`` and ``return_data[16]``, two flops on
+its own leaf and away from every lock-up latch, so the chain grows to 717
+flops and now inverts, and the change writes the 1.2 chain record that
+the chain trace, the scan shift and the floorplan and scan check read
+(eco_1, eco_scan_1).
+
+The changed top has its own sign-off configuration
+(``signoff/vmul_top_eco.toml``) with the same locked limits, the patched
+RTL and its synthesized netlist, and a ``frozen`` table that keeps the
+released top's netlist, base layers, placement, clock tree, ports, pins,
+pin order and outline, except the fifteen cells that the change rewires.
+Equivalence proves the changed layout equal to the patched RTL. Like
+``reset_flag``, the new register depends on the handshake registers that
+have no reset, so the usual four-state run leaves it out, and a second run
+that holds ``rst_n`` until the first request has crossed probes both
+(xcheck_4).
+
 Verification
 ------------
 

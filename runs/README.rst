@@ -577,6 +577,14 @@ outlines counted at the top.
      - not read
      - 0 router, 0 deck
      - 4005.5 tile, 2518.5 top cells
+   * - `eco_1 <eco_1.rst>`_
+     - release 1.2 in metal on the released top: eleven spare cells of cluster 0 for STATUS RESET_SEEN and the ID revision, the flop spliced into chain 0, 24 nets routed again, no cell moved; frozen, equivalence with the patched RTL and every layout check pass; the bench then failed on release 1.1's testbench, as it must
+     - 39.0
+     - 0.0
+     - 10.9 (FF)
+     - 112, 1.1's (incremental route)
+     - 0 router, 0 deck
+     - 2518.5 top cells
    * - `eco_scan_1 <eco_scan_1.rst>`_
      - chain trace, scan shift and floorplan and scan check of release 1.2's changed top, accepting only the spare flop that the edit list splices: chain 0 717 flops and inverting, all 37 chains shift, 29 floorplan items pass; in both fault targets the checks fail and name the planted spares; the release 1.1 checks pass as before
      - not run
