@@ -718,8 +718,9 @@ Both levels' parts were built and checked on their final databases by
 Release 1.2 is handed off as the tile's folder above and the changed top's
 own folder, ``build/handoff/vmul_top-1.2`` (``make vmul_top-eco-handoff``).
 It holds the same files as the top's, written from the changed database,
-and the 1.2 ``scan_chains.txt``. The top's LEF is the same as 1.1's, since
-the change keeps the pins and the outline.
+and the 1.2 ``scan_chains.txt``. The top's LEF keeps 1.1's pins and
+outline, and only a few of its obstructions follow the new wires near
+cluster 0.
 
 The power-virus IR maps of both levels are sign-off's, in the ``ir``
 folder of each level's sign-off report. ``doc/ir_top.png`` and
