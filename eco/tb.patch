@@ -205,7 +205,7 @@
      read_core_registers();
      push_random_ops(20, 10, 1'b1);
      core_drain();
-@@ -828,6 +858,71 @@
+@@ -828,6 +858,75 @@
      set_core_period(clk_period);
    endtask
  
@@ -226,6 +226,7 @@
 +    int first_past = -1;
 +    int run = 0;
 +    int offset;
++    int errors_before;
 +    string outcomes = "";
 +
 +    $display("reset sweep: one-cycle resets from %0d clk cycles into a STATUS read, clk at %0.1f ns", SWEEP_FIRST,
@@ -264,7 +265,10 @@
 +          first_past = offset;
 +        outcomes = {outcomes, "A"};
 +      end
++      errors_before = errors;
 +      apb_expect(ADDR_STATUS, seen_after(r));
++      if (errors != errors_before)
++        $display("reset sweep: the mismatch above is the read after the reset at offset %0d", offset);
 +    end
 +    $display("reset sweep: offsets %0d to %0d: %s", SWEEP_FIRST, offset - 1, outcomes);
 +    $display("reset sweep: %0d before the clear edge (B), %0d with pslverr (E), %0d at or after the access edge (A), first A at %0d",
@@ -277,7 +281,7 @@
    // Short core resets while an APB read waits on the handshake
    task automatic test_reset_pulse();
      apb_result_t r;
-@@ -875,8 +970,10 @@
+@@ -875,8 +974,10 @@
      @(negedge pclk);
      apb_read(ADDR_STATUS, r);
      wait_reset_settled();
@@ -289,7 +293,7 @@
    endtask
  
    // APB reset alone, with the core running
-@@ -896,7 +993,7 @@
+@@ -896,7 +997,7 @@
      op.reserved = 1'b1;
      push_random_op(op);
      core_drain();
@@ -298,7 +302,7 @@
      presetn_pulse(2);
      apb_expect(ADDR_STATUS, 32'h5);
      apb_expect(ADDR_OP_COUNT, 32'd3);
-@@ -1029,7 +1126,7 @@
+@@ -1029,7 +1130,7 @@
        core_drain();
        wait_reset_settled();
        read_core_registers();
