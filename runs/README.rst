@@ -601,3 +601,11 @@ outlines counted at the top.
      - not run
      - not run
      - not read
+   * - `eco_bench_1 <eco_bench_1.rst>`_
+     - release 1.2's testbench and model on copies patched from eco/: bench, coverage and mutants of the changed top PASS (494 of 494 lines, 163 of 163 branches, 29 of 30 and 19 of 20 mutants, release 1.1's two survivors), both new-logic mutants drawn caught, five faulty sources caught, release 1.1's RTL among them
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
