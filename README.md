@@ -241,9 +241,12 @@ own Python, which needs nothing from PyPI.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, both testbenches with their coverage and mutants under `signoff`, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (14 minutes from a clean clone of dc38bf6 with an empty HOME) |
+| `make ci` | the test command: model tests of both releases, both testbenches with their coverage and mutants under `signoff` and release 1.2's testbench of the top, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (14 minutes from a clean clone of dc38bf6 with an empty HOME) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
 | `make signoff` | rebuilds every level, runs `signoff run` on the tile and then on the top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks: scan shift, four-state reset, flat timing, IR sum, floorplan with its spare-cell fault and threshold mix (about 40 minutes with 8 layout threads and 12 sign-off jobs on 15 cores, make_signoff_8 and make_signoff_10) |
+| `make eco-sources` | release 1.2's sources: copies of `rtl/`, `tb/` and `model/` in `build/eco` with the patches of `eco/` applied, redone when a source or patch changes |
+| `make function-vmul_top-eco` | the changed top's testbench, coverage and mutants on those copies (under 4 minutes with 4 jobs, eco_bench_1); `make ci-vmul_top-eco` runs its testbench alone and `make model-test-eco` the patched model's tests, both in CI |
+| `make eco-bench-faults` | release 1.2's testbench on five faulty sources, release 1.1's RTL among them, each of which it must fail (about 6 minutes, not in CI) |
 | `make bench-gates` | both testbenches with every clock gate judged at every edge, and `make bench-gates-fault` with a fault planted in a copy of the RTL (about 15 minutes, not in CI) |
 | `make vmul_tile-xcheck-spare-fault` | the tile's reset check on its final netlist with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_2) |
 | `make vmul_top-xcheck-spare-fault` | the top's reset check on its final netlist, over the final tile, with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_3) |
