@@ -609,3 +609,11 @@ outlines counted at the top.
      - not run
      - not run
      - not measured
+   * - `make_signoff_13 <make_signoff_13.rst>`_
+     - make signoff --record from a clean checkout of b6fdc56: release 1.1's layouts rebuilt unchanged, release 1.2's changed top built, SIGNOFF PASS for the tile and the changed top, every own check passes; the rows of runs/signoff.csv written
+     - 21.4 tile, 39.0 top
+     - 0.0
+     - 8.4 tile, 10.9 top (FF)
+     - 3 tile, 112 top
+     - 0 router, 0 deck
+     - 4005.5 tile, 2518.5 top cells

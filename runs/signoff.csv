@@ -20,13 +20,13 @@ vmul_top,bench_madd_latency_cycles,9
 vmul_top,cell_area_um2,2518.46
 vmul_top,core_area_um2,9676.45
 vmul_top,die_area_um2,79135.1
-vmul_top,excepted_endpoints,296
+vmul_top,excepted_endpoints,300
 vmul_top,exceptions,6
 vmul_top,hold_slack_ns,0.010857
 vmul_top,max_delays_ns,10.943
 vmul_top,period_ns,0.943
 vmul_top,power_mw,188.297
-vmul_top,setup_slack_ns,0.039007
-vmul_top,synth_cells,8125
-vmul_top,timed_endpoints,16697
-vmul_top,wire_length_um,342176
+vmul_top,setup_slack_ns,0.038982
+vmul_top,synth_cells,8137
+vmul_top,timed_endpoints,16701
+vmul_top,wire_length_um,342294
