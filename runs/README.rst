@@ -617,3 +617,19 @@ outlines counted at the top.
      - 3 tile, 112 top
      - 0 router, 0 deck
      - 4005.5 tile, 2518.5 top cells
+   * - `make_signoff_14 <make_signoff_14.rst>`_
+     - make signoff --release from a clean checkout of bbb6755 (release 1.2) with an empty HOME: SIGNOFF PASS for the tile (28 checks) and the changed top (31, frozen against 1.1 included), every own check passes, release 1.1's layouts rebuilt unchanged
+     - 21.4 tile, 39.0 top
+     - 0.0
+     - 8.4 tile, 10.9 top (FF)
+     - 3 tile, 112 top
+     - 0 router, 0 deck
+     - 4005.5 tile, 2518.5 top cells
+   * - `release_1_2 <release_1_2.rst>`_
+     - release 1.2 against 1.1 in each mode and corner, with drop, power, frozen's counts and the spare cells of every cluster; four top figures lower, each with its path; release 1.1's own configuration passes but for record
+     - 39.0
+     - 0.0
+     - 10.9 (FF)
+     - 112
+     - 0 router, 0 deck
+     - 2518.5 top cells
