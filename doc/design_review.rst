@@ -13,8 +13,9 @@ The last column names what covers each fault: a testbench run by its
 arguments, a model test by its name, a run record in ``runs/``, or a script
 with its make target. A row that says open names what is still missing.
 The runs of both testbenches pass in sign-off on the RTL and on the
-synthesized and final netlists of their level, in the release run
-(make_signoff_11). The cluster testbench keeps 100% line and branch coverage
+synthesized and final netlists of their level, in the release runs of 1.1
+(make_signoff_11) and 1.2 (make_signoff_14, with release 1.2's testbench of
+the top). The cluster testbench keeps 100% line and branch coverage
 on the RTL (top_bench_1, top_bench_2).
 
 .. list-table::

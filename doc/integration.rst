@@ -716,8 +716,10 @@ Both levels' parts were built and checked on their final databases by
 ``SHA256SUMS`` for each level.
 
 Release 1.2 is handed off as the tile's folder above and the changed top's
-own folder, ``build/handoff/vmul_top-1.2`` (``make vmul_top-eco-handoff``).
-It holds the same files as the top's, written from the changed database,
+own folder, ``build/handoff/vmul_top-1.2`` (``make vmul_top-eco-handoff``,
+built in make_signoff_13 and make_signoff_14, 11 files and
+``SHA256SUMS``). It holds the same files as the top's, written from the
+changed database,
 and the 1.2 ``scan_chains.txt``. The top's LEF keeps 1.1's pins and
 outline, and only a few of its obstructions follow the new wires near
 cluster 0.

@@ -978,7 +978,12 @@ Equivalence proves the changed layout equal to the patched RTL. Like
 ``reset_flag``, the new register depends on the handshake registers that
 have no reset, so the usual four-state run leaves it out, and a second run
 that holds ``rst_n`` until the first request has crossed probes both
-(xcheck_4).
+(xcheck_4). The tile and the changed top passed sign-off under the release
+bars from a clean checkout (make_signoff_14). Every figure of 1.1 held but
+four of the top, each named with its path in release_1_2: the worst setup
+at SS fell by 0.025 ps on the same port path, because the port budgets now
+count from another reference register, and the APB read data path through
+the new XNOR2 keeps 4056 ps in shift.
 
 Verification
 ------------
