@@ -39,6 +39,14 @@ layout = pya.Layout()
 layout.read(settings["PICTURE_GDS"])
 top = layout.top_cell()
 die = top.bbox()
+
+# Draw a window of the die alone where one is given, in um
+window = os.environ.get("PICTURE_WINDOW", "").split()
+if window:
+    if len(window) != 4:
+        print("layout_picture: FAIL, PICTURE_WINDOW takes x0 y0 x1 y1 in um", flush=True)
+        sys.exit(1)
+    die = pya.Box(*[round(float(value) / layout.dbu) for value in window])
 width = int(settings["PICTURE_WIDTH"])
 pixel = die.width() / width
 print(f"layout_picture: {top.name}, {die.width() * layout.dbu:.3f} x {die.height() * layout.dbu:.3f} um, "
@@ -96,6 +104,26 @@ for name in settings["PICTURE_LAYERS"].split():
     wires[name] = region.sized(round(pixel)).sized(-round(pixel))
     print(f"layout_picture: {name}, {region.count()} wire shapes", flush=True)
 
+# Mark the wires that a change added to an earlier layout
+# Shapes of the chosen layers that the earlier GDS lacks are drawn on top
+# in black, so that a metal-only change shows against the release.
+added = pya.Region()
+if os.environ.get("PICTURE_BEFORE"):
+    before = pya.Layout()
+    before.read(os.environ["PICTURE_BEFORE"])
+    for name in settings["PICTURE_LAYERS"].split():
+        after_index = layout.find_layer(METALS[name][0], 0)
+        before_index = before.find_layer(METALS[name][0], 0)
+        if after_index is None:
+            continue
+        now = pya.Region(top.begin_shapes_rec(after_index)) & pya.Region(die)
+        then = pya.Region()
+        if before_index is not None:
+            then = pya.Region(before.top_cell().begin_shapes_rec(before_index)) & pya.Region(die)
+        added += now - then
+    print(f"layout_picture: {added.count()} shapes added since {os.path.basename(os.environ['PICTURE_BEFORE'])}",
+          flush=True)
+
 # Build the picture's own layout
 picture = pya.Layout()
 picture.dbu = layout.dbu
@@ -107,6 +135,7 @@ canvas.shapes(picture.layer(3, 0)).insert(cells)
 canvas.shapes(picture.layer(4, 0)).insert(pins)
 for position, name in enumerate(wires):
     canvas.shapes(picture.layer(10 + position, 0)).insert(wires[name])
+canvas.shapes(picture.layer(8, 0)).insert(added)
 
 # Label the blocks in rows from the top, left to right
 rows = sorted(blocks, key=lambda box: (-box.center().y, box.center().x))
@@ -147,6 +176,7 @@ show("4/0@1", 0x1f3f7a, 0x1f3f7a)
 for position, name in enumerate(wires):
     colour = METALS[name][1]
     show(f"{10 + position}/0@1", colour, colour, pattern=5)
+show("8/0@1", 0x000000, 0x000000, width=2)
 show("9/0@1", 0x1c2b4a, 0x1c2b4a)
 
 # Save the picture at the die's aspect ratio

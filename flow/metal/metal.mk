@@ -133,3 +133,12 @@ vmul_top-eco-flat-timing: $(vmul_top_eco_LAYOUT).def
 
 vmul_top-eco-vt-share: $(BUILD)/vmul_tile/place/vmul_tile.def $(vmul_top_eco_LAYOUT).def
 	scripts/vt_share $^ --lef $(TILE_VIEWS)/vmul_tile.lef
+
+# Draw release 1.2's change around spare cluster 0
+# The wires that the change routed, new or again, are drawn in black over
+# the changed top's M2 to M4, in a window of 26 by 20 um at the cluster.
+.PHONY: vmul_top-eco-picture
+vmul_top-eco-picture: $(vmul_top_eco_LAYOUT).def
+	PICTURE_GDS=$(vmul_top_eco_RESULTS)/6_final.gds PICTURE_BEFORE=$(vmul_top_RESULTS)/6_final.gds \
+	  PICTURE_OUT=doc/vmul_top_eco_change.png PICTURE_WIDTH=700 PICTURE_LAYERS="M2 M3 M4" \
+	  PICTURE_WINDOW="0 78 26 98" klayout -zz -r scripts/layout_picture.py

@@ -85,7 +85,10 @@ made without new masks for the base layers:
   STATUS bit 3, and an XOR2, an XNOR2 and a NAND2 for ID bits 8 and 9. The
   flop joins scan chain 0 between two flops of its own clock leaf, and
   the change writes the 1.2 chain record and marks the taken cells in
-  `spare_cells.txt`.
+  `spare_cells.txt`. `doc/vmul_top_eco_change.png` draws the wires it
+  routed in black over M2 to M4 around the cluster (`make
+  vmul_top-eco-picture`, from the changed layout whose DEF sum equals
+  make_signoff_14's).
 - `signoff/vmul_top_eco.toml` signs off the changed top with the same
   locked limits, the patched RTL and its synthesized netlist, and a
   `frozen` table that keeps release 1.1's netlist, base layers, placement,
