@@ -56,11 +56,14 @@ checkout of b6fdc56) on the same layouts. Limits are the specification's.
 
 `runs/release_1_2.rst` holds the whole comparison of the two releases,
 each mode and corner, drop, power, `frozen`'s counts and the spare cells of
-every cluster. Every figure of release 1.2 equals 1.1's but the top's worst
-setup slack, 0.025 ps lower on the same path (`opnd_a[136]` to
-`u_stage.stage_a[136]`) because the port budgets count from another
-reference register once the spare flop's data pin is driven
-(make_signoff_13).
+every cluster. Every figure of release 1.2 equals 1.1's but four of the
+top, each named there with its path. The worst setup slack is 0.025 ps
+lower on the same path (`opnd_a[136]` to `u_stage.stage_a[136]`), because
+the port budgets count from another reference register once the spare
+flop's data pin is driven, and hold in shift at FF falls by 0.024 ps for
+the same reason. Setup in shift falls from 4141 to 4056 ps on the APB read
+path that now runs through the change's XNOR2, and hold at TT by 0.002 ps
+from coupling on the `pclk` root net.
 
 ## Release 1.2
 
@@ -174,13 +177,12 @@ unchanged again. The released top's configuration
 (`signoff/vmul_top.toml`, `make vmul_top-1.1-signoff`) still runs on them
 and passes every check but `record`, whose rows in `runs/signoff.csv` are
 now release 1.2's, since both configurations sign off as `vmul_top`
-(release_1_2).
-After 1.1 came the four-state reset checks, where the top's check now
-probes its clock gates, spare cells and control registers and runs on its
-final netlist too (xcheck_3), and a trial metal-only change of each level
-with its sign-off, for which each level's sign-off configuration takes its
-layout folder as a variable (metal_trial_1, metal_trial_2). Against 1.0, version
-1.1 adds the spare cells of both levels with their checks (the floorplan and
+(release_1_2). Between 1.1 and 1.2 came the four-state reset checks, where
+the top's check now probes its clock gates, spare cells and control
+registers and runs on its final netlist too (xcheck_3), and a trial
+metal-only change of each level with its sign-off, for which each level's
+sign-off configuration takes its layout folder as a variable
+(metal_trial_1, metal_trial_2). Against 1.0, version 1.1 adds the spare cells of both levels with their checks (the floorplan and
 scan check's spare items and its fault, the reset check's spare probes and
 its fault, the scan scripts and chain trace counting spares apart), hands
 off `spare_cells.txt`, keeps 45 ps of setup in the top's repair after the
