@@ -115,9 +115,74 @@ timing before the change.
      - 9834.2; 72.1 / 26.5
      - 9818.2; 81.1 / 31.0
 
-Every other rewired pin and the shift figures of the functional pins are
-in ``build/vmul_top/logs/eco_slack_*.log``; the least is the spare flop's
-SI hold at FF, 27.5 ps in both modes, against the top's 10.9 ps.
+Every pin that the list rewires, from ``build/vmul_top/logs/eco_slack_*.log``
+(none where no path reaches the pin: a tie before the change, a pin held by
+the mode's ``scan_en``, or a crossing from ``pclk`` that is timed for setup
+alone)::
+
+    pin                                          mode   1.1 setup SS; hold SS / FF 1.2 setup SS; hold SS / FF
+    _10911_/A2                                   func   461.5; 137.7 / 58.0        403.5; 128.7 / 53.7
+    _10911_/A2                                   shift  9518.5; 137.7 / 58.0       9460.5; 128.7 / 53.7
+    _10911_/A3                                   func   458.6; 139.7 / 59.1        401.9; 130.6 / 54.8
+    _10911_/A3                                   shift  9515.6; 139.7 / 59.1       9458.9; 130.6 / 54.8
+    spare_0_aoi22x1_0/A1                         func   none                       471.3; 207.1 / 122.3
+    spare_0_aoi22x1_0/A1                         shift  none                       9528.3; 207.1 / 122.3
+    spare_0_aoi22x1_0/A2                         func   none                       721.7; 103.7 / 42.0
+    spare_0_aoi22x1_0/A2                         shift  none                       9778.7; 103.7 / 42.0
+    spare_0_aoi22x1_0/B1                         func   none                       472.0; 208.4 / 123.3
+    spare_0_aoi22x1_0/B1                         shift  none                       9529.0; 208.4 / 123.3
+    spare_0_aoi22x1_0/B2                         func   none                       591.6; 141.3 / 60.2
+    spare_0_aoi22x1_0/B2                         shift  none                       9648.6; 141.3 / 60.2
+    spare_0_invx1_0/A                            func   none                       591.6; 203.3 / 94.8
+    spare_0_invx1_0/A                            shift  none                       9648.6; 203.3 / 94.8
+    spare_0_invx1_1/A                            func   none                       401.9; 175.8 / 76.2
+    spare_0_invx1_1/A                            shift  none                       9458.9; 175.8 / 76.2
+    spare_0_nand2x1_0/A                          func   none                       659.6; 141.3 / 60.2
+    spare_0_nand2x1_0/A                          shift  none                       9716.6; 141.3 / 60.2
+    spare_0_nand2x1_0/B                          func   none                       694.4; none / none
+    spare_0_nand2x1_0/B                          shift  none                       9751.4; none / none
+    spare_0_nand2x1_1/A                          func   none                       4195.6; 184.4 / 91.0
+    spare_0_nand2x1_1/A                          shift  none                       4195.6; 184.4 / 91.0
+    spare_0_nor2x1_0/A                           func   none                       650.9; 203.3 / 94.8
+    spare_0_nor2x1_0/A                           shift  none                       9707.9; 203.3 / 94.8
+    spare_0_nor2x1_0/B                           func   none                       591.6; none / none
+    spare_0_nor2x1_0/B                           shift  none                       9648.6; none / none
+    spare_0_nor2x1_1/A                           func   none                       591.6; 203.3 / 94.8
+    spare_0_nor2x1_1/A                           shift  none                       9648.6; 203.3 / 94.8
+    spare_0_nor2x1_1/B                           func   none                       694.4; 141.3 / 60.2
+    spare_0_nor2x1_1/B                           shift  none                       9751.4; 141.3 / 60.2
+    spare_0_oai22x1_0/A1                         func   none                       610.7; none / none
+    spare_0_oai22x1_0/A1                         shift  none                       9667.8; none / none
+    spare_0_oai22x1_0/A2                         func   none                       671.8; 128.7 / 53.7
+    spare_0_oai22x1_0/A2                         shift  none                       9728.8; 128.7 / 53.7
+    spare_0_oai22x1_0/B1                         func   none                       401.9; 175.8 / 76.2
+    spare_0_oai22x1_0/B1                         shift  none                       9458.9; 175.8 / 76.2
+    spare_0_sdfhx1_0/D                           func   none                       591.6; 103.7 / 42.0
+    spare_0_sdfhx1_0/D                           shift  none                       9648.6; 103.7 / 42.0
+    spare_0_sdfhx1_0/SE                          func   none                       none; none / none
+    spare_0_sdfhx1_0/SE                          shift  none                       none; none / none
+    spare_0_sdfhx1_0/SI                          func   none                       774.6; 74.3 / 27.5
+    spare_0_sdfhx1_0/SI                          shift  none                       9831.6; 74.3 / 27.5
+    spare_0_xnor2x1_0/A                          func   none                       594.6; 127.0 / 60.0
+    spare_0_xnor2x1_0/A                          shift  none                       9651.6; 127.0 / 60.0
+    spare_0_xnor2x1_0/B                          func   none                       4195.6; 184.4 / 91.0
+    spare_0_xnor2x1_0/B                          shift  none                       4195.6; 184.4 / 91.0
+    spare_0_xor2x1_0/A                           func   none                       571.9; 165.5 / 78.6
+    spare_0_xor2x1_0/A                           shift  none                       9628.9; 165.5 / 78.6
+    spare_0_xor2x1_0/B                           func   none                       4230.6; 168.4 / 83.2
+    spare_0_xor2x1_0/B                           shift  none                       4230.6; 168.4 / 83.2
+    u_apb_regs.apb_prdata[8]$_SDFFE_PP0P_/D      func   684.9; 67.2 / 31.7         594.6; 127.0 / 60.0
+    u_apb_regs.apb_prdata[8]$_SDFFE_PP0P_/D      shift  9741.9; 67.2 / 31.7        9651.6; 127.0 / 60.0
+    u_apb_regs.apb_prdata[9]$_SDFFE_PP0P_/D      func   656.7; 117.1 / 54.2        571.9; 165.5 / 78.6
+    u_apb_regs.apb_prdata[9]$_SDFFE_PP0P_/D      shift  9713.7; 117.1 / 54.2       9628.9; 165.5 / 78.6
+    u_status_sync.return_data[16]$_DFFE_PP_/SI   func   777.2; 72.1 / 26.5         761.2; 81.1 / 31.0
+    u_status_sync.return_data[16]$_DFFE_PP_/SI   shift  9834.2; 72.1 / 26.5        9818.2; 81.1 / 31.0
+
+The least is the spare flop's SI hold at FF, 27.5 ps in both modes,
+against the top's 10.9 ps. The stage times the APB ports with the
+committed constraints, while sign-off gives them its own port budgets
+(5 ns in ``shift``), so sign-off's worst shift setup on the read data path
+is lower (release_1_2).
 
 First sign-off
 --------------
