@@ -245,5 +245,7 @@ Open items
   A new edit list needs new names there.
 - The top's chains are traced over the tile's placed netlist, as in
   release 1.1.
-- ``make signoff`` does not yet run the new targets. It builds release
-  1.1 only.
+- ``make signoff`` did not run the new targets when these runs were made.
+  It runs ``vmul_top-eco-scan-sim``, its fault target,
+  ``check-floorplan-eco`` and its fault target from 15f0de8 on, and all
+  four passed in make_signoff_13 and make_signoff_14.

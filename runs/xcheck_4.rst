@@ -232,5 +232,7 @@ only, and its exit status alone does not tell which probe failed. There
 is no spare-cell fault run on the changed top, because
 ``tests/xcheck/open_spare.py`` opens ``spare_0_sdfhx1_0``'s data pin, which
 the change has taken. The changed top has no placed netlist, so no placed
-run exists. ``vmul_top-eco-xcheck`` is not yet among the own checks that
-``make signoff`` runs, and ``scan_out`` is still counted and not judged.
+run exists. ``scan_out`` is still counted and not judged.
+``vmul_top-eco-xcheck`` was not among the own checks of ``make signoff``
+when these runs were made. It is from 15f0de8 on, and it passed in its
+four runs in make_signoff_13 and make_signoff_14.
