@@ -391,20 +391,23 @@ Resets
 ------
 
 Both resets are synchronous and active low, so ``clk`` runs while
-``rst_n`` is low and ``pclk`` runs while ``presetn`` is low. Each domain can
-be reset alone, and neither needs the other first. After power-up you:
+``rst_n`` is low and ``pclk`` runs while ``presetn`` is low. After
+power-up you:
 
 1. Hold ``presetn`` low for at least one ``pclk`` cycle with APB idle.
    It resets the ``pclk`` registers in the same cycle, and CTRL returns to
    zero.
-2. Hold ``rst_n`` low for at least one ``clk`` cycle. It passes two
-   register stages in the top and one in each tile, so every core register
-   is reset at the end of cycle r + 3 when ``rst_n`` is low in cycle r.
+2. Hold ``rst_n`` low for at least one ``clk`` cycle, and let it return
+   high only after the ``pclk`` cycle of step 1 (the Rockjumper-VMUL
+   interface, Resets). It passes two register stages in the top and one in
+   each tile, so every core register is reset at the end of cycle r + 3
+   when ``rst_n`` is low in cycle r.
 3. Issue the first operation no earlier than three cycles after ``rst_n``
    returns high. An operation is accepted in cycle k only when ``rst_n``
    was high in cycles k - 3 to k.
 
-A later core reset discards the operations accepted in the five cycles
+After that, each domain can be reset alone, and neither needs the other
+first. A later core reset discards the operations accepted in the five cycles
 before it, without a writeback, and clears the STATUS flags and counters.
 CTRL lives in the ``pclk`` domain and keeps its value, and the clock-gate
 override, which is off during a core reset, follows it again when the
@@ -440,8 +443,8 @@ states.
      - Bit 0 ``CG_FORCE``, every clock gate of the top and the tiles open
    * - 0x008
      - STATUS
-     - RW1C, RO
-     - 0
+     - RW1C, RC, RO
+     - 0x8 (0 in releases 1.0 and 1.1)
      - Sticky ``HAZARD`` (0), ``LAYOUT`` (1), ``ILLEGAL`` (2),
        ``RESET_SEEN`` (3), read-only and cleared on read (release 1.2;
        zero in 1.0 and 1.1), and ``CORE_RESET`` (8), read-only
@@ -458,7 +461,7 @@ states.
 
 Other offsets complete with ``apb_pslverr`` and read zero. STATUS,
 OP_COUNT and ERR_COUNT live in the ``clk`` domain, so their transfers take
-fewer than 32 ``pclk`` cycles of wait states while ``clk`` runs. While the
+fewer than 32 ``pclk`` cycles of wait states with ``clk`` at 943 ps. While the
 core domain is in reset, a STATUS read returns ``CORE_RESET`` set without
 wait states, and the other transfers to these registers complete with
 ``apb_pslverr``.
@@ -466,13 +469,15 @@ wait states, and the other transfers to these registers complete with
 From release 1.2, ``RESET_SEEN`` tells you that the core domain was reset
 since the last STATUS read that returned it, however short the reset was.
 Every core reset sets it, and the first STATUS read that completes without
-``apb_pslverr`` returns it and clears it. A read that ends with
-``apb_pslverr``, or a read answered during the reset, leaves it set for the
-next one, and a reset in the same cycle as the clearing read sets it
-again. Read STATUS before you take OP_COUNT or ERR_COUNT differences, and
-when ``RESET_SEEN`` is one, start the counts again from zero and treat the
-sticky flags as cleared by the reset. ID's revision (0x02) tells 1.2 from
-1.0 and 1.1, which have no ``RESET_SEEN`` and read bit 3 as zero.
+``apb_pslverr`` and is not answered during the reset returns it and clears
+it. A read that ends with ``apb_pslverr``, or one answered during the
+reset, leaves it set for the next one, and a reset in the same cycle as the
+clearing read sets it again. Read OP_COUNT and ERR_COUNT, then STATUS, and
+take differences from the previous sample's counts only when this STATUS
+read and the previous one both completed without ``apb_pslverr`` and
+returned ``RESET_SEEN`` and ``CORE_RESET`` zero; otherwise a core reset may
+lie between the two samples. ID's revision (0x02) tells 1.2 from 1.0 and
+1.1, which have no ``RESET_SEEN`` and read bit 3 as zero.
 
 
 Scan

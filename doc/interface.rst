@@ -354,7 +354,12 @@ operation unless a core reset discards it.
 Resets
 ------
 
-Both resets are synchronous and active low. Each domain can be reset alone.
+Both resets are synchronous and active low. After power-up the ``pclk``
+registers are undefined until ``presetn`` has been low for one ``pclk``
+cycle, and can run a handshake of their own that clears ``RESET_SEEN``. So
+``presetn`` must be low from the first ``pclk`` edge, or for one ``pclk``
+cycle that ends before ``rst_n`` first returns high. After that, each domain
+can be reset alone, and neither needs the other first.
 
 Core reset
 ~~~~~~~~~~
@@ -383,8 +388,9 @@ reset cannot repeat a flag clear or break a handshake halfway.
 APB reset
 ~~~~~~~~~
 
-``presetn`` resets the ``pclk`` registers directly, in the same cycle. APB must
-be idle while ``presetn`` is low. CTRL returns to zero, which turns the
+``presetn`` resets the ``pclk`` registers directly, in the same cycle. It does
+not reset the synchronizer that shows the core reset in the ``pclk`` domain.
+APB must be idle while ``presetn`` is low. CTRL returns to zero, which turns the
 clock-gate override off a few ``clk`` cycles later.
 
 APB registers
@@ -452,17 +458,22 @@ Other offsets complete with ``apb_pslverr``, read zero and change nothing.
 
 STATUS, OP_COUNT and ERR_COUNT live in the core domain. A read of one of them,
 or a write to STATUS, crosses domains by two four-phase request and acknowledge
-handshakes, and takes wait states (fewer than 32 ``pclk`` cycles while ``clk``
-runs). The ``pclk`` side waits for each acknowledge to fall before it raises a
-new request.
+handshakes, and takes wait states: fewer than 32 ``pclk`` cycles with ``clk``
+at 943 ps. Functional mode is specified with ``clk`` at 943 ps or longer; at
+a longer period the function is the same and the wait states grow. The
+``pclk`` side waits for each acknowledge to fall before it raises a new
+request.
 
 * The first handshake clears the core domain's reset flag at its clear edge,
   at most four ``clk`` cycles after the end of the transfer's first access
-  cycle, unless an earlier handshake is still settling. Any core reset sets
-  that flag, however short.
+  cycle. With ``clk`` at 943 ps that holds unless an earlier transfer to
+  these registers completed, or ``presetn`` ended, fewer than eight ``pclk``
+  cycles before this transfer's setup cycle. Any core reset sets that flag,
+  however short.
 * The second carries the request. At its access edge the core domain returns
-  the flag and, for a read, the register's value at that edge. A STATUS write
-  clears the named flags at that edge, unless the reset flag is set.
+  the flag and, for a read, the register's value in the cycle that ends at
+  that edge. A STATUS write clears the named flags at that edge, unless the
+  reset flag is set.
 * When the returned flag is set, a core reset occurred between the clear edge
   and the access edge: the transfer completes with ``apb_pslverr`` and read
   data zero, and a write has no effect. A reset that ends before the clear
@@ -475,9 +486,10 @@ in the ``pclk`` domain (within three ``pclk`` cycles of the core registers
 entering or leaving reset), STATUS reads complete without wait states and
 without error, with ``CORE_RESET`` set and the sticky flags and ``RESET_SEEN``
 zero. Other transfers that need the core domain complete with ``apb_pslverr``
-and zero, without wait states, and a transfer that is waiting on a handshake
-when the reset is seen completes so as well. ``CORE_RESET`` can read 1 only
-through such a read.
+and zero, without wait states. A transfer that is waiting on a handshake when
+the reset is seen, a STATUS read included, completes with ``apb_pslverr`` and
+zero, and a write ended so has no effect. ``CORE_RESET`` can read 1 only
+through a read answered during the reset.
 
 Core resets seen by software
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,15 +500,16 @@ Every core reset sets it in the ``clk`` domain, on the edge that clears the
 flags and counters, however short the reset (one cycle of ``rst_n`` low is
 enough). A STATUS read returns it and clears it at the access edge of its
 second handshake, provided the reset flag returned at that edge is clear. The
-power-up reset sets it too, so the first STATUS read after power-up returns
-it.
+power-up reset sets it too, so the first STATUS read after power-up that
+completes without ``apb_pslverr`` and is not answered during the reset
+returns it.
 
-Read STATUS before OP_COUNT and ERR_COUNT. When ``RESET_SEEN`` is 1, the
-counters and the sticky flags restarted from zero after the last STATUS read
-that returned it, so take the counters as counts since a reset and not as
-differences from the values you read before. Without the bit, a reset between
-two reads makes a restarted OP_COUNT look like a wrap of about 4.3e9
-operations.
+Read OP_COUNT and ERR_COUNT, then STATUS. Take differences from the previous
+sample's counts only when this STATUS read and the previous one both
+completed without ``apb_pslverr`` and returned ``RESET_SEEN`` and
+``CORE_RESET`` zero. Otherwise a core reset may lie between the two samples.
+Without the bit, a reset between two reads makes a restarted OP_COUNT look
+like a wrap of about 4.3e9 operations.
 
 The bit behaves as follows where a read meets a core reset:
 

@@ -275,13 +275,15 @@ Open (`signoff/pending` is empty):
 - In the tile the farthest register lies 34.2 um from a spare cluster,
   beyond the 27 um pitch, because the clusters stay out of the trees'
   rows; a change there needs a longer wire than the pitch allows for.
-- The four-state reset check's usual run leaves out `reset_flag` of the
-  status crossing and release 1.2's `RESET_SEEN` register, which stay
-  unknown after a core reset that ends before `presetn` has cleared the
-  request from `pclk`. The held run, which keeps `rst_n` low until that
-  request has crossed, finds both known, but no four-state run makes a
-  transfer, so neither register's clear is simulated with unknowns, and
-  nothing is said of a core reset shorter than the crossing (xcheck_4).
+- The four-state reset check's usual run ends the core reset before
+  `presetn` acts, an order that the power-up rule (interface, Resets)
+  excludes, and leaves out `reset_flag` of the status crossing and release
+  1.2's `RESET_SEEN` register, which stay unknown after it. The held run,
+  which keeps `rst_n` low until the request that `presetn` clears has
+  crossed to `clk`, finds both known. No four-state run makes a transfer,
+  so neither register's clear is simulated with unknowns, and none ends
+  the core reset after `presetn`'s cycle but before that crossing, which
+  the rule allows (xcheck_4).
 - Where a core reset falls inside a STATUS read that returns
   `RESET_SEEN` set, the testbench cannot tell whether the reset came
   before the clear edge or after the access edge, and judges the bit again
