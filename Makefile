@@ -294,8 +294,8 @@ setup:
 # one or the other), and the IR sum reads both runs' maps. The released
 # top of 1.1 keeps its own configuration, which vmul_top-1.1-signoff runs.
 OWN_CHECKS := vmul_tile-scan-sim vmul_top-eco-scan-sim vmul_top-eco-scan-sim-fault vmul_tile-xcheck \
-  vmul_top-eco-xcheck vmul_top-eco-flat-timing ir-sum check-floorplan-eco check-floorplan-eco-fault \
-  check-floorplan-fault vmul_top-eco-vt-share
+  vmul_top-eco-xcheck vmul_top-eco-flat-timing vmul_top-eco-flat-timing-fault ir-sum check-floorplan-eco \
+  check-floorplan-eco-fault check-floorplan-fault vmul_top-eco-vt-share
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 .PHONY: signoff vmul_top-1.1-signoff

@@ -80,12 +80,23 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # Report the worst slack of each check
+# A worst slack below zero or without a path fails the check, as does a
+# failing staging-to-tile path. Failures are named after the summary.
 set summary {}
+set ::failures {}
+proc judge_slack {name slack} {
+  if {$slack > 1e20} {
+    lappend ::failures "$name: no path timed"
+  } elseif {$slack < 0} {
+    lappend ::failures [format "%s %.1f ps is below 0" $name $slack]
+  }
+}
 foreach {check corner} {max slow min slow min fast} {
   set wns [worst_slack -scene $corner -$check]
   set tns [total_negative_slack -scene $corner -$check]
   set label [expr {$check eq "max" ? "setup" : "hold"}]
   lappend summary [format "%s %s %s wns_ps %.1f tns_ps %.1f" $mode $label $corner $wns $tns]
+  judge_slack "$mode $label $corner wns_ps" $wns
   report_checks -path_delay $check -scenes $corner -group_path_count 5 -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1 > $out.$label.$corner.paths.txt
   report_checks -path_delay $check -scenes $corner -group_path_count 100 -format end -digits 1 \
@@ -99,9 +110,14 @@ foreach {check corner} {max slow min slow min fast} {
 set registers [all_registers -cells]
 foreach {check corner} {max slow min slow min fast} {
   set paths [find_timing_paths -path_delay $check -scenes $corner -from $registers -to $registers -group_path_count 1]
-  set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
   set label [expr {$check eq "max" ? "setup" : "hold"}]
+  if {![llength $paths]} {
+    puts "flat_timing: FAIL, no register-to-register path found for $label at $corner"
+    exit 1
+  }
+  set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
   lappend summary [format "%s %s %s register_to_register_wns_ps %.1f" $mode $label $corner $worst]
+  judge_slack "$mode $label $corner register_to_register_wns_ps" $worst
 }
 
 # Report the staging registers into the tiles
@@ -127,6 +143,9 @@ foreach {check corner} {max slow min slow min fast} {
   }
   lappend summary [format "%s stage_to_tile %s %s paths %d worst_ps %.1f failing %d" \
     $mode $label $corner [llength $slacks] [lindex $slacks 0] $failing]
+  if {$failing > 0} {
+    lappend ::failures "$mode stage_to_tile $label $corner failing $failing of [llength $slacks] paths"
+  }
   report_checks -path_delay $check -scenes $corner -from $stage_from -through $tile_inputs \
     -format full_clock_expanded -digits 1 > $out.stage_to_tile.$label.$corner.txt
 }
@@ -144,3 +163,12 @@ foreach line $summary {
 }
 close $channel
 puts "flat_timing: wrote $out.*"
+
+# Fail on the figures
+foreach failure $::failures {
+  puts "flat_timing: FAIL, $failure"
+}
+if {[llength $::failures]} {
+  exit 1
+}
+puts "flat_timing: PASS, $mode: every worst slack at or above 0 and no staging-to-tile path failing"

@@ -126,10 +126,14 @@ vmul_top-eco-handoff: $(ECO_HANDOFF)/SHA256SUMS
 # Flat timing over the final tile and the threshold mix of its final
 # layout. The IR sum reads the top's sign-off folder, where make signoff
 # runs the changed top.
-.PHONY: vmul_top-eco-flat-timing vmul_top-eco-vt-share
+.PHONY: vmul_top-eco-flat-timing vmul_top-eco-flat-timing-fault vmul_top-eco-vt-share
 vmul_top-eco-flat-timing: $(vmul_top_eco_LAYOUT).def
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(vmul_top_eco_RESULTS)/6_final.v FLAT_TOP_SPEF=$(vmul_top_eco_RESULTS)/6_final.spef \
 	  FLAT_OUT=$(BUILD)/vmul_top/eco_flat
+
+vmul_top-eco-flat-timing-fault: $(vmul_top_eco_LAYOUT).def
+	$(MAKE) flat-timing-fault FLAT_TOP_NETLIST=$(vmul_top_eco_RESULTS)/6_final.v \
+	  FLAT_TOP_SPEF=$(vmul_top_eco_RESULTS)/6_final.spef FLAT_FAULT_OUT=$(BUILD)/vmul_top/eco_flat_fault
 
 vmul_top-eco-vt-share: $(BUILD)/vmul_tile/place/vmul_tile.def $(vmul_top_eco_LAYOUT).def
 	scripts/vt_share $^ --lef $(TILE_VIEWS)/vmul_tile.lef

@@ -138,7 +138,9 @@ vt-share: $(BUILD)/vmul_tile/place/vmul_tile.def $(BUILD)/vmul_top/place/vmul_to
 
 # Time the cluster flat over the tiles' netlists and parasitics
 # Each mode is timed in a session of its own, setup at SS and hold at SS
-# and FF, with every tile's parasitics read under its instance.
+# and FF, with every tile's parasitics read under its instance. The
+# target fails when a worst slack is below zero or a staging-to-tile path
+# fails.
 TOP_RESULTS := $(call pnr_results,vmul_top)
 FLAT_OUT := $(BUILD)/vmul_top/flat
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
@@ -146,14 +148,55 @@ FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_TILE_NETLIST ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.v)
 FLAT_TILE_SPEF_SLOW ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.spef)
 FLAT_TILE_SPEF_FAST ?= $(abspath $(BUILD)/vmul_tile/final/vmul_tile.spef)
-flat_args = FLAT_MODE=$(1) FLAT_OUT=$(abspath $(FLAT_OUT)) FLAT_SDC=$(abspath constraints/vmul_top.sdc) \
+FLAT_SCRIPT ?= scripts/flat_timing.tcl
+flat_args = FLAT_MODE=$(1) FLAT_OUT=$(abspath $(2)) FLAT_SDC=$(abspath $(3)) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   FLAT_TILE_SPEF_SLOW=$(FLAT_TILE_SPEF_SLOW) FLAT_TILE_SPEF_FAST=$(FLAT_TILE_SPEF_FAST)
-.PHONY: flat-timing
-flat-timing: scripts/flat_timing.tcl
-	$(call pnr_script,vmul_top,scripts/flat_timing.tcl,flat_func,$(call flat_args,func))
-	$(call pnr_script,vmul_top,scripts/flat_timing.tcl,flat_shift,$(call flat_args,shift))
+.PHONY: flat-timing flat-timing-fault
+flat-timing: $(FLAT_SCRIPT)
+	$(call pnr_script,vmul_top,$(FLAT_SCRIPT),flat_func,$(call flat_args,func,$(FLAT_OUT),constraints/vmul_top.sdc))
+	$(call pnr_script,vmul_top,$(FLAT_SCRIPT),flat_shift,$(call flat_args,shift,$(FLAT_OUT),constraints/vmul_top.sdc))
 	@cat $(FLAT_OUT)/func.summary.txt $(FLAT_OUT)/shift.summary.txt
+	@grep -h "^flat_timing: PASS" $(BUILD)/vmul_top/logs/flat_func.log $(BUILD)/vmul_top/logs/flat_shift.log
+
+# Time the cluster flat on a fault copy of the top's constraints, which
+# must fail
+# The copy raises clk's setup margin from 28 to 228 ps and its hold margin
+# from 8 to 108 ps, more than the slack of every figure but shift's setup.
+# The target passes only when the check fails in both modes and names
+# every figure that FLAT_FAULT_NAMES lists for the mode.
+FLAT_FAULT_OUT ?= $(BUILD)/vmul_top/flat_fault
+FLAT_FAULT_SDC = $(FLAT_FAULT_OUT)/vmul_top_margin_fault.sdc
+FLAT_FAULT_NAMES := \
+  func:"func setup slow wns_ps" func:"func hold slow wns_ps" func:"func hold fast wns_ps" \
+  func:"func setup slow register_to_register_wns_ps" func:"func hold slow register_to_register_wns_ps" \
+  func:"func hold fast register_to_register_wns_ps" func:"func stage_to_tile setup slow failing" \
+  func:"func stage_to_tile hold slow failing" func:"func stage_to_tile hold fast failing" \
+  shift:"shift hold slow wns_ps" shift:"shift hold fast wns_ps" \
+  shift:"shift hold slow register_to_register_wns_ps" shift:"shift hold fast register_to_register_wns_ps" \
+  shift:"shift stage_to_tile hold slow failing" shift:"shift stage_to_tile hold fast failing"
+flat-timing-fault: $(FLAT_SCRIPT) constraints/vmul_top.sdc
+	@mkdir -p $(FLAT_FAULT_OUT) $(BUILD)/vmul_top/logs
+	@printf '%s\n' "# Fault copy of the top's constraints for flat timing, written by make flat-timing-fault" \
+	  "source $(abspath constraints/vmul_top.sdc)" \
+	  "set_clock_uncertainty -setup 228 [get_clocks clk]" \
+	  "set_clock_uncertainty -hold 108 [get_clocks clk]" > $(FLAT_FAULT_SDC)
+	@for mode in func shift; do \
+	  log=$(BUILD)/vmul_top/logs/flat_fault_$$mode.log; \
+	  echo "layout: vmul_top flat_timing.tcl on the fault copy, $$mode"; \
+	  if $(call pnr_make,vmul_top) run RUN_SCRIPT=$(abspath $(FLAT_SCRIPT)) RUN_LOG_NAME_STEM=flat_fault_$$mode \
+	    $(call flat_args,$$mode,$(FLAT_FAULT_OUT),$(FLAT_FAULT_SDC)) > $$log 2>&1; then \
+	    echo "flat timing fault: FAIL, $$mode passed on the fault copy"; exit 1; \
+	  fi; \
+	  grep "^flat_timing: FAIL" $$log || { echo "flat timing fault: FAIL, $$mode failed without a check's line"; \
+	    tail -20 $$log; exit 1; }; \
+	done
+	@status=0; count=0; for entry in $(FLAT_FAULT_NAMES); do \
+	  mode=$${entry%%:*}; name=$${entry#*:}; count=$$((count + 1)); \
+	  grep -q "^flat_timing: FAIL, $$name" $(BUILD)/vmul_top/logs/flat_fault_$$mode.log \
+	    || { echo "flat timing fault: FAIL, $$mode did not name $$name"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "flat timing fault: PASS, both modes failed on the fault copy and named all $$count listed figures"
 
 # Draw the layout pictures of both levels from their GDS
 # The cluster shows its tiles as labelled blocks and its own wires on M7,
