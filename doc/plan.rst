@@ -1077,11 +1077,15 @@ The project's own scripts cover what sign-off does not measure.
        spare), 12 spare flops and 39 control register bits, passes on the
        synthesized, placed and final top (xcheck_3, make_signoff_12).
    * - Flat timing of the cluster over the tiles' netlists and parasitics,
-       setup at SS and hold at SS and FF
-     - ``flat-timing``, ``scripts/flat_timing.tcl``
-     - Pass in ``func`` and ``shift`` (make_signoff_11). The tiles' views
-       carry arcs to the scan outputs (tile_pins_1), and the least hold at
-       FF is a tile's scan path (timing_balance_1).
+       setup at SS and hold at SS and FF, failing on a worst slack below
+       zero or a failing staging-to-tile path
+     - ``flat-timing``, ``scripts/flat_timing.tcl``, and
+       ``flat-timing-fault`` with a fault copy of the top's constraints
+     - Pass in ``func`` and ``shift``, and the fault copy fails in both
+       modes with the 15 listed figures named (flat_check_1,
+       make_signoff_15). The tiles' views carry arcs to the scan outputs
+       (tile_pins_1), and the least hold at FF is a tile's scan path
+       (timing_balance_1).
    * - Floorplan and scan targets (utilization, keep-outs, pin sides,
        channel widths, M6 reservation, M7 crossings, chains, routing
        layers, spare clusters and their nets)
@@ -1106,8 +1110,9 @@ The project's own scripts cover what sign-off does not measure.
 
 Each check that the project writes was seen to fail on a bad input
 (tile_checks_1, top_checks_1, scan_sim_1, scan_sim_2, xcheck_1,
-xcheck_2, xcheck_3, top_ir_3), and every ``make signoff`` runs
-``check-floorplan-fault`` (make_signoff_11).
+xcheck_2, xcheck_3, top_ir_3, flat_check_1), and every ``make signoff``
+runs ``check-floorplan-fault`` (make_signoff_11) and the flat timing
+fault (make_signoff_15).
 
 Both levels pass their whole sign-off under the release bars in one
 ``make signoff`` from a clean checkout of the release commit, and so do the

@@ -633,3 +633,19 @@ outlines counted at the top.
      - 112
      - 0 router, 0 deck
      - 2518.5 top cells
+   * - `flat_check_1 <flat_check_1.rst>`_
+     - flat timing made to fail on a worst slack below zero or a failing staging-to-tile path; its fault copy of the top's constraints passed the old script and fails the new one in both modes with 15 figures named
+     - 30.1 (flat, func)
+     - 0.0
+     - 26.1 SS, 8.8 FF (flat)
+     - not run
+     - not run
+     - not measured
+   * - `make_signoff_15 <make_signoff_15.rst>`_
+     - make signoff --release from a clean checkout of 946568b with an empty HOME: the same layouts as release 1.2, SIGNOFF PASS for the tile (28 checks) and the changed top (31), every own check passes, flat timing and its fault included
+     - 21.4 tile, 39.0 top
+     - 0.0
+     - 8.4 tile, 10.9 top (FF)
+     - 3 tile, 112 top
+     - 0 router, 0 deck
+     - 4005.5 tile, 2518.5 top cells

@@ -33,14 +33,18 @@ checkout of that commit with an empty build folder and an empty HOME
 under the release bars, the top's `frozen` check against release 1.1
 included, and every own check passed. The rows in `runs/signoff.csv` that
 it was held to were written by make_signoff_13 (`--record`, from a clean
-checkout of b6fdc56) on the same layouts. Limits are the specification's.
+checkout of b6fdc56) on the same layouts. make_signoff_15 ran the same
+command from a clean checkout of 946568b, where flat timing fails on a
+negative figure and its fault run is one of the own checks (flat_check_1):
+the layouts, verdicts and figures were the same, and every own check
+passed, the fault run failing as it must. Limits are the specification's.
 
 | Target | Limit | Tile | Cluster top |
 | --- | --- | --- | --- |
 | Sign-off (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 31 checks with `frozen` |
 | Setup slack at SS, func | >= 0 | +21.4 ps | +39.0 ps |
 | Hold slack at SS and FF | >= 0 | +18.3 / +8.4 ps | +29.1 / +10.9 ps |
-| Flat timing across the hierarchy, func and shift | >= 0 | | setup +30.1 ps at SS, hold +26.1 ps at SS and +8.8 ps at FF, no net passed by |
+| Flat timing across the hierarchy, func and shift | >= 0 | | setup +30.1 ps at SS, hold +26.1 ps at SS and +8.8 ps at FF, no net passed by; the check fails below 0 and on its fault copy (make_signoff_15) |
 | Static IR drop, 1.25x power virus, per rail from the bump, both levels added | < 3% (0.5% tile, 1.9% top at 1.0x) | 0.163% VDD, 0.174% VSS at 1.0x | top 0.69% VDD, 0.88% VSS at 1.0x with the tiles' power; both levels at 1.25x: **1.07% VDD, 1.31% VSS** |
 | Power at the power virus, TT | | 21.01 mW | 188.30 mW with the eight tiles |
 | Metal-only change against release 1.1 | no cell added, removed, moved or resized | | 0 / 0 / 0 / 0, 24 nets routed again, 11 spare cells of cluster 0 taken |
@@ -236,8 +240,8 @@ the release bars in one `make signoff` from a clean checkout with an empty
 HOME (make_signoff_11 for release 1.1, make_signoff_14 for the tile and
 release 1.2's top), and the project's own checks on the final layouts:
 scan shift through all 4 tile and 37 cluster chains, the four-state reset
-check of both levels, flat timing across the hierarchy, the IR sum of both
-levels, the floorplan and scan check with its spare-cell items and their
+check of both levels, flat timing across the hierarchy with its fault, the
+IR sum of both levels, the floorplan and scan check with its spare-cell items and their
 fault, and the threshold mix. A metal-only change was made on each released
 level with two of its spare cells and signed off under the release bars
 with sign-off's `frozen` check against the released layout
@@ -248,7 +252,8 @@ change of function made in metal with the spare cells: its patches,
 testbench, model and mutants (eco_bench_1), the change on the released top
 (eco_1), its chain and floorplan checks (eco_scan_1) and reset check
 (xcheck_4), and its sign-off under the release bars with `frozen` against
-release 1.1 and every own check of the changed top (make_signoff_14).
+release 1.1 and every own check of the changed top (make_signoff_14, and
+make_signoff_15 with flat timing judged on its figures).
 
 Open (`signoff/pending` is empty):
 
@@ -326,9 +331,9 @@ own Python, which needs nothing from PyPI.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests of both releases, both testbenches with their coverage and mutants under `signoff` and release 1.2's testbench of the top, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (12 minutes from a clean clone of bbb6755 with an empty HOME, beside a sign-off run) |
+| `make ci` | the test command: model tests of both releases, both testbenches with their coverage and mutants under `signoff` and release 1.2's testbench of the top, the tile placed with its stage checks, equivalence proof and early sign-off, then routed for its views, the top placed over it under the early sign-off, and the floorplan and scan check of both levels (12.5 minutes from a clean clone of 946568b with an empty HOME, beside a sign-off run) |
 | `make` | every level to GDS, with the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | rebuilds every level with release 1.2's change, runs `signoff run` on the tile and then on the changed top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks on them: scan shift and its fault, four-state reset, flat timing, IR sum, floorplan and scan with the edit list and its fault, the tile's spare-cell fault and the threshold mix (34 minutes with 8 layout threads and 12 sign-off jobs on 15 cores, make_signoff_13) |
+| `make signoff` | rebuilds every level with release 1.2's change, runs `signoff run` on the tile and then on the changed top (`SIGNOFF_ARGS=--record` or `--release`), then the project's own checks on them: scan shift and its fault, four-state reset, flat timing and its fault, IR sum, floorplan and scan with the edit list and its fault, the tile's spare-cell fault and the threshold mix (32 minutes with 8 layout threads and 12 sign-off jobs on 15 cores, make_signoff_15) |
 | `make vmul_top-1.1-signoff` | the released 1.1 top's own sign-off configuration on its rebuilt layout |
 | `make vmul_top-eco`, `vmul_top-eco-handoff` | release 1.2's change on a copy of the released top's final database, with the slack of every rewired pin before and after, and its hand-off folder (under a minute, and 4 minutes for the views) |
 | `make eco-sources` | release 1.2's sources: copies of `rtl/`, `tb/` and `model/` in `build/eco` with the patches of `eco/` applied, redone when a source or patch changes |
@@ -339,8 +344,10 @@ own Python, which needs nothing from PyPI.
 | `make vmul_top-xcheck-spare-fault` | the top's reset check on its final netlist, over the final tile, with one spare clock gate's enable and one spare flop's data left open, which must fail (xcheck_3) |
 | `make vmul_top-eco-xcheck` | the top's reset check on release 1.2's changed final top over the final tile and on the patched RTL's synthesized top, each in a usual run that leaves out `reset_flag` and the spare flop that the change takes, and a held run that keeps `rst_n` low until the first request from `pclk` has crossed and probes both (xcheck_4) |
 | `make vmul_top-eco-xcheck-fault` | the held run's probes on the changed final top after the usual short reset, which must fail (xcheck_4) |
-| `make vmul_tile-metal-trial`, `vmul_top-metal-trial` | the level's trial metal-only change on a copy of its final database, routed, timed and written for sign-off (under a minute) |
-| `make vmul_tile-metal-trial-signoff`, `vmul_top-metal-trial-signoff` | the whole sign-off of that change with `[frozen]` against the released level (`SIGNOFF_ARGS=--release` for the release bars; 9 and 20 minutes, metal_trial_1 and metal_trial_2) |
+| `make vmul_tile-metal-trial`, `vmul_top-metal-trial` | the level's trial metal-only change on a copy of its final database, routed, timed and written for sign-off (under a minute). The released layouts do not need these changes, so they stay out of `make`, `make signoff` and CI. They ran at a4d5e82 and 5551cf1 (metal_trial_1, metal_trial_2), and again at 946568b (make_signoff_15) |
+| `make vmul_tile-metal-trial-signoff`, `vmul_top-metal-trial-signoff` | the whole sign-off of that change with `[frozen]` against the released level (`SIGNOFF_ARGS=--release` for the release bars; 9 and 20 minutes, at a4d5e82 and 5551cf1, metal_trial_1 and metal_trial_2) |
+| `make vmul_top-eco-flat-timing` | flat timing of release 1.2's changed top over the final tile in `func` and `shift`, which fails when a worst setup or hold slack is below zero or a staging-to-tile path fails (flat_check_1) |
+| `make vmul_top-eco-flat-timing-fault` | the same on a fault copy of the top's constraints with `clk`'s margins raised by 200 ps for setup and 100 ps for hold, which passes only when the check fails in both modes and names the 15 figures listed for them (flat_check_1) |
 | `make vmul_top-eco-scan-sim` | the top's chain trace and scan shift on release 1.2's changed top, with its chain record and edit list, accepting only the spare flop that the list splices (eco_scan_1) |
 | `make vmul_top-eco-scan-sim-fault` | the same check on a copy with the spliced spare moved and another spare spliced, which passes only when the check fails and names both (eco_scan_1) |
 | `make check-floorplan-eco`, `check-floorplan-eco-fault` | the floorplan and scan check with the changed top's chains and spare cells judged on its final DEF against the edit list, and its fault run with one listed spare pin moved and an unlisted spare flop on a chain (eco_scan_1) |
