@@ -459,9 +459,9 @@ Other offsets complete with ``apb_pslverr``, read zero and change nothing.
 STATUS, OP_COUNT and ERR_COUNT live in the core domain. A read of one of them,
 or a write to STATUS, crosses domains by two four-phase request and acknowledge
 handshakes, and takes wait states: fewer than 32 ``pclk`` cycles with ``clk``
-at 943 ps. Functional mode is specified with ``clk`` at 943 ps or longer; at
-a longer period the function is the same and the wait states grow. The
-``pclk`` side waits for each acknowledge to fall before it raises a new
+at 943 ps. Functional mode is specified with ``clk`` from 943 ps to 2 ns; at
+a period longer than 943 ps the function is the same and the wait states grow.
+The ``pclk`` side waits for each acknowledge to fall before it raises a new
 request.
 
 * The first handshake clears the core domain's reset flag at its clear edge,
